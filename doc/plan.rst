@@ -1,0 +1,318 @@
+Pawnee-RAS specification
+========================
+
+Pawnee-RAS is the media RAS engine of the persistent-memory module controller. One engine serves four media channels.
+It patrol-reads stripes, checks every codeword with a BCH syndrome, corrects the codewords that fail, rewrites lines
+whose cells have drifted, rebuilds a lost codeword from the stripe's XOR parity and retires lines that keep failing.
+We harden it as one flat block, ``pawnee_ras``, in ASAP7 at 1.0625 GHz (941.18 ps) at the slow corner (SS, 0.63 V,
+100 C). What the ports and registers show is specified in the Pawnee-RAS interface note. This note gives the inside of
+the block, its sizes and margins, the floorplan and the clocking.
+
+We keep one level. At about 50,000 placed cells a flat run to GDS fits in a working day, and a flat layout lets each
+receive clock tree stay inside its channel's fence. There are no hardened partitions, so no flat-timing merge is
+needed and the IR-drop limit is not shared between levels.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Clock
+     - Function
+   * - rx_channel
+     - u_rx0 to u_rx3
+     - rx_clkN, core_clk
+     - Pin register, beat counter that marks each stripe's first beat, 16 x 33 elastic buffer with Gray pointers and
+       both pointer synchronizers, flush handshake
+   * - rx_deskew
+     - u_deskew
+     - core_clk
+     - Pops all four buffers together once all hold data and their first-beat marks agree, registers the aligned word
+   * - syndrome_unit
+     - u_synd0 to u_synd3
+     - core_clk
+     - Odd syndromes S1 to S15 of one lane, 32 bits a beat
+   * - codeword_buffer
+     - u_cwbuf0 to u_cwbuf3
+     - core_clk
+     - One 256 x 32 SRAM: receive writes, patch read-modify-writes with landing markers, readout
+   * - stripe_accumulator
+     - u_acc01, u_acc23
+     - core_clk
+     - One 128 x 64 1R1W SRAM: read-XOR-write of a lane pair, fold, patches, residue readout
+   * - bch_corrector
+     - u_corrector
+     - core_clk (gated)
+     - Syndrome store, inversionless Berlekamp-Massey, Chien search at CHIEN_PAR positions a cycle, patches
+   * - rebuild_unit
+     - u_rebuild
+     - core_clk
+     - Per-slot line states, residue check, outcome, rebuild by residue patches
+   * - rewrite_unit
+     - u_rewrite
+     - core_clk (gated)
+     - Codeword readout, re-encode and parity compare, six-beat WRITE_LINE packet buffer
+   * - scrub_controller
+     - u_scrub
+     - core_clk
+     - Region walk, retirement map, slots, read issue and timeout, drain, outcome handling, command port
+   * - stripe_lock
+     - u_lock
+     - core_clk
+     - Six lock entries, the one-cycle host-write check and the commit check
+   * - error_log
+     - u_log
+     - core_clk
+     - Circular event log in the 64 x 28 SRAM
+   * - apb_regs
+     - u_apb
+     - apb_clk, core_clk (gated)
+     - APB4 slave, request and acknowledge bridge, registers, counters, interrupt
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``sram_*``, ``clock_gate``, ``sync_bit``, ``reset_sync``).
+
+Data flow of a clean stripe
+---------------------------
+
+1. The scrub controller reserves a free slot, reads the next region's cursor and writes offset + 1 back at once. It
+   looks the stripe up in both retirement-map ways, allocates the slot's lock entry, waits SETTLE cycles and offers
+   one READ_STRIPE. The slot keeps the stripe address and the lookup result.
+2. The media returns 40 beats on each channel, codeword A then codeword B, in issue order.
+3. Each channel registers the beat at the pin, marks beat 0 of the stripe and writes the beat into its elastic buffer.
+4. The deskew stage pops the four buffers together and loads the aligned word. The scrub controller tags it with the
+   slot at the head of its read queue and the beat number. Lane N goes to syndrome unit N and codeword buffer N,
+   lanes 0 and 1 to accumulator 01, lanes 2 and 3 to accumulator 23.
+5. For beats 0 to 19 each accumulator writes its lane pair to entry 20 x slot + beat. For beats 20 to 39 it reads the
+   entry, XORs the lane pair in and writes it back. The slot therefore needs no clear.
+6. Each accumulator folds the value written for beats 20 to 39 to 32 bits. The rebuild unit XORs the two folds one
+   stage later, which gives the residue word of that beat, and tests it for zero.
+7. The stripe is clean when all eight syndromes and all 20 residue words are zero. The slot and its lock entry are
+   then freed.
+
+Correction and outcomes
+-----------------------
+
+A codeword with nonzero syndromes is stored in the corrector by slot and line, unless its line is marked failed.
+The corrector takes stored codewords oldest first. It finds the locator by Berlekamp-Massey, evaluates it at
+CHIEN_PAR positions a cycle in beat order and records up to eight roots. Only when the root count equals the locator's
+degree does it send patches, one 32-bit mask for each beat with errors, to the codeword buffer of the lane and to the
+accumulator of the lane pair. Its verdict follows the last patch, and a marker follows the patches through each
+queue, so that the rebuild unit knows when every patch of the codeword has landed.
+
+Because the XOR of the eight true codewords is zero, the residue after the patches is the XOR of each still-wrong
+codeword with its true value. When exactly one codeword is lost, the rebuild unit applies the 20 residue words as
+patches to that line's codeword buffer, which then holds the true codeword. The rewrite unit reads it out like any
+other line. The outcomes follow the table in the interface note.
+
+We removed the plan's miscorrection outcome (second review, case 2). A nonzero residue with nothing lost can come from a
+miscorrected codeword, but also from a die that returns all zeros (a valid codeword) or from stale parity, and in
+those cases the rule would have overwritten a good line. A nonzero residue with nothing lost is therefore a parity
+mismatch and nothing is written.
+
+Every line that is written is encoded again from its 560 data and metadata bits, and the parity is compared with the
+stored one. This checks the buffer, the patches and the readout path.
+
+Retirement and spares
+---------------------
+
+Retired lines are not skipped (second review, case 4). Retirement copies the line's good data to a spare line and
+records the line and the spare in the stripe's map entry. Later reads name the retired line and its spare in the
+READ_STRIPE, the media returns the spare's data in the line's place, and the stripe is checked and rebuilt as usual.
+A stripe can therefore still be rebuilt after a die failure when it already has a retired line. A map entry has room
+for one retired line, so a second retirement in a stripe is an overflow.
+
+Stripe lock and host-write ordering
+-----------------------------------
+
+The lock has one entry a slot, {valid, kind, overwritten, writing, stripe}. The host-write request is registered at
+the pins at edge R, compared with all six entries during that cycle, and the answer is registered at edge R+1.
+
+- A hit on a rebuild entry, or on any entry whose writing bit is set, answers hold.
+- Otherwise a hit on a patrol entry answers go and sets overwritten. The stripe's uncommitted writes are dropped, its
+  outcome is discarded, and it is read again once (second review, case 3).
+- A rewrite commits in the cycle its header is loaded into the command port. That decision sees the compare of the
+  same cycle, so a hit in cycle R blocks a commit in cycle R. From the commit to the acceptance of its last beat,
+  writing is set.
+- An entry is freed only after the last write of its stripe has been accepted. Every outcome path, aborts included,
+  frees its entry.
+
+The protocol was model-checked before its RTL was written. The Pawnee-RAS lock models note gives the models, their
+size and what they found.
+
+Receive framing and recovery
+----------------------------
+
+The media returns reads in issue order and the data names no stripe, so the engine keeps an in-order queue of slot
+numbers and must never lose count. The scheduler may not discard a read (second review, case 1): a read it cannot
+serve is returned as all-ones beats, which fail the check on every codeword and make a framing error. READ_TIMEOUT
+still catches a read whose data never starts.
+
+A timeout, a receive reset, a buffer overflow, a first-beat mismatch, an unexpected beat or a framing error starts a
+drain. Every open slot is aborted, logged and freed with its lock entry. No read is issued, and every receive beat is
+dropped, until READ_TIMEOUT has passed since the last accepted read. The four beat counters and elastic buffers are
+then cleared together through the flush handshake, and the aborted stripes are issued again from their slot
+addresses. A core reset ends in the same drained state.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Sinks
+     - Tree targets (specification)
+     - Plan
+   * - core_clk
+     - 941.18 ps
+     - about 6,000 flops, 10 SRAMs
+     - skew 80 ps, insertion 350 ps
+     - Pin at the north centre, east-west trunk on M5 and M6, SRAM clock pins hung on the register tree
+   * - rx_clk0 to rx_clk3
+     - 1,250 ps
+     - about 590 flops each
+     - skew 30 ps, insertion 120 ps
+     - Pin at the centre of its lane's pins, tree inside the channel's fence
+   * - apb_clk
+     - 5,000 ps
+     - about 600 flops
+     - none
+     - West edge, small tree
+
+We aim for 50 ps and 300 ps on core_clk and for 20 ps and 90 ps on each rx_clk. Clock gates (``clock_gate``, ICGx1)
+sit on the corrector, the rewrite unit and the core register file, with scan_en as their test enable. No rx domain is
+gated.
+
+Each domain has its own active-low reset with asynchronous assertion and synchronized release. The core domain's
+reset is core_rst_n and por_n together. Functional flops use the synchronized reset synchronously, so that they can
+become scan flops. Each elastic buffer is reset whenever either of its domains is. The WRITE_LINE packet buffer holds a
+whole packet before its header is offered. core_rst_n reaches the buffer and its beat count only at a packet boundary,
+so that a started packet always ends with its checked data. por_n reaches them at once (second review, case 5),
+because at power-up random flops could otherwise look like a packet in progress.
+
+In ``func`` every clock runs. In ``shift`` scan_clk at 5 ns drives all six clock pins, scan_en is 1 and every reset is
+held released.
+
+Sizes and margins
+-----------------
+
+- Stripe rate. 40 beats at 800 MHz take 50 ns, or 53.1 core cycles, so receive writes occupy each codeword buffer
+  40 cycles in 53.
+- Slots. A clean stripe holds its slot for SETTLE (8 cycles, 7.5 ns), the read round trip through the scheduler and
+  media (200 ns at most), 50 ns of beats, up to 9 cycles of receive latency and a few cycles of check, about 270 ns.
+  At one stripe every 50 ns that needs 5.4 slots, so we use six. A slot must be freed within 300 ns.
+- Buffers. Six slots of 40 beats use 240 of the 256 codeword-buffer entries, and six slots of 20 entries use 120 of the
+  128 accumulator entries.
+- Elastic buffer. The earliest channel holds up to 4 beats of skew, plus the latest channel's write-pointer crossing
+  (700 ps and two core cycles, about 2.1 beats) and the read pointer's way back (two rx cycles and 700 ps, about 2.6
+  beats). That is under 9 of the 16 entries, so overflow means a fault.
+- Syndrome store. Six stripes of eight codewords can be in flight when every codeword fails, so the corrector stores
+  48 syndrome sets of 80 bits, one per slot and line, and never drops one.
+- Corrector time. Berlekamp-Massey takes about 16 cycles, the Chien search 640 / CHIEN_PAR cycles (40 at 16) and the
+  patches up to 8, about 64 cycles a codeword at CHIEN_PAR = 16. CHIEN_PAR is set from the first synthesis (see the
+  run records).
+- Receive latency, from the rx_clk edge that launches the latest channel's beat to the core_clk edge that loads the
+  aligned word: 1,250 ps to the pin register, 1,250 ps to the buffer write and pointer update, up to 700 ps to the
+  first synchronizer flop and up to one core period to its edge, one period for the second stage, one for the deskew
+  pop and one for the registered common read enable. That is about 6.9 ns, or 7.4 core cycles, against 9 (8.47 ns).
+- Host-write check. Six 32-bit compares and an OR lie between the request register and the answer register, one cycle.
+- Core paths. 941 ps less 30 ps of uncertainty, up to 80 ps of skew and 5% late derate on data and clock leave about
+  780 ps of logic and wire. At 15 to 30 ps a gate, long paths are limited by wire.
+- SRAM paths. The SRAM views are typical-only, so they take a 10% derate: access becomes about 240 ps and setup
+  about 55 ps (estimates). The accumulator loop is 240 ps access, 50 ps of XOR and forwarding mux, 40 ps of wire,
+  55 ps of setup and 30 ps of uncertainty, about 415 ps. The retirement lookup is 240 ps access, a registered SRAM
+  output, a 24-bit tag compare beside each way and the way select, and it runs ahead of read issue, on no
+  fixed-latency path.
+- Port budgets. Command, hold and APB budgets count from the mean clock arrival at the port registers, which must lie
+  within 30 ps of it. Inside the block that leaves 531 ps for command inputs, 491 ps for command outputs, 441 ps for
+  hold inputs, 411 ps for hold outputs and about 2,600 ps for APB. Receive budgets count from the rx_clk pin. The rx
+  input hold check is hardest at the slow corner with the 120 ps insertion cap: 200 - 126 - 8 = 66 ps before the
+  flop's own hold time.
+- Crossings. Each of the eight Gray pointer crossings gets set_max_delay 700 ps, launch register and first
+  synchronizer flop placed side by side in the fence, bits within 100 ps of each other. Every other crossing is bounded
+  at 700 ps too.
+- IR drop. 3% of the supply on each rail. With ten SRAMs at 4 mW each (40 mW) and the logic's workload power on top,
+  the M9 supply pins and the M5 to M9 mesh must keep the drop under that.
+
+Floorplan
+---------
+
+The outline is a 5:1 strip with its long edges north (scheduler) and south (PHY). Its area is the first synthesis's
+cell area plus the 3,833 um2 of the ten SRAMs, at 54% utilization. The run records give the numbers, and they are
+frozen at RTL freeze.
+
+A 42 um SRAM leaves only about 16 um of height beside it in a 58 um strip. So no 42 um SRAM shares an x range with
+another or with an rx fence (about 22 x 18 um). The 33.6 um accumulators can stand over a fence. The x plan, to scale
+at a width of 290 um and scaled with the real width, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - North edge
+     - South edge
+   * - 0 to 16
+     - Error log (MY), APB logic
+     - APB and scan pins on the west edge
+   * - 25 to 47
+     -
+     - rx fence 0, lane 0 pins at 36
+   * - 52 to 60
+     - Codeword buffer 0 (R0, pins facing fence 0)
+     -
+   * - 65 to 82
+     - Retirement way 0
+     -
+   * - 85 to 93
+     - Codeword buffer 1 (MY, pins facing fence 1)
+     -
+   * - 98 to 120
+     - Accumulator 01 over the fence
+     - rx fence 1, lane 1 pins at 109
+   * - 120 to 170
+     - cmd_*, hw_*, core_clk, core_rst_n and por_n pins. Corrector, scrub controller, lock, rewrite and rebuild below
+     -
+   * - 170 to 192
+     - Accumulator 23 over the fence
+     - rx fence 2, lane 2 pins at 181
+   * - 197 to 205
+     - Codeword buffer 2 (R0, pins facing fence 2)
+     -
+   * - 210 to 227
+     - Retirement way 1
+     -
+   * - 232 to 241
+     - Scrub cursors
+     -
+   * - 243 to 265
+     -
+     - rx fence 3, lane 3 pins at 254
+   * - 270 to 278
+     - Codeword buffer 3 (R0, pins facing fence 3)
+     -
+
+- Macros are flush with the north edge and stay upright (R0 or MY), because their pins are on one vertical edge on M4.
+  Each faces the logic it serves with at least 5 um of channel on its pin side.
+- Each rx fence is exclusive and holds its channel's pin registers, elastic buffer, rx-side pointer logic and both
+  synchronizers.
+- Each syndrome unit sits above its fence. The syndrome and patch feeds to the corrector may take up to two extra
+  register stages each way, because no latency target covers them.
+
+Power grid
+----------
+
+M1 followpins, M5 vertical and M6 horizontal straps, M7, and M8 and M9 for power only, with the block's supply pins on
+M9. The SRAMs' M4 power pins are strapped on M5 in a macro grid. Vias between M6 and M7 and between M8 and M9 use the
+cut pitches that ASAP7 requires. Signals stay on M1 to M7.
+
+Scan
+----
+
+There are 14 chains: one for each rx domain inside its fence, one for APB and nine core chains of about 670 flops.
+Flops are swapped to ASAP7 scan flops after the floorplan and stitched by placement after global placement. No chain
+ends on a synchronizer's first stage and no chain crosses clock domains. The scan ports stand in the RTL with the
+outputs tied low, and the chains are added in layout.
