@@ -1,0 +1,531 @@
+// Stripe outcome: line states per slot, residue checks and the rebuild of a lost line by residue patches.
+module rebuild_unit (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // SYNDROME RESULTS, ONE PER LANE
+  input  logic [3:0]  syn_valid,
+  input  logic [15:0] syn_tag,
+  input  logic [3:0]  syn_nonzero,
+
+  // CORRECTOR VERDICTS
+  input  logic        done_valid,
+  input  logic [5:0]  done_tag,
+  input  logic        done_uncorrectable,
+  input  logic [3:0]  done_count,
+
+  // LANDED MARKERS
+  input  logic [3:0]  cw_landed_valid,
+  input  logic [23:0] cw_landed_tag,
+  input  logic [1:0]  acc_landed_valid,
+  input  logic [11:0] acc_landed_tag,
+
+  // ON-THE-FLY RESIDUE
+  input  logic        fold_valid,
+  input  logic [2:0]  fold_slot,
+  input  logic [4:0]  fold_beat,
+  input  logic [63:0] fold_data,
+
+  // RESIDUE READOUT
+  output logic        res_req_valid,
+  output logic [2:0]  res_req_slot,
+  output logic [4:0]  res_req_beat,
+  input  logic [1:0]  res_req_ready,
+  input  logic [1:0]  res_valid,
+  input  logic [63:0] res_data,
+
+  // REBUILD PATCHES
+  output logic        rb_patch_valid,
+  output logic        rb_patch_mark,
+  output logic [5:0]  rb_patch_tag,
+  output logic [4:0]  rb_patch_beat,
+  output logic [31:0] rb_patch_mask,
+  input  logic        rb_patch_ready,
+
+  // OUTCOME
+  output logic        outcome_valid,
+  output logic [2:0]  outcome_slot,
+  output logic [2:0]  outcome_kind,
+  output logic [2:0]  outcome_lost_line,
+  output logic [3:0]  outcome_lost_count,
+  output logic [31:0] outcome_counts,
+  output logic [7:0]  outcome_uncorrectable,
+  output logic [7:0]  outcome_write_mask,
+  output logic        outcome_retire_valid,
+  output logic [2:0]  outcome_retire_line,
+  input  logic        outcome_ready,
+
+  // CONTROL
+  input  logic [5:0]  abort_mask,
+  input  logic [5:0]  slot_started,
+  input  logic [3:0]  drift_threshold,
+  input  logic [3:0]  retire_threshold,
+  input  logic [7:0]  failed_die,
+  input  logic [47:0] slot_lost_mask
+);
+
+  localparam int CREDITS = 4;
+
+  typedef enum logic [2:0] {
+    ENGINE_IDLE,
+    ENGINE_DECIDE,
+    ENGINE_CHECK,
+    ENGINE_PATCH,
+    ENGINE_MARK,
+    ENGINE_LANDED,
+    ENGINE_REPORT,
+    ENGINE_DRAIN
+  } engine_state_t;
+
+  // INPUT REGISTERS
+  logic [3:0]  syn_valid_q;
+  logic [15:0] syn_tag_q;
+  logic [3:0]  syn_nonzero_q;
+  logic        done_valid_q;
+  logic [5:0]  done_tag_q;
+  logic        done_uncorrectable_q;
+  logic [3:0]  done_count_q;
+  logic [3:0]  cw_landed_valid_q;
+  logic [23:0] cw_landed_tag_q;
+  logic [1:0]  acc_landed_valid_q;
+  logic [11:0] acc_landed_tag_q;
+  logic        fold_valid_q;
+  logic [2:0]  fold_slot_q;
+  logic [4:0]  fold_beat_q;
+  logic [63:0] fold_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      syn_valid_q <= '0;
+      done_valid_q <= 1'b0;
+      cw_landed_valid_q <= '0;
+      acc_landed_valid_q <= '0;
+      fold_valid_q <= 1'b0;
+    end else begin
+      syn_valid_q <= syn_valid;
+      done_valid_q <= done_valid;
+      cw_landed_valid_q <= cw_landed_valid;
+      acc_landed_valid_q <= acc_landed_valid;
+      fold_valid_q <= fold_valid;
+    end
+    syn_tag_q <= syn_tag;
+    syn_nonzero_q <= syn_nonzero;
+    done_tag_q <= done_tag;
+    done_uncorrectable_q <= done_uncorrectable;
+    done_count_q <= done_count;
+    cw_landed_tag_q <= cw_landed_tag;
+    acc_landed_tag_q <= acc_landed_tag;
+    fold_slot_q <= fold_slot;
+    fold_beat_q <= fold_beat;
+    fold_data_q <= fold_data;
+  end
+
+  logic fold_nonzero;
+  assign fold_nonzero = |(fold_data_q[63:32] ^ fold_data_q[31:0]);
+
+  // SLOT STATES
+  logic [5:0][7:0] syn_seen;
+  logic [5:0][7:0] syn_nonzero_line;
+  logic [5:0][7:0] failed;
+  logic [5:0][7:0] verdict_seen;
+  logic [5:0][7:0] uncorrectable;
+  logic [5:0][31:0] counts;
+  logic [5:0][7:0] cw_landed;
+  logic [5:0][7:0] acc_landed;
+  logic [5:0]      fly_done;
+  logic [5:0]      fly_nonzero;
+  logic [5:0]      active;
+  logic [5:0]      reported;
+  logic [5:0]      slot_clear;
+  logic            report_taken;
+  engine_state_t   engine_state;
+  logic [2:0]      engine_slot;
+
+  assign slot_clear = abort_mask | slot_started;
+
+  for (genvar s = 0; s < 6; s++) begin : g_slot
+    for (genvar l = 0; l < 8; l++) begin : g_line
+      logic syn_hit;
+      logic verdict_hit;
+      logic cw_hit;
+      logic acc_hit;
+
+      assign syn_hit = syn_valid_q[l / 2] && (syn_tag_q[4 * (l / 2) +: 4] == {3'(s), 1'(l % 2)});
+      assign verdict_hit = done_valid_q && (done_tag_q == {3'(s), 3'(l)});
+      assign cw_hit = cw_landed_valid_q[l / 2] && (cw_landed_tag_q[6 * (l / 2) +: 6] == {3'(s), 3'(l)});
+      assign acc_hit = acc_landed_valid_q[l / 4] && (acc_landed_tag_q[6 * (l / 4) +: 6] == {3'(s), 3'(l)});
+
+      always_ff @(posedge clk) begin
+        if (!rst_n || slot_clear[s]) begin
+          syn_seen[s][l] <= 1'b0;
+          verdict_seen[s][l] <= 1'b0;
+          cw_landed[s][l] <= 1'b0;
+          acc_landed[s][l] <= 1'b0;
+        end else begin
+          if (syn_hit) begin
+            syn_seen[s][l] <= 1'b1;
+          end
+          if (verdict_hit) begin
+            verdict_seen[s][l] <= 1'b1;
+          end
+          if (cw_hit) begin
+            cw_landed[s][l] <= 1'b1;
+          end
+          if (acc_hit) begin
+            acc_landed[s][l] <= 1'b1;
+          end
+        end
+      end
+
+      // The failed-die bit is taken with the syndrome result, in the cycle the corrector decides to skip the line.
+      always_ff @(posedge clk) begin
+        if (syn_hit) begin
+          syn_nonzero_line[s][l] <= syn_nonzero_q[l / 2];
+          failed[s][l] <= failed_die[l];
+        end
+        if (verdict_hit) begin
+          uncorrectable[s][l] <= done_uncorrectable_q;
+          counts[s][4 * l +: 4] <= done_count_q;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || slot_clear[s]) begin
+        fly_done[s] <= 1'b0;
+        fly_nonzero[s] <= 1'b0;
+        reported[s] <= 1'b0;
+      end else begin
+        if (fold_valid_q && (fold_slot_q == 3'(s))) begin
+          fly_nonzero[s] <= fly_nonzero[s] || fold_nonzero;
+          if (fold_beat_q == 5'd19) begin
+            fly_done[s] <= 1'b1;
+          end
+        end
+        if (report_taken && (engine_slot == 3'(s))) begin
+          reported[s] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || abort_mask[s]) begin
+        active[s] <= 1'b0;
+      end else if (slot_started[s]) begin
+        active[s] <= 1'b1;
+      end
+    end
+  end
+
+  // SLOT READY
+  // A line is settled when its syndrome result is in and, if it went to the corrector, its verdict is in
+  // and a correctable line's markers have left both queues.
+  logic [5:0] slot_ready;
+  logic [2:0] pick_slot;
+
+  always_comb begin
+    for (int s = 0; s < 6; s++) begin
+      logic [7:0] sent;
+      logic [7:0] settled;
+      sent = syn_nonzero_line[s] & ~failed[s];
+      settled = syn_seen[s] & (~sent | (verdict_seen[s] & (uncorrectable[s] | (cw_landed[s] & acc_landed[s]))));
+      slot_ready[s] = active[s] && !reported[s] && !slot_clear[s] && fly_done[s] && (&settled);
+    end
+    pick_slot = 3'd0;
+    for (int s = 5; s >= 0; s--) begin
+      if (slot_ready[s]) begin
+        pick_slot = 3'(s);
+      end
+    end
+  end
+
+  // SNAPSHOT OF THE PICKED SLOT
+  logic [7:0]  snap_uncorrectable;
+  logic [7:0]  snap_failed;
+  logic [7:0]  snap_corrected;
+  logic [31:0] snap_counts;
+  logic        snap_fly_nonzero;
+  logic [7:0]  snap_lost_mask;
+
+  logic [7:0]  pick_sent;
+  logic [7:0]  pick_corrected;
+  logic [31:0] pick_counts;
+
+  // Counts of lines that were not corrected in this stripe are stale, so they are cleared here.
+  always_comb begin
+    pick_sent = syn_nonzero_line[pick_slot] & ~failed[pick_slot];
+    pick_corrected = pick_sent & ~uncorrectable[pick_slot];
+    for (int l = 0; l < 8; l++) begin
+      pick_counts[4 * l +: 4] = pick_corrected[l] ? counts[pick_slot][4 * l +: 4] : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_state == ENGINE_IDLE) begin
+      engine_slot <= pick_slot;
+      snap_uncorrectable <= pick_sent & uncorrectable[pick_slot];
+      snap_failed <= failed[pick_slot];
+      snap_corrected <= pick_corrected;
+      snap_counts <= pick_counts;
+      snap_fly_nonzero <= fly_nonzero[pick_slot];
+      snap_lost_mask <= slot_lost_mask[8 * pick_slot +: 8];
+    end
+  end
+
+  // DECISION
+  logic [7:0] lost;
+  logic [3:0] lost_count;
+  logic [2:0] lost_line;
+  logic       framing;
+  logic [2:0] framing_line;
+  logic [7:0] drift;
+  logic [7:0] retire_due;
+  logic       retire_due_any;
+  logic [2:0] retire_due_line;
+  logic [7:0] lost_onehot;
+
+  always_comb begin
+    lost = snap_uncorrectable | snap_failed;
+    lost_count = '0;
+    lost_line = '0;
+    framing = 1'b0;
+    framing_line = '0;
+    drift = '0;
+    retire_due = '0;
+    retire_due_any = 1'b0;
+    retire_due_line = '0;
+    for (int l = 0; l < 8; l++) begin
+      lost_count = lost_count + {3'd0, lost[l]};
+      drift[l] = snap_corrected[l] && (drift_threshold != 4'd0) && (snap_counts[4 * l +: 4] >= drift_threshold);
+      retire_due[l] = snap_corrected[l] && (retire_threshold != 4'd0) && (snap_counts[4 * l +: 4] >= retire_threshold);
+    end
+    for (int l = 7; l >= 0; l--) begin
+      if (lost[l]) begin
+        lost_line = 3'(l);
+      end
+      if (retire_due[l]) begin
+        retire_due_any = 1'b1;
+        retire_due_line = 3'(l);
+      end
+    end
+    for (int n = 3; n >= 0; n--) begin
+      if (snap_uncorrectable[2 * n] && snap_uncorrectable[2 * n + 1]) begin
+        framing = 1'b1;
+        framing_line = 3'(2 * n);
+      end
+    end
+    lost_onehot = 8'd1 << lost_line;
+  end
+
+  // RESIDUE READS
+  // Each request goes to both accumulators, which may answer in different cycles. Up to CREDITS words
+  // are in flight or waiting in the two answer queues, so the queues never overflow.
+  logic [4:0]  request_beat;
+  logic [2:0]  outstanding;
+  logic        request_go;
+  logic        want_requests;
+  logic [1:0][1:0] answer_write;
+  logic [1:0][1:0] answer_read;
+  logic [1:0][2:0] answer_count;
+  logic [1:0][3:0][31:0] answer_data;
+  logic        answer_both;
+  logic [31:0] answer_word;
+  logic        answer_pop;
+  logic [4:0]  answer_beat;
+  logic        residue_nonzero;
+
+  assign want_requests = (engine_state == ENGINE_CHECK) || (engine_state == ENGINE_PATCH);
+  assign res_req_valid = want_requests && (request_beat != 5'd20) && (outstanding != 3'(CREDITS))
+                         && (&res_req_ready);
+  assign request_go = res_req_valid;
+  assign res_req_slot = engine_slot;
+  assign res_req_beat = request_beat;
+
+  for (genvar k = 0; k < 2; k++) begin : g_answer
+    always_ff @(posedge clk) begin
+      if (res_valid[k]) begin
+        answer_data[k][answer_write[k]] <= res_data[32 * k +: 32];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        answer_write[k] <= '0;
+        answer_read[k] <= '0;
+        answer_count[k] <= '0;
+      end else begin
+        if (res_valid[k]) begin
+          answer_write[k] <= answer_write[k] + 1'b1;
+        end
+        if (answer_pop) begin
+          answer_read[k] <= answer_read[k] + 1'b1;
+        end
+        if (res_valid[k] && !answer_pop) begin
+          answer_count[k] <= answer_count[k] + 1'b1;
+        end else if (answer_pop && !res_valid[k]) begin
+          answer_count[k] <= answer_count[k] - 1'b1;
+        end
+      end
+    end
+  end
+
+  assign answer_both = (answer_count[0] != 3'd0) && (answer_count[1] != 3'd0);
+  assign answer_word = answer_data[0][answer_read[0]] ^ answer_data[1][answer_read[1]];
+
+  always_comb begin
+    case (engine_state)
+      ENGINE_CHECK,
+      ENGINE_DRAIN: answer_pop = answer_both;
+      ENGINE_PATCH: answer_pop = answer_both && ((answer_word == 32'd0) || rb_patch_ready);
+      default:      answer_pop = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+    end else if (request_go && !answer_pop) begin
+      outstanding <= outstanding + 1'b1;
+    end else if (answer_pop && !request_go) begin
+      outstanding <= outstanding - 1'b1;
+    end
+  end
+
+  // REBUILD PATCHES
+  // A zero residue word changes nothing, so it is not sent.
+  assign rb_patch_valid = ((engine_state == ENGINE_PATCH) && answer_both && (answer_word != 32'd0))
+                          || (engine_state == ENGINE_MARK);
+  assign rb_patch_mark = (engine_state == ENGINE_MARK);
+  assign rb_patch_tag = {engine_slot, outcome_lost_line};
+  assign rb_patch_beat = answer_beat;
+  assign rb_patch_mask = answer_word;
+
+  // ENGINE
+  logic engine_abort;
+  logic rebuilt_landed;
+
+  assign engine_abort = slot_clear[engine_slot];
+  assign rebuilt_landed = cw_landed[engine_slot][outcome_lost_line];
+  assign report_taken = (engine_state == ENGINE_REPORT) && outcome_ready;
+  assign outcome_valid = (engine_state == ENGINE_REPORT);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_state <= ENGINE_IDLE;
+      request_beat <= '0;
+      answer_beat <= '0;
+      residue_nonzero <= 1'b0;
+    end else begin
+      if (request_go) begin
+        request_beat <= request_beat + 1'b1;
+      end
+      if (answer_pop) begin
+        answer_beat <= answer_beat + 1'b1;
+        residue_nonzero <= residue_nonzero || (answer_word != 32'd0);
+      end
+      if (engine_state != ENGINE_IDLE && engine_state != ENGINE_DRAIN && engine_abort) begin
+        engine_state <= ENGINE_DRAIN;
+      end else begin
+        case (engine_state)
+          ENGINE_IDLE: begin
+            request_beat <= '0;
+            answer_beat <= '0;
+            residue_nonzero <= 1'b0;
+            if (|slot_ready) begin
+              engine_state <= ENGINE_DECIDE;
+            end
+          end
+          ENGINE_DECIDE: begin
+            if (framing || lost_count > 4'd1) begin
+              engine_state <= ENGINE_REPORT;
+            end else if (lost_count == 4'd1) begin
+              engine_state <= ENGINE_PATCH;
+            end else if (|snap_corrected) begin
+              engine_state <= ENGINE_CHECK;
+            end else begin
+              engine_state <= ENGINE_REPORT;
+            end
+          end
+          ENGINE_CHECK: begin
+            if (answer_pop && answer_beat == 5'd19) begin
+              engine_state <= ENGINE_REPORT;
+            end
+          end
+          ENGINE_PATCH: begin
+            if (answer_pop && answer_beat == 5'd19) begin
+              engine_state <= ENGINE_MARK;
+            end
+          end
+          ENGINE_MARK: begin
+            if (rb_patch_ready) begin
+              engine_state <= ENGINE_LANDED;
+            end
+          end
+          ENGINE_LANDED: begin
+            if (rebuilt_landed) begin
+              engine_state <= ENGINE_REPORT;
+            end
+          end
+          ENGINE_REPORT: begin
+            if (outcome_ready) begin
+              engine_state <= ENGINE_IDLE;
+            end
+          end
+          default: begin
+            if (outstanding == 3'd0) begin
+              engine_state <= ENGINE_IDLE;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // OUTCOME FIELDS
+  // Set when the slot is decided. A residue check that finds a nonzero word turns a corrected stripe
+  // into a parity mismatch, with no writes and no retirement.
+  logic check_failed;
+
+  assign check_failed = (engine_state == ENGINE_CHECK) && answer_pop && (answer_beat == 5'd19)
+                        && (residue_nonzero || (answer_word != 32'd0));
+
+  always_ff @(posedge clk) begin
+    if (engine_state == ENGINE_DECIDE) begin
+      outcome_slot <= engine_slot;
+      outcome_lost_count <= lost_count;
+      outcome_counts <= snap_counts;
+      outcome_uncorrectable <= snap_uncorrectable;
+      outcome_lost_line <= framing ? framing_line : lost_line;
+      outcome_write_mask <= '0;
+      outcome_retire_valid <= 1'b0;
+      outcome_retire_line <= retire_due_line;
+      if (framing) begin
+        outcome_kind <= pawnee_pkg::OUTCOME_FRAMING;
+      end else if (lost_count > 4'd1) begin
+        outcome_kind <= pawnee_pkg::OUTCOME_STRIPE_LOST;
+      end else if (lost_count == 4'd1) begin
+        outcome_kind <= pawnee_pkg::OUTCOME_REBUILT;
+        outcome_write_mask <= drift | lost_onehot;
+        if (snap_uncorrectable[lost_line] && snap_lost_mask[lost_line]) begin
+          outcome_retire_valid <= 1'b1;
+          outcome_retire_line <= lost_line;
+        end else begin
+          outcome_retire_valid <= retire_due_any;
+        end
+      end else if (|snap_corrected) begin
+        outcome_kind <= pawnee_pkg::OUTCOME_CORRECTED;
+        outcome_write_mask <= drift;
+        outcome_retire_valid <= retire_due_any;
+      end else if (snap_fly_nonzero) begin
+        outcome_kind <= pawnee_pkg::OUTCOME_PARITY_MISMATCH;
+      end else begin
+        outcome_kind <= pawnee_pkg::OUTCOME_CLEAN;
+      end
+    end else if (check_failed) begin
+      outcome_kind <= pawnee_pkg::OUTCOME_PARITY_MISMATCH;
+      outcome_write_mask <= '0;
+      outcome_retire_valid <= 1'b0;
+    end
+  end
+
+endmodule
