@@ -1,0 +1,110 @@
+include = "signoff/pawnee_ras.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+# The kit's Liberty and LEF serve. The behavioural models are our own, because the kit's fakeram model ORs writes
+# and the 64x28 and register-file models do not match their macros.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 14 chains after floorplan; in the RTL scan_in is unread and scan_out is tied low"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "APB4 protection attributes are accepted and ignored, as the interface specification states"
+
+# RESET CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "por_n", "apb_rst_n", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3"]
+reason = "asynchronous reset inputs, each asserted at once and released through its domain's reset synchronizer"
+
+# RECEIVE CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx*/wr_gray*"]
+to = ["u_rx*/g_wr_sync*stage1*"]
+reason = "Gray write pointer into core_clk; one bit changes per write, bounded to 700 ps"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx*/rd_gray*"]
+to = ["u_rx*/g_rd_sync*stage1*"]
+reason = "Gray read pointer into rx_clkN; one bit changes per read, bounded to 700 ps"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx*/rx_clear*", "u_rx*/rx_dropping*", "u_rx*/rx_overflow*"]
+reason = "receive status levels (clear done, dropping, overflow) into core_clk, each held for many cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx*/flush_q*"]
+reason = "flush request level into rx_clkN, held until the core sees the clear"
+
+[[crossing]]
+scheme = "synchroniser"
+to = ["u_rx*/u_core_seen/stage1*", "u_rx*/u_rx_seen/stage1*"]
+from = ["*rst_n*"]
+reason = "reset state of each side of an elastic buffer as seen by the other, so that the buffer is cleared while either domain is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx*/buffer*"]
+reason = "elastic buffer words, read in core_clk only after the synchronized Gray write pointer shows them written"
+
+# APB CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+to = ["u_apb/u_request_sync/stage1*", "u_apb/u_ack_sync/stage1*"]
+from = ["u_apb/*"]
+reason = "APB request and acknowledge toggles between apb_clk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb/held_addr*", "u_apb/held_wdata*", "u_apb/read_data*"]
+reason = "APB address, write data and read data, held from before their toggle until it has been acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+to = ["u_apb/u_irq_sync/stage1*"]
+from = ["u_apb/*"]
+reason = "interrupt level into apb_clk ahead of the ras_irq register"
