@@ -14,3 +14,20 @@ signoff-early: build/flow/3_place.odb
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+
+# CROSSING BOUNDS
+# sdc-check-fault drops the write pointer bounds from a copy of func.sdc, and the check must then fail on them.
+SDC_CHECK_DB ?= build/flow/3_place.odb
+SDC_CHECK = openroad -no_init -no_splash -threads 4 -exit tests/sdc/crossing_bounds.tcl
+
+.PHONY: sdc-check sdc-check-fault
+
+sdc-check: $(SDC_CHECK_DB)
+	SDC_CHECK_DB=$(SDC_CHECK_DB) SDC_CHECK_SDC=constraints/func.sdc $(SDC_CHECK)
+
+sdc-check-fault: $(SDC_CHECK_DB)
+	@mkdir -p build/sdc
+	grep -v 'g_wr_sync\*stage1\*\]$$' constraints/func.sdc > build/sdc/func_fault.sdc
+	SDC_CHECK_DB=$(SDC_CHECK_DB) SDC_CHECK_SDC=build/sdc/func_fault.sdc $(SDC_CHECK) > build/sdc/fault.log 2>&1; \
+	status=$$?; tail -3 build/sdc/fault.log; \
+	test $$status -ne 0 && grep -q '^unbounded: rx_clk0 to core_clk at u_rx0/g_wr_sync' build/sdc/fault.log
