@@ -1,0 +1,188 @@
+// Circular event log of 32 events, two SRAM entries each.
+module error_log (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // scrub controller events
+  input  logic        sc_ev_valid,
+  output logic        sc_ev_ready,
+  input  logic [3:0]  sc_ev_kind,
+  input  logic [2:0]  sc_ev_line,
+  input  logic [4:0]  sc_ev_count,
+  input  logic [31:0] sc_ev_stripe,
+  input  logic [7:0]  sc_ev_pass,
+  input  logic [2:0]  sc_ev_slot,
+
+  // rewrite unit events
+  input  logic        rw_ev_valid,
+  output logic        rw_ev_ready,
+  input  logic [3:0]  rw_ev_kind,
+  input  logic [2:0]  rw_ev_line,
+  input  logic [31:0] rw_ev_stripe,
+  input  logic [2:0]  rw_ev_slot,
+
+  // indirect access
+  input  logic        log_req_valid,
+  output logic        log_req_ready,
+  input  logic        log_req_write,
+  input  logic [5:0]  log_req_addr,
+  input  logic [27:0] log_req_wdata,
+  output logic        log_rsp_valid,
+  output logic [27:0] log_rsp_rdata,
+
+  // head, tail and count
+  input  logic        head_we,
+  input  logic [4:0]  head_wdata,
+  output logic [4:0]  log_head,
+  output logic [4:0]  log_tail,
+  output logic [5:0]  log_count,
+  output logic        log_full,
+  output logic        dropped
+);
+
+  // ARBITER
+  // The two sources alternate when both are waiting.
+  logic        hold_valid;
+  logic        hold_second;
+  logic [4:0]  hold_index;
+  logic [27:0] hold_entry0;
+  logic [27:0] hold_entry1;
+  logic        prefer_rewrite;
+  logic        pick_rewrite;
+  logic        accept;
+
+  assign pick_rewrite = rw_ev_valid & (prefer_rewrite | !sc_ev_valid);
+  assign sc_ev_ready  = !hold_valid & !pick_rewrite;
+  assign rw_ev_ready  = !hold_valid & pick_rewrite;
+  assign accept       = !hold_valid & (sc_ev_valid | rw_ev_valid);
+
+  logic [3:0]  in_kind;
+  logic [2:0]  in_line;
+  logic [4:0]  in_count;
+  logic [31:0] in_stripe;
+  logic [7:0]  in_pass;
+  logic [2:0]  in_slot;
+
+  always_comb begin
+    if (pick_rewrite) begin
+      in_kind   = rw_ev_kind;
+      in_line   = rw_ev_line;
+      in_count  = 5'd0;
+      in_stripe = rw_ev_stripe;
+      in_pass   = 8'd0;
+      in_slot   = rw_ev_slot;
+    end else begin
+      in_kind   = sc_ev_kind;
+      in_line   = sc_ev_line;
+      in_count  = sc_ev_count;
+      in_stripe = sc_ev_stripe;
+      in_pass   = sc_ev_pass;
+      in_slot   = sc_ev_slot;
+    end
+  end
+
+  // POINTERS
+  // An accepted event takes its index at once, so COUNT includes it before both entries are written.
+  logic [4:0] tail_next;
+  logic       store;
+
+  assign log_full  = (log_count == 6'd32);
+  assign store     = accept & !log_full;
+  assign tail_next = log_tail + {4'd0, store};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      log_head       <= 5'd0;
+      log_tail       <= 5'd0;
+      log_count      <= 6'd0;
+      dropped        <= 1'b0;
+      prefer_rewrite <= 1'b0;
+    end else begin
+      log_tail <= tail_next;
+      dropped  <= accept & log_full;
+      if (accept) begin
+        prefer_rewrite <= !pick_rewrite;
+      end
+      // Writing HEAD sets COUNT from the distance to TAIL, so HEAD = TAIL empties the log
+      if (head_we) begin
+        log_head  <= head_wdata;
+        log_count <= {1'b0, tail_next - head_wdata};
+      end else begin
+        log_count <= log_count + {5'd0, store};
+      end
+    end
+  end
+
+  // ENTRY WRITES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid  <= 1'b0;
+      hold_second <= 1'b0;
+    end else if (store) begin
+      hold_valid  <= 1'b1;
+      hold_second <= 1'b0;
+    end else if (hold_valid) begin
+      hold_second <= !hold_second;
+      hold_valid  <= !hold_second;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store) begin
+      hold_index  <= log_tail;
+      hold_entry0 <= {in_kind, in_line, in_count, in_stripe[31:16]};
+      hold_entry1 <= {in_pass, in_slot, 1'b0, in_stripe[15:0]};
+    end
+  end
+
+  // MEMORY PORT
+  // Software accesses wait until both entries of an accepted event are written.
+  logic        mem_ce;
+  logic        mem_we;
+  logic [5:0]  mem_addr;
+  logic [27:0] mem_wdata;
+  logic [27:0] mem_rdata;
+  logic        read_pending;
+
+  assign log_req_ready = !hold_valid & !read_pending;
+
+  always_comb begin
+    if (hold_valid) begin
+      mem_ce    = 1'b1;
+      mem_we    = 1'b1;
+      mem_addr  = {hold_index, hold_second};
+      mem_wdata = hold_second ? hold_entry1 : hold_entry0;
+    end else begin
+      mem_ce    = log_req_valid & !read_pending;
+      mem_we    = log_req_write;
+      mem_addr  = log_req_addr;
+      mem_wdata = log_req_wdata;
+    end
+  end
+
+  sram_log u_macro (
+    .clk   (clk),
+    .ce    (mem_ce),
+    .we    (mem_we),
+    .addr  (mem_addr),
+    .wdata (mem_wdata),
+    .rdata (mem_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending  <= 1'b0;
+      log_rsp_valid <= 1'b0;
+    end else begin
+      read_pending  <= log_req_valid & log_req_ready & !log_req_write;
+      log_rsp_valid <= read_pending | (log_req_valid & log_req_ready & log_req_write);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      log_rsp_rdata <= mem_rdata;
+    end
+  end
+
+endmodule
