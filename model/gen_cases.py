@@ -37,7 +37,7 @@ def received_words(rng):
 def syndrome_lines(rng):
     lines = []
     for word in received_words(rng):
-        lines.append(f"{bch.packed_syndromes(word):020x}{word:0160x}\n")
+        lines.append(f"1{bch.packed_syndromes(word):020x}{word:0160x}\n")
     return lines
 
 
@@ -46,7 +46,7 @@ def encoder_lines(rng):
     lines = []
     for message in messages:
         word = message | (rng.getrandbits(bch.PARITY_BITS) << bch.K)
-        lines.append(f"{bch.parity(message):020x}{word:0160x}\n")
+        lines.append(f"1{bch.parity(message):020x}{word:0160x}\n")
     return lines
 
 
@@ -96,8 +96,8 @@ def corrector_lines(rng):
 
 
 FILES = {
-    "syndrome.hex": ("// {syndromes[79:0], codeword[639:0]}\n", syndrome_lines, 1),
-    "encoder.hex": ("// {parity[79:0], word[639:0]}, parity of the message bits of word\n", encoder_lines, 2),
+    "syndrome.hex": ("// {4'h1, syndromes[79:0], codeword[639:0]}\n", syndrome_lines, 1),
+    "encoder.hex": ("// {4'h1, parity[79:0], word[639:0]}, parity of the message bits of word\n", encoder_lines, 2),
     "corrector.hex": (
         "// {8 x {beat[7:0], mask[31:0]}, 4'h1, flags {taken, uncorrectable}, patches[3:0], count[3:0], syndromes[79:0]}\n",
         corrector_lines,
@@ -111,11 +111,32 @@ def contents(name):
     return HEADER + legend + "".join(make_lines(random.Random(seed)))
 
 
+def flip_digit(line, index):
+    return line[:index] + f"{int(line[index], 16) ^ 1:x}" + line[index + 1:]
+
+
+def corrupt(folder):
+    """Flips one expected bit in each vector file of folder, for the benches' fault test."""
+    for name, index, wanted in (("syndrome.hex", 20, None), ("encoder.hex", 20, None), ("corrector.hex", 79, 82)):
+        path = folder / name
+        lines = path.read_text().splitlines(keepends=True)
+        for n, line in enumerate(lines):
+            if line.startswith("//") or (wanted is not None and line[wanted] == "0"):
+                continue
+            lines[n] = flip_digit(line, index)
+            break
+        path.write_text("".join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=pathlib.Path, default=DEFAULT_OUT)
     parser.add_argument("--check", action="store_true", help="compare with the files in --out")
+    parser.add_argument("--corrupt", type=pathlib.Path, help="flip one expected bit in each file of this folder")
     args = parser.parse_args()
+    if args.corrupt:
+        corrupt(args.corrupt)
+        return 0
     stale = []
     for name in FILES:
         path = args.out / name
