@@ -48,7 +48,8 @@ Clocks and resets
 
 Every reset is asynchronous and active low. por_n must be asserted at power-up until core_clk runs, and it may be
 driven from the same power-on source as core_rst_n. core_rst_n alone can be used at any time, for example to recover
-the engine, and lets a WRITE_LINE in progress finish. apb_rst_n and each rx_rst_nN can be asserted alone.
+the engine, and lets a WRITE_LINE in progress finish. apb_rst_n and each rx_rst_nN can be asserted alone. Every reset must be held
+asserted for at least three cycles of each clock that it reaches, so that the other side of each crossing sees it.
 
 In scan shift (``shift``) scan_clk at 5 ns drives all six clock pins, scan_en is 1 and the resets are held released.
 The block has 14 chains on scan_in[13:0] and scan_out[13:0].

@@ -217,8 +217,10 @@ Sizes and margins
   run records).
 - Receive latency, from the rx_clk edge that launches the latest channel's beat to the core_clk edge that loads the
   aligned word: 1,250 ps to the pin register, 1,250 ps to the buffer write and pointer update, up to 700 ps to the
-  first synchronizer flop and up to one core period to its edge, one period for the second stage, one for the deskew
-  pop and one for the registered common read enable. That is about 6.9 ns, or 7.4 core cycles, against 9 (8.47 ns).
+  first synchronizer flop and up to one core period to its edge, one period for the second stage and one for the
+  deskew pop. That is about 6.0 ns, or 6.4 core cycles, against 9 (8.47 ns). The common read enable is left
+  unregistered, because it needs the same cycle's occupancy of all four buffers anyway. Registering it would add one
+  cycle (7.4) and is the fallback if the enable misses timing across the strip.
 - Host-write check. Six 32-bit compares and an OR lie between the request register and the answer register, one cycle.
 - Core paths. 941 ps less 30 ps of uncertainty, up to 80 ps of skew and 5% late derate on data and clock leave about
   780 ps of logic and wire. At 15 to 30 ps a gate, long paths are limited by wire.
