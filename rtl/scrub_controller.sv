@@ -253,6 +253,7 @@ module scrub_controller
   logic        walk_write;
   logic        walk_exit;
   logic        apb_cursor_req;
+  logic        apb_cursor_rd1;
 
   assign scan_in_range = (cfg_region_first <= cfg_region_last)
                        ? (scan_addr >= cfg_region_first) & (scan_addr <= cfg_region_last)
@@ -341,7 +342,7 @@ module scrub_controller
         rd1_region <= scan_addr;
         c2_valid   <= rd1_valid;
         c2_region  <= rd1_region;
-        if (rd1_valid) begin
+        if (rd1_valid | apb_cursor_rd1) begin
           c2_data <= cur_rdata;
         end
         if (walk_read) begin
@@ -401,13 +402,10 @@ module scrub_controller
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fe_alloc) begin
-      lock_alloc_slot    <= pend_first;
-      lock_alloc_stripe  <= st_stripe[pend_first];
-      lock_alloc_rebuild <= st_rebuild[pend_first];
-    end
-  end
+  // The slot, loaded at the same edge, holds these fields while the allocation is presented
+  assign lock_alloc_slot    = fe_slot;
+  assign lock_alloc_stripe  = st_stripe[fe_slot];
+  assign lock_alloc_rebuild = st_rebuild[fe_slot];
 
   // ======================================================================
   // CURSOR MEMORY
@@ -471,6 +469,7 @@ module scrub_controller
   logic        oc_map_write;
   logic        oc_map_way;
   logic [63:0] oc_map_entry;
+  logic        oc_retire_write;
 
   assign map_free    = (map_owner == MO_NONE);
   assign init_ready  = init_pending & (fe_state != FE_SCAN) & (fe_state != FE_LOOK) & !apb_busy;
@@ -609,7 +608,6 @@ module scrub_controller
   // ======================================================================
   // INDIRECT ACCESS FROM APB
   // ======================================================================
-  logic apb_cursor_rd1;
   logic apb_map_done;
 
   assign mem_req_ready = apb_cursor_go | grant_apb;
@@ -633,13 +631,17 @@ module scrub_controller
     end
   end
 
+  // Both sources hold their value in the response cycle: the walk reloads c2_data only a
+  // cycle later, and way_q only after a new map read.
+  logic apb_rsp_map;
+
   always_ff @(posedge clk) begin
-    if (apb_cursor_rd1) begin
-      mem_rsp_rdata <= {30'd0, cur_rdata};
-    end else if (apb_map_done) begin
-      mem_rsp_rdata <= way_q[apb_map_sel];
+    if (mem_req_ready) begin
+      apb_rsp_map <= (mem_req_sel != 2'd0);
     end
   end
+
+  assign mem_rsp_rdata = apb_rsp_map ? way_q[apb_map_sel] : {30'd0, c2_data};
 
   // ======================================================================
   // RECEIVE QUEUE AND STREAM TAGGING
@@ -852,7 +854,6 @@ module scrub_controller
   logic [7:0]  oc_write_mask;
   logic        oc_retire;
   logic [2:0]  oc_retire_line;
-  logic [7:0]  oc_pass;
   logic [2:0]  oc_line;
   logic        oc_line_sent;
   logic        oc_overflow;
@@ -869,7 +870,8 @@ module scrub_controller
   assign outcome_ready = (oc_state == OC_IDLE) & !drain_busy;
   assign oc_accept     = outcome_valid & outcome_ready;
 
-  // Map update decision for the outcome, from the registered ways
+  // Map update decision for the outcome, from the registered ways. way_q holds through the
+  // write cycle, so the new entry is formed there and not registered.
   logic [7:0]  lost_bits;
   logic        way0_free;
   logic        way1_free;
@@ -890,6 +892,9 @@ module scrub_controller
   assign spare_full = (cfg_spare_next == cfg_spare_limit);
   assign ovf_lost   = (lost_bits != 8'd0) & !map_room;
   assign ovf_retire = oc_retire & (!map_room | map_base[30] | spare_full);
+  assign oc_retire_write = (oc_state == OC_RMAPWR);
+  assign oc_map_entry = oc_retire_write ? {map_base[63:31], 1'b1, oc_retire_line, oc_spare}
+                                        : {map_base[63:39], map_base[38:31] | lost_bits, map_base[30:0]};
 
   always_comb begin
     first_lost = 3'd0;
@@ -970,7 +975,14 @@ module scrub_controller
     end
   end
 
-  assign spare_next_inc = (oc_state == OC_COPY) & job_ready;
+  // SPARE_NEXT is read again only at a later outcome, so its increment is registered
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_next_inc <= 1'b0;
+    end else begin
+      spare_next_inc <= (oc_state == OC_COPY) & job_ready;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1028,7 +1040,6 @@ module scrub_controller
           if (mp_rd2) begin
             oc_map_write <= map_room & ((lost_bits != 8'd0) | (oc_retire & !ovf_retire));
             oc_map_way   <= map_hit ? map_hit1 & !map_hit0 : !way0_free;
-            oc_map_entry <= {map_base[63:39], map_base[38:31] | lost_bits, map_base[30:0]};
             oc_overflow  <= ovf_lost | ovf_retire;
             oc_retire_go <= oc_retire & !ovf_retire;
             oc_spare     <= cfg_spare_next;
@@ -1088,7 +1099,6 @@ module scrub_controller
             oc_map_write <= map_room;
             oc_retire_ok <= map_room;
             oc_map_way   <= map_hit ? map_hit1 & !map_hit0 : !way0_free;
-            oc_map_entry <= {map_base[63:31], 1'b1, oc_retire_line, oc_spare};
             oc_state     <= OC_RMAPWR;
           end
         end
@@ -1119,7 +1129,6 @@ module scrub_controller
       oc_retire      <= outcome_retire_valid & (outcome_kind != OUTCOME_FRAMING);
       oc_retire_line <= outcome_retire_line;
       oc_stripe      <= st_stripe[outcome_slot];
-      oc_pass        <= st_pass[outcome_slot];
     end
   end
 
@@ -1160,36 +1169,41 @@ module scrub_controller
     end
   end
 
+  logic [2:0] ev_source_slot;
+
+  always_comb begin
+    if (cause_valid) begin
+      ev_source_slot = cause_slot;
+    end else if (abort_pend != 6'd0) begin
+      ev_source_slot = abort_first;
+    end else if (skip_pend != 6'd0) begin
+      ev_source_slot = skip_first;
+    end else begin
+      ev_source_slot = oc_slot;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (ev_load) begin
+      ev_slot   <= ev_source_slot;
+      ev_stripe <= st_stripe[ev_source_slot];
+      ev_pass   <= st_pass[ev_source_slot];
       if (cause_valid) begin
-        ev_kind   <= cause_kind;
-        ev_line   <= 3'd0;
-        ev_count  <= cause_count;
-        ev_slot   <= cause_slot;
-        ev_stripe <= st_stripe[cause_slot];
-        ev_pass   <= st_pass[cause_slot];
+        ev_kind  <= cause_kind;
+        ev_line  <= 3'd0;
+        ev_count <= cause_count;
       end else if (abort_pend != 6'd0) begin
-        ev_kind   <= EV_ABORT;
-        ev_line   <= 3'd0;
-        ev_count  <= 5'd0;
-        ev_slot   <= abort_first;
-        ev_stripe <= st_stripe[abort_first];
-        ev_pass   <= st_pass[abort_first];
+        ev_kind  <= EV_ABORT;
+        ev_line  <= 3'd0;
+        ev_count <= 5'd0;
       end else if (skip_pend != 6'd0) begin
-        ev_kind   <= EV_OVERWRITE_SKIP;
-        ev_line   <= 3'd0;
-        ev_count  <= 5'd0;
-        ev_slot   <= skip_first;
-        ev_stripe <= st_stripe[skip_first];
-        ev_pass   <= st_pass[skip_first];
+        ev_kind  <= EV_OVERWRITE_SKIP;
+        ev_line  <= 3'd0;
+        ev_count <= 5'd0;
       end else begin
-        ev_kind   <= oc_ev_kind;
-        ev_line   <= oc_ev_line;
-        ev_count  <= oc_ev_count;
-        ev_slot   <= oc_slot;
-        ev_stripe <= oc_stripe;
-        ev_pass   <= oc_pass;
+        ev_kind  <= oc_ev_kind;
+        ev_line  <= oc_ev_line;
+        ev_count <= oc_ev_count;
       end
     end
   end
