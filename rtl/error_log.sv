@@ -40,6 +40,25 @@ module error_log (
   output logic        dropped
 );
 
+  // INPUT REGISTERS
+  // The log sits at the far end of the block, so each source is registered on arrival and its
+  // ready comes from a flop.
+  logic        sc_held;
+  logic [3:0]  sc_kind;
+  logic [2:0]  sc_line;
+  logic [4:0]  sc_count;
+  logic [31:0] sc_stripe;
+  logic [7:0]  sc_pass;
+  logic [2:0]  sc_slot;
+  logic        rw_held;
+  logic [3:0]  rw_kind;
+  logic [2:0]  rw_line;
+  logic [31:0] rw_stripe;
+  logic [2:0]  rw_slot;
+
+  assign sc_ev_ready = !sc_held;
+  assign rw_ev_ready = !rw_held;
+
   // ARBITER
   // The two sources alternate when both are waiting.
   logic        hold_valid;
@@ -51,10 +70,43 @@ module error_log (
   logic        pick_rewrite;
   logic        accept;
 
-  assign pick_rewrite = rw_ev_valid & (prefer_rewrite | !sc_ev_valid);
-  assign sc_ev_ready  = !hold_valid & !pick_rewrite;
-  assign rw_ev_ready  = !hold_valid & pick_rewrite;
-  assign accept       = !hold_valid & (sc_ev_valid | rw_ev_valid);
+  assign pick_rewrite = rw_held & (prefer_rewrite | !sc_held);
+  assign accept       = !hold_valid & (sc_held | rw_held);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sc_held <= 1'b0;
+      rw_held <= 1'b0;
+    end else begin
+      if (sc_ev_valid & !sc_held) begin
+        sc_held <= 1'b1;
+      end else if (accept & !pick_rewrite) begin
+        sc_held <= 1'b0;
+      end
+      if (rw_ev_valid & !rw_held) begin
+        rw_held <= 1'b1;
+      end else if (accept & pick_rewrite) begin
+        rw_held <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sc_ev_valid & !sc_held) begin
+      sc_kind   <= sc_ev_kind;
+      sc_line   <= sc_ev_line;
+      sc_count  <= sc_ev_count;
+      sc_stripe <= sc_ev_stripe;
+      sc_pass   <= sc_ev_pass;
+      sc_slot   <= sc_ev_slot;
+    end
+    if (rw_ev_valid & !rw_held) begin
+      rw_kind   <= rw_ev_kind;
+      rw_line   <= rw_ev_line;
+      rw_stripe <= rw_ev_stripe;
+      rw_slot   <= rw_ev_slot;
+    end
+  end
 
   logic [3:0]  in_kind;
   logic [2:0]  in_line;
@@ -65,19 +117,19 @@ module error_log (
 
   always_comb begin
     if (pick_rewrite) begin
-      in_kind   = rw_ev_kind;
-      in_line   = rw_ev_line;
+      in_kind   = rw_kind;
+      in_line   = rw_line;
       in_count  = 5'd0;
-      in_stripe = rw_ev_stripe;
+      in_stripe = rw_stripe;
       in_pass   = 8'd0;
-      in_slot   = rw_ev_slot;
+      in_slot   = rw_slot;
     end else begin
-      in_kind   = sc_ev_kind;
-      in_line   = sc_ev_line;
-      in_count  = sc_ev_count;
-      in_stripe = sc_ev_stripe;
-      in_pass   = sc_ev_pass;
-      in_slot   = sc_ev_slot;
+      in_kind   = sc_kind;
+      in_line   = sc_line;
+      in_count  = sc_count;
+      in_stripe = sc_stripe;
+      in_pass   = sc_pass;
+      in_slot   = sc_slot;
     end
   end
 
