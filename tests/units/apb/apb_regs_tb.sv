@@ -8,7 +8,8 @@ module apb_regs_tb;
   logic apb_rst_n = 1'b0;
   logic rst_n = 1'b0;
   always #2.5 apb_clk = !apb_clk;
-  always #0.4705 clk = !clk;
+  bit core_clock_runs = 1'b1;
+  always #0.4705 clk = !clk & core_clock_runs;
 
   int errors = 0;
   string test_name;
@@ -198,6 +199,10 @@ module apb_regs_tb;
       spare_next_inc = 1'b0;
       cnt_pulse = '0;
     end
+  endtask
+
+  task automatic wait_cycles_core(input int n);
+    repeat (n) @(posedge clk);
   endtask
 
   task automatic apb_cycles(input int n);
@@ -420,6 +425,46 @@ module apb_regs_tb;
     apb_write(12'h010, 32'd44);
     expect_read(12'h010, 32'd44);
     if (mem_requests != 0) fail("a request cut by the core reset ran later");
+
+    // core reset with core_clk stopped, as at power-up: the APB side alone must answer
+    @(posedge clk);
+    rst_n <= 1'b0;
+    wait_cycles_core(4);
+    core_clock_runs = 1'b0;
+    apb_cycles(4);
+    apb_transfer(1'b0, 12'h010, 32'd0, 4'd0, r, e);
+    if (!e || (r != 32'd0)) fail("read with the core clock stopped in reset");
+    apb_transfer(1'b1, 12'h010, 32'd50, 4'hF, r, e);
+    if (!e) fail("write with the core clock stopped in reset without PSLVERR");
+    // the clock returns together with the release: the refused write must not run now
+    core_clock_runs = 1'b1;
+    rst_n = 1'b1;
+    apb_cycles(4);
+    expect_read(12'h010, 32'd8);
+
+    // an access in flight when the core reset asserts and the clock stops
+    apb_write(12'h010, 32'd44);
+    responder_hold = 1'b1;
+    fork
+      begin
+        apb_transfer(1'b1, 12'h08C, 32'd1, 4'hF, r, e);
+        if (!e) fail("access cut by a core reset with the clock stopped completed without PSLVERR");
+      end
+      begin
+        apb_cycles(12);
+        @(posedge clk);
+        rst_n <= 1'b0;
+        wait_cycles_core(2);
+        core_clock_runs = 1'b0;
+        apb_cycles(12);
+        core_clock_runs = 1'b1;
+        wait_cycles_core(4);
+        @(posedge clk);
+        rst_n <= 1'b1;
+        responder_hold = 1'b0;
+      end
+    join
+    apb_write(12'h010, 32'd44);
 
     // APB reset alone in mid-transfer: the core keeps its registers
     responder_hold = 1'b1;
