@@ -1,0 +1,51 @@
+BENCH_BUILD := build/bench
+BENCH_TOP := pawnee_ras_tb
+BENCH_JOBS ?= 4
+
+# RTL in design order, bench files and runs, as design.json gives them to signoff
+BENCH_JSON = python3 -c "import json,sys; d=json.load(open('design.json')); print($(1))"
+BENCH_RTL ?= $(shell $(call BENCH_JSON,' '.join(d['files'])))
+BENCH_FILES ?= $(shell $(call BENCH_JSON,' '.join(d['bench']['files'])))
+BENCH_RUNS ?= $(shell $(call BENCH_JSON,'\n'.join(p.replace(' '$(comma)'@') for p in d['bench']['plusargs'])))
+BENCH_MODELS := $(sort $(wildcard tb/models/*.sv))
+BENCH_PERIOD := +period_ns=0.9412
+comma := ,
+
+BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+  -O1 -j $(BENCH_JOBS) --prefix Vbench -o bench -I. -Irtl
+
+.PHONY: bench bench-build bench-one
+
+bench-build:
+	mkdir -p $(BENCH_BUILD)
+	verilator $(BENCH_FLAGS) --Mdir $(BENCH_BUILD)/obj --top-module $(BENCH_TOP) \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 || \
+	  { grep -m5 '%Error' $(BENCH_BUILD)/build.log; exit 1; }
+
+# One run: passes when its last line is BENCH PASS and nothing failed on the way
+define bench_run
+	@name=$$(echo '$(1)' | tr -d '+' | tr '@' ','); \
+	log=$(BENCH_BUILD)/run.$$name.log; \
+	start=$$(date +%s.%N); \
+	$(BENCH_BUILD)/obj/bench +verilator+seed+1 $(subst @, ,$(1)) $(BENCH_PERIOD) > $$log 2>&1; code=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	last=$$(sed -n '/^- .*Verilog \$$finish/q;p' $$log | grep -v -e '^FIGURE ' -e '^- ' | grep -v '^\s*$$' | tail -1); \
+	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $$log; then \
+	  printf 'PASS %-28s %6.1f s  %s\n' "$$name" "$$seconds" "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	else \
+	  printf 'FAIL %-28s %6.1f s  %s\n' "$$name" "$$seconds" "$$(grep -m1 -e 'BENCH FAIL' -e '%Error' $$log || echo "$$last")"; \
+	  touch $(BENCH_BUILD)/failed; \
+	fi
+
+endef
+
+bench: bench-build
+	@rm -f $(BENCH_BUILD)/failed
+	$(foreach run,$(BENCH_RUNS),$(call bench_run,$(run)))
+	@test ! -f $(BENCH_BUILD)/failed
+
+bench-one: bench-build
+	@rm -f $(BENCH_BUILD)/failed
+	$(call bench_run,+test=$(TEST)$(if $(SEED),@+seed=$(SEED)))
+	@test ! -f $(BENCH_BUILD)/failed

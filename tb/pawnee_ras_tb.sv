@@ -1,0 +1,1872 @@
+// Self-checking top-level testbench of Pawnee-RAS, driven and checked at the ports only.
+module pawnee_ras_tb;
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  // REGISTER MAP
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] IRQ_STATUS = 12'h008;
+  localparam logic [11:0] IRQ_ENABLE = 12'h00C;
+  localparam logic [11:0] SETTLE = 12'h010;
+  localparam logic [11:0] READ_TIMEOUT = 12'h014;
+  localparam logic [11:0] THRESHOLDS = 12'h018;
+  localparam logic [11:0] FAILED_DIE = 12'h01C;
+  localparam logic [11:0] REGION_RANGE = 12'h020;
+  localparam logic [11:0] REGION_SIZE = 12'h024;
+  localparam logic [11:0] SPARE_NEXT = 12'h028;
+  localparam logic [11:0] SPARE_LIMIT = 12'h02C;
+  localparam logic [11:0] LOG_HEAD = 12'h030;
+  localparam logic [11:0] LOG_TAIL = 12'h034;
+  localparam logic [11:0] COUNTERS = 12'h040;
+  localparam logic [11:0] MEM_ADDR = 12'h080;
+  localparam logic [11:0] MEM_WDATA_LO = 12'h084;
+  localparam logic [11:0] MEM_WDATA_HI = 12'h088;
+  localparam logic [11:0] MEM_CMD = 12'h08C;
+  localparam logic [11:0] MEM_RDATA_LO = 12'h090;
+  localparam logic [11:0] MEM_RDATA_HI = 12'h094;
+
+  localparam int MEMORY_CURSOR = 0;
+  localparam int MEMORY_WAY0 = 1;
+  localparam int MEMORY_WAY1 = 2;
+  localparam int MEMORY_LOG = 3;
+
+  // COUNTERS AND EVENTS
+  localparam int C_CHECKED = 0;
+  localparam int C_CORRECTED = 1;
+  localparam int C_DRIFT = 2;
+  localparam int C_REBUILDS = 3;
+  localparam int C_MISMATCHES = 4;
+  localparam int C_LOST = 5;
+  localparam int C_FRAMING = 6;
+  localparam int C_RETIREMENTS = 7;
+  localparam int C_OVERFLOWS = 8;
+  localparam int C_COMPARE = 9;
+  localparam int C_TIMEOUTS = 10;
+  localparam int C_ABORTS = 11;
+  localparam int C_OVERWRITES = 12;
+  localparam int C_DROPPED = 13;
+  localparam int COUNTER_COUNT = 14;
+
+  localparam int EV_DRIFT = 1;
+  localparam int EV_REBUILT = 2;
+  localparam int EV_MISMATCH = 3;
+  localparam int EV_LOST = 4;
+  localparam int EV_FRAMING = 5;
+  localparam int EV_RETIRED = 6;
+  localparam int EV_OVERFLOW = 7;
+  localparam int EV_COMPARE = 8;
+  localparam int EV_TIMEOUT = 9;
+  localparam int EV_ABORT = 10;
+  localparam int EV_SKIP = 11;
+  localparam int EV_RX_FAULT = 12;
+
+  // STRIPE OUTCOMES AND LINE STATES
+  localparam int OUT_CLEAN = 0;
+  localparam int OUT_CORRECTED = 1;
+  localparam int OUT_REBUILT = 2;
+  localparam int OUT_MISMATCH = 3;
+  localparam int OUT_LOST = 4;
+  localparam int OUT_FRAMING = 5;
+
+  localparam int LINE_CLEAN = 0;
+  localparam int LINE_CORRECTED = 1;
+  localparam int LINE_UNCORRECTABLE = 2;
+  localparam int LINE_FAILED = 3;
+  localparam int LINE_WRONG = 4;
+
+  // INJECTION KINDS
+  localparam int INJ_NONE = 0;
+  localparam int INJ_ERRORS = 1;         // param: bit errors, 1 to 8
+  localparam int INJ_UNCORRECTABLE = 2;  // param: pattern index (0-7 weight 9, 8-11 weight 12, 12-15 dense)
+  localparam int INJ_ZEROS = 3;
+  localparam int INJ_WRONG = 4;          // another codeword, with param bit errors on top
+
+  localparam int FAULT_NONE = 0;
+  localparam int FAULT_DROP_BEAT = 1;
+  localparam int FAULT_DROP_READ = 2;
+  localparam int FAULT_ONES = 3;
+
+  localparam int STRIPE_BEATS = 40;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  typedef logic [639:0] codeword_t;
+
+  // DUT PORTS
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic por_n = 1'b0;
+  logic apb_clk = 1'b0;
+  logic apb_rst_n = 1'b0;
+  logic rx_clock [4];
+  logic rx_reset_n [4];
+  logic rx_valid [4];
+  logic [31:0] rx_data [4];
+  logic cmd_valid;
+  logic cmd_ready = 1'b0;
+  logic cmd_last;
+  logic [127:0] cmd_data;
+  logic hw_req_valid = 1'b0;
+  logic [31:0] hw_req_stripe = '0;
+  logic hw_rsp_valid;
+  logic hw_rsp_hold;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0] apb_pstrb = '0;
+  logic [2:0] apb_pprot = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic ras_irq;
+  logic scan_en = 1'b0;
+  logic [13:0] scan_in = '0;
+  logic [13:0] scan_out;
+
+  pawnee_ras dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .por_n(por_n),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .rx_clk0(rx_clock[0]),
+    .rx_clk1(rx_clock[1]),
+    .rx_clk2(rx_clock[2]),
+    .rx_clk3(rx_clock[3]),
+    .rx_rst_n0(rx_reset_n[0]),
+    .rx_rst_n1(rx_reset_n[1]),
+    .rx_rst_n2(rx_reset_n[2]),
+    .rx_rst_n3(rx_reset_n[3]),
+    .rx0_valid(rx_valid[0]),
+    .rx1_valid(rx_valid[1]),
+    .rx2_valid(rx_valid[2]),
+    .rx3_valid(rx_valid[3]),
+    .rx0_data(rx_data[0]),
+    .rx1_data(rx_data[1]),
+    .rx2_data(rx_data[2]),
+    .rx3_data(rx_data[3]),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_last(cmd_last),
+    .cmd_data(cmd_data),
+    .hw_req_valid(hw_req_valid),
+    .hw_req_stripe(hw_req_stripe),
+    .hw_rsp_valid(hw_rsp_valid),
+    .hw_rsp_hold(hw_rsp_hold),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_pprot(apb_pprot),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .ras_irq(ras_irq),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Values for the DUT's inputs. The bench's class sets them and module processes drive the ports, because a
+  // write made inside a class method does not wake the DUT's combinational logic in a Verilator build.
+  logic next_cmd_ready = 1'b0;
+  logic next_hw_valid = 1'b0;
+  logic [31:0] next_hw_stripe = '0;
+  logic next_core_rst_n = 1'b0;
+  logic next_por_n = 1'b0;
+  logic next_apb_rst_n = 1'b0;
+  logic next_psel = 1'b0;
+  logic next_penable = 1'b0;
+  logic next_pwrite = 1'b0;
+  logic [11:0] next_paddr = '0;
+  logic [31:0] next_pwdata = '0;
+  logic [3:0] next_pstrb = '0;
+  logic [2:0] next_pprot = '0;
+  logic lane_valid [4];
+  logic [31:0] lane_data [4];
+  logic lane_reset_n [4];
+
+  // RUN SETTINGS
+  string test_name = "";
+  int unsigned seed = 1;
+  int unsigned random_state = 32'h1234_5678;
+  bit clocks_go = 1'b0;
+  bit checks_on = 1'b0;
+  int core_high_ps = 471;
+  int core_low_ps = 470;
+  int rx_period_ps [4];
+  int rx_phase_ps [4];
+  int rx_skew_beats [4];
+  int apb_phase_ps = 0;
+  longint latency_ps = 120_000;
+  longint stripe_period_ps = 50_000;
+  longint watchdog_ps = 400_000_000;
+  int ready_low_percent = 0;
+  int gap_percent = 0;
+  int host_percent = 0;
+  int host_delay_max = 6;
+  bit host_delay_fixed = 1'b0;
+  int host_line = 1;
+  int host_region = 8;
+  bit host_pick_walk = 1'b0;
+
+  // CLOCKS
+  longint core_cycle = 0;
+  longint apb_cycle = 0;
+
+  // MEDIA CONTENTS
+  logic [643:0] pool_file [64];
+  logic [643:0] pattern_file [16];
+  codeword_t pool [64];
+  codeword_t pattern [16];
+  codeword_t live [longint];             // true contents of {stripe, line}
+
+  // INJECTION PLAN, BY {stripe, line}
+  int plan_kind [longint];
+  int plan_param [longint];
+  int plan_first [longint];
+  int plan_last [longint];
+  int stripe_reads [longint];            // READ_STRIPEs taken of each stripe
+
+  // Whole-read faults, by read number
+  int fault_kind = FAULT_NONE;
+  longint fault_read = -1;
+  int fault_channel = 0;
+  int fault_beat = 0;
+  int fault_repeat = 0;                  // all-ones: also fill this many later reads of the same stripe
+  logic [31:0] fault_stripe = '0;
+  bit drop_mode = 1'b0;
+  longint drop_gap_cycles = 512;
+
+  // MIRRORS OF WHAT SOFTWARE PROGRAMMED
+  int drift_threshold = 4;
+  int retire_threshold = 7;
+  logic [7:0] failed_die = '0;
+  int read_timeout_cycles = 1024;
+  logic [26:0] spare_next_model = '0;
+  logic [26:0] spare_limit_model = '0;
+  int region_first = 0;
+  int region_last = 0;
+  int region_size = 256;
+  bit region_enabled [256];
+  bit region_rebuild [256];
+  logic [6:0] irq_enable_model = '0;
+
+  // Retirement map as the engine should hold it
+  logic [7:0] map_lost [longint];
+  bit map_entry [longint];
+  int map_set_used [int];
+  int retired_line_of [longint];
+  logic [26:0] spare_of [longint];
+  int retire_pending [longint];          // line of an expected retirement copy
+  bit retire_optional_write [longint];
+
+  // READ RECORDS
+  typedef struct packed {
+    logic [31:0] stripe;
+    logic [2:0] slot;
+    logic spare_valid;
+    logic [2:0] retired_line;
+    logic [26:0] spare;
+    longint taken_cycle;
+    longint order;
+    longint start_ps;
+    logic dropped;
+    logic ones;
+    logic [3:0] channels_done;
+    logic [2:0] outcome;
+    logic [7:0] writes;
+    logic [7:0] lost;
+  } read_t;
+
+  read_t reads [longint];
+  codeword_t read_words [longint];       // key: read number * 8 + line
+  longint reads_taken = 0;
+  longint read_taken_cycle [longint];    // by read number, kept after the data is sent
+  logic [31:0] read_stripe_of [longint];
+  longint order_counter = 0;
+  longint previous_start_ps = 0;
+  longint last_read_taken_cycle = -1;
+  longint earliest_read_cycle = 0;
+  bit reads_refused = 1'b0;              // hold every READ_STRIPE at the port
+  logic [31:0] refuse_except = '0;
+  bit refuse_except_valid = 1'b0;
+
+  // Per-stripe timing, for the hold rules
+  longint read_visible_cycle [longint];
+  longint read_done_cycle [longint];
+  longint last_read_order [longint];
+  longint packet_header_cycle [longint];
+  longint packet_last_cycle [longint];
+  longint go_request_cycle [longint];
+  longint go_order [longint];
+
+  // Expected writes
+  logic [7:0] writes_allowed [longint];
+  longint writes_expected = 0;
+  longint writes_seen = 0;
+  longint spare_copies_seen = 0;
+  bit strict_writes = 1'b1;
+
+  // Expected counters and events
+  longint expect_counter [COUNTER_COUNT];
+  bit counter_known [COUNTER_COUNT];
+  logic [6:0] expect_irq = '0;
+  bit irq_known = 1'b1;
+
+  typedef struct packed {
+    logic [3:0] kind;
+    logic [2:0] line;
+    logic [4:0] count;
+    logic [31:0] stripe;
+    logic [2:0] slot;
+    logic check_line;
+    logic check_count;
+    logic check_stripe;
+  } event_t;
+
+  event_t expected_events [$];
+  int tolerated_kinds [int];             // kind -> 1: may appear any number of times
+  int minimum_kinds [int];               // kind -> least number that must appear
+
+  // Walk order
+  bit walk_strict = 1'b0;
+  int walk_next_offset [int];
+  int walk_previous_region = -1;
+  int offset_reads [longint];
+
+  // RECEIVE CHANNELS
+  longint channel_next [4];
+  int channel_beat [4];
+  bit channel_active [4];
+  longint channel_total [4];
+
+  // COMMAND PORT
+  bit packet_open = 1'b0;
+  int packet_beat = 0;
+  logic [127:0] packet_header = '0;
+  codeword_t packet_data = '0;
+  bit previous_stalled = 1'b0;
+  logic [128:0] previous_beat = '0;
+  int ready_force = -1;                  // -1 policy, 0 low, 1 high
+  bit ready_low_on_write = 1'b0;         // hold cmd_ready low once a WRITE_LINE header shows
+  longint write_hold_cycles = 0;
+  longint write_hold_until = 0;
+  int write_hold_beat = 0;
+  longint writes_on_port = 0;
+  logic [31:0] last_write_stripe = '0;
+  longint last_write_header_cycle = -1;
+  logic [31:0] open_packet_stripe = '0;
+  bit open_packet = 1'b0;                // a WRITE_LINE header has shown and its last beat is not taken
+  logic [31:0] recent_reads [6];
+  int recent_index = 0;
+  longint read_taken_of_stripe [longint];
+
+  // RESETS ON THE CORE CLOCK
+  int core_reset_want = 1;               // pin levels wanted, applied at the next falling edge
+  int por_want = 1;
+  longint reset_assert_cycle = -1;
+  longint reset_release_cycle = -1;
+  bit reset_window_packet = 1'b0;        // a WRITE_LINE was under way when the core reset came
+  longint reset_packet_end = -1;
+  bit reset_is_por = 1'b0;
+
+  // HOST WRITE PATH
+  bit request_issued [4];
+  longint request_cycle [4];
+  logic [31:0] request_stripe [4];
+  logic [31:0] host_queue [$];
+  int host_pending_line [$];
+  longint host_due [$];
+  logic [31:0] host_due_stripe [$];
+  int host_due_line [$];
+  longint go_count = 0;
+  longint hold_count = 0;
+  longint unanswered_count = 0;
+  longint host_writes_done = 0;
+  longint certain_overwrites = 0;
+  longint certain_skips = 0;
+  longint overwrite_order [longint];     // stripe -> order of a go that must cause a read again
+  longint reread_order [longint];        // stripe -> order of the read that answers such a go
+
+  // APB MASTER
+  bit apb_busy = 1'b0;
+  bit apb_abandon = 1'b0;
+  bit apb_request_valid = 1'b0;
+  bit apb_request_done = 1'b0;
+  bit apb_request_write = 1'b0;
+  logic [11:0] apb_request_address = '0;
+  logic [31:0] apb_request_wdata = '0;
+  logic [3:0] apb_request_strobe = '0;
+  logic [31:0] apb_result_rdata = '0;
+  bit apb_result_slverr = 1'b0;
+  int apb_state = 0;
+  int apb_waited = 0;
+
+  int seen_kinds [int];
+
+  // MAIN
+
+  // The bench's procedures sit in a class, so that each is compiled once instead of being inlined into
+  // every caller (which made a build take over ten minutes).
+  class Bench;
+
+    // ASSOCIATIVE ARRAY READS
+    // Reading a missing key of an associative array inserts it in a Verilator build, and an && guard is not
+    // always kept as a short circuit, so every read that may miss goes through one of these.
+    function automatic longint value_of(ref longint values [longint], input longint key, input longint missing);
+      if (values.exists(key)) return values[key];
+      return missing;
+    endfunction
+
+    function automatic int int_of(ref int values [longint], input longint key, input int missing);
+      if (values.exists(key)) return values[key];
+      return missing;
+    endfunction
+
+    function automatic int int_at(ref int values [int], input int key, input int missing);
+      if (values.exists(key)) return values[key];
+      return missing;
+    endfunction
+
+    function automatic logic [7:0] mask_of(ref logic [7:0] values [longint], input longint key);
+      if (values.exists(key)) return values[key];
+      return '0;
+    endfunction
+
+    function automatic bit flag_of(ref bit values [longint], input longint key);
+      if (values.exists(key)) return values[key];
+      return 1'b0;
+    endfunction
+
+    // PRNG
+
+    function automatic int unsigned next_random();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 17;
+      random_state ^= random_state << 5;
+      return random_state;
+    endfunction
+
+
+    function automatic int below(int n);
+      if (n <= 1) return 0;
+      return int'(next_random() % n);
+    endfunction
+
+
+    function automatic bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+
+    // VERDICT
+
+
+    function automatic void fail(string reason);
+      $display("BENCH FAIL %s (at %0t ps, core cycle %0d)", reason, $time, core_cycle);
+      $finish;
+    endfunction
+
+
+    function automatic void note(string message);
+      $display("[%0t ps] %s", $time, message);
+    endfunction
+
+    // MEDIA CONTENTS
+
+
+    function automatic longint line_key(logic [31:0] stripe, int line);
+      return {29'd0, stripe, line[2:0]};
+    endfunction
+
+
+    function automatic int unsigned mix(logic [31:0] value);
+      logic [31:0] h;
+      h = value ^ 32'h9E37_79B9;
+      h = h ^ (h >> 16);
+      h = h * 32'h7FEB_352D;
+      h = h ^ (h >> 15);
+      h = h * 32'h846C_A68B;
+      h = h ^ (h >> 16);
+      return h;
+    endfunction
+
+
+    // Each data line is the XOR of two different pool codewords, so stripes rarely share a line.
+    function automatic void fill_stripe(logic [31:0] stripe);
+      codeword_t parity_line;
+      int first;
+      int second;
+      parity_line = '0;
+      for (int line = 0; line < 7; line++) begin
+        first = int'(mix(stripe ^ (line * 32'h0101_0101)) % 64);
+        second = (first + 1 + int'(mix(stripe + line * 7 + 32'h55) % 63)) % 64;
+        live[line_key(stripe, line)] = pool[first] ^ pool[second];
+        parity_line ^= pool[first] ^ pool[second];
+      end
+      live[line_key(stripe, 7)] = parity_line;
+    endfunction
+
+
+    function automatic codeword_t truth(logic [31:0] stripe, int line);
+      if (!live.exists(line_key(stripe, line))) fill_stripe(stripe);
+      return live[line_key(stripe, line)];
+    endfunction
+
+
+    function automatic codeword_t random_errors(int count);
+      codeword_t errors;
+      int position;
+      errors = '0;
+      while (count > 0) begin
+        position = below(640);
+        if (!errors[position]) begin
+          errors[position] = 1'b1;
+          count--;
+        end
+      end
+      return errors;
+    endfunction
+
+
+    function automatic codeword_t other_codeword(codeword_t avoid);
+      codeword_t candidate;
+      candidate = pool[below(64)] ^ pool[below(64)];
+      while (candidate == '0 || candidate == avoid) candidate = pool[below(64)] ^ pool[below(64)];
+      return candidate;
+    endfunction
+
+    // INJECTION PLAN
+
+
+    function automatic void plan(logic [31:0] stripe, int line, int kind, int param, int first_read = 0,
+                                 int last_read = 0);
+      longint key;
+      key = line_key(stripe, line);
+      plan_kind[key] = kind;
+      plan_param[key] = param;
+      plan_first[key] = first_read;
+      plan_last[key] = last_read;
+    endfunction
+
+    // RECEIVE CHANNELS
+
+
+    function automatic void drive_channel(int c);
+      longint id;
+      int line;
+      int beat;
+      codeword_t word;
+      longint minimum;
+      lane_valid[c] = 1'b0;
+      lane_data[c] = next_random();
+      if (!channel_active[c]) begin
+        forever begin
+          if (!reads.exists(channel_next[c])) break;
+          if (!reads[channel_next[c]].dropped) break;
+          reads[channel_next[c]].channels_done[c] = 1'b1;
+          retire_read_record(channel_next[c]);
+          channel_next[c]++;
+        end
+        if (reads.exists(channel_next[c])) begin
+          if ($time >= reads[channel_next[c]].start_ps + rx_skew_beats[c] * 1250) begin
+            channel_active[c] = 1'b1;
+            channel_beat[c] = 0;
+          end
+        end
+      end
+      if (!channel_active[c]) return;
+
+      // A gap is taken only by a channel ahead of the slowest, so the skew never grows.
+      minimum = channel_total[0];
+      for (int k = 1; k < 4; k++) if (channel_total[k] < minimum) minimum = channel_total[k];
+      if (gap_percent > 0 && channel_total[c] > minimum && chance(gap_percent)) return;
+
+      id = channel_next[c];
+      beat = channel_beat[c];
+      channel_beat[c]++;
+      channel_total[c]++;
+      if (!(fault_kind == FAULT_DROP_BEAT && id == fault_read && c == fault_channel && beat == fault_beat)) begin
+        line = 2 * c + (beat >= 20 ? 1 : 0);
+        word = read_words[id * 8 + line];
+        lane_valid[c] = 1'b1;
+        lane_data[c] = word[32 * (beat % 20) +: 32];
+      end
+      if (channel_beat[c] == STRIPE_BEATS) begin
+        channel_active[c] = 1'b0;
+        reads[id].channels_done[c] = 1'b1;
+        channel_next[c]++;
+        retire_read_record(id);
+      end
+    endfunction
+
+
+    function automatic void retire_read_record(longint id);
+      logic [31:0] stripe;
+      if (reads[id].channels_done != 4'hF) return;
+      stripe = reads[id].stripe;
+      if (value_of(last_read_order, stripe, -1) == reads[id].order)
+        read_done_cycle[stripe] = core_cycle + 1;
+      for (int line = 0; line < 8; line++) read_words.delete(id * 8 + line);
+      reads.delete(id);
+    endfunction
+
+
+    function automatic bit media_idle();
+      for (int c = 0; c < 4; c++) if (channel_active[c] || reads.exists(channel_next[c])) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // PREDICTION OF A STRIPE'S OUTCOME
+
+
+    function automatic void add_event(int kind, int line, int count, logic [31:0] stripe, int slot, bit check_line,
+                                      bit check_count);
+      event_t e;
+      e.kind = kind[3:0];
+      e.line = line[2:0];
+      e.count = count[4:0];
+      e.stripe = stripe;
+      e.slot = slot[2:0];
+      e.check_line = check_line;
+      e.check_count = check_count;
+      e.check_stripe = 1'b1;
+      expected_events.push_back(e);
+    endfunction
+
+
+    function automatic void expect_count(int index, int amount = 1);
+      expect_counter[index] += amount;
+    endfunction
+
+
+    function automatic bit set_has_room(logic [31:0] stripe);
+      int set;
+      set = int'(stripe[7:0]);
+      if (map_entry.exists(stripe)) return 1'b1;
+      return int_at(map_set_used, set, 0) < 2;
+    endfunction
+
+
+    function automatic void allocate_entry(logic [31:0] stripe);
+      int set;
+      set = int'(stripe[7:0]);
+      if (map_entry.exists(stripe)) return;
+      map_entry[stripe] = 1'b1;
+      map_lost[stripe] = '0;
+      if (!map_set_used.exists(set)) map_set_used[set] = 0;
+      map_set_used[set]++;
+    endfunction
+
+
+    function automatic void predict(longint id, int state [8], int count [8]);
+      logic [31:0] stripe;
+      int slot;
+      int lost;
+      int outcome;
+      int framing_lane;
+      bit wrong;
+      bit corrected;
+      logic [7:0] writes;
+      logic [7:0] lost_mask;
+      int retire_line;
+      int retire_count;
+      int candidates;
+      logic [7:0] lost_before;
+      stripe = reads[id].stripe;
+      slot = int'(reads[id].slot);
+      lost = 0;
+      lost_mask = '0;
+      wrong = 1'b0;
+      corrected = 1'b0;
+      framing_lane = -1;
+      for (int line = 0; line < 8; line++) begin
+        if (state[line] == LINE_UNCORRECTABLE || state[line] == LINE_FAILED) begin
+          lost++;
+          lost_mask[line] = 1'b1;
+        end
+        if (state[line] == LINE_WRONG) wrong = 1'b1;
+        if (count[line] > 0) corrected = 1'b1;
+      end
+      for (int lane = 3; lane >= 0; lane--)
+        if (state[2 * lane] == LINE_UNCORRECTABLE && state[2 * lane + 1] == LINE_UNCORRECTABLE) framing_lane = lane;
+
+      if (framing_lane >= 0) outcome = OUT_FRAMING;
+      else if (lost >= 2) outcome = OUT_LOST;
+      else if (lost == 1) outcome = OUT_REBUILT;
+      else if (wrong) outcome = OUT_MISMATCH;
+      else if (corrected) outcome = OUT_CORRECTED;
+      else outcome = OUT_CLEAN;
+      if (lost == 1 && wrong) fail("test plan error: a silently wrong line in a stripe that is rebuilt");
+
+      writes = '0;
+      if (outcome <= OUT_REBUILT) begin
+        writes = lost_mask;
+        for (int line = 0; line < 8; line++)
+          if (state[line] == LINE_CORRECTED && drift_threshold != 0 && count[line] >= drift_threshold) writes[line] = 1'b1;
+      end
+      reads[id].outcome = outcome[2:0];
+      reads[id].lost = lost_mask;
+
+      // Counters, events and interrupts
+      case (outcome)
+        OUT_CLEAN, OUT_CORRECTED, OUT_REBUILT: begin
+          expect_count(C_CHECKED);
+          for (int line = 0; line < 8; line++) if (state[line] == LINE_CORRECTED) expect_count(C_CORRECTED);
+          for (int line = 0; line < 8; line++)
+            if (writes[line] && !lost_mask[line]) begin
+              expect_count(C_DRIFT);
+              add_event(EV_DRIFT, line, count[line], stripe, slot, 1'b1, 1'b1);
+            end
+          if (outcome == OUT_REBUILT) begin
+            expect_count(C_REBUILDS);
+            for (int line = 0; line < 8; line++)
+              if (lost_mask[line]) add_event(EV_REBUILT, line, 0, stripe, slot, 1'b1, 1'b0);
+          end
+        end
+        OUT_MISMATCH: begin
+          expect_count(C_CHECKED);
+          expect_count(C_MISMATCHES);
+          expect_irq[0] = 1'b1;
+          add_event(EV_MISMATCH, 0, 0, stripe, slot, 1'b0, 1'b0);
+          if (corrected) counter_known[C_CORRECTED] = 1'b0;
+        end
+        OUT_LOST: begin
+          expect_count(C_CHECKED);
+          expect_count(C_LOST);
+          expect_irq[1] = 1'b1;
+          add_event(EV_LOST, 0, lost, stripe, slot, 1'b0, 1'b1);
+          if (corrected) counter_known[C_CORRECTED] = 1'b0;
+        end
+        default: begin
+          expect_count(C_FRAMING);
+          expect_irq[2] = 1'b1;
+          add_event(EV_FRAMING, 2 * framing_lane, 0, stripe, slot, 1'b0, 1'b0);
+          counter_known[C_CHECKED] = 1'b0;
+          counter_known[C_CORRECTED] = 1'b0;
+        end
+      endcase
+
+      // Retirement: a count at RETIRE, or a line lost while its lost bit is already set
+      candidates = 0;
+      retire_line = -1;
+      retire_count = 0;
+      lost_before = mask_of(map_lost, stripe);
+      if (outcome <= OUT_REBUILT) begin
+        for (int line = 0; line < 8; line++) begin
+          if (state[line] == LINE_CORRECTED && retire_threshold != 0 && count[line] >= retire_threshold) begin
+            candidates++;
+            retire_line = line;
+            retire_count = count[line];
+          end
+          if (lost_mask[line] && lost_before[line]) begin
+            candidates++;
+            retire_line = line;
+            retire_count = 0;
+          end
+        end
+      end
+      if (candidates > 1) fail("test plan error: two retirement candidates in one stripe");
+      if (outcome == OUT_REBUILT || outcome == OUT_LOST) begin
+        allocate_entry(stripe);
+        map_lost[stripe] |= lost_mask;
+      end
+      if (retire_line >= 0) begin
+        if (retired_line_of.exists(stripe) || spare_next_model + retire_pending.num() == spare_limit_model ||
+            !set_has_room(stripe)) begin
+          expect_count(C_OVERFLOWS);
+          expect_irq[3] = 1'b1;
+          add_event(EV_OVERFLOW, retire_line, 0, stripe, slot, 1'b1, 1'b0);
+        end else begin
+          allocate_entry(stripe);
+          retire_pending[stripe] = retire_line;
+          retire_optional_write[stripe] = writes[retire_line];
+          writes[retire_line] = 1'b0;
+          expect_count(C_RETIREMENTS);
+          add_event(EV_RETIRED, retire_line, retire_count, stripe, slot, 1'b1, retire_count > 0);
+        end
+      end
+
+      reads[id].writes = writes;
+      if (mask_of(writes_allowed, stripe) != 0 && strict_writes)
+        fail($sformatf("stripe %h read again before its expected writes (lines %b) came", stripe,
+                       writes_allowed[stripe]));
+      writes_allowed[stripe] = writes;
+      for (int line = 0; line < 8; line++) if (writes[line]) writes_expected++;
+    endfunction
+
+    // SCHEDULER: READ_STRIPE
+
+
+    function automatic bit stripe_in_walk(logic [31:0] stripe);
+      int region;
+      bit in_range;
+      region = int'(stripe[31:24]);
+      if (region_first <= region_last) in_range = region >= region_first && region <= region_last;
+      else in_range = region >= region_first || region <= region_last;
+      return in_range && region_enabled[region] && int'(stripe[23:0]) < region_size;
+    endfunction
+
+
+    function automatic int next_enabled_region(int region);
+      int candidate;
+      candidate = region;
+      for (int step = 0; step < 256; step++) begin
+        candidate = (candidate == region_last) ? region_first : (candidate + 1) % 256;
+        if (region_enabled[candidate]) return candidate;
+      end
+      return region;
+    endfunction
+
+
+    function automatic void follow_walk(logic [31:0] stripe);
+      int region;
+      int offset;
+      region = int'(stripe[31:24]);
+      offset = int'(stripe[23:0]);
+      if (!walk_strict) begin
+        if (offset >= int_at(walk_next_offset, region, 0)) walk_next_offset[region] = (offset + 1) % region_size;
+        return;
+      end
+      if (walk_previous_region >= 0 && region != next_enabled_region(walk_previous_region))
+        fail($sformatf("walk: read of region %0d after region %0d, expected region %0d", region,
+                       walk_previous_region, next_enabled_region(walk_previous_region)));
+      if (offset != int_at(walk_next_offset, region, offset))
+        fail($sformatf("walk: region %0d read at offset %0d, expected %0d", region, offset, int_at(walk_next_offset, region, 0)));
+      walk_previous_region = region;
+      walk_next_offset[region] = (offset + 1) % region_size;
+    endfunction
+
+
+    function automatic void take_read(logic [127:0] header);
+      logic [31:0] stripe;
+      longint id;
+      longint key;
+      codeword_t word;
+      codeword_t base;
+      int state [8];
+      int count [8];
+      int kind;
+      int nth;
+      stripe = header[31:0];
+      id = reads_taken;
+      reads_taken++;
+      if (header[123:121] > 3'd5) fail($sformatf("READ_STRIPE with slot %0d", header[123:121]));
+      if (!stripe_in_walk(stripe)) fail($sformatf("READ_STRIPE of stripe %h, which is outside the programmed walk", stripe));
+      if (core_cycle < earliest_read_cycle)
+        fail($sformatf("READ_STRIPE taken in cycle %0d, before cycle %0d (READ_TIMEOUT after the reset)", core_cycle,
+                       earliest_read_cycle));
+
+      // The spare fields must follow the retirements already completed
+      if (retired_line_of.exists(stripe)) begin
+        if (!header[39] || int'(header[38:36]) != retired_line_of[stripe] || header[90:64] != spare_of[stripe])
+          fail($sformatf("READ_STRIPE of %h names spare valid %0d line %0d spare %0d, expected line %0d spare %0d",
+                         stripe, header[39], header[38:36], header[90:64], retired_line_of[stripe], spare_of[stripe]));
+      end else if (header[39]) begin
+        fail($sformatf("READ_STRIPE of %h names a spare, but no line of it was retired", stripe));
+      end
+      follow_walk(stripe);
+
+      if (!stripe_reads.exists(stripe)) stripe_reads[stripe] = 0;
+      nth = stripe_reads[stripe];
+      stripe_reads[stripe]++;
+      key = {32'd0, stripe};
+      if (!offset_reads.exists(key)) offset_reads[key] = 0;
+      offset_reads[key]++;
+
+      reads[id] = '0;
+      reads[id].stripe = stripe;
+      reads[id].slot = header[123:121];
+      reads[id].spare_valid = header[39];
+      reads[id].retired_line = header[38:36];
+      reads[id].spare = header[90:64];
+      reads[id].taken_cycle = core_cycle;
+      reads[id].order = order_counter++;
+      read_taken_cycle[id] = core_cycle;
+      read_stripe_of[id] = stripe;
+      read_taken_of_stripe[stripe] = core_cycle;
+      if (value_of(overwrite_order, stripe, -1) >= 0 && value_of(last_read_order, stripe, -1) < value_of(overwrite_order, stripe, -1))
+        reread_order[stripe] = reads[id].order;
+      last_read_order[stripe] = reads[id].order;
+
+      // Lost media: this read and every read until the engine has gone quiet are never answered
+      if (drop_mode && last_read_taken_cycle >= 0 && core_cycle - last_read_taken_cycle >= drop_gap_cycles) drop_mode = 1'b0;
+      if (fault_kind == FAULT_DROP_READ && id == fault_read) drop_mode = 1'b1;
+      reads[id].dropped = drop_mode;
+      last_read_taken_cycle = core_cycle;
+
+      if (fault_kind == FAULT_ONES && (id == fault_read || (fault_repeat > 0 && stripe == fault_stripe && id > fault_read))) begin
+        if (id == fault_read) fault_stripe = stripe;
+        else fault_repeat--;
+        reads[id].ones = 1'b1;
+      end
+
+      for (int line = 0; line < 8; line++) begin
+        base = truth(stripe, line);
+        word = base;
+        state[line] = LINE_CLEAN;
+        count[line] = 0;
+        key = line_key(stripe, line);
+        kind = INJ_NONE;
+        if (plan_kind.exists(key)) begin
+          if (nth >= plan_first[key] && nth <= plan_last[key]) kind = plan_kind[key];
+        end
+        case (kind)
+          INJ_ERRORS: begin
+            word = base ^ random_errors(plan_param[key]);
+            state[line] = LINE_CORRECTED;
+            count[line] = plan_param[key];
+          end
+          INJ_UNCORRECTABLE: begin
+            word = base ^ pattern[plan_param[key]];
+            state[line] = LINE_UNCORRECTABLE;
+          end
+          INJ_ZEROS: begin
+            word = '0;
+            state[line] = LINE_WRONG;
+          end
+          INJ_WRONG: begin
+            word = other_codeword(base);
+            if (plan_param[key] > 0) word = word ^ random_errors(plan_param[key]);
+            state[line] = LINE_WRONG;
+            count[line] = plan_param[key];
+          end
+          default: ;
+        endcase
+        if (failed_die[line]) begin
+          state[line] = LINE_FAILED;
+          count[line] = 0;
+        end
+        if (reads[id].ones) word = '1;
+        read_words[id * 8 + line] = word;
+      end
+
+      if (reads[id].ones) begin
+        for (int line = 0; line < 8; line++) begin
+          state[line] = failed_die[line] ? LINE_FAILED : LINE_UNCORRECTABLE;
+          count[line] = 0;
+        end
+      end
+      if (!reads[id].dropped) predict(id, state, count);
+      else reads[id].channels_done = 4'h0;
+
+      // Data starts a fixed round trip after the READ_STRIPE, and never faster than the media streams
+      reads[id].start_ps = $time + latency_ps;
+      if (!reads[id].dropped) begin
+        if (reads[id].start_ps < previous_start_ps + stripe_period_ps) reads[id].start_ps = previous_start_ps + stripe_period_ps;
+        previous_start_ps = reads[id].start_ps;
+      end
+    endfunction
+
+    // SCHEDULER: WRITE_LINE
+
+
+    function automatic void finish_write(logic [127:0] header, codeword_t data);
+      logic [31:0] stripe;
+      int line;
+      logic [7:0] allowed;
+      stripe = header[31:0];
+      line = int'(header[38:36]);
+      if (data != truth(stripe, line))
+        fail($sformatf("WRITE_LINE of stripe %h line %0d carries data that is not the line's true codeword%s", stripe,
+                       line, data == truth(stripe ^ 1, line) ? " (it is another stripe's)" : ""));
+      if (header[39]) begin
+        if (int_of(retired_line_of, stripe, -1) == line && spare_of[stripe] == header[90:64]) begin
+          // An ordinary write of a line that lives in its spare
+        end else begin
+          if (retired_line_of.exists(stripe))
+            fail($sformatf("retirement copy of stripe %h line %0d, but line %0d is already retired", stripe, line,
+                           retired_line_of[stripe]));
+          if (int_of(retire_pending, stripe, -1) != line)
+            fail($sformatf("unexpected retirement copy of stripe %h line %0d", stripe, line));
+          if (header[90:64] != spare_next_model)
+            fail($sformatf("retirement copy of stripe %h to spare %0d, expected SPARE_NEXT %0d", stripe, header[90:64],
+                           spare_next_model));
+          retired_line_of[stripe] = line;
+          spare_of[stripe] = header[90:64];
+          spare_next_model++;
+          retire_pending.delete(stripe);
+          spare_copies_seen++;
+          order_counter++;
+          return;
+        end
+      end else if (int_of(retired_line_of, stripe, -1) == line) begin
+        fail($sformatf("WRITE_LINE of retired line %0d of stripe %h without its spare", line, stripe));
+      end
+      allowed = mask_of(writes_allowed, stripe);
+      if (!allowed[line]) begin
+        if (flag_of(retire_optional_write, stripe) && int_of(retire_pending, stripe, -1) == line) begin
+          retire_optional_write[stripe] = 1'b0;
+        end else begin
+          fail($sformatf("WRITE_LINE of stripe %h line %0d, which its outcome does not call for", stripe, line));
+        end
+      end else begin
+        writes_allowed[stripe][line] = 1'b0;
+        writes_seen++;
+      end
+      order_counter++;
+    endfunction
+
+    // COMMAND PORT
+
+
+    function automatic bit choose_ready();
+      if (ready_force >= 0) return ready_force[0];
+      if (cmd_valid && !packet_open && cmd_data[127:124] == 4'h1 && reads_refused &&
+          !(refuse_except_valid && cmd_data[31:0] == refuse_except))
+        return 1'b0;
+      if (ready_low_on_write && cmd_valid && (packet_open || cmd_data[127:124] == 4'h2)) begin
+        if (write_hold_until == 0 && packet_beat == write_hold_beat) write_hold_until = core_cycle + write_hold_cycles;
+        if (write_hold_until != 0 && core_cycle < write_hold_until) return 1'b0;
+      end
+      if (ready_low_percent > 0 && chance(ready_low_percent)) return 1'b0;
+      return 1'b1;
+    endfunction
+
+
+    function automatic void header_visible();
+      logic [31:0] stripe;
+      stripe = cmd_data[31:0];
+      if (cmd_data[127:124] == 4'h1) begin
+        read_visible_cycle[stripe] = core_cycle;
+        read_done_cycle[stripe] = -1;
+        recent_reads[recent_index] = stripe;
+        recent_index = (recent_index + 1) % 6;
+        if (core_cycle < earliest_read_cycle)
+          fail($sformatf("READ_STRIPE offered in cycle %0d, before cycle %0d (READ_TIMEOUT after the reset)", core_cycle,
+                         earliest_read_cycle));
+      end else if (cmd_data[127:124] == 4'h2) begin
+        packet_header_cycle[stripe] = core_cycle;
+        packet_last_cycle[stripe] = -1;
+        open_packet = 1'b1;
+        open_packet_stripe = stripe;
+        if (reset_assert_cycle >= 0 && core_cycle > reset_assert_cycle &&
+            value_of(read_taken_of_stripe, stripe, -1) < reset_assert_cycle)
+          fail($sformatf("WRITE_LINE of stripe %h offered after a core reset, from a read before it", stripe));
+        writes_on_port++;
+        last_write_stripe = stripe;
+        last_write_header_cycle = core_cycle;
+        write_hold_until = 0;
+        // A go answered in cycle n + 2 forbids any write of the stripe first offered in cycle n + 2 or later,
+        // unless the stripe was read again after that host write reached the scheduler.
+        if (value_of(go_request_cycle, stripe, NEVER) <= core_cycle - 2 &&
+            value_of(last_read_order, stripe, -1) < value_of(go_order, stripe, -1))
+          fail($sformatf("WRITE_LINE of stripe %h line %0d first offered in cycle %0d from data read before the host write answered go for the request of cycle %0d",
+                         stripe, cmd_data[38:36], core_cycle, go_request_cycle[stripe]));
+      end
+    endfunction
+
+
+    function automatic void check_header(logic [127:0] header);
+      if (header[120:91] != '0 || header[63:40] != '0 || header[35:32] != '0)
+        fail($sformatf("command header with nonzero reserved fields: %h", header));
+    endfunction
+
+
+    function automatic void take_beat();
+      if (!packet_open) begin
+        check_header(cmd_data);
+        case (cmd_data[127:124])
+          4'h1: begin
+            if (!cmd_last) fail("READ_STRIPE without cmd_last");
+            take_read(cmd_data);
+          end
+          4'h2: begin
+            if (cmd_last) fail("WRITE_LINE header with cmd_last");
+            if (cmd_data[123:121] > 3'd5) fail($sformatf("WRITE_LINE with slot %0d", cmd_data[123:121]));
+            packet_open = 1'b1;
+            packet_beat = 0;
+            packet_header = cmd_data;
+          end
+          default: fail($sformatf("command beat with opcode %0d", cmd_data[127:124]));
+        endcase
+      end else begin
+        packet_data[128 * packet_beat +: 128] = cmd_data;
+        packet_beat++;
+        if (packet_beat < 5 && cmd_last) fail($sformatf("WRITE_LINE with cmd_last on data beat %0d", packet_beat - 1));
+        if (packet_beat == 5) begin
+          if (!cmd_last) fail("WRITE_LINE without cmd_last on its fifth data beat");
+          packet_open = 1'b0;
+          packet_beat = 0;
+          packet_last_cycle[packet_header[31:0]] = core_cycle;
+          open_packet = 1'b0;
+          if (reset_window_packet) begin
+            reset_window_packet = 1'b0;
+            reset_packet_end = core_cycle;
+          end
+          finish_write(packet_header, packet_data);
+        end
+      end
+    endfunction
+
+
+    function automatic void command_port();
+      bit ready;
+      if (previous_stalled && (!cmd_valid || {cmd_last, cmd_data} != previous_beat)) begin
+        // Only a reset may take back a waiting beat: por_n any beat, core_rst_n a READ_STRIPE
+        if (!(withdraw_allowed() && !cmd_valid))
+          fail($sformatf("cmd_valid or the beat changed before the beat was taken (was %h)", previous_beat));
+        previous_stalled = 1'b0;
+      end
+      if (cmd_valid && !previous_stalled && !packet_open) header_visible();
+      ready = !por_n ? 1'b0 : choose_ready();
+      next_cmd_ready = ready;
+      if (cmd_valid && ready) take_beat();
+      previous_stalled = cmd_valid && !ready;
+      previous_beat = {cmd_last, cmd_data};
+    endfunction
+
+
+    function automatic bit withdraw_allowed();
+      if (reset_assert_cycle < 0 || (reset_release_cycle >= 0 && core_cycle > reset_release_cycle + 2)) return 1'b0;
+      return reset_is_por || previous_beat[127:124] == 4'h1;
+    endfunction
+
+    // RESETS ON THE CORE CLOCK
+
+
+    function automatic void apply_resets();
+      if ((core_reset_want == 0 || por_want == 0) && core_rst_n && por_n) begin
+        reset_assert_cycle = core_cycle;
+        reset_release_cycle = -1;
+        reset_is_por = por_want == 0;
+        reset_window_packet = !reset_is_por && open_packet;
+        reset_packet_end = reset_window_packet ? -1 : core_cycle;
+        // Power-on reset takes any packet away, and the scheduler forgets its part
+        if (reset_is_por && open_packet) begin
+          packet_last_cycle[open_packet_stripe] = core_cycle;
+          open_packet = 1'b0;
+          packet_open = 1'b0;
+          packet_beat = 0;
+        end
+      end
+      if (core_reset_want == 1 && por_want == 1 && !(core_rst_n && por_n)) begin
+        reset_release_cycle = core_cycle;
+        earliest_read_cycle = core_cycle + 1024;
+      end
+      next_core_rst_n = core_reset_want[0];
+      next_por_n = por_want[0];
+    endfunction
+
+
+    // A request in cycle n around a core reset: 0 must be answered, 1 must not be, 2 either.
+    // The port is silent from the reset until the synchronized release (two edges after the pin) and until the
+    // packet under way has ended; the request in the cycle right after the packet's last beat may go either way.
+    function automatic int reset_answer_rule(longint request);
+      if (reset_assert_cycle < 0 || request < reset_assert_cycle - 1) return 0;
+      if (reset_release_cycle < 0 || request < reset_release_cycle + 2) return 1;
+      if (reset_window_packet || request <= reset_packet_end) return 1;
+      if (request == reset_packet_end + 1) return 2;
+      return 0;
+    endfunction
+
+
+    function automatic void check_reset_outputs();
+      if (reset_assert_cycle >= 0 && reset_release_cycle < 0 && core_cycle >= reset_assert_cycle + 3) begin
+        if (hw_rsp_valid) fail("hw_rsp_valid high while the core domain is in reset");
+        if (cmd_valid && (reset_is_por || !(packet_open || reset_window_packet)))
+          fail("cmd_valid high in reset with no WRITE_LINE to finish");
+      end
+      if (reset_assert_cycle >= 0 && reset_is_por && !por_n && core_cycle >= reset_assert_cycle + 3 && cmd_valid)
+        fail("cmd_valid high during por_n");
+    endfunction
+
+    // HOST WRITE PATH
+
+
+    function automatic bit packet_window(logic [31:0] stripe, longint compare);
+      longint last;
+      if (value_of(packet_header_cycle, stripe, NEVER) > compare) return 1'b0;
+      last = value_of(packet_last_cycle, stripe, -1);
+      return last < 0 || last >= compare;
+    endfunction
+
+
+    function automatic bit tracked_for_certain(logic [31:0] stripe, longint compare);
+      longint done;
+      if (value_of(read_visible_cycle, stripe, NEVER) > compare) return 1'b0;
+      done = value_of(read_done_cycle, stripe, -1);
+      return done < 0 || done >= compare;
+    endfunction
+
+
+    function automatic void check_host_answer();
+      int index;
+      longint request;
+      logic [31:0] stripe;
+      longint compare;
+      index = int'((core_cycle - 2) % 4);
+      if (!(request_issued[index] && request_cycle[index] == core_cycle - 2)) begin
+        if (hw_rsp_valid) fail("hw_rsp_valid with no request two cycles before");
+        return;
+      end
+      request_issued[index] = 1'b0;
+      request = request_cycle[index];
+      stripe = request_stripe[index];
+      compare = request + 1;
+      if (!hw_rsp_valid) begin
+        if (reset_answer_rule(request) == 0)
+          fail($sformatf("host request of cycle %0d (stripe %h) has no answer in cycle %0d", request, stripe, core_cycle));
+        unanswered_count++;
+        host_queue.push_back(stripe);
+        host_pending_line.push_back(host_line);
+        return;
+      end
+      if (reset_answer_rule(request) == 1)
+        fail($sformatf("host request of cycle %0d answered, although the core reset or its packet was under way", request));
+      if (hw_rsp_hold) begin
+        hold_count++;
+        if (!packet_window(stripe, compare) && !region_rebuild[stripe[31:24]])
+          fail($sformatf("host request of cycle %0d (stripe %h) answered hold with no write of it under way", request,
+                         stripe));
+        host_queue.push_back(stripe);
+        host_pending_line.push_back(host_line);
+        return;
+      end
+      go_count++;
+      if (packet_window(stripe, compare))
+        fail($sformatf("host request of cycle %0d answered go while the WRITE_LINE of stripe %h first offered in cycle %0d was under way",
+                       request, stripe, packet_header_cycle[stripe]));
+      if (region_rebuild[stripe[31:24]] && tracked_for_certain(stripe, compare))
+        fail($sformatf("host request of cycle %0d answered go for stripe %h, which is under rebuild", request, stripe));
+      // A go on a stripe that is certainly being read: it must be read again, unless this read already is that
+      if (!region_rebuild[stripe[31:24]] && tracked_for_certain(stripe, compare)) begin
+        if (value_of(reread_order, stripe, -2) == value_of(last_read_order, stripe, -1)) certain_skips++;
+        else if (!(value_of(overwrite_order, stripe, -1) >= 0 &&
+                   value_of(last_read_order, stripe, -1) < value_of(overwrite_order, stripe, -1))) begin
+          certain_overwrites++;
+          overwrite_order[stripe] = order_counter;
+        end
+      end
+      go_request_cycle[stripe] = request;
+      go_order[stripe] = NEVER;
+      host_due.push_back(core_cycle + (host_delay_fixed ? host_delay_max : below(host_delay_max + 1)));
+      host_due_stripe.push_back(stripe);
+      host_due_line.push_back(host_line);
+    endfunction
+
+
+    // The data line and the parity line change together, so the stripe stays a stripe.
+    function automatic void enqueue_host_writes();
+      logic [31:0] stripe;
+      codeword_t change;
+      int line;
+      int k;
+      k = 0;
+      while (k < host_due.size()) begin
+        if (host_due[k] < core_cycle) fail("bench error: a host write missed its enqueue cycle");
+        if (host_due[k] != core_cycle) begin
+          k++;
+          continue;
+        end
+        stripe = host_due_stripe[k];
+        line = host_due_line[k];
+        host_due.delete(k);
+        host_due_stripe.delete(k);
+        host_due_line.delete(k);
+        change = other_codeword('0);
+        live[line_key(stripe, line)] = truth(stripe, line) ^ change;
+        live[line_key(stripe, 7)] = truth(stripe, 7) ^ change;
+        go_order[stripe] = order_counter++;
+        host_writes_done++;
+        if (writes_allowed.exists(stripe)) writes_allowed[stripe] = '0;
+      end
+    endfunction
+
+
+    // Stripes that the engine is writing, reading, or about to take, and now and then one far away
+    function automatic logic [31:0] pick_host_stripe();
+      int choice;
+      int region;
+      if (host_pick_walk) begin
+        choice = below(100);
+        if (choice < 25 && last_write_header_cycle >= 0) return last_write_stripe;
+        if (choice < 55) return recent_reads[below(6)];
+        if (choice < 92) begin
+          region = region_enabled[region_first] && chance(50) ? region_first : region_last;
+          return {region[7:0], 24'((int_at(walk_next_offset, region, 0) + below(4)) % region_size)};
+        end
+      end
+      return {host_region[7:0], 24'(below(4096))};
+    endfunction
+
+
+    function automatic void issue_host_request();
+      int index;
+      logic [31:0] stripe;
+      bit send;
+      index = int'(core_cycle % 4);
+      send = 1'b0;
+      if (host_queue.size() > 0 && chance(50)) begin
+        stripe = host_queue.pop_front();
+        host_line = host_pending_line.pop_front();
+        send = 1'b1;
+      end else if (host_percent > 0 && chance(host_percent)) begin
+        stripe = pick_host_stripe();
+        send = 1'b1;
+      end
+      request_issued[index] = send;
+      request_cycle[index] = core_cycle;
+      request_stripe[index] = stripe;
+      next_hw_valid = send;
+      next_hw_stripe = send ? stripe : next_random();
+    endfunction
+
+    // APB MASTER
+
+
+    task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              input logic [3:0] strobe, output logic [31:0] rdata, output bit slverr);
+      while (apb_busy) @(negedge apb_clk);
+      apb_busy = 1'b1;
+      apb_request_write = write;
+      apb_request_address = address;
+      apb_request_wdata = wdata;
+      apb_request_strobe = strobe;
+      apb_request_done = 1'b0;
+      apb_request_valid = 1'b1;
+      while (!apb_request_done) @(negedge apb_clk);
+      rdata = apb_result_rdata;
+      slverr = apb_result_slverr;
+      apb_request_done = 1'b0;
+      apb_busy = 1'b0;
+    endtask
+
+    // One APB clock of the master: setup, then access until PREADY. pready is read at the falling edge
+    // before the rising edge that ends the access cycle.
+    function automatic void apb_step();
+      case (apb_state)
+        0: begin
+          next_psel = 1'b0;
+          next_penable = 1'b0;
+          next_pwrite = 1'b0;
+          next_pwdata = next_random();
+          if (apb_request_valid && !apb_abandon) begin
+            next_psel = 1'b1;
+            next_pwrite = apb_request_write;
+            next_paddr = apb_request_address;
+            next_pwdata = apb_request_write ? apb_request_wdata : next_random();
+            next_pstrb = apb_request_write ? apb_request_strobe : 4'h0;
+            next_pprot = 3'(next_random());
+            apb_request_valid = 1'b0;
+            apb_state = 1;
+          end
+        end
+        1: begin
+          next_penable = 1'b1;
+          apb_waited = 0;
+          apb_state = 2;
+          apb_access_cycle();
+        end
+        default: apb_access_cycle();
+      endcase
+    endfunction
+
+    function automatic void apb_access_cycle();
+      if (apb_abandon) begin
+        next_psel = 1'b0;
+        next_penable = 1'b0;
+        apb_result_rdata = '0;
+        apb_result_slverr = 1'b1;
+        apb_request_done = 1'b1;
+        apb_state = 0;
+      end else if (apb_pready) begin
+        apb_result_rdata = apb_prdata;
+        apb_result_slverr = apb_pslverr;
+        apb_request_done = 1'b1;
+        apb_state = 0;
+      end else begin
+        apb_waited++;
+        if (apb_waited > 4000) fail($sformatf("APB access to %h never completed", next_paddr));
+      end
+    endfunction
+
+
+    task automatic apb_write(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobe = 4'hF);
+      logic [31:0] unused;
+      bit slverr;
+      apb_access(1'b1, address, value, strobe, unused, slverr);
+      if (slverr) fail($sformatf("APB write of %h to %h ended with PSLVERR", value, address));
+    endtask
+
+
+    task automatic apb_read(input logic [11:0] address, output logic [31:0] value);
+      bit slverr;
+      apb_access(1'b0, address, '0, 4'h0, value, slverr);
+      if (slverr) fail($sformatf("APB read of %h ended with PSLVERR", address));
+    endtask
+
+
+    task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask = '1);
+      logic [31:0] seen;
+      apb_read(address, seen);
+      if ((seen & mask) != (value & mask))
+        fail($sformatf("register %h reads %h, expected %h (mask %h)", address, seen, value, mask));
+    endtask
+
+
+    task automatic memory_read(input int memory, input int entry, output logic [63:0] value);
+      logic [31:0] low;
+      logic [31:0] high;
+      apb_write(MEM_ADDR, {22'd0, memory[1:0], entry[7:0]});
+      apb_write(MEM_CMD, 32'd1);
+      apb_read(MEM_RDATA_LO, low);
+      apb_read(MEM_RDATA_HI, high);
+      value = {high, low};
+    endtask
+
+
+    task automatic memory_write(input int memory, input int entry, input logic [63:0] value);
+      apb_write(MEM_ADDR, {22'd0, memory[1:0], entry[7:0]});
+      apb_write(MEM_WDATA_LO, value[31:0]);
+      apb_write(MEM_WDATA_HI, value[63:32]);
+      apb_write(MEM_CMD, 32'd2);
+    endtask
+
+
+    task automatic wait_core_cycles(input longint cycles);
+      repeat (cycles) @(negedge core_clk);
+    endtask
+
+
+    task automatic wait_reads(input longint count, input longint limit_cycles = 200_000);
+      longint start;
+      start = core_cycle;
+      while (reads_taken < count) begin
+        @(negedge core_clk);
+        if (core_cycle - start > limit_cycles)
+          fail($sformatf("only %0d READ_STRIPEs taken in %0d cycles, waiting for %0d", reads_taken, limit_cycles, count));
+      end
+    endtask
+
+    // SOFTWARE SEQUENCES
+
+
+    task automatic set_thresholds(input int drift, input int retire);
+      apb_write(THRESHOLDS, {20'd0, retire[3:0], 4'd0, drift[3:0]});
+      drift_threshold = drift;
+      retire_threshold = retire;
+    endtask
+
+
+    task automatic set_failed_die(input logic [7:0] mask);
+      apb_write(FAILED_DIE, {24'd0, mask});
+      failed_die = mask;
+    endtask
+
+
+    task automatic set_spares(input int next, input int limit);
+      apb_write(SPARE_NEXT, next);
+      apb_write(SPARE_LIMIT, limit);
+      spare_next_model = next[26:0];
+      spare_limit_model = limit[26:0];
+    endtask
+
+
+    task automatic program_walk(input int first, input int last, input int size, input logic [255:0] enabled,
+                                input logic [255:0] rebuild);
+      logic [63:0] cursor;
+      for (int region = 0; region < 256; region++) begin
+        region_enabled[region] = enabled[region];
+        region_rebuild[region] = rebuild[region];
+      end
+      for (int region = first; ; region = (region + 1) % 256) begin
+        cursor = {30'd0, enabled[region], rebuild[region], 8'd0, 24'd0};
+        memory_write(MEMORY_CURSOR, region, cursor);
+        if (region == last) break;
+      end
+      apb_write(REGION_RANGE, {16'd0, last[7:0], first[7:0]});
+      apb_write(REGION_SIZE, size);
+      region_first = first;
+      region_last = last;
+      region_size = size;
+      walk_previous_region = -1;
+      walk_next_offset.delete();
+      for (int region = first; ; region = (region + 1) % 256) begin
+        if (enabled[region]) walk_next_offset[region] = 0;
+        if (region == last) break;
+      end
+    endtask
+
+
+    task automatic run_init();
+      logic [31:0] value;
+      int polls;
+      apb_write(CTRL, 32'h2);
+      polls = 0;
+      do begin
+        apb_read(CTRL, value);
+        polls++;
+        if (polls > 400) fail("CTRL.INIT never cleared");
+      end while (value[1]);
+      expect_register(STATUS, 32'h0, 32'h1);
+      map_lost.delete();
+      map_entry.delete();
+      map_set_used.delete();
+      retired_line_of.delete();
+      spare_of.delete();
+    endtask
+
+
+    task automatic patrol(input bit on);
+      apb_write(CTRL, {31'd0, on});
+      if (on) walk_previous_region = -1;
+    endtask
+
+
+    // Waits until the engine has nothing in flight and every read has been returned
+    task automatic wait_idle(input longint limit_cycles = 60_000);
+      logic [31:0] status;
+      longint start;
+      start = core_cycle;
+      forever begin
+        apb_read(STATUS, status);
+        if (status[6] && media_idle() && !packet_open && !cmd_valid && host_due.size() == 0) begin
+          wait_core_cycles(40);
+          apb_read(STATUS, status);
+          if (status[6] && media_idle() && !cmd_valid) break;
+        end
+        if (core_cycle - start > limit_cycles)
+          fail($sformatf("engine not idle after %0d cycles (STATUS %h, %0d reads taken, channels at %0d/%0d/%0d/%0d)",
+                         limit_cycles, status, reads_taken, channel_next[0], channel_next[1], channel_next[2],
+                         channel_next[3]));
+        wait_core_cycles(20);
+      end
+    endtask
+
+
+    task automatic power_up();
+      checks_on = 1'b0;
+      core_reset_want = 0;
+      por_want = 0;
+      next_apb_rst_n = 1'b0;
+      for (int c = 0; c < 4; c++) lane_reset_n[c] = 1'b0;
+      wait_core_cycles(30);
+      for (int c = 0; c < 4; c++) lane_reset_n[c] = 1'b1;
+      @(negedge apb_clk);
+      next_apb_rst_n = 1'b1;
+      // Outputs are judged only once the resets have acted
+      checks_on = 1'b1;
+      reset_assert_cycle = core_cycle;
+      reset_is_por = 1'b1;
+      reset_window_packet = 1'b0;
+      reset_packet_end = core_cycle;
+      wait_core_cycles(5);
+      if (cmd_valid) fail("cmd_valid high during the power-on reset");
+      core_reset_want = 1;
+      por_want = 1;
+      wait_core_cycles(8);
+    endtask
+
+
+    task automatic bring_up(input int first, input int last, input int size, input logic [255:0] enabled,
+                            input logic [255:0] rebuild = '0);
+      power_up();
+      run_init();
+      program_walk(first, last, size, enabled, rebuild);
+      apb_write(IRQ_ENABLE, 32'h7F);
+      irq_enable_model = 7'h7F;
+    endtask
+
+    // END-OF-RUN CHECKS
+
+
+    task automatic check_counters();
+      logic [31:0] value;
+      for (int index = 0; index < COUNTER_COUNT; index++) begin
+        apb_read(COUNTERS + 12'(4 * index), value);
+        if (counter_known[index] && longint'(value) != expect_counter[index])
+          fail($sformatf("counter at %h reads %0d, expected %0d", COUNTERS + 12'(4 * index), value, expect_counter[index]));
+      end
+    endtask
+
+
+    function automatic bit event_matches(event_t expected, logic [3:0] kind, logic [2:0] line, logic [4:0] count,
+                                         logic [31:0] stripe, logic [2:0] slot);
+      if (expected.kind != kind) return 1'b0;
+      if (expected.check_stripe && expected.stripe != stripe) return 1'b0;
+      if (expected.check_line && expected.line != line) return 1'b0;
+      if (expected.check_count && expected.count != count) return 1'b0;
+      if (expected.check_stripe && expected.slot != slot) return 1'b0;
+      return 1'b1;
+    endfunction
+
+
+    // Reads every unread event, matches it against the expected ones and frees it
+    task automatic drain_log(input bit expect_all);
+      logic [31:0] tail;
+      logic [31:0] head;
+      logic [63:0] first;
+      logic [63:0] second;
+      int unread;
+      int event_index;
+      bit found;
+      logic [3:0] kind;
+      logic [31:0] stripe;
+      apb_read(LOG_TAIL, tail);
+      apb_read(LOG_HEAD, head);
+      unread = int'(tail[13:8]);
+      if (unread > 32) fail($sformatf("LOG_TAIL COUNT %0d", unread));
+      if (unread != 32 && int'(tail[4:0]) != (int'(head[4:0]) + unread) % 32)
+        fail($sformatf("LOG_TAIL %h does not agree with LOG_HEAD %h", tail, head));
+      for (int n = 0; n < unread; n++) begin
+        event_index = (int'(head[4:0]) + n) % 32;
+        memory_read(MEMORY_LOG, 2 * event_index, first);
+        memory_read(MEMORY_LOG, 2 * event_index + 1, second);
+        if (first[63:28] != '0 || second[63:28] != '0 || second[16])
+          fail($sformatf("log event %0d has bits set outside its fields: %h %h", event_index, first, second));
+        kind = first[27:24];
+        stripe = {first[15:0], second[15:0]};
+        if (!seen_kinds.exists(int'(kind))) seen_kinds[int'(kind)] = 0;
+        seen_kinds[int'(kind)]++;
+        found = 1'b0;
+        for (int k = 0; k < expected_events.size(); k++) begin
+          if (event_matches(expected_events[k], kind, first[23:21], first[20:16], stripe, second[19:17])) begin
+            expected_events.delete(k);
+            found = 1'b1;
+            break;
+          end
+        end
+        if (!found && !tolerated_kinds.exists(int'(kind)))
+          fail($sformatf("unexpected log event: kind %0d line %0d count %0d stripe %h slot %0d", kind, first[23:21],
+                         first[20:16], stripe, second[19:17]));
+      end
+      apb_write(LOG_HEAD, (int'(head[4:0]) + unread) % 32);
+      if (expect_all && expected_events.size() > 0)
+        fail($sformatf("%0d expected log events missing, first: kind %0d line %0d stripe %h", expected_events.size(),
+                       expected_events[0].kind, expected_events[0].line, expected_events[0].stripe));
+      foreach (minimum_kinds[kind_index])
+        if (int_at(seen_kinds, kind_index, 0) < minimum_kinds[kind_index])
+          fail($sformatf("fewer than %0d log events of kind %0d", minimum_kinds[kind_index], kind_index));
+    endtask
+
+
+    task automatic check_irq();
+      logic [31:0] value;
+      apb_read(IRQ_STATUS, value);
+      if (irq_known && value[6:0] != expect_irq)
+        fail($sformatf("IRQ_STATUS %h, expected %h", value[6:0], expect_irq));
+      repeat (4) @(negedge apb_clk);
+      if (ras_irq != |(value[6:0] & irq_enable_model)) fail($sformatf("ras_irq %0d with IRQ_STATUS %h", ras_irq, value));
+      apb_write(IRQ_STATUS, value);
+      apb_read(IRQ_STATUS, value);
+      if (value[6:0] != 0) fail($sformatf("IRQ_STATUS %h after writing ones to clear it", value));
+      repeat (12) @(negedge apb_clk);
+      if (ras_irq) fail("ras_irq still high after IRQ_STATUS was cleared");
+      expect_irq = '0;
+    endtask
+
+
+    task automatic check_writes_done();
+      longint missing;
+      missing = 0;
+      foreach (writes_allowed[stripe]) missing += $countones(writes_allowed[stripe]);
+      if (missing > 0) fail($sformatf("%0d WRITE_LINEs that outcomes call for never came", missing));
+      if (retire_pending.num() > 0) fail($sformatf("%0d retirement copies never came", retire_pending.num()));
+    endtask
+
+
+    task automatic settle_and_check(input bit exact_log = 1'b1);
+      patrol(1'b0);
+      wait_idle();
+      check_writes_done();
+      check_counters();
+      drain_log(exact_log);
+      check_irq();
+    endtask
+
+
+    task automatic clear_expectations();
+      for (int index = 0; index < COUNTER_COUNT; index++) begin
+        expect_counter[index] = 0;
+        counter_known[index] = 1'b1;
+      end
+      expected_events.delete();
+      tolerated_kinds.delete();
+      minimum_kinds.delete();
+      seen_kinds.delete();
+      expect_irq = '0;
+      irq_known = 1'b1;
+    endtask
+
+
+    // Counters are cleared by a write, so each phase starts from zero
+    task automatic clear_counters();
+      for (int index = 0; index < COUNTER_COUNT; index++) apb_write(COUNTERS + 12'(4 * index), 32'd0);
+    endtask
+
+    `include "tb/pawnee_ras_tb_tests.svh"
+  endclass
+
+  Bench bench;
+
+  // PROCESSES
+  initial begin
+    wait (clocks_go);
+    forever begin
+      core_clk = 1'b1;
+      #(core_high_ps);
+      core_clk = 1'b0;
+      #(core_low_ps);
+    end
+  end
+
+  always @(posedge core_clk) core_cycle = core_cycle + 1;
+
+  initial begin
+    wait (clocks_go);
+    #(apb_phase_ps);
+    forever begin
+      apb_clk = 1'b1;
+      #2500;
+      apb_clk = 1'b0;
+      #2500;
+    end
+  end
+
+  always @(posedge apb_clk) apb_cycle = apb_cycle + 1;
+
+  for (genvar c = 0; c < 4; c++) begin : g_channel
+    initial begin
+      rx_clock[c] = 1'b0;
+      rx_reset_n[c] = 1'b0;
+      rx_valid[c] = 1'b0;
+      rx_data[c] = '0;
+      lane_reset_n[c] = 1'b0;
+      lane_valid[c] = 1'b0;
+      lane_data[c] = '0;
+      wait (clocks_go);
+      #(rx_phase_ps[c]);
+      forever begin
+        rx_clock[c] = 1'b1;
+        #(rx_period_ps[c] / 2);
+        rx_clock[c] = 1'b0;
+        #(rx_period_ps[c] - rx_period_ps[c] / 2);
+      end
+    end
+
+    // Data changes between 200 and 500 ps after the edge, so it is valid from 500 ps to the next edge plus 200.
+    initial begin
+      wait (clocks_go);
+      forever begin
+        @(posedge rx_clock[c]);
+        #(201 + bench.below(299));
+        bench.drive_channel(c);
+        rx_valid[c] = lane_valid[c];
+        rx_data[c] = lane_data[c];
+        rx_reset_n[c] = lane_reset_n[c];
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (clocks_go) begin
+      bench.apply_resets();
+      if (checks_on) begin
+        bench.check_reset_outputs();
+        bench.check_host_answer();
+        bench.command_port();
+        bench.enqueue_host_writes();
+        bench.issue_host_request();
+      end else begin
+        next_cmd_ready = 1'b0;
+        next_hw_valid = 1'b0;
+      end
+      cmd_ready = next_cmd_ready;
+      hw_req_valid = next_hw_valid;
+      hw_req_stripe = next_hw_stripe;
+      core_rst_n = next_core_rst_n;
+      por_n = next_por_n;
+    end
+  end
+
+  always @(negedge apb_clk) begin
+    if (clocks_go) begin
+      bench.apb_step();
+      apb_psel = next_psel;
+      apb_penable = next_penable;
+      apb_pwrite = next_pwrite;
+      apb_paddr = next_paddr;
+      apb_pwdata = next_pwdata;
+      apb_pstrb = next_pstrb;
+      apb_pprot = next_pprot;
+      apb_rst_n = next_apb_rst_n;
+    end
+  end
+
+  initial begin
+    real period_ns;
+    bench = new;
+    for (int index = 0; index < COUNTER_COUNT; index++) begin
+      expect_counter[index] = 0;
+      counter_known[index] = 1'b1;
+    end
+    for (int c = 0; c < 4; c++) begin
+      channel_next[c] = 0;
+      channel_beat[c] = 0;
+      channel_active[c] = 1'b0;
+      channel_total[c] = 0;
+      request_issued[c] = 1'b0;
+      request_cycle[c] = -10;
+      request_stripe[c] = '0;
+    end
+    for (int region = 0; region < 256; region++) begin
+      region_enabled[region] = 1'b0;
+      region_rebuild[region] = 1'b0;
+    end
+    for (int k = 0; k < 6; k++) recent_reads[k] = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = bench.mix(seed ^ 32'hA5A5_0F0F) | 32'h1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.9412;
+    core_high_ps = int'(period_ns * 500.0);
+    core_low_ps = int'(period_ns * 1000.0) - core_high_ps;
+
+    $readmemh("tests/cases/bench/codewords.hex", pool_file);
+    $readmemh("tests/cases/bench/uncorrectable.hex", pattern_file);
+    for (int k = 0; k < 64; k++) begin
+      if (pool_file[k][643:640] != 4'h1) bench.fail("tests/cases/bench/codewords.hex is short or unreadable");
+      pool[k] = pool_file[k][639:0];
+    end
+    for (int k = 0; k < 16; k++) begin
+      if (pattern_file[k][643:640] != 4'h1) bench.fail("tests/cases/bench/uncorrectable.hex is short or unreadable");
+      pattern[k] = pattern_file[k][639:0];
+    end
+
+    // Receive clocks in_range 1% of 1.25 ns, each with its own period and phase, so they drift apart slowly
+    for (int c = 0; c < 4; c++) begin
+      rx_period_ps[c] = 1246 + bench.below(8);
+      rx_phase_ps[c] = bench.below(1250);
+      rx_skew_beats[c] = bench.below(5);
+    end
+    apb_phase_ps = bench.below(5000);
+    latency_ps = 60_000 + 1000 * bench.below(81);
+    bench.configure_test();
+    stripe_period_ps = 0;
+    for (int c = 0; c < 4; c++)
+      if (40 * rx_period_ps[c] > stripe_period_ps) stripe_period_ps = 40 * rx_period_ps[c];
+    bench.note($sformatf("test %s seed %0d: core %0d ps, rx %0d/%0d/%0d/%0d ps, skew %0d/%0d/%0d/%0d beats, round trip %0d ns",
+                   test_name, seed, core_high_ps + core_low_ps, rx_period_ps[0], rx_period_ps[1], rx_period_ps[2],
+                   rx_period_ps[3], rx_skew_beats[0], rx_skew_beats[1], rx_skew_beats[2], rx_skew_beats[3],
+                   latency_ps / 1000));
+
+    fork
+      begin
+        #(watchdog_ps);
+        bench.fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ps / 1000));
+      end
+    join_none
+
+    clocks_go = 1'b1;
+    bench.run_test();
+    $display("reads %0d, writes %0d (spare copies %0d), host go %0d hold %0d unanswered %0d", reads_taken,
+             writes_seen, spare_copies_seen, go_count, hold_count, unanswered_count);
+    $display("BENCH PASS");
+    $finish;
+  end
+endmodule

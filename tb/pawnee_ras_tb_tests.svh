@@ -1,0 +1,770 @@
+  // Runs of the Pawnee-RAS testbench, included into module pawnee_ras_tb.
+
+  // RUN SETTINGS
+  function automatic void configure_test();
+    case (test_name)
+      "workload": begin
+        rx_period_ps = '{1249, 1248, 1247, 1249};
+        rx_skew_beats = '{0, 4, 2, 1};
+        latency_ps = 140_000;
+        host_percent = 20;
+        walk_strict = 1'b1;
+        watchdog_ps = 80_000_000;
+      end
+      "correct": begin
+        ready_low_percent = 25;
+        gap_percent = 10;
+        host_percent = 5;
+        walk_strict = 1'b1;
+        watchdog_ps = 120_000_000;
+      end
+      "rebuild", "zeros", "retire": begin
+        ready_low_percent = 10;
+        walk_strict = 1'b1;
+        watchdog_ps = 150_000_000;
+      end
+      "hostwrite": begin
+        ready_low_percent = 10;
+        host_percent = 40;
+        strict_writes = 1'b0;
+        watchdog_ps = 150_000_000;
+      end
+      "recovery": begin
+        walk_strict = 1'b1;
+        watchdog_ps = 150_000_000;
+      end
+      "resets": begin
+        strict_writes = 1'b0;
+        host_percent = 20;
+        watchdog_ps = 200_000_000;
+      end
+      "apb": begin
+        watchdog_ps = 150_000_000;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "correct": test_correct();
+      "rebuild": test_rebuild();
+      "zeros": test_zeros();
+      "retire": test_retire();
+      "hostwrite": test_hostwrite();
+      "recovery": test_recovery();
+      "resets": test_resets();
+      "apb": test_apb();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  function automatic logic [31:0] stripe_at(int region, int offset);
+    return {region[7:0], offset[23:0]};
+  endfunction
+
+  function automatic logic [255:0] regions(int first, int last);
+    logic [255:0] mask;
+    mask = '0;
+    for (int region = first; region <= last; region++) mask[region] = 1'b1;
+    return mask;
+  endfunction
+
+  // WORKLOAD: clean stripes at full rate, with host requests to stripes that the walk never reaches
+  task automatic test_workload();
+    longint first_ps;
+    longint last_ps;
+    longint window;
+    longint first_id;
+    bring_up(0, 3, 256, regions(0, 3));
+    clear_expectations();
+    patrol(1'b1);
+    wait_reads(60);
+    first_id = reads_taken - 1;
+    first_ps = $time;
+    window = 200;
+    wait_reads(first_id + 1 + window);
+    last_ps = $time;
+    $display("FIGURE stripe_ns %0.2f", real'(last_ps - first_ps) / 1000.0 / real'(window));
+    settle_and_check();
+    if (go_count == 0) fail("no host request was answered go");
+  endtask
+
+  // CORRECT: correctable errors, drift rewrites at and above DRIFT, counters and log
+  task automatic test_correct();
+    logic [31:0] stripe;
+    int line;
+    bring_up(1, 2, 64, regions(1, 2));
+    clear_expectations();
+    set_thresholds(4, 0);
+    expect_register(THRESHOLDS, 32'h0000_0004);
+
+    // Five codewords with each count from 1 to 8 among the first 100 stripes
+    for (int k = 0; k < 40; k++) begin
+      do begin
+        stripe = stripe_at(1 + below(2), below(50));
+        line = below(8);
+      end while (plan_kind.exists(line_key(stripe, line)));
+      plan(stripe, line, INJ_ERRORS, 1 + k % 8);
+    end
+    patrol(1'b1);
+    wait_reads(100);
+    settle_and_check();
+
+    // DRIFT = 8: only a count of 8 is rewritten
+    clear_counters();
+    clear_expectations();
+    set_thresholds(8, 0);
+    for (int offset = 50; offset < 60; offset++) begin
+      plan(stripe_at(1, offset), offset % 8, INJ_ERRORS, 7 + offset % 2);
+      plan(stripe_at(2, offset), (offset + 3) % 8, INJ_ERRORS, 8);
+    end
+    patrol(1'b1);
+    wait_reads(130);
+    settle_and_check();
+
+    // DRIFT = 0: nothing is rewritten
+    clear_counters();
+    clear_expectations();
+    set_thresholds(0, 0);
+    for (int offset = 0; offset < 10; offset++) plan(stripe_at(1, offset), 5, INJ_ERRORS, 8, 1, 1);
+    patrol(1'b1);
+    wait_reads(160);
+    settle_and_check();
+    if (writes_seen < 30) fail($sformatf("only %0d drift rewrites in the whole run", writes_seen));
+  endtask
+
+  // REBUILD: uncorrectable codewords, a failed die on codeword A of one lane, stripes lost
+  task automatic test_rebuild();
+    logic [31:0] stripe;
+    int lane;
+    int line;
+    int other;
+    bring_up(3, 4, 256, regions(3, 4));
+    clear_expectations();
+    set_thresholds(4, 0);
+
+    // Offsets 0 to 39 of both regions: 9- and 12-error codewords, garbage, and two or three lost
+    for (int k = 0; k < 18; k++) begin
+      stripe = stripe_at(3 + k % 2, 2 * k + 1);
+      line = below(8);
+      if (k < 8) plan(stripe, line, INJ_UNCORRECTABLE, k);
+      else if (k < 12) begin
+        plan(stripe, line, INJ_UNCORRECTABLE, k);
+        plan(stripe, (line + 3) % 8, INJ_ERRORS, 2);
+      end else if (k < 15) begin
+        plan(stripe, line, INJ_UNCORRECTABLE, k);
+        plan(stripe, (line + 5) % 8, INJ_ERRORS, 5);
+      end else begin
+        // Lost codewords in different lanes, so none of these is a framing error
+        plan(stripe, 0, INJ_UNCORRECTABLE, 1);
+        plan(stripe, 3, INJ_UNCORRECTABLE, 2);
+        if (k == 17) plan(stripe, 5, INJ_UNCORRECTABLE, 3);
+      end
+    end
+    patrol(1'b1);
+    wait_reads(80);
+    settle_and_check();
+
+    // Failed die on codeword A of one lane: every stripe is rebuilt, and codeword B of the lane stays alive
+    clear_counters();
+    clear_expectations();
+    lane = below(4);
+    set_failed_die(8'(1 << (2 * lane)));
+    for (int offset = 40; offset < 60; offset++) begin
+      for (int region = 3; region <= 4; region++) begin
+        stripe = stripe_at(region, offset);
+        case (offset % 5)
+          0: plan(stripe, 2 * lane, INJ_UNCORRECTABLE, 12 + region);
+          1: plan(stripe, 2 * lane + 1, INJ_ERRORS, 5);
+          2: plan(stripe, 2 * lane, INJ_ZEROS, 0);
+          3: begin
+            other = (2 * lane + 2 + region) % 8;
+            plan(stripe, other, INJ_ERRORS, 3);
+          end
+          default: ;
+        endcase
+      end
+    end
+    plan(stripe_at(3, 61), 2 * lane + 1, INJ_UNCORRECTABLE, 4);
+    plan(stripe_at(4, 62), (2 * lane + 4) % 8, INJ_UNCORRECTABLE, 5);
+    patrol(1'b1);
+    wait_reads(130);
+    settle_and_check();
+    set_failed_die(8'h00);
+  endtask
+
+  // ZEROS: a die that returns zeros, miscorrections and stale parity give a parity mismatch and no write
+  task automatic test_zeros();
+    logic [31:0] stripe;
+    int line;
+    bring_up(5, 5, 256, regions(5, 5));
+    clear_expectations();
+    set_thresholds(4, 0);
+    for (int offset = 0; offset < 60; offset++) begin
+      stripe = stripe_at(5, offset);
+      line = below(8);
+      case (offset % 10)
+        0: begin
+          // Second review case 2: a corrected line at DRIFT must not be written when the residue stays nonzero
+          plan(stripe, line, INJ_ZEROS, 0);
+          plan(stripe, (line + 1 + below(7)) % 8, INJ_ERRORS, 5);
+        end
+        2: plan(stripe, line, INJ_ZEROS, 0);
+        4: plan(stripe, line, INJ_WRONG, offset % 20 == 4 ? 3 : 6);
+        6: plan(stripe, 7, INJ_WRONG, 0);
+        8: plan(stripe, line, INJ_ERRORS, 4 + below(5));
+        default: ;
+      endcase
+    end
+    patrol(1'b1);
+    wait_reads(64);
+    settle_and_check();
+  endtask
+
+  task automatic find_map_entry(input logic [31:0] stripe, output logic [63:0] entry, output bit found);
+    logic [63:0] way;
+    found = 1'b0;
+    entry = '0;
+    for (int memory = MEMORY_WAY0; memory <= MEMORY_WAY1; memory++) begin
+      memory_read(memory, int'(stripe[7:0]), way);
+      if (way[63] && way[62:39] == stripe[31:8]) begin
+        if (found) fail($sformatf("stripe %h has a map entry in both ways", stripe));
+        entry = way;
+        found = 1'b1;
+      end
+    end
+  endtask
+
+  // RETIRE: retirement with a spare copy, substitution, rebuild beside a retired line, overflows, full log
+  task automatic test_retire();
+    logic [31:0] first;
+    logic [31:0] twice;
+    logic [31:0] full_set;
+    logic [31:0] last_spare;
+    logic [31:0] no_spare;
+    logic [63:0] entry;
+    logic [31:0] value;
+    bit found;
+    int pass_reads;
+    bring_up(6, 8, 16, regions(6, 8));
+    clear_expectations();
+    set_thresholds(0, 5);
+    set_spares(100, 103);
+    first = stripe_at(6, 2);
+    twice = stripe_at(7, 3);
+    full_set = stripe_at(8, 5);
+    last_spare = stripe_at(6, 9);
+    no_spare = stripe_at(7, 11);
+    pass_reads = 48;
+
+    // Fill both ways of set 5 with other stripes, so a retirement there overflows
+    memory_write(MEMORY_WAY0, 5, {1'b1, 24'h400000, 8'h00, 1'b0, 3'd0, 27'd0});
+    memory_write(MEMORY_WAY1, 5, {1'b1, 24'h410000, 8'h00, 1'b0, 3'd0, 27'd0});
+    map_set_used[5] = 2;
+
+    // Pass 0
+    plan(first, 2, INJ_ERRORS, 6, 0, 0);
+    plan(twice, 4, INJ_UNCORRECTABLE, 6, 0, 1);
+    plan(full_set, 1, INJ_ERRORS, 6, 0, 0);
+    // Pass 1: a die failure beside the retired line, and errors on the line read from the spare
+    plan(first, 5, INJ_UNCORRECTABLE, 13, 1, 1);
+    plan(first, 2, INJ_ERRORS, 3, 1, 1);
+    plan(last_spare, 0, INJ_ERRORS, 7, 1, 1);
+    // Pass 2: a second retirement in one stripe, and one with no spare left
+    plan(first, 4, INJ_ERRORS, 6, 2, 2);
+    plan(no_spare, 6, INJ_ERRORS, 5, 2, 2);
+
+    patrol(1'b1);
+    wait_reads(3 * pass_reads);
+    settle_and_check();
+    expect_register(SPARE_NEXT, 32'd103);
+    if (spare_copies_seen != 3) fail($sformatf("%0d retirement copies, expected 3", spare_copies_seen));
+
+    find_map_entry(first, entry, found);
+    if (!found || !entry[30] || entry[29:27] != 3'd2 || entry[26:0] != 27'd100 || !entry[31 + 5])
+      fail($sformatf("map entry of stripe %h is %h", first, entry));
+    find_map_entry(twice, entry, found);
+    if (!found || !entry[30] || entry[29:27] != 3'd4 || entry[26:0] != 27'd101 || !entry[31 + 4])
+      fail($sformatf("map entry of stripe %h is %h", twice, entry));
+    find_map_entry(full_set, entry, found);
+    if (found) fail($sformatf("stripe %h got a map entry in a full set", full_set));
+
+    // A full log: 36 parity mismatches, 32 kept, 4 counted as dropped
+    clear_counters();
+    clear_expectations();
+    for (int k = 0; k < 36; k++) plan(stripe_at(6 + k % 3, k / 3), 1 + k % 6, INJ_ZEROS, 0, 3, 3);
+    patrol(1'b1);
+    wait_reads(4 * pass_reads);
+    patrol(1'b0);
+    wait_idle();
+    apb_read(STATUS, value);
+    if (!value[2]) fail($sformatf("STATUS %h does not show LOG_FULL", value));
+    expect_register(LOG_TAIL, 32'h2000, 32'h3F00);
+    expect_count(C_DROPPED, 4);
+    expect_irq[6] = 1'b1;
+    check_counters();
+    drain_log(1'b0);
+    if (expected_events.size() != 4) fail($sformatf("%0d mismatch events were neither logged nor dropped", expected_events.size() - 4));
+    apb_read(STATUS, value);
+    if (value[2]) fail("LOG_FULL still set after the log was read");
+    check_irq();
+  endtask
+
+  // HOSTWRITE: the hold port against patrol reads, rewrites, rebuilds and allocation
+  task automatic test_hostwrite();
+    logic [31:0] value;
+    int hold_phase_reads;
+    bring_up(10, 11, 256, regions(10, 11), regions(11, 11));
+    clear_expectations();
+    set_thresholds(4, 0);
+
+    // SETTLE floor
+    apb_write(SETTLE, 32'd0);
+    expect_register(SETTLE, 32'd8);
+    apb_write(SETTLE, 32'd7);
+    expect_register(SETTLE, 32'd8);
+    apb_write(SETTLE, 32'h0000_0105);
+    apb_write(SETTLE, 32'h0000_0000, 4'b0010);
+    expect_register(SETTLE, 32'd8);
+    apb_write(SETTLE, 32'd12);
+    expect_register(SETTLE, 32'd12);
+    apb_write(SETTLE, 32'd8);
+
+    // Drifted host line on every read, so a stale rewrite would carry old data; some rebuilds in the rebuild region
+    for (int offset = 0; offset < 256; offset++) begin
+      plan(stripe_at(10, offset), host_line, INJ_ERRORS, 5, 0, 9);
+      plan(stripe_at(11, offset), host_line, INJ_ERRORS, 4 + offset % 3, 0, 9);
+      if (offset % 4 == 1) plan(stripe_at(11, offset), (host_line + 3) % 8, INJ_UNCORRECTABLE, offset % 8, 0, 0);
+    end
+    tolerated_kinds[EV_DRIFT] = 1;
+    tolerated_kinds[EV_REBUILT] = 1;
+    tolerated_kinds[EV_SKIP] = 1;
+    for (int index = 0; index < COUNTER_COUNT; index++) counter_known[index] = 1'b0;
+    host_pick_walk = 1'b1;
+    patrol(1'b1);
+
+    // Races with reads and rewrites
+    wait_reads(100);
+    // cmd_ready held low during rewrites while host requests hammer the stripe
+    ready_low_on_write = 1'b1;
+    write_hold_cycles = 30;
+    for (int k = 0; k < 12; k++) begin
+      write_hold_beat = below(6);
+      write_hold_cycles = 5 + below(40);
+      hold_phase_reads = int'(reads_taken) + 8;
+      wait_reads(hold_phase_reads);
+    end
+    ready_low_on_write = 1'b0;
+    // Host writes enqueued as late as allowed, aimed just ahead of the walk
+    host_delay_fixed = 1'b1;
+    host_percent = 70;
+    wait_reads(reads_taken + 120);
+    host_delay_fixed = 1'b0;
+    host_percent = 40;
+    wait_reads(reads_taken + 60);
+
+    patrol(1'b0);
+    wait_idle();
+    check_overwrites();
+    drain_log(1'b0);
+    apb_read(COUNTERS + 4 * C_OVERWRITES, value);
+    if (longint'(value) < certain_overwrites)
+      fail($sformatf("OVERWRITE_RETRIES %0d, but %0d go answers hit a stripe that was certainly being read", value,
+                     certain_overwrites));
+    if (certain_overwrites == 0) fail("no go answer hit a stripe under patrol read");
+    if (hold_count == 0 || go_count == 0) fail("the hold port answered only one way");
+    $display("host writes %0d, certain overwrites %0d", host_writes_done, certain_overwrites);
+  endtask
+
+  // Every go that hit a stripe being read must be followed by a read of it
+  task automatic check_overwrites();
+    foreach (overwrite_order[stripe]) begin
+      if (value_of(last_read_order, stripe, -1) < overwrite_order[stripe])
+        fail($sformatf("stripe %h was overwritten while being read, but never read again", stripe));
+    end
+  endtask
+
+  // RECOVERY: a single region at full rate, then a dropped beat, a dropped read and unserved reads
+  task automatic test_recovery();
+    logic [31:0] value;
+    longint base;
+    int highest;
+    int duplicates;
+    logic [31:0] stripe;
+    bring_up(12, 12, 512, regions(12, 12));
+    clear_expectations();
+    patrol(1'b1);
+    wait_reads(120);
+    walk_strict = 1'b0;
+    for (int offset = 0; offset < 120; offset++)
+      if (int_of(offset_reads, {32'd0, stripe_at(12, offset)}, 0) != 1)
+        fail($sformatf("offset %0d of the single region was not read exactly once", offset));
+    tolerated_kinds[EV_ABORT] = 1;
+    tolerated_kinds[EV_RX_FAULT] = 1;
+    tolerated_kinds[EV_FRAMING] = 1;
+    tolerated_kinds[EV_TIMEOUT] = 1;
+    counter_known[C_CHECKED] = 1'b0;
+    counter_known[C_FRAMING] = 1'b0;
+    counter_known[C_ABORTS] = 1'b0;
+    irq_known = 1'b0;
+
+    // One beat missing on one channel
+    fault_kind = FAULT_DROP_BEAT;
+    fault_read = reads_taken + 4;
+    fault_channel = below(4);
+    fault_beat = below(40);
+    wait_reads(reads_taken + 80);
+
+    // A read whose data never starts, and the reads queued behind it
+    fault_kind = FAULT_DROP_READ;
+    fault_read = reads_taken + 4;
+    drop_gap_cycles = 512;
+    wait_reads(reads_taken + 80);
+    if (drop_mode) fail("the engine never went quiet after the lost read");
+    expect_count(C_TIMEOUTS, 1);
+
+    // An unserved read returned as all ones, read again; then one that fails twice is given up for this pass
+    fault_kind = FAULT_ONES;
+    fault_read = reads_taken + 4;
+    fault_repeat = 0;
+    wait_reads(reads_taken + 40);
+    if (stripe_reads[fault_stripe] != 2)
+      fail($sformatf("stripe %h returned as all ones was read %0d times, expected twice", fault_stripe,
+                     stripe_reads[fault_stripe]));
+    fault_read = reads_taken + 4;
+    fault_repeat = 1;
+    wait_reads(reads_taken + 40);
+    if (stripe_reads[fault_stripe] != 2)
+      fail($sformatf("stripe %h that failed twice as all ones was read %0d times, expected twice", fault_stripe,
+                     stripe_reads[fault_stripe]));
+    fault_kind = FAULT_NONE;
+
+    patrol(1'b0);
+    wait_idle();
+    check_writes_done();
+    check_counters();
+
+    // Every offset up to the highest one read was read; only aborted stripes twice
+    highest = 0;
+    foreach (offset_reads[key]) if (int'(key[23:0]) > highest) highest = int'(key[23:0]);
+    duplicates = 0;
+    for (int offset = 0; offset <= highest; offset++) begin
+      stripe = stripe_at(12, offset);
+      if (!offset_reads.exists({32'd0, stripe})) fail($sformatf("offset %0d of the region was never read", offset));
+      else duplicates += offset_reads[{32'd0, stripe}] - 1;
+    end
+    if (duplicates > 4 * 7) fail($sformatf("%0d stripes read more than once", duplicates));
+    drain_log(1'b1);
+    if (!seen_kinds.exists(EV_TIMEOUT)) fail("no TIMEOUT event after the lost read");
+    if (!seen_kinds.exists(EV_FRAMING)) fail("no FRAMING_ERROR event after the all-ones read");
+    apb_read(IRQ_STATUS, value);
+    if (!value[5] || !value[2]) fail($sformatf("IRQ_STATUS %h lacks TIMEOUT or FRAMING_ERROR", value));
+    check_irq();
+  endtask
+
+  // RESETS: each reset alone in mid-traffic, and accesses in the first cycle after each
+  task automatic check_reset_values();
+    expect_register(CTRL, 32'h0);
+    expect_register(SETTLE, 32'd8);
+    expect_register(READ_TIMEOUT, 32'd1024);
+    expect_register(THRESHOLDS, 32'h0704);
+    expect_register(FAILED_DIE, 32'h0);
+    expect_register(LOG_HEAD, 32'h0);
+    expect_register(LOG_TAIL, 32'h0);
+    expect_register(IRQ_STATUS, 32'h0);
+  endtask
+
+  task automatic reapply_settings();
+    set_thresholds(4, 0);
+    apb_write(REGION_RANGE, {16'd0, region_last[7:0], region_first[7:0]});
+    apb_write(REGION_SIZE, region_size);
+    apb_write(IRQ_ENABLE, 32'h7F);
+  endtask
+
+  task automatic core_reset_pulse(input int cycles);
+    @(negedge core_clk);
+    core_reset_want = 0;
+    wait_core_cycles(cycles);
+    core_reset_want = 1;
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [63:0] cursor;
+    bit slverr;
+    longint count_before;
+    int host_before;
+    bring_up(13, 14, 256, regions(13, 14));
+    clear_expectations();
+    set_thresholds(4, 0);
+    for (int offset = 0; offset < 256; offset++) plan(stripe_at(13, offset), 3, INJ_ERRORS, 5, 0, 9);
+    for (int kind = 1; kind <= 12; kind++) tolerated_kinds[kind] = 1;
+    patrol(1'b1);
+    wait_reads(40);
+
+    // Core reset alone, with reads outstanding
+    host_before = host_percent;
+    fork
+      core_reset_pulse(30);
+      begin
+        wait_core_cycles(6);
+        apb_access(1'b0, SETTLE, '0, 4'h0, value, slverr);
+        if (!slverr || value != 0) fail($sformatf("APB read during the core reset: PSLVERR %0d data %h", slverr, value));
+        apb_access(1'b1, SETTLE, 32'd40, 4'hF, value, slverr);
+        if (!slverr) fail("APB write during the core reset completed without PSLVERR");
+      end
+    join
+    // Host requests in every cycle from the first after the release
+    host_percent = 100;
+    wait_core_cycles(12);
+    host_percent = host_before;
+    wait_core_cycles(40);
+    check_reset_values();
+    memory_read(MEMORY_CURSOR, 13, cursor);
+    if (cursor[23:0] == 0 || !cursor[33]) fail($sformatf("cursor of region 13 lost its contents in the core reset: %h", cursor));
+    reapply_settings();
+    patrol(1'b1);
+    wait_reads(reads_taken + 30);
+
+    // Core reset while a WRITE_LINE waits at the port with cmd_ready low
+    ready_low_on_write = 1'b1;
+    write_hold_beat = 1 + below(4);
+    write_hold_cycles = 300;
+    count_before = writes_on_port;
+    while (!(writes_on_port > count_before && write_hold_until != 0)) @(negedge core_clk);
+    wait_core_cycles(10);
+    if (!cmd_valid) fail("the WRITE_LINE held at the port was withdrawn");
+    core_reset_pulse(20);
+    host_percent = 100;
+    while (packet_open || write_hold_until > core_cycle) @(negedge core_clk);
+    ready_low_on_write = 1'b0;
+    wait_core_cycles(20);
+    host_percent = host_before;
+    if (packet_open) fail("the WRITE_LINE under way at the core reset never ended");
+    wait_core_cycles(40);
+    check_reset_values();
+    reapply_settings();
+    patrol(1'b1);
+    wait_reads(reads_taken + 30);
+
+    // APB reset alone: an access in progress is abandoned, the core keeps reading
+    count_before = reads_taken;
+    fork
+      apb_access(1'b0, COUNTERS, '0, 4'h0, value, slverr);
+      begin
+        repeat (2) @(negedge apb_clk);
+        next_apb_rst_n = 1'b0;
+        apb_abandon = 1'b1;
+        repeat (3) @(negedge apb_clk);
+        if (ras_irq) fail("ras_irq high during the APB reset");
+        repeat (20) @(negedge apb_clk);
+        apb_abandon = 1'b0;
+        next_apb_rst_n = 1'b1;
+      end
+    join
+    expect_register(THRESHOLDS, 32'h0004);
+    if (reads_taken == count_before) fail("no READ_STRIPE during the APB reset");
+    wait_reads(reads_taken + 20);
+
+    // Each receive reset alone, in mid-stripe
+    for (int c = 0; c < 4; c++) begin
+      wait_core_cycles(20 + below(60));
+      lane_reset_n[c] = 1'b0;
+      repeat (8 + below(12)) @(posedge rx_clock[c]);
+      #(300);
+      lane_reset_n[c] = 1'b1;
+      wait_reads(reads_taken + 40);
+    end
+
+    // Power-on reset alone, with a WRITE_LINE at the port: it goes at once
+    ready_low_on_write = 1'b1;
+    write_hold_beat = 2;
+    write_hold_cycles = 300;
+    count_before = writes_on_port;
+    while (!(writes_on_port > count_before && write_hold_until != 0)) @(negedge core_clk);
+    wait_core_cycles(5);
+    @(negedge core_clk);
+    por_want = 0;
+    wait_core_cycles(12);
+    por_want = 1;
+    ready_low_on_write = 1'b0;
+    write_hold_until = 0;
+    wait_core_cycles(1100);
+    run_init();
+    program_walk(13, 14, 256, regions(13, 14), '0);
+    reapply_settings();
+    patrol(1'b1);
+    wait_reads(reads_taken + 30);
+
+    patrol(1'b0);
+    wait_idle();
+    drain_log(1'b0);
+    if (!seen_kinds.exists(EV_RX_FAULT)) fail("no RX_FAULT event after the receive resets");
+  endtask
+
+  // APB: register map, strobes, errors, interrupt, and APB against the engine on one cursor and one map entry
+  task automatic test_apb();
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit slverr;
+    logic [63:0] entry;
+    logic [31:0] stripe;
+    logic [11:0] unmapped [8];
+    logic [11:0] address;
+    int next_offset;
+    int jump;
+    longint since;
+    power_up();
+
+    // Reset values
+    check_reset_values();
+    expect_register(IRQ_ENABLE, 32'h0);
+    expect_register(REGION_RANGE, 32'h0);
+    expect_register(REGION_SIZE, 32'h100);
+    expect_register(SPARE_NEXT, 32'h0);
+    expect_register(SPARE_LIMIT, 32'h0);
+    expect_register(MEM_ADDR, 32'h0);
+    expect_register(STATUS, 32'h40, 32'h7F);
+    for (int index = 0; index < COUNTER_COUNT; index++) expect_register(COUNTERS + 12'(4 * index), 32'h0);
+
+    // Field widths and byte strobes
+    apb_write(SPARE_LIMIT, 32'hFFFF_FFFF);
+    expect_register(SPARE_LIMIT, 32'h07FF_FFFF);
+    apb_write(SPARE_LIMIT, 32'h0);
+    apb_write(SPARE_LIMIT, 32'hFFFF_FFFF, 4'b0101);
+    expect_register(SPARE_LIMIT, 32'h00FF_00FF);
+    apb_write(SPARE_LIMIT, 32'hA5A5_A5A5, 4'b1010);
+    expect_register(SPARE_LIMIT, 32'h05A5_A5FF);
+    apb_write(REGION_SIZE, 32'hFFFF_FFFF);
+    expect_register(REGION_SIZE, 32'h00FF_FFFF);
+    apb_write(REGION_SIZE, 32'h0000_1234, 4'b0010);
+    expect_register(REGION_SIZE, 32'h00FF_12FF);
+    apb_write(THRESHOLDS, 32'hFFFF_FFFF);
+    expect_register(THRESHOLDS, 32'h0F0F);
+    apb_write(THRESHOLDS, 32'h0000_0003, 4'b0001);
+    expect_register(THRESHOLDS, 32'h0F03);
+    apb_write(IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_register(IRQ_ENABLE, 32'h7F);
+    apb_write(IRQ_ENABLE, 32'h0);
+    apb_write(FAILED_DIE, 32'hFFFF_FF5A);
+    expect_register(FAILED_DIE, 32'h5A);
+    apb_write(FAILED_DIE, 32'h0);
+    apb_write(READ_TIMEOUT, 32'hFFFF_0400, 4'b1100);
+    expect_register(READ_TIMEOUT, 32'd1024);
+    apb_write(LOG_HEAD, 32'hFFFF_FFFF, 4'b0001);
+    expect_register(LOG_HEAD, 32'h1F);
+    apb_write(LOG_HEAD, 32'h0);
+    apb_write(MEM_ADDR, 32'hFFFF_FFFF);
+    expect_register(MEM_ADDR, 32'h3FF);
+    apb_write(MEM_WDATA_LO, 32'h1234_5678);
+    apb_write(MEM_WDATA_HI, 32'h9ABC_DEF0, 4'b0011);
+    expect_register(MEM_WDATA_LO, 32'h1234_5678);
+    expect_register(MEM_WDATA_HI, 32'h0000_DEF0);
+
+    // Writes to read-only registers are ignored without an error
+    apb_write(STATUS, 32'hFFFF_FFFF);
+    expect_register(STATUS, 32'h40, 32'h7F);
+    apb_write(LOG_TAIL, 32'hFFFF_FFFF);
+    expect_register(LOG_TAIL, 32'h0);
+    apb_write(MEM_RDATA_LO, 32'hFFFF_FFFF);
+    expect_register(MEM_RDATA_LO, 32'h0);
+
+    // Unmapped offsets
+    unmapped = '{12'h038, 12'h03C, 12'h078, 12'h07C, 12'h098, 12'h100, 12'h800, 12'hFFC};
+    for (int k = 0; k < 8; k++) begin
+      apb_access(1'b0, unmapped[k], '0, 4'h0, value, slverr);
+      if (!slverr) fail($sformatf("APB read of unmapped offset %h without PSLVERR", unmapped[k]));
+      apb_access(1'b1, unmapped[k], 32'hFFFF_FFFF, 4'hF, value, slverr);
+      if (!slverr) fail($sformatf("APB write to unmapped offset %h without PSLVERR", unmapped[k]));
+    end
+
+    // Interrupt test bit
+    apb_write(CTRL, 32'h4);
+    repeat (12) @(negedge apb_clk);
+    if (!ras_irq) fail("ras_irq low with IRQ_TEST set");
+    apb_write(CTRL, 32'h0);
+    repeat (12) @(negedge apb_clk);
+    if (ras_irq) fail("ras_irq high after IRQ_TEST was cleared");
+
+    // PSLVERR while the core domain is in reset
+    fork
+      core_reset_pulse(60);
+      begin
+        wait_core_cycles(6);
+        apb_access(1'b0, REGION_SIZE, '0, 4'h0, value, slverr);
+        if (!slverr || value != 0) fail($sformatf("APB read during the core reset: PSLVERR %0d data %h", slverr, value));
+        apb_access(1'b1, THRESHOLDS, 32'h0101, 4'hF, value, slverr);
+        if (!slverr) fail("APB write during the core reset completed without PSLVERR");
+      end
+    join
+    wait_core_cycles(10);
+    expect_register(THRESHOLDS, 32'h0704);
+
+    // APB against the engine on one cursor: a cursor write lands between engine updates, never inside one
+    run_init();
+    program_walk(20, 20, 4096, regions(20, 20), '0);
+    patrol(1'b1);
+    for (int k = 0; k < 5; k++) begin
+      wait_core_cycles(100 + below(400));
+      jump = 1000 * (k + 1) + below(100);
+      memory_write(MEMORY_CURSOR, 20, {30'd0, 1'b1, 1'b0, 8'd0, jump[23:0]});
+      since = reads_taken;
+      // Stripes taken count_before the write may still be in flight; the new offset must come next
+      next_offset = -1;
+      while (next_offset != jump) begin
+        wait_reads(reads_taken + 1);
+        next_offset = int'(read_stripe_of[reads_taken - 1][23:0]);
+        if (reads_taken - since > 7)
+          fail($sformatf("cursor write of offset %0d was lost: stripe %h read after it", jump, read_stripe_of[reads_taken - 1]));
+      end
+      wait_reads(reads_taken + 3);
+      for (longint id = reads_taken - 3; id < reads_taken; id++)
+        if (int'(read_stripe_of[id][23:0]) != jump + int'(id - (reads_taken - 4)))
+          fail($sformatf("walk after the cursor write: stripe %h", read_stripe_of[id]));
+    end
+    patrol(1'b0);
+    wait_idle();
+
+    // APB against the engine on one map entry: the engine sets a lost bit while software rewrites the entry
+    run_init();
+    program_walk(21, 21, 256, regions(21, 21), '0);
+    set_thresholds(4, 0);
+    clear_counters();
+    clear_expectations();
+    for (int k = 0; k < 8; k++) begin
+      stripe = stripe_at(21, k);
+      memory_write(MEMORY_WAY0, k, {1'b1, stripe[31:8], 8'h40, 1'b0, 3'd0, 27'd0});
+      allocate_entry(stripe);
+      map_lost[stripe] = 8'h40;
+      plan(stripe, 3, INJ_UNCORRECTABLE, k);
+    end
+    reads_refused = 1'b1;
+    patrol(1'b1);
+    for (int k = 0; k < 8; k++) begin
+      stripe = stripe_at(21, k);
+      apb_write(MEM_ADDR, {22'd0, 2'(MEMORY_WAY0), stripe[7:0]});
+      apb_write(MEM_WDATA_LO, {1'b0, 8'h00, 1'b0, 3'd0, 27'd0} | 32'(64'h60 << 31));
+      apb_write(MEM_WDATA_HI, 32'((({1'b1, stripe[31:8], 8'h60, 1'b0, 3'd0, 27'd0}) >> 32)));
+      refuse_except = stripe;
+      refuse_except_valid = 1'b1;
+      wait_reads(k + 1);
+      refuse_except_valid = 1'b0;
+      repeat (4 * k + below(4)) @(negedge apb_clk);
+      apb_write(MEM_CMD, 32'd2);
+      while (mask_of(writes_allowed, stripe) != 0) @(negedge core_clk);
+      wait_core_cycles(200);
+      memory_read(MEMORY_WAY0, k, entry);
+      expected = 32'(entry[38:31]);
+      if (entry[63] != 1'b1 || entry[62:39] != stripe[31:8] || !(entry[38:31] == 8'h60 || entry[38:31] == 8'h68))
+        fail($sformatf("map entry of stripe %h after an APB write raced the engine's lost-bit update: %h (lost %h)",
+                       stripe, entry, expected));
+      map_lost[stripe] = entry[38:31];
+    end
+    reads_refused = 1'b0;
+    patrol(1'b0);
+    wait_idle();
+    if (expect_counter[C_REBUILDS] != 8) fail("bench error: map race stripes were not all planned as rebuilds");
+    check_counters();
+  endtask
