@@ -54,22 +54,34 @@ lint-units-f:
 	verilator --lint-only -Wall $(APB_RTL) --top-module apb_regs
 
 UNITS_F_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+UNITS_F_CELLS := SIMPLE AO OA INVBUF SEQ
 
-# Synthesis read check and cell counts, generic and mapped to the kit's slow-corner cells
+# Synthesis read check and cell counts: generic, and mapped to the kit's slow-corner RVT cells
 synth-units-f:
 	@mkdir -p $(UNITS_F_BUILD)/synth
-	@for top in scrub_controller error_log apb_regs; do \
+	@for c in $(UNITS_F_CELLS); do \
+	  f=$$(ls $(UNITS_F_LIB)/asap7sc7p5t_$${c}_RVT_SS_nldm_*.lib* | head -1); \
+	  case $$f in *.gz) zcat $$f > $(UNITS_F_BUILD)/synth/$$c.lib;; *) cp $$f $(UNITS_F_BUILD)/synth/$$c.lib;; esac; \
+	done
+	@libs=""; for c in $(UNITS_F_CELLS); do libs="$$libs -liberty $(UNITS_F_BUILD)/synth/$$c.lib"; done; \
+	for top in scrub_controller error_log apb_regs; do \
 	  { echo "read_liberty -lib $(UNITS_F_LIB)/fakeram7_256x34.lib"; \
 	    echo "read_liberty -lib $(UNITS_F_LIB)/fakeram_256x64.lib"; \
 	    echo "read_liberty -lib $(UNITS_F_LIB)/fakeram7_64x28.lib"; \
-	    echo "read_liberty -lib $(UNITS_F_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"; \
+	    echo "read_liberty -lib $(UNITS_F_BUILD)/synth/SEQ.lib"; \
 	    echo "read_slang rtl/pawnee_pkg.sv rtl/sync_bit.sv rtl/clock_gate.sv rtl/sram_cursor.sv rtl/sram_retire.sv \
 	          rtl/sram_log.sv rtl/scrub_cmd_port.sv rtl/scrub_controller.sv rtl/error_log.sv rtl/apb_bridge.sv \
 	          rtl/apb_regs.sv --top $$top"; \
 	    echo "synth -top $$top"; \
 	    echo "tee -o $(UNITS_F_BUILD)/synth/$$top.generic.txt stat"; \
+	    echo "dfflibmap -liberty $(UNITS_F_BUILD)/synth/SEQ.lib"; \
+	    echo "abc $$libs"; \
+	    echo "opt_clean"; \
+	    echo "tee -o $(UNITS_F_BUILD)/synth/$$top.mapped.txt stat $$libs"; \
 	  } > $(UNITS_F_BUILD)/synth/$$top.ys; \
 	  yosys -q -l $(UNITS_F_BUILD)/synth/$$top.log $(UNITS_F_BUILD)/synth/$$top.ys > /dev/null \
 	    || { echo "FAIL synthesis of $$top"; exit 1; }; \
-	  echo "$$top: $$(grep -m1 -E '^ +[0-9]+ +cells' $(UNITS_F_BUILD)/synth/$$top.generic.txt | awk '{print $$1}') generic cells"; \
+	  echo "$$top: $$(grep -m1 -E '^ +[0-9]+ +cells' $(UNITS_F_BUILD)/synth/$$top.generic.txt | awk '{print $$1}') generic cells," \
+	       "$$(grep -m1 -E '^ +[0-9]+ +[0-9.E+]+ +cells' $(UNITS_F_BUILD)/synth/$$top.mapped.txt | awk '{print $$1}') mapped cells," \
+	       "$$(grep -E 'DFF' $(UNITS_F_BUILD)/synth/$$top.mapped.txt | awk '{s+=$$1} END {print s}') flops"; \
 	done

@@ -42,7 +42,7 @@ module error_log (
 
   // INPUT REGISTERS
   // The log sits at the far end of the block, so each source is registered on arrival and its
-  // ready comes from a flop.
+  // ready comes from a flop. An event stays in its register until both entries are written.
   logic        sc_held;
   logic [3:0]  sc_kind;
   logic [2:0]  sc_line;
@@ -58,38 +58,6 @@ module error_log (
 
   assign sc_ev_ready = !sc_held;
   assign rw_ev_ready = !rw_held;
-
-  // ARBITER
-  // The two sources alternate when both are waiting.
-  logic        hold_valid;
-  logic        hold_second;
-  logic [4:0]  hold_index;
-  logic [27:0] hold_entry0;
-  logic [27:0] hold_entry1;
-  logic        prefer_rewrite;
-  logic        pick_rewrite;
-  logic        accept;
-
-  assign pick_rewrite = rw_held & (prefer_rewrite | !sc_held);
-  assign accept       = !hold_valid & (sc_held | rw_held);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sc_held <= 1'b0;
-      rw_held <= 1'b0;
-    end else begin
-      if (sc_ev_valid & !sc_held) begin
-        sc_held <= 1'b1;
-      end else if (accept & !pick_rewrite) begin
-        sc_held <= 1'b0;
-      end
-      if (rw_ev_valid & !rw_held) begin
-        rw_held <= 1'b1;
-      end else if (accept & pick_rewrite) begin
-        rw_held <= 1'b0;
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (sc_ev_valid & !sc_held) begin
@@ -108,53 +76,90 @@ module error_log (
     end
   end
 
-  logic [3:0]  in_kind;
-  logic [2:0]  in_line;
-  logic [4:0]  in_count;
-  logic [31:0] in_stripe;
-  logic [7:0]  in_pass;
-  logic [2:0]  in_slot;
+  // ARBITER
+  // The two sources alternate when both are waiting.
+  logic       writing;
+  logic       write_second;
+  logic       write_rewrite;
+  logic [4:0] write_index;
+  logic       prefer_rewrite;
+  logic       pick_rewrite;
+  logic       accept;
+  logic       store;
+  logic       write_done;
+
+  assign pick_rewrite = rw_held & (prefer_rewrite | !sc_held);
+  assign accept       = !writing & (sc_held | rw_held);
+  assign store        = accept & !log_full;
+  assign write_done   = writing & write_second;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sc_held        <= 1'b0;
+      rw_held        <= 1'b0;
+      writing        <= 1'b0;
+      write_second   <= 1'b0;
+      prefer_rewrite <= 1'b0;
+    end else begin
+      if (sc_ev_valid & !sc_held) begin
+        sc_held <= 1'b1;
+      end else if ((accept & log_full & !pick_rewrite) | (write_done & !write_rewrite)) begin
+        sc_held <= 1'b0;
+      end
+      if (rw_ev_valid & !rw_held) begin
+        rw_held <= 1'b1;
+      end else if ((accept & log_full & pick_rewrite) | (write_done & write_rewrite)) begin
+        rw_held <= 1'b0;
+      end
+      if (accept) begin
+        prefer_rewrite <= !pick_rewrite;
+      end
+      if (store) begin
+        writing      <= 1'b1;
+        write_second <= 1'b0;
+      end else if (writing) begin
+        writing      <= !write_second;
+        write_second <= !write_second;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store) begin
+      write_index   <= log_tail;
+      write_rewrite <= pick_rewrite;
+    end
+  end
+
+  logic [27:0] entry0;
+  logic [27:0] entry1;
 
   always_comb begin
-    if (pick_rewrite) begin
-      in_kind   = rw_kind;
-      in_line   = rw_line;
-      in_count  = 5'd0;
-      in_stripe = rw_stripe;
-      in_pass   = 8'd0;
-      in_slot   = rw_slot;
+    if (write_rewrite) begin
+      entry0 = {rw_kind, rw_line, 5'd0, rw_stripe[31:16]};
+      entry1 = {8'd0, rw_slot, 1'b0, rw_stripe[15:0]};
     end else begin
-      in_kind   = sc_kind;
-      in_line   = sc_line;
-      in_count  = sc_count;
-      in_stripe = sc_stripe;
-      in_pass   = sc_pass;
-      in_slot   = sc_slot;
+      entry0 = {sc_kind, sc_line, sc_count, sc_stripe[31:16]};
+      entry1 = {sc_pass, sc_slot, 1'b0, sc_stripe[15:0]};
     end
   end
 
   // POINTERS
   // An accepted event takes its index at once, so COUNT includes it before both entries are written.
   logic [4:0] tail_next;
-  logic       store;
 
   assign log_full  = (log_count == 6'd32);
-  assign store     = accept & !log_full;
   assign tail_next = log_tail + {4'd0, store};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      log_head       <= 5'd0;
-      log_tail       <= 5'd0;
-      log_count      <= 6'd0;
-      dropped        <= 1'b0;
-      prefer_rewrite <= 1'b0;
+      log_head  <= 5'd0;
+      log_tail  <= 5'd0;
+      log_count <= 6'd0;
+      dropped   <= 1'b0;
     end else begin
       log_tail <= tail_next;
       dropped  <= accept & log_full;
-      if (accept) begin
-        prefer_rewrite <= !pick_rewrite;
-      end
       // Writing HEAD sets COUNT from the distance to TAIL, so HEAD = TAIL empties the log
       if (head_we) begin
         log_head  <= head_wdata;
@@ -162,28 +167,6 @@ module error_log (
       end else begin
         log_count <= log_count + {5'd0, store};
       end
-    end
-  end
-
-  // ENTRY WRITES
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_valid  <= 1'b0;
-      hold_second <= 1'b0;
-    end else if (store) begin
-      hold_valid  <= 1'b1;
-      hold_second <= 1'b0;
-    end else if (hold_valid) begin
-      hold_second <= !hold_second;
-      hold_valid  <= !hold_second;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (store) begin
-      hold_index  <= log_tail;
-      hold_entry0 <= {in_kind, in_line, in_count, in_stripe[31:16]};
-      hold_entry1 <= {in_pass, in_slot, 1'b0, in_stripe[15:0]};
     end
   end
 
@@ -196,14 +179,14 @@ module error_log (
   logic [27:0] mem_rdata;
   logic        read_pending;
 
-  assign log_req_ready = !hold_valid & !read_pending;
+  assign log_req_ready = !writing & !read_pending;
 
   always_comb begin
-    if (hold_valid) begin
+    if (writing) begin
       mem_ce    = 1'b1;
       mem_we    = 1'b1;
-      mem_addr  = {hold_index, hold_second};
-      mem_wdata = hold_second ? hold_entry1 : hold_entry0;
+      mem_addr  = {write_index, write_second};
+      mem_wdata = write_second ? entry1 : entry0;
     end else begin
       mem_ce    = log_req_valid & !read_pending;
       mem_we    = log_req_write;
