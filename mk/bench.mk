@@ -17,10 +17,19 @@ BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 
 .PHONY: bench bench-build bench-one
 
-bench-build:
+# The clock gate cell, as signoff models it from Liberty: a latch open while CLK is low, and an AND
+BENCH_CELLS := $(BENCH_BUILD)/cells/ICGx1_ASAP7_75t_R.sv
+
+$(BENCH_CELLS):
+	mkdir -p $(dir $@)
+	printf '%s\n' 'module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);' \
+	  '  logic open_enable;' '  always_latch if (!CLK) open_enable = ENA | SE;' '  assign GCLK = CLK & open_enable;' \
+	  'endmodule' > $@
+
+bench-build: $(BENCH_CELLS)
 	mkdir -p $(BENCH_BUILD)
 	verilator $(BENCH_FLAGS) --Mdir $(BENCH_BUILD)/obj --top-module $(BENCH_TOP) \
-	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 || \
+	  $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 || \
 	  { grep -m5 '%Error' $(BENCH_BUILD)/build.log; exit 1; }
 
 # One run: passes when its last line is BENCH PASS and nothing failed on the way

@@ -278,6 +278,8 @@ module pawnee_ras_tb;
     logic dropped;
     logic ones;
     logic [3:0] channels_done;
+    logic started;
+    longint first_beat_ps;
     logic [2:0] outcome;
     logic [7:0] writes;
     logic [7:0] lost;
@@ -330,6 +332,7 @@ module pawnee_ras_tb;
   } event_t;
 
   event_t expected_events [$];
+  int seen_kinds [int];
   int tolerated_kinds [int];             // kind -> 1: may appear any number of times
   int minimum_kinds [int];               // kind -> least number that must appear
 
@@ -407,10 +410,6 @@ module pawnee_ras_tb;
   int apb_state = 0;
   int apb_waited = 0;
 
-  int seen_kinds [int];
-
-  // MAIN
-
   // The bench's procedures sit in a class, so that each is compiled once instead of being inlined into
   // every caller (which made a build take over ten minutes).
   class Bench;
@@ -444,7 +443,6 @@ module pawnee_ras_tb;
     endfunction
 
     // PRNG
-
     function automatic int unsigned next_random();
       random_state ^= random_state << 13;
       random_state ^= random_state >> 17;
@@ -452,37 +450,29 @@ module pawnee_ras_tb;
       return random_state;
     endfunction
 
-
     function automatic int below(int n);
       if (n <= 1) return 0;
       return int'(next_random() % n);
     endfunction
-
 
     function automatic bit chance(int percent);
       return below(100) < percent;
     endfunction
 
     // VERDICT
-
-
     function automatic void fail(string reason);
       $display("BENCH FAIL %s (at %0t ps, core cycle %0d)", reason, $time, core_cycle);
       $finish;
     endfunction
-
 
     function automatic void note(string message);
       $display("[%0t ps] %s", $time, message);
     endfunction
 
     // MEDIA CONTENTS
-
-
     function automatic longint line_key(logic [31:0] stripe, int line);
       return {29'd0, stripe, line[2:0]};
     endfunction
-
 
     function automatic int unsigned mix(logic [31:0] value);
       logic [31:0] h;
@@ -494,7 +484,6 @@ module pawnee_ras_tb;
       h = h ^ (h >> 16);
       return h;
     endfunction
-
 
     // Each data line is the XOR of two different pool codewords, so stripes rarely share a line.
     function automatic void fill_stripe(logic [31:0] stripe);
@@ -511,12 +500,10 @@ module pawnee_ras_tb;
       live[line_key(stripe, 7)] = parity_line;
     endfunction
 
-
     function automatic codeword_t truth(logic [31:0] stripe, int line);
       if (!live.exists(line_key(stripe, line))) fill_stripe(stripe);
       return live[line_key(stripe, line)];
     endfunction
-
 
     function automatic codeword_t random_errors(int count);
       codeword_t errors;
@@ -532,7 +519,6 @@ module pawnee_ras_tb;
       return errors;
     endfunction
 
-
     function automatic codeword_t other_codeword(codeword_t avoid);
       codeword_t candidate;
       candidate = pool[below(64)] ^ pool[below(64)];
@@ -541,8 +527,6 @@ module pawnee_ras_tb;
     endfunction
 
     // INJECTION PLAN
-
-
     function automatic void plan(logic [31:0] stripe, int line, int kind, int param, int first_read = 0,
                                  int last_read = 0);
       longint key;
@@ -554,8 +538,6 @@ module pawnee_ras_tb;
     endfunction
 
     // RECEIVE CHANNELS
-
-
     function automatic void drive_channel(int c);
       longint id;
       int line;
@@ -572,10 +554,17 @@ module pawnee_ras_tb;
           retire_read_record(channel_next[c]);
           channel_next[c]++;
         end
+        // Each channel starts at its own skew, but never more than 4 beats after the first one, drift included
         if (reads.exists(channel_next[c])) begin
-          if ($time >= reads[channel_next[c]].start_ps + rx_skew_beats[c] * 1250) begin
+          id = channel_next[c];
+          if ($time >= reads[id].start_ps + rx_skew_beats[c] * 1250 ||
+              reads[id].started && $time + rx_period_ps[c] > reads[id].first_beat_ps + 4700) begin
             channel_active[c] = 1'b1;
             channel_beat[c] = 0;
+            if (!reads[id].started) begin
+              reads[id].started = 1'b1;
+              reads[id].first_beat_ps = $time;
+            end
           end
         end
       end
@@ -604,7 +593,6 @@ module pawnee_ras_tb;
       end
     endfunction
 
-
     function automatic void retire_read_record(longint id);
       logic [31:0] stripe;
       if (reads[id].channels_done != 4'hF) return;
@@ -615,15 +603,12 @@ module pawnee_ras_tb;
       reads.delete(id);
     endfunction
 
-
     function automatic bit media_idle();
       for (int c = 0; c < 4; c++) if (channel_active[c] || reads.exists(channel_next[c])) return 1'b0;
       return 1'b1;
     endfunction
 
     // PREDICTION OF A STRIPE'S OUTCOME
-
-
     function automatic void add_event(int kind, int line, int count, logic [31:0] stripe, int slot, bit check_line,
                                       bit check_count);
       event_t e;
@@ -638,11 +623,9 @@ module pawnee_ras_tb;
       expected_events.push_back(e);
     endfunction
 
-
     function automatic void expect_count(int index, int amount = 1);
       expect_counter[index] += amount;
     endfunction
-
 
     function automatic bit set_has_room(logic [31:0] stripe);
       int set;
@@ -650,7 +633,6 @@ module pawnee_ras_tb;
       if (map_entry.exists(stripe)) return 1'b1;
       return int_at(map_set_used, set, 0) < 2;
     endfunction
-
 
     function automatic void allocate_entry(logic [31:0] stripe);
       int set;
@@ -661,7 +643,6 @@ module pawnee_ras_tb;
       if (!map_set_used.exists(set)) map_set_used[set] = 0;
       map_set_used[set]++;
     endfunction
-
 
     function automatic void predict(longint id, int state [8], int count [8]);
       logic [31:0] stripe;
@@ -800,8 +781,6 @@ module pawnee_ras_tb;
     endfunction
 
     // SCHEDULER: READ_STRIPE
-
-
     function automatic bit stripe_in_walk(logic [31:0] stripe);
       int region;
       bit in_range;
@@ -810,7 +789,6 @@ module pawnee_ras_tb;
       else in_range = region >= region_first || region <= region_last;
       return in_range && region_enabled[region] && int'(stripe[23:0]) < region_size;
     endfunction
-
 
     function automatic int next_enabled_region(int region);
       int candidate;
@@ -821,7 +799,6 @@ module pawnee_ras_tb;
       end
       return region;
     endfunction
-
 
     function automatic void follow_walk(logic [31:0] stripe);
       int region;
@@ -840,7 +817,6 @@ module pawnee_ras_tb;
       walk_previous_region = region;
       walk_next_offset[region] = (offset + 1) % region_size;
     endfunction
-
 
     function automatic void take_read(logic [127:0] header);
       logic [31:0] stripe;
@@ -963,21 +939,20 @@ module pawnee_ras_tb;
     endfunction
 
     // SCHEDULER: WRITE_LINE
-
-
     function automatic void finish_write(logic [127:0] header, codeword_t data);
       logic [31:0] stripe;
       int line;
       logic [7:0] allowed;
+      bit ordinary;
       stripe = header[31:0];
       line = int'(header[38:36]);
       if (data != truth(stripe, line))
         fail($sformatf("WRITE_LINE of stripe %h line %0d carries data that is not the line's true codeword%s", stripe,
                        line, data == truth(stripe ^ 1, line) ? " (it is another stripe's)" : ""));
       if (header[39]) begin
-        if (int_of(retired_line_of, stripe, -1) == line && spare_of[stripe] == header[90:64]) begin
-          // An ordinary write of a line that lives in its spare
-        end else begin
+        ordinary = 1'b0;
+        if (int_of(retired_line_of, stripe, -1) == line) ordinary = spare_of[stripe] == header[90:64];
+        if (!ordinary) begin
           if (retired_line_of.exists(stripe))
             fail($sformatf("retirement copy of stripe %h line %0d, but line %0d is already retired", stripe, line,
                            retired_line_of[stripe]));
@@ -1012,8 +987,6 @@ module pawnee_ras_tb;
     endfunction
 
     // COMMAND PORT
-
-
     function automatic bit choose_ready();
       if (ready_force >= 0) return ready_force[0];
       if (cmd_valid && !packet_open && cmd_data[127:124] == 4'h1 && reads_refused &&
@@ -1026,7 +999,6 @@ module pawnee_ras_tb;
       if (ready_low_percent > 0 && chance(ready_low_percent)) return 1'b0;
       return 1'b1;
     endfunction
-
 
     function automatic void header_visible();
       logic [31:0] stripe;
@@ -1060,12 +1032,10 @@ module pawnee_ras_tb;
       end
     endfunction
 
-
     function automatic void check_header(logic [127:0] header);
       if (header[120:91] != '0 || header[63:40] != '0 || header[35:32] != '0)
         fail($sformatf("command header with nonzero reserved fields: %h", header));
     endfunction
-
 
     function automatic void take_beat();
       if (!packet_open) begin
@@ -1103,7 +1073,6 @@ module pawnee_ras_tb;
       end
     endfunction
 
-
     function automatic void command_port();
       bit ready;
       if (previous_stalled && (!cmd_valid || {cmd_last, cmd_data} != previous_beat)) begin
@@ -1120,15 +1089,12 @@ module pawnee_ras_tb;
       previous_beat = {cmd_last, cmd_data};
     endfunction
 
-
     function automatic bit withdraw_allowed();
       if (reset_assert_cycle < 0 || (reset_release_cycle >= 0 && core_cycle > reset_release_cycle + 2)) return 1'b0;
       return reset_is_por || previous_beat[127:124] == 4'h1;
     endfunction
 
     // RESETS ON THE CORE CLOCK
-
-
     function automatic void apply_resets();
       if ((core_reset_want == 0 || por_want == 0) && core_rst_n && por_n) begin
         reset_assert_cycle = core_cycle;
@@ -1152,7 +1118,6 @@ module pawnee_ras_tb;
       next_por_n = por_want[0];
     endfunction
 
-
     // A request in cycle n around a core reset: 0 must be answered, 1 must not be, 2 either.
     // The port is silent from the reset until the synchronized release (two edges after the pin) and until the
     // packet under way has ended; the request in the cycle right after the packet's last beat may go either way.
@@ -1163,7 +1128,6 @@ module pawnee_ras_tb;
       if (request == reset_packet_end + 1) return 2;
       return 0;
     endfunction
-
 
     function automatic void check_reset_outputs();
       if (reset_assert_cycle >= 0 && reset_release_cycle < 0 && core_cycle >= reset_assert_cycle + 3) begin
@@ -1176,8 +1140,6 @@ module pawnee_ras_tb;
     endfunction
 
     // HOST WRITE PATH
-
-
     function automatic bit packet_window(logic [31:0] stripe, longint compare);
       longint last;
       if (value_of(packet_header_cycle, stripe, NEVER) > compare) return 1'b0;
@@ -1185,14 +1147,12 @@ module pawnee_ras_tb;
       return last < 0 || last >= compare;
     endfunction
 
-
     function automatic bit tracked_for_certain(logic [31:0] stripe, longint compare);
       longint done;
       if (value_of(read_visible_cycle, stripe, NEVER) > compare) return 1'b0;
       done = value_of(read_done_cycle, stripe, -1);
       return done < 0 || done >= compare;
     endfunction
-
 
     function automatic void check_host_answer();
       int index;
@@ -1249,7 +1209,6 @@ module pawnee_ras_tb;
       host_due_line.push_back(host_line);
     endfunction
 
-
     // The data line and the parity line change together, so the stripe stays a stripe.
     function automatic void enqueue_host_writes();
       logic [31:0] stripe;
@@ -1277,7 +1236,6 @@ module pawnee_ras_tb;
       end
     endfunction
 
-
     // Stripes that the engine is writing, reading, or about to take, and now and then one far away
     function automatic logic [31:0] pick_host_stripe();
       int choice;
@@ -1293,7 +1251,6 @@ module pawnee_ras_tb;
       end
       return {host_region[7:0], 24'(below(4096))};
     endfunction
-
 
     function automatic void issue_host_request();
       int index;
@@ -1317,8 +1274,6 @@ module pawnee_ras_tb;
     endfunction
 
     // APB MASTER
-
-
     task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               input logic [3:0] strobe, output logic [31:0] rdata, output bit slverr);
       while (apb_busy) @(negedge apb_clk);
@@ -1385,7 +1340,6 @@ module pawnee_ras_tb;
       end
     endfunction
 
-
     task automatic apb_write(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobe = 4'hF);
       logic [31:0] unused;
       bit slverr;
@@ -1393,13 +1347,11 @@ module pawnee_ras_tb;
       if (slverr) fail($sformatf("APB write of %h to %h ended with PSLVERR", value, address));
     endtask
 
-
     task automatic apb_read(input logic [11:0] address, output logic [31:0] value);
       bit slverr;
       apb_access(1'b0, address, '0, 4'h0, value, slverr);
       if (slverr) fail($sformatf("APB read of %h ended with PSLVERR", address));
     endtask
-
 
     task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask = '1);
       logic [31:0] seen;
@@ -1407,7 +1359,6 @@ module pawnee_ras_tb;
       if ((seen & mask) != (value & mask))
         fail($sformatf("register %h reads %h, expected %h (mask %h)", address, seen, value, mask));
     endtask
-
 
     task automatic memory_read(input int memory, input int entry, output logic [63:0] value);
       logic [31:0] low;
@@ -1419,7 +1370,6 @@ module pawnee_ras_tb;
       value = {high, low};
     endtask
 
-
     task automatic memory_write(input int memory, input int entry, input logic [63:0] value);
       apb_write(MEM_ADDR, {22'd0, memory[1:0], entry[7:0]});
       apb_write(MEM_WDATA_LO, value[31:0]);
@@ -1427,13 +1377,11 @@ module pawnee_ras_tb;
       apb_write(MEM_CMD, 32'd2);
     endtask
 
-
     task automatic wait_core_cycles(input longint cycles);
       repeat (cycles) @(negedge core_clk);
     endtask
 
-
-    task automatic wait_reads(input longint count, input longint limit_cycles = 200_000);
+    task automatic wait_reads(input longint count, input longint limit_cycles = 40_000);
       longint start;
       start = core_cycle;
       while (reads_taken < count) begin
@@ -1444,20 +1392,16 @@ module pawnee_ras_tb;
     endtask
 
     // SOFTWARE SEQUENCES
-
-
     task automatic set_thresholds(input int drift, input int retire);
       apb_write(THRESHOLDS, {20'd0, retire[3:0], 4'd0, drift[3:0]});
       drift_threshold = drift;
       retire_threshold = retire;
     endtask
 
-
     task automatic set_failed_die(input logic [7:0] mask);
       apb_write(FAILED_DIE, {24'd0, mask});
       failed_die = mask;
     endtask
-
 
     task automatic set_spares(input int next, input int limit);
       apb_write(SPARE_NEXT, next);
@@ -1465,7 +1409,6 @@ module pawnee_ras_tb;
       spare_next_model = next[26:0];
       spare_limit_model = limit[26:0];
     endtask
-
 
     task automatic program_walk(input int first, input int last, input int size, input logic [255:0] enabled,
                                 input logic [255:0] rebuild);
@@ -1492,7 +1435,6 @@ module pawnee_ras_tb;
       end
     endtask
 
-
     task automatic run_init();
       logic [31:0] value;
       int polls;
@@ -1511,12 +1453,10 @@ module pawnee_ras_tb;
       spare_of.delete();
     endtask
 
-
     task automatic patrol(input bit on);
       apb_write(CTRL, {31'd0, on});
       if (on) walk_previous_region = -1;
     endtask
-
 
     // Waits until the engine has nothing in flight and every read has been returned
     task automatic wait_idle(input longint limit_cycles = 60_000);
@@ -1537,7 +1477,6 @@ module pawnee_ras_tb;
         wait_core_cycles(20);
       end
     endtask
-
 
     task automatic power_up();
       checks_on = 1'b0;
@@ -1562,7 +1501,6 @@ module pawnee_ras_tb;
       wait_core_cycles(8);
     endtask
 
-
     task automatic bring_up(input int first, input int last, input int size, input logic [255:0] enabled,
                             input logic [255:0] rebuild = '0);
       power_up();
@@ -1573,8 +1511,6 @@ module pawnee_ras_tb;
     endtask
 
     // END-OF-RUN CHECKS
-
-
     task automatic check_counters();
       logic [31:0] value;
       for (int index = 0; index < COUNTER_COUNT; index++) begin
@@ -1583,7 +1519,6 @@ module pawnee_ras_tb;
           fail($sformatf("counter at %h reads %0d, expected %0d", COUNTERS + 12'(4 * index), value, expect_counter[index]));
       end
     endtask
-
 
     function automatic bit event_matches(event_t expected, logic [3:0] kind, logic [2:0] line, logic [4:0] count,
                                          logic [31:0] stripe, logic [2:0] slot);
@@ -1594,7 +1529,6 @@ module pawnee_ras_tb;
       if (expected.check_stripe && expected.slot != slot) return 1'b0;
       return 1'b1;
     endfunction
-
 
     // Reads every unread event, matches it against the expected ones and frees it
     task automatic drain_log(input bit expect_all);
@@ -1644,7 +1578,6 @@ module pawnee_ras_tb;
           fail($sformatf("fewer than %0d log events of kind %0d", minimum_kinds[kind_index], kind_index));
     endtask
 
-
     task automatic check_irq();
       logic [31:0] value;
       apb_read(IRQ_STATUS, value);
@@ -1660,7 +1593,6 @@ module pawnee_ras_tb;
       expect_irq = '0;
     endtask
 
-
     task automatic check_writes_done();
       longint missing;
       missing = 0;
@@ -1668,7 +1600,6 @@ module pawnee_ras_tb;
       if (missing > 0) fail($sformatf("%0d WRITE_LINEs that outcomes call for never came", missing));
       if (retire_pending.num() > 0) fail($sformatf("%0d retirement copies never came", retire_pending.num()));
     endtask
-
 
     task automatic settle_and_check(input bit exact_log = 1'b1);
       patrol(1'b0);
@@ -1678,7 +1609,6 @@ module pawnee_ras_tb;
       drain_log(exact_log);
       check_irq();
     endtask
-
 
     task automatic clear_expectations();
       for (int index = 0; index < COUNTER_COUNT; index++) begin
@@ -1693,7 +1623,6 @@ module pawnee_ras_tb;
       irq_known = 1'b1;
     endtask
 
-
     // Counters are cleared by a write, so each phase starts from zero
     task automatic clear_counters();
       for (int index = 0; index < COUNTER_COUNT; index++) apb_write(COUNTERS + 12'(4 * index), 32'd0);
@@ -1704,7 +1633,7 @@ module pawnee_ras_tb;
 
   Bench bench;
 
-  // PROCESSES
+  // CLOCKS
   initial begin
     wait (clocks_go);
     forever begin
@@ -1730,6 +1659,7 @@ module pawnee_ras_tb;
 
   always @(posedge apb_clk) apb_cycle = apb_cycle + 1;
 
+  // RECEIVE LANES
   for (genvar c = 0; c < 4; c++) begin : g_channel
     initial begin
       rx_clock[c] = 1'b0;
@@ -1763,6 +1693,7 @@ module pawnee_ras_tb;
     end
   end
 
+  // CORE-CLOCK PORTS: resets, hold port, command port
   always @(negedge core_clk) begin
     if (clocks_go) begin
       bench.apply_resets();
@@ -1784,6 +1715,7 @@ module pawnee_ras_tb;
     end
   end
 
+  // APB PORT
   always @(negedge apb_clk) begin
     if (clocks_go) begin
       bench.apb_step();
@@ -1798,6 +1730,7 @@ module pawnee_ras_tb;
     end
   end
 
+  // MAIN
   initial begin
     real period_ns;
     bench = new;

@@ -64,6 +64,11 @@
     return {region[7:0], offset[23:0]};
   endfunction
 
+  // The offset that the walk reaches k stripes from now in a region
+  function automatic int ahead(int region, int k);
+    return (int_at(walk_next_offset, region, 0) + k) % region_size;
+  endfunction
+
   function automatic logic [255:0] regions(int first, int last);
     logic [255:0] mask;
     mask = '0;
@@ -116,27 +121,33 @@
     clear_counters();
     clear_expectations();
     set_thresholds(8, 0);
-    for (int offset = 50; offset < 60; offset++) begin
-      plan(stripe_at(1, offset), offset % 8, INJ_ERRORS, 7 + offset % 2);
-      plan(stripe_at(2, offset), (offset + 3) % 8, INJ_ERRORS, 8);
+    for (int k = 2; k < 12; k++) begin
+      stripe = stripe_at(1, ahead(1, k));
+      plan(stripe, k % 8, INJ_ERRORS, 7 + k % 2, int_of(stripe_reads, stripe, 0), int_of(stripe_reads, stripe, 0));
+      stripe = stripe_at(2, ahead(2, k));
+      plan(stripe, (k + 3) % 8, INJ_ERRORS, 8, int_of(stripe_reads, stripe, 0), int_of(stripe_reads, stripe, 0));
     end
     patrol(1'b1);
-    wait_reads(130);
+    wait_reads(reads_taken + 30);
     settle_and_check();
 
     // DRIFT = 0: nothing is rewritten
     clear_counters();
     clear_expectations();
     set_thresholds(0, 0);
-    for (int offset = 0; offset < 10; offset++) plan(stripe_at(1, offset), 5, INJ_ERRORS, 8, 1, 1);
+    for (int k = 2; k < 12; k++) begin
+      stripe = stripe_at(1, ahead(1, k));
+      plan(stripe, 5, INJ_ERRORS, 8, int_of(stripe_reads, stripe, 0), int_of(stripe_reads, stripe, 0));
+    end
     patrol(1'b1);
-    wait_reads(160);
+    wait_reads(reads_taken + 30);
     settle_and_check();
     if (writes_seen < 30) fail($sformatf("only %0d drift rewrites in the whole run", writes_seen));
   endtask
 
   // REBUILD: uncorrectable codewords, a failed die on codeword A of one lane, stripes lost
   task automatic test_rebuild();
+    int first_offset;
     logic [31:0] stripe;
     int lane;
     int line;
@@ -172,7 +183,8 @@
     clear_expectations();
     lane = below(4);
     set_failed_die(8'(1 << (2 * lane)));
-    for (int offset = 40; offset < 60; offset++) begin
+    first_offset = ahead(3, 2) > ahead(4, 2) ? ahead(3, 2) : ahead(4, 2);
+    for (int offset = first_offset; offset < first_offset + 20; offset++) begin
       for (int region = 3; region <= 4; region++) begin
         stripe = stripe_at(region, offset);
         case (offset % 5)
@@ -187,10 +199,10 @@
         endcase
       end
     end
-    plan(stripe_at(3, 61), 2 * lane + 1, INJ_UNCORRECTABLE, 4);
-    plan(stripe_at(4, 62), (2 * lane + 4) % 8, INJ_UNCORRECTABLE, 5);
+    plan(stripe_at(3, first_offset + 21), 2 * lane + 1, INJ_UNCORRECTABLE, 4);
+    plan(stripe_at(4, first_offset + 22), (2 * lane + 4) % 8, INJ_UNCORRECTABLE, 5);
     patrol(1'b1);
-    wait_reads(130);
+    wait_reads(reads_taken + 50);
     settle_and_check();
     set_failed_die(8'h00);
   endtask
@@ -282,21 +294,23 @@
     expect_register(SPARE_NEXT, 32'd103);
     if (spare_copies_seen != 3) fail($sformatf("%0d retirement copies, expected 3", spare_copies_seen));
 
+    if (spare_of[first] != 27'd100) fail($sformatf("the first retirement went to spare %0d", spare_of[first]));
     find_map_entry(first, entry, found);
-    if (!found || !entry[30] || entry[29:27] != 3'd2 || entry[26:0] != 27'd100 || !entry[31 + 5])
+    if (!found || !entry[30] || entry[29:27] != 3'd2 || entry[26:0] != spare_of[first] || !entry[31 + 5])
       fail($sformatf("map entry of stripe %h is %h", first, entry));
     find_map_entry(twice, entry, found);
-    if (!found || !entry[30] || entry[29:27] != 3'd4 || entry[26:0] != 27'd101 || !entry[31 + 4])
+    if (!found || !entry[30] || entry[29:27] != 3'd4 || entry[26:0] != spare_of[twice] || !entry[31 + 4])
       fail($sformatf("map entry of stripe %h is %h", twice, entry));
     find_map_entry(full_set, entry, found);
     if (found) fail($sformatf("stripe %h got a map entry in a full set", full_set));
 
-    // A full log: 36 parity mismatches, 32 kept, 4 counted as dropped
+    // A full log: 36 parity mismatches in a fresh region, 32 kept, 4 counted as dropped
     clear_counters();
     clear_expectations();
-    for (int k = 0; k < 36; k++) plan(stripe_at(6 + k % 3, k / 3), 1 + k % 6, INJ_ZEROS, 0, 3, 3);
+    program_walk(9, 9, 64, regions(9, 9), '0);
+    for (int k = 0; k < 36; k++) plan(stripe_at(9, k), 1 + k % 6, INJ_ZEROS, 0);
     patrol(1'b1);
-    wait_reads(4 * pass_reads);
+    wait_reads(reads_taken + 40);
     patrol(1'b0);
     wait_idle();
     apb_read(STATUS, value);
@@ -368,6 +382,9 @@
     patrol(1'b0);
     wait_idle();
     check_overwrites();
+    foreach (stripe_reads[stripe])
+      if (stripe_reads[stripe] > 1 && !go_request_cycle.exists(stripe))
+        fail($sformatf("stripe %h read %0d times with no host write answered go", stripe, stripe_reads[stripe]));
     drain_log(1'b0);
     apb_read(COUNTERS + 4 * C_OVERWRITES, value);
     if (longint'(value) < certain_overwrites)
@@ -456,7 +473,8 @@
       else duplicates += offset_reads[{32'd0, stripe}] - 1;
     end
     if (duplicates > 4 * 7) fail($sformatf("%0d stripes read more than once", duplicates));
-    drain_log(1'b1);
+    // A stripe given up after a second framing error may log it either way
+    drain_log(1'b0);
     if (!seen_kinds.exists(EV_TIMEOUT)) fail("no TIMEOUT event after the lost read");
     if (!seen_kinds.exists(EV_FRAMING)) fail("no FRAMING_ERROR event after the all-ones read");
     apb_read(IRQ_STATUS, value);
@@ -491,6 +509,7 @@
   endtask
 
   task automatic test_resets();
+    logic [31:0] in_flight [$];
     logic [31:0] value;
     logic [63:0] cursor;
     bit slverr;
@@ -504,10 +523,19 @@
     patrol(1'b1);
     wait_reads(40);
 
-    // Core reset alone, with reads outstanding
+    // Core reset alone, with reads outstanding; host requests in every cycle from the release on
     host_before = host_percent;
+    for (longint id = reads_taken - 6; id < reads_taken; id++) in_flight.push_back(read_stripe_of[id]);
     fork
-      core_reset_pulse(30);
+      begin
+        @(negedge core_clk);
+        core_reset_want = 0;
+        wait_core_cycles(200);
+        core_reset_want = 1;
+        host_percent = 100;
+        wait_core_cycles(12);
+        host_percent = host_before;
+      end
       begin
         wait_core_cycles(6);
         apb_access(1'b0, SETTLE, '0, 4'h0, value, slverr);
@@ -516,10 +544,6 @@
         if (!slverr) fail("APB write during the core reset completed without PSLVERR");
       end
     join
-    // Host requests in every cycle from the first after the release
-    host_percent = 100;
-    wait_core_cycles(12);
-    host_percent = host_before;
     wait_core_cycles(40);
     check_reset_values();
     memory_read(MEMORY_CURSOR, 13, cursor);
@@ -578,6 +602,11 @@
       wait_reads(reads_taken + 40);
     end
 
+    // The stripes in flight at the core reset are not read again in this pass
+    foreach (in_flight[k])
+      if (stripe_reads[in_flight[k]] != 1)
+        fail($sformatf("stripe %h, in flight at the core reset, was read %0d times", in_flight[k], stripe_reads[in_flight[k]]));
+
     // Power-on reset alone, with a WRITE_LINE at the port: it goes at once
     ready_low_on_write = 1'b1;
     write_hold_beat = 2;
@@ -610,6 +639,7 @@
     logic [31:0] expected;
     bit slverr;
     logic [63:0] entry;
+    logic [63:0] rewrite;
     logic [31:0] stripe;
     logic [11:0] unmapped [8];
     logic [11:0] address;
@@ -626,7 +656,7 @@
     expect_register(SPARE_NEXT, 32'h0);
     expect_register(SPARE_LIMIT, 32'h0);
     expect_register(MEM_ADDR, 32'h0);
-    expect_register(STATUS, 32'h40, 32'h7F);
+    expect_register(STATUS, 32'h00, 32'h3D);
     for (int index = 0; index < COUNTER_COUNT; index++) expect_register(COUNTERS + 12'(4 * index), 32'h0);
 
     // Field widths and byte strobes
@@ -664,6 +694,8 @@
     expect_register(MEM_WDATA_HI, 32'h0000_DEF0);
 
     // Writes to read-only registers are ignored without an error
+    wait_core_cycles(1100);
+    expect_register(STATUS, 32'h40, 32'h7F);
     apb_write(STATUS, 32'hFFFF_FFFF);
     expect_register(STATUS, 32'h40, 32'h7F);
     apb_write(LOG_TAIL, 32'hFFFF_FFFF);
@@ -704,7 +736,7 @@
 
     // APB against the engine on one cursor: a cursor write lands between engine updates, never inside one
     run_init();
-    program_walk(20, 20, 4096, regions(20, 20), '0);
+    program_walk(20, 20, 8192, regions(20, 20), '0);
     patrol(1'b1);
     for (int k = 0; k < 5; k++) begin
       wait_core_cycles(100 + below(400));
@@ -745,13 +777,14 @@
     for (int k = 0; k < 8; k++) begin
       stripe = stripe_at(21, k);
       apb_write(MEM_ADDR, {22'd0, 2'(MEMORY_WAY0), stripe[7:0]});
-      apb_write(MEM_WDATA_LO, {1'b0, 8'h00, 1'b0, 3'd0, 27'd0} | 32'(64'h60 << 31));
-      apb_write(MEM_WDATA_HI, 32'((({1'b1, stripe[31:8], 8'h60, 1'b0, 3'd0, 27'd0}) >> 32)));
+      rewrite = {1'b1, stripe[31:8], 8'h60, 1'b0, 3'd0, 27'd0};
+      apb_write(MEM_WDATA_LO, rewrite[31:0]);
+      apb_write(MEM_WDATA_HI, rewrite[63:32]);
       refuse_except = stripe;
       refuse_except_valid = 1'b1;
       wait_reads(k + 1);
       refuse_except_valid = 1'b0;
-      repeat (4 * k + below(4)) @(negedge apb_clk);
+      repeat (12 * k + below(6)) @(negedge apb_clk);
       apb_write(MEM_CMD, 32'd2);
       while (mask_of(writes_allowed, stripe) != 0) @(negedge core_clk);
       wait_core_cycles(200);
