@@ -335,7 +335,8 @@ module scrub_controller_tb;
   int allocs = 0;
   int rebuild_allocs = 0;
 
-  assign commit_ok = !refuse_commit;
+  // a commit is refused after a host write overwrote the stripe
+  always_comb commit_ok = !refuse_commit & !entry[commit_slot].overwritten;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -782,6 +783,8 @@ module scrub_controller_tb;
 
   // Receive faults: a word that nothing expects, a first-beat mark out of place, a receive reset
   task automatic test_rx_faults();
+    stall_pct = 30;
+    ev_stall_pct = 50;
     cfg_read_timeout = 16'd200;
     cfg_region_size = 24'd64;
     cursor_write(8'd0, 1'b1, 1'b0, 8'd0, 24'd0);
@@ -921,13 +924,26 @@ module scrub_controller_tb;
   // Host overwrite: outcome discarded and read again once, then skipped
   task automatic test_overwrite();
     logic [31:0] target = {8'd0, 24'd3};
+    logic [31:0] late = {8'd0, 24'd9};
     outcome_t o;
     cfg_region_size = 24'd32;
     cursor_write(8'd0, 1'b1, 1'b0, 8'd0, 24'd0);
     o = '{default: '0};
     o.kind = 3'd1; o.counts = 32'h0000_5000; o.write_mask = 8'h08;
     special[target] = o;
+    special_once[late] = o;
     cfg_patrol_en <= 1'b1;
+    // a host write after the outcome of stripe 9, before its rewrite commits
+    fork
+      begin
+        bit dispatched = 1'b0;
+        while (!dispatched) begin
+          @(posedge clk);
+          foreach (jobs_all[k]) if (jobs_all[k].stripe == late) dispatched = 1'b1;
+        end
+        host_overwrite(late);
+      end
+    join_none
     // overwrite while the stripe waits for data, twice
     for (int k = 0; k < 2; k++) begin
       while (!(read_count.exists(target) && (read_count[target] == k + 1))) @(posedge clk);
@@ -940,8 +956,11 @@ module scrub_controller_tb;
     if (read_count[target] != 2) fail($sformatf("overwritten stripe read %0d times", read_count[target]));
     if (event_index(4'd11, target) < 0) fail("no OVERWRITE_SKIP event");
     if (event_index(4'd1, target) >= 0) fail("outcome of an overwritten stripe was logged");
-    if (counter[12] != 2) fail($sformatf("OVERWRITE_RETRIES %0d", counter[12]));
+    if (counter[12] != 3) fail($sformatf("OVERWRITE_RETRIES %0d", counter[12]));
     foreach (writes_all[k]) if (writes_all[k].stripe == target) fail("overwritten stripe was written");
+    if (read_count[late] != 2) fail($sformatf("stripe overwritten in its write phase read %0d times", read_count[late]));
+    foreach (writes_all[k]) if (writes_all[k].stripe == late) fail("write committed after the overwrite");
+    if (results_dropped != 1) fail("rewrite of the overwritten stripe not dropped at commit");
   endtask
 
   // Command port: stalls everywhere, refused commits
@@ -975,6 +994,8 @@ module scrub_controller_tb;
   task automatic test_framing();
     logic [31:0] target = {8'd0, 24'd2};
     outcome_t o;
+    stall_pct = 20;
+    ev_stall_pct = 60;
     cfg_read_timeout = 16'd150;
     cfg_region_size = 24'd32;
     cursor_write(8'd0, 1'b1, 1'b0, 8'd0, 24'd0);
@@ -1018,6 +1039,11 @@ module scrub_controller_tb;
     if (cmd_valid) fail("cmd_valid high after the packet ended in reset");
     rst_n <= 1'b1;
     released = cycle;
+    begin
+      logic [33:0] cur;
+      cursor_read(8'd0, cur);
+      if (cur[33] != 1'b1) fail("cursor read in the first cycle after the reset");
+    end
     while (reads_all[reads_all.size() - 1].accepted < released) begin
       @(posedge clk);
       if (cycle - released > 2000) begin
@@ -1028,6 +1054,52 @@ module scrub_controller_tb;
     if (reads_all[reads_all.size() - 1].accepted - released < cfg_read_timeout) fail("read before READ_TIMEOUT after the reset");
     cfg_patrol_en <= 1'b0;
     wait_quiet(4000);
+  endtask
+
+  // Software writes the cursor and a map entry of stripes that the walk is using
+  task automatic test_apb_race();
+    logic [33:0] cur;
+    logic [63:0] entry0;
+    int unsigned written;
+    int first;
+    cfg_region_size = 24'd64;
+    cursor_write(8'd0, 1'b1, 1'b0, 8'd0, 24'd0);
+    // way 1 of set 45 names stripe 45 retired on line 6, spare 77
+    mem_access(1'b1, 2'd2, 8'd45, {1'b1, 24'd0, 8'd0, 1'b1, 3'd6, 27'd77}, entry0);
+    cfg_patrol_en <= 1'b1;
+    wait_reads(10, 4000);
+    cursor_write(8'd0, 1'b1, 1'b0, 8'd9, 24'd40);
+    written = cycle;
+    wait_reads(reads_all.size() + 10, 4000);
+    first = -1;
+    foreach (reads_all[k]) begin
+      if ((first < 0) && (reads_all[k].accepted > written) && (reads_all[k].stripe == 32'd40)) first = k;
+    end
+    if (first < 0) begin
+      fail("the walk did not continue from the offset software wrote");
+    end else begin
+      for (int k = first; k < first + 8; k++) begin
+        if (reads_all[k].stripe != 32'(40 + k - first)) fail("walk after the cursor write out of order");
+      end
+      for (int k = 0; k < first; k++) begin
+        if ((reads_all[k].accepted > written) && (k < first - 2)) fail("more than two stripes walked before the write");
+      end
+      if (!reads_all[first + 5].spare_valid || (reads_all[first + 5].line != 3'd6) ||
+          (reads_all[first + 5].spare != 27'd77)) fail("map entry written by software not used");
+    end
+    // INIT while the patrol runs
+    cfg_init <= 1'b1;
+    @(posedge clk);
+    cfg_init <= 1'b0;
+    wait_cycles(2);
+    while (init_busy) @(posedge clk);
+    cursor_read(8'd0, cur);
+    if (cur != 34'd0) fail("cursor not cleared by INIT");
+    map_read(2'd2, 8'd45, entry0);
+    if (entry0 != 64'd0) fail("map entry not cleared by INIT");
+    cfg_patrol_en <= 1'b0;
+    wait_quiet(4000);
+    if (reads_all.size() > 40) fail("the walk went on after INIT disabled every region");
   endtask
 
   initial begin
@@ -1045,6 +1117,7 @@ module scrub_controller_tb;
       "port":        test_port();
       "framing":     test_framing();
       "reset":       test_reset();
+      "apb_race":    test_apb_race();
       default:       fail({"unknown test ", test_name});
     endcase
     $display("SUMMARY reads %0d writes %0d jobs %0d outcomes %0d events %0d allocs %0d", reads_all.size(),
