@@ -2,6 +2,7 @@
 module codeword_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // RECEIVE
   input  logic        wr_valid,
@@ -72,6 +73,7 @@ module codeword_buffer (
   patch_queue #(.DEPTH(10)) u_queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .patch_valid (patch_valid),
     .patch_mark  (patch_mark),
     .patch_tag   (patch_tag),
@@ -150,7 +152,7 @@ module codeword_buffer (
 
   assign patch_read = !write_valid && (patch_state == PATCH_IDLE) && head_valid && !head_mark;
   assign patch_write = !write_valid && (patch_state == PATCH_HOLD);
-  assign marker_leave = (patch_state == PATCH_IDLE) && head_valid && head_mark;
+  assign marker_leave = head_valid && head_mark;
   assign head_pop = patch_write || marker_leave;
   assign request_take = !write_valid && !patch_read && !patch_write && (request_count != 2'd0);
 

@@ -4,6 +4,7 @@ module patch_queue #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // INPUT
   input  logic        patch_valid,
@@ -27,41 +28,68 @@ module patch_queue #(
   localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(DEPTH - 1);
   localparam logic [COUNT_BITS-1:0] READY_LIMIT = COUNT_BITS'(DEPTH - 2);
 
-  logic [DEPTH-1:0]       entry_mark;
-  logic [5:0]             entry_tag [DEPTH];
-  logic [4:0]             entry_beat [DEPTH];
-  logic [31:0]            entry_mask [DEPTH];
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [COUNT_BITS-1:0]   count;
-  logic [COUNT_BITS-1:0]   count_next;
-  logic                    push;
-  logic                    take;
+  // INPUT REGISTER
+  // Patches arrive from across the block, so they are registered here before they are stored.
+  logic        in_valid;
+  logic        in_mark;
+  logic [5:0]  in_tag;
+  logic [4:0]  in_beat;
+  logic [31:0] in_mask;
 
-  assign push = patch_valid;
-  assign take = pop & head_valid;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= patch_valid;
+    end
+    in_mark <= patch_mark;
+    in_tag <= patch_tag;
+    in_beat <= patch_beat;
+    in_mask <= patch_mask;
+  end
 
   // STORAGE
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_mark[write_pointer] <= patch_mark;
-      entry_tag[write_pointer] <= patch_tag;
-      entry_beat[write_pointer] <= patch_beat;
-      entry_mask[write_pointer] <= patch_mask;
+  // Each entry has its own clock gate, which loads it, so the entries need no load multiplexers.
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [43:0]             entry [DEPTH];
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    logic [43:0] contents;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (in_valid && (write_pointer == POINTER_BITS'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      contents <= {in_mark, in_tag, in_beat, in_mask};
     end
+
+    assign entry[i] = contents;
   end
 
   // POINTERS
+  // The sender may see patch_ready one cycle late, so it is raised only while two places are free,
+  // counting the input register.
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] count_next;
+  logic                  take;
+
+  assign take = pop && head_valid;
+
   always_comb begin
     count_next = count;
-    if (push && !take) begin
+    if (in_valid && !take) begin
       count_next = count + 1'b1;
-    end else if (take && !push) begin
+    end else if (take && !in_valid) begin
       count_next = count - 1'b1;
     end
   end
 
-  // The sender may see patch_ready one cycle late, so it is raised only while two entries are free.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -69,21 +97,18 @@ module patch_queue #(
       count <= '0;
       patch_ready <= 1'b0;
     end else begin
-      if (push) begin
+      if (in_valid) begin
         write_pointer <= (write_pointer == LAST) ? '0 : write_pointer + 1'b1;
       end
       if (take) begin
         read_pointer <= (read_pointer == LAST) ? '0 : read_pointer + 1'b1;
       end
       count <= count_next;
-      patch_ready <= (count_next <= READY_LIMIT);
+      patch_ready <= (count_next + COUNT_BITS'(patch_valid) <= READY_LIMIT);
     end
   end
 
   assign head_valid = (count != '0);
-  assign head_mark = entry_mark[read_pointer];
-  assign head_tag = entry_tag[read_pointer];
-  assign head_beat = entry_beat[read_pointer];
-  assign head_mask = entry_mask[read_pointer];
+  assign {head_mark, head_tag, head_beat, head_mask} = entry[read_pointer];
 
 endmodule

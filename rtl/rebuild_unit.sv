@@ -64,8 +64,6 @@ module rebuild_unit (
   input  logic [47:0] slot_lost_mask
 );
 
-  localparam int CREDITS = 4;
-
   typedef enum logic [2:0] {
     ENGINE_IDLE,
     ENGINE_DECIDE,
@@ -81,6 +79,7 @@ module rebuild_unit (
   logic [3:0]  syn_valid_q;
   logic [15:0] syn_tag_q;
   logic [3:0]  syn_nonzero_q;
+  logic [7:0]  failed_die_q;
   logic        done_valid_q;
   logic [5:0]  done_tag_q;
   logic        done_uncorrectable_q;
@@ -92,7 +91,7 @@ module rebuild_unit (
   logic        fold_valid_q;
   logic [2:0]  fold_slot_q;
   logic [4:0]  fold_beat_q;
-  logic [63:0] fold_data_q;
+  logic        fold_nonzero;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -110,6 +109,7 @@ module rebuild_unit (
     end
     syn_tag_q <= syn_tag;
     syn_nonzero_q <= syn_nonzero;
+    failed_die_q <= failed_die;
     done_tag_q <= done_tag;
     done_uncorrectable_q <= done_uncorrectable;
     done_count_q <= done_count;
@@ -117,11 +117,8 @@ module rebuild_unit (
     acc_landed_tag_q <= acc_landed_tag;
     fold_slot_q <= fold_slot;
     fold_beat_q <= fold_beat;
-    fold_data_q <= fold_data;
+    fold_nonzero <= |(fold_data[63:32] ^ fold_data[31:0]);
   end
-
-  logic fold_nonzero;
-  assign fold_nonzero = |(fold_data_q[63:32] ^ fold_data_q[31:0]);
 
   // SLOT STATES
   logic [5:0][7:0] syn_seen;
@@ -177,11 +174,11 @@ module rebuild_unit (
         end
       end
 
-      // The failed-die bit is taken with the syndrome result, in the cycle the corrector decides to skip the line.
+      // The failed-die bit is taken from the cycle of the syndrome result, as the corrector takes it to skip the line.
       always_ff @(posedge clk) begin
         if (syn_hit) begin
           syn_nonzero_line[s][l] <= syn_nonzero_q[l / 2];
-          failed[s][l] <= failed_die[l];
+          failed[s][l] <= failed_die_q[l];
         end
         if (verdict_hit) begin
           uncorrectable[s][l] <= done_uncorrectable_q;
@@ -239,36 +236,32 @@ module rebuild_unit (
     end
   end
 
-  // SNAPSHOT OF THE PICKED SLOT
-  logic [7:0]  snap_uncorrectable;
-  logic [7:0]  snap_failed;
-  logic [7:0]  snap_corrected;
-  logic [31:0] snap_counts;
-  logic        snap_fly_nonzero;
-  logic [7:0]  snap_lost_mask;
-
-  logic [7:0]  pick_sent;
-  logic [7:0]  pick_corrected;
-  logic [31:0] pick_counts;
-
+  // STATE OF THE ENGINE'S SLOT
+  // Every input of a slot has arrived before it is picked, so its state holds while the engine works on it.
   // Counts of lines that were not corrected in this stripe are stale, so they are cleared here.
+  logic [7:0]  engine_uncorrectable;
+  logic [7:0]  engine_failed;
+  logic [7:0]  engine_corrected;
+  logic [31:0] engine_counts;
+  logic        engine_fly_nonzero;
+  logic [7:0]  engine_lost_mask;
+
   always_comb begin
-    pick_sent = syn_nonzero_line[pick_slot] & ~failed[pick_slot];
-    pick_corrected = pick_sent & ~uncorrectable[pick_slot];
+    logic [7:0] sent;
+    sent = syn_nonzero_line[engine_slot] & ~failed[engine_slot];
+    engine_uncorrectable = sent & uncorrectable[engine_slot];
+    engine_failed = failed[engine_slot];
+    engine_corrected = sent & ~uncorrectable[engine_slot];
     for (int l = 0; l < 8; l++) begin
-      pick_counts[4 * l +: 4] = pick_corrected[l] ? counts[pick_slot][4 * l +: 4] : 4'd0;
+      engine_counts[4 * l +: 4] = engine_corrected[l] ? counts[engine_slot][4 * l +: 4] : 4'd0;
     end
+    engine_fly_nonzero = fly_nonzero[engine_slot];
+    engine_lost_mask = slot_lost_mask[8 * engine_slot +: 8];
   end
 
   always_ff @(posedge clk) begin
     if (engine_state == ENGINE_IDLE) begin
       engine_slot <= pick_slot;
-      snap_uncorrectable <= pick_sent & uncorrectable[pick_slot];
-      snap_failed <= failed[pick_slot];
-      snap_corrected <= pick_corrected;
-      snap_counts <= pick_counts;
-      snap_fly_nonzero <= fly_nonzero[pick_slot];
-      snap_lost_mask <= slot_lost_mask[8 * pick_slot +: 8];
     end
   end
 
@@ -285,7 +278,7 @@ module rebuild_unit (
   logic [7:0] lost_onehot;
 
   always_comb begin
-    lost = snap_uncorrectable | snap_failed;
+    lost = engine_uncorrectable | engine_failed;
     lost_count = '0;
     lost_line = '0;
     framing = 1'b0;
@@ -296,8 +289,8 @@ module rebuild_unit (
     retire_due_line = '0;
     for (int l = 0; l < 8; l++) begin
       lost_count = lost_count + {3'd0, lost[l]};
-      drift[l] = snap_corrected[l] && (drift_threshold != 4'd0) && (snap_counts[4 * l +: 4] >= drift_threshold);
-      retire_due[l] = snap_corrected[l] && (retire_threshold != 4'd0) && (snap_counts[4 * l +: 4] >= retire_threshold);
+      drift[l] = engine_corrected[l] && (drift_threshold != 4'd0) && (engine_counts[4 * l +: 4] >= drift_threshold);
+      retire_due[l] = engine_corrected[l] && (retire_threshold != 4'd0) && (engine_counts[4 * l +: 4] >= retire_threshold);
     end
     for (int l = 7; l >= 0; l--) begin
       if (lost[l]) begin
@@ -309,7 +302,7 @@ module rebuild_unit (
       end
     end
     for (int n = 3; n >= 0; n--) begin
-      if (snap_uncorrectable[2 * n] && snap_uncorrectable[2 * n + 1]) begin
+      if (engine_uncorrectable[2 * n] && engine_uncorrectable[2 * n + 1]) begin
         framing = 1'b1;
         framing_line = 3'(2 * n);
       end
@@ -318,87 +311,61 @@ module rebuild_unit (
   end
 
   // RESIDUE READS
-  // Each request goes to both accumulators, which may answer in different cycles. Up to CREDITS words
-  // are in flight or waiting in the two answer queues, so the queues never overflow.
+  // Both accumulators take a request in the same cycle and answer two cycles later, so their folds are
+  // combined as they arrive. A residue check reads a word each cycle the accumulators allow. A rebuild
+  // reads one word at a time and holds it until the codeword buffer takes it as a patch.
   logic [4:0]  request_beat;
-  logic [2:0]  outstanding;
-  logic        request_go;
-  logic        want_requests;
-  logic [1:0][1:0] answer_write;
-  logic [1:0][1:0] answer_read;
-  logic [1:0][2:0] answer_count;
-  logic [1:0][3:0][31:0] answer_data;
-  logic        answer_both;
-  logic [31:0] answer_word;
-  logic        answer_pop;
   logic [4:0]  answer_beat;
+  logic [1:0]  in_flight;
+  logic        answer_valid;
+  logic [31:0] answer_word;
   logic        residue_nonzero;
-
-  assign want_requests = (engine_state == ENGINE_CHECK) || (engine_state == ENGINE_PATCH);
-  assign res_req_valid = want_requests && (request_beat != 5'd20) && (outstanding != 3'(CREDITS))
-                         && (&res_req_ready);
-  assign request_go = res_req_valid;
-  assign res_req_slot = engine_slot;
-  assign res_req_beat = request_beat;
-
-  for (genvar k = 0; k < 2; k++) begin : g_answer
-    always_ff @(posedge clk) begin
-      if (res_valid[k]) begin
-        answer_data[k][answer_write[k]] <= res_data[32 * k +: 32];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        answer_write[k] <= '0;
-        answer_read[k] <= '0;
-        answer_count[k] <= '0;
-      end else begin
-        if (res_valid[k]) begin
-          answer_write[k] <= answer_write[k] + 1'b1;
-        end
-        if (answer_pop) begin
-          answer_read[k] <= answer_read[k] + 1'b1;
-        end
-        if (res_valid[k] && !answer_pop) begin
-          answer_count[k] <= answer_count[k] + 1'b1;
-        end else if (answer_pop && !res_valid[k]) begin
-          answer_count[k] <= answer_count[k] - 1'b1;
-        end
-      end
-    end
-  end
-
-  assign answer_both = (answer_count[0] != 3'd0) && (answer_count[1] != 3'd0);
-  assign answer_word = answer_data[0][answer_read[0]] ^ answer_data[1][answer_read[1]];
+  logic        word_valid;
+  logic [31:0] word;
+  logic [4:0]  word_beat;
+  logic        word_sent;
+  logic        request_allowed;
 
   always_comb begin
     case (engine_state)
-      ENGINE_CHECK,
-      ENGINE_DRAIN: answer_pop = answer_both;
-      ENGINE_PATCH: answer_pop = answer_both && ((answer_word == 32'd0) || rb_patch_ready);
-      default:      answer_pop = 1'b0;
+      ENGINE_CHECK: request_allowed = (request_beat != 5'd20);
+      ENGINE_PATCH: request_allowed = (request_beat != 5'd20) && (in_flight == 2'd0) && !word_valid;
+      default:      request_allowed = 1'b0;
     endcase
   end
 
+  assign res_req_valid = request_allowed && (&res_req_ready);
+  assign res_req_slot = engine_slot;
+  assign res_req_beat = request_beat;
+  assign answer_valid = &res_valid;
+  assign answer_word = res_data[63:32] ^ res_data[31:0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      outstanding <= '0;
-    end else if (request_go && !answer_pop) begin
-      outstanding <= outstanding + 1'b1;
-    end else if (answer_pop && !request_go) begin
-      outstanding <= outstanding - 1'b1;
+      in_flight <= '0;
+    end else if (res_req_valid && !answer_valid) begin
+      in_flight <= in_flight + 1'b1;
+    end else if (answer_valid && !res_req_valid) begin
+      in_flight <= in_flight - 1'b1;
     end
   end
 
   // REBUILD PATCHES
+  // A patch is pushed only while the buffer shows room, because its queue takes every valid patch.
   // A zero residue word changes nothing, so it is not sent.
-  assign rb_patch_valid = ((engine_state == ENGINE_PATCH) && answer_both && (answer_word != 32'd0))
-                          || (engine_state == ENGINE_MARK);
+  assign word_sent = word_valid && rb_patch_ready;
+  assign rb_patch_valid = rb_patch_ready && (word_valid || (engine_state == ENGINE_MARK));
   assign rb_patch_mark = (engine_state == ENGINE_MARK);
   assign rb_patch_tag = {engine_slot, outcome_lost_line};
-  assign rb_patch_beat = answer_beat;
-  assign rb_patch_mask = answer_word;
+  assign rb_patch_beat = word_beat;
+  assign rb_patch_mask = word;
+
+  always_ff @(posedge clk) begin
+    if (answer_valid) begin
+      word <= answer_word;
+      word_beat <= answer_beat;
+    end
+  end
 
   // ENGINE
   logic engine_abort;
@@ -415,16 +382,23 @@ module rebuild_unit (
       request_beat <= '0;
       answer_beat <= '0;
       residue_nonzero <= 1'b0;
+      word_valid <= 1'b0;
     end else begin
-      if (request_go) begin
+      if (res_req_valid) begin
         request_beat <= request_beat + 1'b1;
       end
-      if (answer_pop) begin
+      if (answer_valid) begin
         answer_beat <= answer_beat + 1'b1;
         residue_nonzero <= residue_nonzero || (answer_word != 32'd0);
       end
+      if (answer_valid && (engine_state == ENGINE_PATCH) && (answer_word != 32'd0)) begin
+        word_valid <= 1'b1;
+      end else if (word_sent) begin
+        word_valid <= 1'b0;
+      end
       if (engine_state != ENGINE_IDLE && engine_state != ENGINE_DRAIN && engine_abort) begin
         engine_state <= ENGINE_DRAIN;
+        word_valid <= 1'b0;
       end else begin
         case (engine_state)
           ENGINE_IDLE: begin
@@ -440,19 +414,19 @@ module rebuild_unit (
               engine_state <= ENGINE_REPORT;
             end else if (lost_count == 4'd1) begin
               engine_state <= ENGINE_PATCH;
-            end else if (|snap_corrected) begin
+            end else if (|engine_corrected) begin
               engine_state <= ENGINE_CHECK;
             end else begin
               engine_state <= ENGINE_REPORT;
             end
           end
           ENGINE_CHECK: begin
-            if (answer_pop && answer_beat == 5'd19) begin
+            if (answer_valid && answer_beat == 5'd19) begin
               engine_state <= ENGINE_REPORT;
             end
           end
           ENGINE_PATCH: begin
-            if (answer_pop && answer_beat == 5'd19) begin
+            if (answer_beat == 5'd20 && !word_valid) begin
               engine_state <= ENGINE_MARK;
             end
           end
@@ -472,7 +446,7 @@ module rebuild_unit (
             end
           end
           default: begin
-            if (outstanding == 3'd0) begin
+            if (in_flight == 2'd0) begin
               engine_state <= ENGINE_IDLE;
             end
           end
@@ -486,15 +460,15 @@ module rebuild_unit (
   // into a parity mismatch, with no writes and no retirement.
   logic check_failed;
 
-  assign check_failed = (engine_state == ENGINE_CHECK) && answer_pop && (answer_beat == 5'd19)
+  assign check_failed = (engine_state == ENGINE_CHECK) && answer_valid && (answer_beat == 5'd19)
                         && (residue_nonzero || (answer_word != 32'd0));
 
   always_ff @(posedge clk) begin
     if (engine_state == ENGINE_DECIDE) begin
       outcome_slot <= engine_slot;
       outcome_lost_count <= lost_count;
-      outcome_counts <= snap_counts;
-      outcome_uncorrectable <= snap_uncorrectable;
+      outcome_counts <= engine_counts;
+      outcome_uncorrectable <= engine_uncorrectable;
       outcome_lost_line <= framing ? framing_line : lost_line;
       outcome_write_mask <= '0;
       outcome_retire_valid <= 1'b0;
@@ -506,17 +480,17 @@ module rebuild_unit (
       end else if (lost_count == 4'd1) begin
         outcome_kind <= pawnee_pkg::OUTCOME_REBUILT;
         outcome_write_mask <= drift | lost_onehot;
-        if (snap_uncorrectable[lost_line] && snap_lost_mask[lost_line]) begin
+        if (engine_uncorrectable[lost_line] && engine_lost_mask[lost_line]) begin
           outcome_retire_valid <= 1'b1;
           outcome_retire_line <= lost_line;
         end else begin
           outcome_retire_valid <= retire_due_any;
         end
-      end else if (|snap_corrected) begin
+      end else if (|engine_corrected) begin
         outcome_kind <= pawnee_pkg::OUTCOME_CORRECTED;
         outcome_write_mask <= drift;
         outcome_retire_valid <= retire_due_any;
-      end else if (snap_fly_nonzero) begin
+      end else if (engine_fly_nonzero) begin
         outcome_kind <= pawnee_pkg::OUTCOME_PARITY_MISMATCH;
       end else begin
         outcome_kind <= pawnee_pkg::OUTCOME_CLEAN;

@@ -34,6 +34,7 @@ module rewrite_unit (
   input  logic         pkt_ready,
   input  logic         pkt_drop,
   output logic         packet_busy,
+  output logic         reset_packet_pending,
 
   // RESULTS
   output logic         job_result_valid,
@@ -51,7 +52,7 @@ module rewrite_unit (
   output logic [2:0]   ev_slot
 );
 
-  localparam int JOB_DEPTH = 4;
+  localparam int JOB_DEPTH = 2;
   localparam logic [1:0] CODE_SENT = 2'd0;
   localparam logic [1:0] CODE_DROPPED = 2'd1;
   localparam logic [1:0] CODE_MISMATCH = 2'd2;
@@ -66,14 +67,14 @@ module rewrite_unit (
   } job_state_t;
 
   job_state_t  state;
-  logic [2:0]  job_count;
+  logic [1:0]  job_count;
   logic        packet_offer;
   logic        unit_clk;
   logic        clock_enable;
 
   // CLOCK GATE
   // The clock runs during either reset, so that the synchronous resets act, and while a packet is offered.
-  assign clock_enable = !rst_n || !por_rst_n || job_valid || (job_count != 3'd0) || (state != JOB_IDLE)
+  assign clock_enable = !rst_n || !por_rst_n || job_valid || (job_count != 2'd0) || (state != JOB_IDLE)
                         || packet_offer;
 
   clock_gate u_gate (
@@ -90,14 +91,14 @@ module rewrite_unit (
   logic        queue_to_spare [JOB_DEPTH];
   logic [26:0] queue_spare [JOB_DEPTH];
   logic [1:0]  queue_kind [JOB_DEPTH];
-  logic [1:0]  queue_write;
-  logic [1:0]  queue_read;
+  logic        queue_write;
+  logic        queue_read;
   logic        job_push;
   logic        job_pop;
 
-  assign job_ready = (job_count != 3'(JOB_DEPTH));
+  assign job_ready = (job_count != 2'(JOB_DEPTH));
   assign job_push = job_valid && job_ready;
-  assign job_pop = (state == JOB_IDLE) && (job_count != 3'd0) && !packet_offer;
+  assign job_pop = (state == JOB_IDLE) && (job_count != 2'd0) && !packet_offer;
 
   always_ff @(posedge unit_clk) begin
     if (job_push) begin
@@ -117,10 +118,10 @@ module rewrite_unit (
       job_count <= '0;
     end else begin
       if (job_push) begin
-        queue_write <= queue_write + 1'b1;
+        queue_write <= !queue_write;
       end
       if (job_pop) begin
-        queue_read <= queue_read + 1'b1;
+        queue_read <= !queue_read;
       end
       if (job_push && !job_pop) begin
         job_count <= job_count + 1'b1;
@@ -191,9 +192,9 @@ module rewrite_unit (
   end
 
   // RE-ENCODER
+  // The encoder keeps its parity until the next line starts, so it is compared without a copy.
   logic        parity_valid;
   logic [79:0] parity;
-  logic [79:0] parity_held;
   logic        parity_seen;
 
   bch_encoder u_encoder (
@@ -213,25 +214,51 @@ module rewrite_unit (
     end else if (parity_valid) begin
       parity_seen <= 1'b1;
     end
-    if (parity_valid) begin
-      parity_held <= parity;
-    end
   end
 
   // PACKET BUFFER
-  logic [19:0][31:0] word;
+  // Four columns of five words, column j holding words j, j + 4, ... j + 16 of the line. A column shifts
+  // towards row 0 when the readout delivers one of its words and when a data beat is taken, so row 0 of
+  // the four columns is always the next data beat. Each column has its own clock gate and no load mux.
+  logic [3:0]        column_shift;
+  logic [3:0]        column_clk;
+  logic [3:0][31:0]  column_head;
+  logic              data_taken;
   logic [79:0]       stored_parity;
   logic              mismatch;
   logic [127:0]      header;
 
-  always_ff @(posedge unit_clk) begin
-    if (answer_valid) begin
-      word[answer_beat] <= answer_data;
+  for (genvar j = 0; j < 4; j++) begin : g_column
+    assign column_shift[j] = (answer_valid && (answer_beat[1:0] == 2'(j))) || data_taken;
+
+    clock_gate u_column_gate (
+      .clk         (clk),
+      .enable      (column_shift[j]),
+      .test_enable (scan_en),
+      .gated_clk   (column_clk[j])
+    );
+
+    logic [31:0] row [5];
+
+    always_ff @(posedge column_clk[j]) begin
+      for (int r = 0; r < 4; r++) begin
+        row[r] <= row[r + 1];
+      end
+      row[4] <= answer_data;
+    end
+
+    assign column_head[j] = row[0];
+
+    // Once the line is in, words 17 to 19 sit in row 4 of columns 1 to 3
+    if (j == 1) begin : g_parity_low
+      assign stored_parity[15:0] = row[4][31:16];
+    end
+    if (j > 1) begin : g_parity_high
+      assign stored_parity[32 * j - 17 -: 32] = row[4];
     end
   end
 
-  assign stored_parity = {word[19], word[18], word[17][31:16]};
-  assign mismatch = (parity_held != stored_parity);
+  assign mismatch = (parity != stored_parity);
   assign header = {pawnee_pkg::OP_WRITE_LINE, line_slot, 30'd0, line_to_spare ? line_spare : 27'd0, 24'd0,
                    line_to_spare, line_line, 4'd0, line_stripe};
 
@@ -274,19 +301,23 @@ module rewrite_unit (
     end
   end
 
+  // A packet that a core reset could not clear keeps the hold port silent until it ends.
+  logic packet_orphan;
+
+  always_ff @(posedge unit_clk) begin
+    if (packet_reset || packet_done) begin
+      packet_orphan <= 1'b0;
+    end else if (!rst_n) begin
+      packet_orphan <= 1'b1;
+    end
+  end
+
+  assign reset_packet_pending = packet_orphan;
   assign pkt_valid = packet_offer;
   assign pkt_header = (packet_beat == 3'd0);
   assign pkt_last = (packet_beat == 3'd5);
-  always_comb begin
-    case (packet_beat)
-      3'd1:    pkt_data = word[3:0];
-      3'd2:    pkt_data = word[7:4];
-      3'd3:    pkt_data = word[11:8];
-      3'd4:    pkt_data = word[15:12];
-      3'd5:    pkt_data = word[19:16];
-      default: pkt_data = header;
-    endcase
-  end
+  assign data_taken = packet_offer && pkt_ready && (packet_beat != 3'd0);
+  assign pkt_data = (packet_beat == 3'd0) ? header : column_head;
   assign pkt_slot = line_slot;
   assign packet_busy = packet_offer;
 

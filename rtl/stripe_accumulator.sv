@@ -2,6 +2,7 @@
 module stripe_accumulator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // STREAM
   input  logic        in_valid,
@@ -72,6 +73,7 @@ module stripe_accumulator (
   patch_queue #(.DEPTH(10)) u_queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .patch_valid (patch_valid),
     .patch_mark  (patch_mark),
     .patch_tag   (patch_tag),
@@ -87,43 +89,12 @@ module stripe_accumulator (
   );
 
   // RESIDUE REQUESTS
-  logic [1:0]  request_count;
-  logic        request_write;
-  logic        request_read;
-  logic [2:0]  request_slot [2];
-  logic [4:0]  request_beat [2];
-  logic        request_take;
-  logic        request_push;
+  // A residue read is taken in any cycle without a stream word, ahead of patches. Both accumulators see the
+  // same stream, so they take a request in the same cycle and answer it two cycles later.
+  logic request_take;
 
-  assign res_req_ready = (request_count != 2'd2);
-  assign request_push = res_req_valid && res_req_ready;
-
-  always_ff @(posedge clk) begin
-    if (request_push) begin
-      request_slot[request_write] <= res_req_slot;
-      request_beat[request_write] <= res_req_beat;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_count <= '0;
-      request_write <= 1'b0;
-      request_read <= 1'b0;
-    end else begin
-      if (request_push) begin
-        request_write <= !request_write;
-      end
-      if (request_take) begin
-        request_read <= !request_read;
-      end
-      if (request_push && !request_take) begin
-        request_count <= request_count + 1'b1;
-      end else if (request_take && !request_push) begin
-        request_count <= request_count - 1'b1;
-      end
-    end
-  end
+  assign res_req_ready = !stream_valid;
+  assign request_take = res_req_valid && !stream_valid;
 
   // OPERATION SELECT
   // Every stream word writes one cycle after it is registered, so the write port is busy in the cycle
@@ -137,10 +108,9 @@ module stripe_accumulator (
   logic [6:0]  select_entry;
   logic [63:0] select_data;
 
-  assign patch_take = !stream_valid && head_valid && !head_mark;
+  assign patch_take = !stream_valid && !res_req_valid && head_valid && !head_mark;
   assign marker_leave = head_valid && head_mark;
   assign head_pop = patch_take || marker_leave;
-  assign request_take = !stream_valid && !patch_take && (request_count != 2'd0);
 
   always_comb begin
     select_write = stream_valid || patch_take;
@@ -150,11 +120,11 @@ module stripe_accumulator (
     if (stream_valid) begin
       select_entry = entry(stream_slot, stream_offset);
       select_data = stream_data;
-    end else if (patch_take) begin
+    end else if (!res_req_valid) begin
       select_entry = entry(head_tag[5:3], head_beat);
       select_data = head_tag[1] ? {head_mask, 32'd0} : {32'd0, head_mask};
     end else begin
-      select_entry = entry(request_slot[request_read], request_beat[request_read]);
+      select_entry = entry(res_req_slot, res_req_beat);
       select_data = '0;
     end
   end
