@@ -94,14 +94,14 @@ foreach lane {0 1 2 3} {
     # Receive status into core_clk (clear done, dropping, overflow), each a level held for many cycles and
     # taken through its own two-flop synchronizer.
     set status_launch [get_cells [list $rx/rx_clear* $rx/rx_dropping* $rx/rx_overflow*]]
-    set status_capture [get_cells [list $rx/u_clear_sync/stage1* $rx/u_dropping_sync/stage1* $rx/u_overflow_sync/stage1*]]
+    set status_capture [get_cells [list $rx/u_clear_sync*stage1* $rx/u_dropping_sync*stage1* $rx/u_overflow_sync*stage1*]]
     set_max_delay 700 -ignore_clock_latency -from $status_launch -to $status_capture
     set_false_path -hold -from $status_launch -to $status_capture
 
     # Reset state of each side as seen by the other, through a synchronizer, so that the elastic buffer is cleared
     # while either domain is in reset. The launching reset synchronizer lies outside the channel.
-    set_max_delay 700 -ignore_clock_latency -to [get_cells [list $rx/u_core_seen/stage1* $rx/u_rx_seen/stage1*]]
-    set_false_path -hold -to [get_cells [list $rx/u_core_seen/stage1* $rx/u_rx_seen/stage1*]]
+    set_max_delay 700 -ignore_clock_latency -to [get_cells [list $rx/u_core_seen*stage1* $rx/u_rx_seen*stage1*]]
+    set_false_path -hold -to [get_cells [list $rx/u_core_seen*stage1* $rx/u_rx_seen*stage1*]]
 
     # Elastic buffer words, read in core_clk only after the synchronized write pointer shows them written, so they
     # are stable when the deskew register takes them.
@@ -111,21 +111,27 @@ foreach lane {0 1 2 3} {
 
 # Flush request into every rx_clkN, a level held until the core sees the clear. Synthesis may share one launching
 # register among the four channels, so the bound names them together.
-set_max_delay 700 -ignore_clock_latency -from [get_cells u_rx*/flush_q*] -to [get_cells u_rx*/u_flush_sync/stage1*]
-set_false_path -hold -from [get_cells u_rx*/flush_q*] -to [get_cells u_rx*/u_flush_sync/stage1*]
+set_max_delay 700 -ignore_clock_latency -from [get_cells u_rx*/flush_q*] -to [get_cells u_rx*/u_flush_sync*stage1*]
+set_false_path -hold -from [get_cells u_rx*/flush_q*] -to [get_cells u_rx*/u_flush_sync*stage1*]
 
 # APB CROSSINGS
-# Request and acknowledge toggles between apb_clk and core_clk, each through its own synchronizer.
-set_max_delay 700 -ignore_clock_latency -to [get_cells {u_apb/u_request_sync/stage1* u_apb/u_ack_sync/stage1*}]
-set_false_path -hold -to [get_cells {u_apb/u_request_sync/stage1* u_apb/u_ack_sync/stage1*}]
+set bridge u_apb/u_bridge
 
-# Address, write data and read data are held from before their toggle until after it has been acknowledged, so
-# they are stable whenever the other side reads them.
-set_max_delay 700 -ignore_clock_latency -from [get_cells {u_apb/held_addr* u_apb/held_wdata*}] -to [get_clocks core_clk]
-set_false_path -hold -from [get_cells {u_apb/held_addr* u_apb/held_wdata*}] -to [get_clocks core_clk]
-set_max_delay 700 -ignore_clock_latency -from [get_cells u_apb/read_data*] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_cells u_apb/read_data*] -to [get_clocks apb_clk]
+# Request toggle into core_clk and acknowledge toggle into apb_clk, each through its own synchronizer.
+set_max_delay 700 -ignore_clock_latency -from [get_cells $bridge*req_toggle*] -to [get_cells $bridge*u_req_sync*stage1*]
+set_false_path -hold -from [get_cells $bridge*req_toggle*] -to [get_cells $bridge*u_req_sync*stage1*]
+set_max_delay 700 -ignore_clock_latency -from [get_cells $bridge*ack_toggle*] -to [get_cells $bridge*u_ack_sync*stage1*]
+set_false_path -hold -from [get_cells $bridge*ack_toggle*] -to [get_cells $bridge*u_ack_sync*stage1*]
 
-# Interrupt level into apb_clk through a synchronizer ahead of the ras_irq register.
-set_max_delay 700 -ignore_clock_latency -to [get_cells u_apb/u_irq_sync/stage1*]
-set_false_path -hold -to [get_cells u_apb/u_irq_sync/stage1*]
+# Core reset state and interrupt level into apb_clk, each a level through its own synchronizer. Their launching
+# registers lie outside the bridge.
+set apb_levels [get_cells [list $bridge*u_core_up_sync*stage1* $bridge*u_irq_sync*stage1*]]
+set_max_delay 700 -ignore_clock_latency -to $apb_levels
+set_false_path -hold -to $apb_levels
+
+# The request is held from before its toggle until the acknowledge, and the response from before the acknowledge
+# until the next request, so each is stable when the other side takes it.
+set_max_delay 700 -ignore_clock_latency -from [get_cells $bridge*hold_*] -to [get_clocks core_clk]
+set_false_path -hold -from [get_cells $bridge*hold_*] -to [get_clocks core_clk]
+set_max_delay 700 -ignore_clock_latency -from [get_cells $bridge*resp_*] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_cells $bridge*resp_*] -to [get_clocks apb_clk]

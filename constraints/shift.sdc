@@ -46,23 +46,25 @@ foreach lane {0 1 2 3} {
     set_false_path -hold -from [get_cells $rx/rd_gray*] -to [get_cells $rx/g_rd_sync*stage1*]
 
     # Receive status and reset state synchronizers
-    set status_capture [get_cells [list $rx/u_clear_sync/stage1* $rx/u_dropping_sync/stage1* $rx/u_overflow_sync/stage1* \
-        $rx/u_core_seen/stage1* $rx/u_rx_seen/stage1*]]
+    set status_capture [get_cells [list $rx/u_clear_sync*stage1* $rx/u_dropping_sync*stage1* $rx/u_overflow_sync*stage1* \
+        $rx/u_core_seen*stage1* $rx/u_rx_seen*stage1*]]
     set_max_delay 700 -ignore_clock_latency -to $status_capture
     set_false_path -hold -to $status_capture
 
     # Elastic buffer words into the deskew register
-    set_max_delay 700 -ignore_clock_latency -from [get_cells $rx/buffer*] -to [get_cells u_deskew/*]
-    set_false_path -hold -from [get_cells $rx/buffer*] -to [get_cells u_deskew/*]
+    set_max_delay 700 -ignore_clock_latency -from [get_cells $rx/buffer*]
+    set_false_path -hold -from [get_cells $rx/buffer*]
 }
 
 # Flush request synchronizers, which may share one launching register
-set_max_delay 700 -ignore_clock_latency -to [get_cells u_rx*/u_flush_sync/stage1*]
-set_false_path -hold -to [get_cells u_rx*/u_flush_sync/stage1*]
+set_max_delay 700 -ignore_clock_latency -to [get_cells u_rx*/u_flush_sync*stage1*]
+set_false_path -hold -to [get_cells u_rx*/u_flush_sync*stage1*]
 
-# APB toggles, held data and interrupt level
-set apb_capture [get_cells {u_apb/u_request_sync/stage1* u_apb/u_ack_sync/stage1* u_apb/u_irq_sync/stage1*}]
+# APB toggles, levels and held request and response
+set bridge u_apb/u_bridge
+set apb_capture [get_cells [list $bridge*u_req_sync*stage1* $bridge*u_ack_sync*stage1* $bridge*u_core_up_sync*stage1* \
+    $bridge*u_irq_sync*stage1*]]
 set_max_delay 700 -ignore_clock_latency -to $apb_capture
 set_false_path -hold -to $apb_capture
-set_max_delay 700 -ignore_clock_latency -from [get_cells {u_apb/held_addr* u_apb/held_wdata* u_apb/read_data*}]
-set_false_path -hold -from [get_cells {u_apb/held_addr* u_apb/held_wdata* u_apb/read_data*}]
+set_max_delay 700 -ignore_clock_latency -from [get_cells [list $bridge*hold_* $bridge*resp_*]]
+set_false_path -hold -from [get_cells [list $bridge*hold_* $bridge*resp_*]]

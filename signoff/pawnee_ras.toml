@@ -82,8 +82,8 @@ reason = "flush request level into rx_clkN, held until the core sees the clear"
 
 [[crossing]]
 scheme = "synchroniser"
-to = ["u_rx*/u_core_seen/stage1*", "u_rx*/u_rx_seen/stage1*"]
-from = ["*rst_n*"]
+to = ["u_rx*/u_core_seen*stage1*", "u_rx*/u_rx_seen*stage1*"]
+from = ["u_core_reset*", "u_rx_reset*"]
 reason = "reset state of each side of an elastic buffer as seen by the other, so that the buffer is cleared while either domain is in reset"
 
 [[crossing]]
@@ -94,17 +94,16 @@ reason = "elastic buffer words, read in core_clk only after the synchronized Gra
 # APB CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-to = ["u_apb/u_request_sync/stage1*", "u_apb/u_ack_sync/stage1*"]
-from = ["u_apb/*"]
+from = ["u_apb/u_bridge*req_toggle*", "u_apb/u_bridge*ack_toggle*"]
 reason = "APB request and acknowledge toggles between apb_clk and core_clk"
 
 [[crossing]]
-scheme = "qualified"
-from = ["u_apb/held_addr*", "u_apb/held_wdata*", "u_apb/read_data*"]
-reason = "APB address, write data and read data, held from before their toggle until it has been acknowledged"
+scheme = "synchroniser"
+to = ["u_apb/u_bridge*u_core_up_sync*stage1*", "u_apb/u_bridge*u_irq_sync*stage1*"]
+from = ["u_core_reset*", "u_apb/irq*"]
+reason = "core reset state and interrupt level into apb_clk, each held for many cycles"
 
 [[crossing]]
-scheme = "synchroniser"
-to = ["u_apb/u_irq_sync/stage1*"]
-from = ["u_apb/*"]
-reason = "interrupt level into apb_clk ahead of the ras_irq register"
+scheme = "qualified"
+from = ["u_apb/u_bridge*hold_*", "u_apb/u_bridge*resp_*"]
+reason = "APB request held from before its toggle until the acknowledge, and the response held from before the acknowledge until the next request"
