@@ -8,13 +8,23 @@
     "rtl/clock_gate.sv",
     "rtl/sram_codeword.sv",
     "rtl/sram_accumulator.sv",
+    "rtl/sram_retire.sv",
+    "rtl/sram_cursor.sv",
+    "rtl/sram_log.sv",
     "rtl/rx_channel.sv",
     "rtl/rx_deskew.sv",
     "rtl/syndrome_unit.sv",
     "rtl/codeword_buffer.sv",
     "rtl/stripe_accumulator.sv",
     "rtl/patch_queue.sv",
-    "rtl/rebuild_unit.sv"
+    "rtl/rebuild_unit.sv",
+    "rtl/bch_encoder.sv",
+    "rtl/rewrite_unit.sv",
+    "rtl/scrub_cmd_port.sv",
+    "rtl/scrub_controller.sv",
+    "rtl/error_log.sv",
+    "rtl/apb_bridge.sv",
+    "rtl/apb_regs.sv"
   ],
   "inc": [],
   "clocks": [
@@ -34,7 +44,14 @@
     {"port": "rx_rst_n2", "active": "low", "sync": false},
     {"port": "rx_rst_n3", "active": "low", "sync": false}
   ],
-  "bench": null,
+  "bench": {
+    "top": "pawnee_ras_tb",
+    "files": ["tb/pawnee_ras_tb.sv"],
+    "inc": ["."],
+    "data": ["tests/cases/bench"],
+    "plusargs": ["+test=workload", "+test=correct", "+test=rebuild", "+test=zeros", "+test=retire", "+test=hostwrite",
+                 "+test=recovery", "+test=resets", "+test=apb"]
+  },
   "spec": "doc/plan.rst",
   "model": "model/bch.py",
   "macros": ["fakeram7_256x32", "fakeregfile_128x64", "fakeram_256x64", "fakeram7_256x34", "fakeram7_64x28"],
