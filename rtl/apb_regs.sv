@@ -280,7 +280,9 @@ module apb_regs (
   // ======================================================================
   logic [6:0]  irq_status;
   logic [6:0]  irq_set;
-  logic [31:0] counter [COUNTERS];
+  logic [15:0] count_low  [COUNTERS];
+  logic [15:0] count_high [COUNTERS];
+  logic [COUNTERS-1:0] low_ones;   // the low half is all ones
   logic [COUNTERS-1:0] count_up;
 
   assign irq_set  = {log_dropped, cnt_pulse[10], cnt_pulse[9], cnt_pulse[8], cnt_pulse[6],
@@ -295,7 +297,9 @@ module apb_regs (
       irq_status     <= 7'd0;
       irq            <= 1'b0;
       for (int c = 0; c < COUNTERS; c++) begin
-        counter[c] <= 32'd0;
+        count_low[c]  <= 16'd0;
+        count_high[c] <= 16'd0;
+        low_ones[c]   <= 1'b0;
       end
     end else begin
       cfg_init <= wr & (word == RA_CTRL) & req_strb[0] & req_wdata[1];
@@ -313,11 +317,19 @@ module apb_regs (
         irq_status <= irq_status | irq_set;
       end
 
+      // The carry into the high half comes from a flag kept a cycle ahead, so both halves
+      // count in parallel and a read never sees a half-carried value.
       for (int c = 0; c < COUNTERS; c++) begin
         if (wr & is_counter & (counter_index == 4'(c))) begin
-          counter[c] <= 32'd0;
+          count_low[c]  <= 16'd0;
+          count_high[c] <= 16'd0;
+          low_ones[c]   <= 1'b0;
         end else if (count_up[c]) begin
-          counter[c] <= counter[c] + 32'd1;
+          count_low[c] <= count_low[c] + 16'd1;
+          low_ones[c]  <= (count_low[c] == 16'hFFFE);
+          if (low_ones[c]) begin
+            count_high[c] <= count_high[c] + 16'd1;
+          end
         end
       end
     end
@@ -413,7 +425,7 @@ module apb_regs (
       RA_MEM_RDATA_HI: read_data = mem_rdata_hi;
       default: begin
         if (is_counter) begin
-          read_data = counter[counter_index];
+          read_data = {count_high[counter_index], count_low[counter_index]};
         end
       end
     endcase

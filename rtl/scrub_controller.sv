@@ -221,6 +221,7 @@ module scrub_controller
   logic [1:0]  fe_state;
   logic [2:0]  fe_slot;
   logic [15:0] settle_cnt;
+  logic        settle_done;
   logic        parked;
   logic        walk_fresh;
   logic [15:0] range_seen;
@@ -232,6 +233,11 @@ module scrub_controller
   logic        c2_valid;
   logic [7:0]  c2_region;
   logic [33:0] c2_data;
+  logic        c3_valid;
+  logic [7:0]  c3_region;
+  logic [33:0] c3_data;
+  logic [23:0] c3_offset_inc;
+  logic [7:0]  c3_pass_inc;
 
   logic [33:0] cur_rdata;
   logic        cur_ce;
@@ -262,22 +268,22 @@ module scrub_controller
   assign walk_allowed = cfg_patrol_en & !parked & !init_pending & !init_run & !drain_busy & (|free_mask);
 
   assign apb_cursor_req = mem_req_valid & (mem_req_sel == 2'd0) & !apb_busy & !init_pending & !init_run;
-  assign walk_hit   = (fe_state == FE_SCAN) & c2_valid & c2_data[33];
+  assign walk_hit   = (fe_state == FE_SCAN) & c3_valid & c3_data[33];
   assign scan_pause = apb_cursor_req;
   assign scan_quit  = !cfg_patrol_en | init_pending | lap_cnt[8];
   assign walk_read  = (fe_state == FE_SCAN) & !walk_hit & !scan_pause & !scan_quit;
   assign walk_write = walk_hit;
-  assign walk_exit  = (fe_state == FE_SCAN) & !walk_hit & scan_quit & !rd1_valid & !c2_valid;
+  assign walk_exit  = (fe_state == FE_SCAN) & !walk_hit & scan_quit & !rd1_valid & !c2_valid & !c3_valid;
 
-  // Cursor write-back: offset + 1, wrapping at REGION_SIZE with the pass count
-  logic [23:0] wb_offset_inc;
+  // Cursor write-back: offset + 1, wrapping at REGION_SIZE with the pass count. The memory output
+  // is registered as read and the increments a stage later, so the write cycle holds only the
+  // compare and the select.
   logic        wb_wrap;
   logic [33:0] wb_cursor;
 
-  assign wb_offset_inc = c2_data[23:0] + 24'd1;
-  assign wb_wrap       = (wb_offset_inc >= cfg_region_size);
-  assign wb_cursor     = {c2_data[33:32], c2_data[31:24] + {7'd0, wb_wrap},
-                          wb_wrap ? 24'd0 : wb_offset_inc};
+  assign wb_wrap   = (c3_offset_inc >= cfg_region_size);
+  assign wb_cursor = {c3_data[33:32], wb_wrap ? c3_pass_inc : c3_data[31:24],
+                      wb_wrap ? 24'd0 : c3_offset_inc};
 
   // Map lookup result, decided beside the ways
   logic        mp_rd1;
@@ -302,7 +308,7 @@ module scrub_controller
   logic rd_taken;
   logic fe_alloc;
 
-  assign rd_valid = (fe_state == FE_SETTLE) & (settle_cnt == 16'd0) & !drain_busy;
+  assign rd_valid = (fe_state == FE_SETTLE) & settle_done & !drain_busy;
   assign fe_alloc = (fe_state == FE_IDLE) & !drain_busy & !init_run & (|pend_mask);
 
   logic fe_reserve;
@@ -312,18 +318,22 @@ module scrub_controller
     if (!rst_n) begin
       fe_state   <= FE_IDLE;
       fe_slot    <= 3'd0;
-      settle_cnt <= 16'd0;
+      settle_cnt  <= 16'd0;
+      settle_done <= 1'b0;
       scan_addr  <= 8'd0;
       lap_cnt    <= 9'd0;
       rd1_valid  <= 1'b0;
       c2_valid   <= 1'b0;
+      c3_valid   <= 1'b0;
       parked     <= 1'b0;
       walk_fresh <= 1'b1;
       range_seen <= 16'd0;
     end else begin
       range_seen <= {cfg_region_last, cfg_region_first};
-      if (settle_cnt != 16'd0) begin
-        settle_cnt <= settle_cnt - 16'd1;
+      // the read may go once the count reaches zero, flagged a cycle ahead
+      if (!settle_done) begin
+        settle_cnt  <= settle_cnt - 16'd1;
+        settle_done <= (settle_cnt == 16'd1);
       end
 
       // park after a whole lap without an enabled region
@@ -336,7 +346,8 @@ module scrub_controller
       if (walk_hit) begin
         rd1_valid <= 1'b0;
         c2_valid  <= 1'b0;
-        scan_addr <= next_region(c2_region, cfg_region_first, cfg_region_last);
+        c3_valid  <= 1'b0;
+        scan_addr <= next_region(c3_region, cfg_region_first, cfg_region_last);
       end else begin
         rd1_valid  <= walk_read;
         rd1_region <= scan_addr;
@@ -345,10 +356,15 @@ module scrub_controller
         if (rd1_valid | apb_cursor_rd1) begin
           c2_data <= cur_rdata;
         end
+        c3_valid      <= c2_valid;
+        c3_region     <= c2_region;
+        c3_data       <= c2_data;
+        c3_offset_inc <= c2_data[23:0] + 24'd1;
+        c3_pass_inc   <= c2_data[31:24] + 8'd1;
         if (walk_read) begin
           scan_addr <= next_region(scan_addr, cfg_region_first, cfg_region_last);
         end
-        if (c2_valid & !lap_cnt[8]) begin
+        if (c3_valid & !lap_cnt[8]) begin
           lap_cnt <= lap_cnt + 9'd1;
         end
       end
@@ -356,9 +372,10 @@ module scrub_controller
       case (fe_state)
         FE_IDLE: begin
           if (fe_alloc) begin
-            fe_slot    <= pend_first;
-            settle_cnt <= cfg_settle;
-            fe_state   <= FE_SETTLE;
+            fe_slot     <= pend_first;
+            settle_cnt  <= cfg_settle;
+            settle_done <= 1'b0;
+            fe_state    <= FE_SETTLE;
           end else if (fe_reserve) begin
             fe_slot    <= free_first;
             lap_cnt    <= 9'd0;
@@ -411,7 +428,7 @@ module scrub_controller
   // CURSOR MEMORY
   // ======================================================================
   logic apb_cursor_go;
-  assign apb_cursor_go = apb_cursor_req & !walk_read & !walk_write & !rd1_valid & !c2_valid;
+  assign apb_cursor_go = apb_cursor_req & !walk_read & !walk_write & !rd1_valid & !c2_valid & !c3_valid;
 
   always_comb begin
     cur_ce    = 1'b0;
@@ -426,7 +443,7 @@ module scrub_controller
     end else if (walk_write) begin
       cur_ce   = 1'b1;
       cur_we   = 1'b1;
-      cur_addr = c2_region;
+      cur_addr = c3_region;
     end else if (walk_read) begin
       cur_ce = 1'b1;
     end else if (apb_cursor_go) begin
@@ -1277,9 +1294,9 @@ module scrub_controller
           st_state[s] <= ST_FREE;
         end
         if (walk_hit & (fe_slot == 3'(s))) begin
-          st_stripe[s]  <= {c2_region, c2_data[23:0]};
-          st_pass[s]    <= c2_data[31:24];
-          st_rebuild[s] <= c2_data[32];
+          st_stripe[s]  <= {c3_region, c3_data[23:0]};
+          st_pass[s]    <= c3_data[31:24];
+          st_rebuild[s] <= c3_data[32];
         end
         if (look_done & (fe_slot == 3'(s))) begin
           st_state[s]   <= ST_PEND;

@@ -326,6 +326,37 @@ module apb_regs_tb;
     expect_read(12'h088, 32'h0000_0003);
   endtask
 
+  // Counting across the carry between the two halves, with reads during the count
+  task automatic test_counters();
+    logic [31:0] r;
+    fork
+      begin
+        @(negedge clk);
+        cnt_pulse[0] = 1'b1;
+        cnt_pulse[12] = 1'b1;
+        repeat (65537) @(negedge clk);
+        cnt_pulse[0] = 1'b0;
+        repeat (65537) @(negedge clk);
+        cnt_pulse[12] = 1'b0;
+      end
+      begin
+        logic [31:0] last = 32'd0;
+        int carries = 0;
+        repeat (65536 - 400) @(posedge clk);
+        for (int k = 0; k < 24; k++) begin
+          apb_read(12'h070, r);
+          if (r[31:16] != last[31:16]) carries++;
+          if ((r < last) || (r > 32'd131074)) fail($sformatf("OVERWRITE_RETRIES read %h after %h", r, last));
+          if ((r[15:0] == 16'h0000) && (r[31:16] != last[31:16]) && (r[31:16] != last[31:16] + 16'd1)) fail("carry skipped");
+          last = r;
+        end
+        if (carries != 1) fail("reads did not straddle the carry");
+      end
+    join
+    expect_read(12'h040, 32'd65537);
+    expect_read(12'h070, 32'd131074);
+  endtask
+
   task automatic test_pslverr();
     logic [31:0] r;
     logic e;
@@ -500,6 +531,7 @@ module apb_regs_tb;
     case (test_name)
       "registers": test_registers();
       "pslverr":   test_pslverr();
+      "counters":  test_counters();
       "memory":    test_memory();
       "resets":    test_resets();
       default:     fail({"unknown test ", test_name});

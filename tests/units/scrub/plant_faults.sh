@@ -14,6 +14,7 @@ faults=(
   "log_no_full|error_log.sv|s/(log_count == 6'd32)/1'b0/|log|full"
   "no_pslverr|apb_regs.sv|s/req_valid \& !mapped/1'b0/|apb|pslverr"
   "no_reset_err|apb_bridge.sv|s/start \& !core_up/start \& 1'b0/|apb|resets"
+  "no_carry|apb_regs.sv|s/if (low_ones\[c\]) begin/if (1'b0) begin/|apb|counters"
 )
 
 status=0
