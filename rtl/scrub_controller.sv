@@ -316,18 +316,18 @@ module scrub_controller
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fe_state   <= FE_IDLE;
-      fe_slot    <= 3'd0;
+      fe_state    <= FE_IDLE;
+      fe_slot     <= 3'd0;
       settle_cnt  <= 16'd0;
-      settle_done <= 1'b0;
-      scan_addr  <= 8'd0;
-      lap_cnt    <= 9'd0;
-      rd1_valid  <= 1'b0;
-      c2_valid   <= 1'b0;
-      c3_valid   <= 1'b0;
-      parked     <= 1'b0;
-      walk_fresh <= 1'b1;
-      range_seen <= 16'd0;
+      settle_done <= 1'b1;
+      scan_addr   <= 8'd0;
+      lap_cnt     <= 9'd0;
+      rd1_valid   <= 1'b0;
+      c2_valid    <= 1'b0;
+      c3_valid    <= 1'b0;
+      parked      <= 1'b0;
+      walk_fresh  <= 1'b1;
+      range_seen  <= 16'd0;
     end else begin
       range_seen <= {cfg_region_last, cfg_region_first};
       // the read may go once the count reaches zero, flagged a cycle ahead
