@@ -17,6 +17,9 @@
     "rtl/codeword_buffer.sv",
     "rtl/stripe_accumulator.sv",
     "rtl/patch_queue.sv",
+    "rtl/bch_berlekamp.sv",
+    "rtl/bch_chien.sv",
+    "rtl/bch_corrector.sv",
     "rtl/rebuild_unit.sv",
     "rtl/bch_encoder.sv",
     "rtl/rewrite_unit.sv",
