@@ -98,6 +98,10 @@ foreach lane {0 1 2 3} {
     set_max_delay 700 -ignore_clock_latency -from $status_launch -to $status_capture
     set_false_path -hold -from $status_launch -to $status_capture
 
+    # Flush request into rx_clkN, a level held until the core sees the clear.
+    set_max_delay 700 -ignore_clock_latency -from [get_cells $rx/flush_q*] -to [get_cells $rx/u_flush_sync*stage1*]
+    set_false_path -hold -from [get_cells $rx/flush_q*] -to [get_cells $rx/u_flush_sync*stage1*]
+
     # Reset state of each side as seen by the other, through a synchronizer, so that the elastic buffer is cleared
     # while either domain is in reset. The launching reset synchronizer lies outside the channel.
     set_max_delay 700 -ignore_clock_latency -to [get_cells [list $rx/u_core_seen*stage1* $rx/u_rx_seen*stage1*]]
@@ -108,11 +112,6 @@ foreach lane {0 1 2 3} {
     set_max_delay 700 -ignore_clock_latency -from [get_cells $rx/buffer*] -to [get_clocks core_clk]
     set_false_path -hold -from [get_cells $rx/buffer*] -to [get_clocks core_clk]
 }
-
-# Flush request into every rx_clkN, a level held until the core sees the clear. Synthesis may share one launching
-# register among the four channels, so the bound names them together.
-set_max_delay 700 -ignore_clock_latency -from [get_cells u_rx*/flush_q*] -to [get_cells u_rx*/u_flush_sync*stage1*]
-set_false_path -hold -from [get_cells u_rx*/flush_q*] -to [get_cells u_rx*/u_flush_sync*stage1*]
 
 # APB CROSSINGS
 set bridge u_apb/u_bridge

@@ -45,9 +45,9 @@ foreach lane {0 1 2 3} {
     set_max_delay 700 -ignore_clock_latency -from [get_cells $rx/rd_gray*] -to [get_cells $rx/g_rd_sync*stage1*]
     set_false_path -hold -from [get_cells $rx/rd_gray*] -to [get_cells $rx/g_rd_sync*stage1*]
 
-    # Receive status and reset state synchronizers
+    # Receive status, flush and reset state synchronizers
     set status_capture [get_cells [list $rx/u_clear_sync*stage1* $rx/u_dropping_sync*stage1* $rx/u_overflow_sync*stage1* \
-        $rx/u_core_seen*stage1* $rx/u_rx_seen*stage1*]]
+        $rx/u_flush_sync*stage1* $rx/u_core_seen*stage1* $rx/u_rx_seen*stage1*]]
     set_max_delay 700 -ignore_clock_latency -to $status_capture
     set_false_path -hold -to $status_capture
 
@@ -55,10 +55,6 @@ foreach lane {0 1 2 3} {
     set_max_delay 700 -ignore_clock_latency -from [get_cells $rx/buffer*]
     set_false_path -hold -from [get_cells $rx/buffer*]
 }
-
-# Flush request synchronizers, which may share one launching register
-set_max_delay 700 -ignore_clock_latency -to [get_cells u_rx*/u_flush_sync*stage1*]
-set_false_path -hold -to [get_cells u_rx*/u_flush_sync*stage1*]
 
 # APB toggles, levels and held request and response
 set bridge u_apb/u_bridge
