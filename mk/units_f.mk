@@ -44,7 +44,7 @@ test-units-f-faults:
 	SCRUB_SRC="$(SCRUB_RTL) tests/units/scrub/scrub_controller_tb.sv" \
 	LOG_SRC="$(LOG_RTL) tests/units/scrub/error_log_tb.sv" \
 	APB_SRC="$(APB_RTL) tests/units/apb/apb_regs_tb.sv" \
-	VERILATOR="$(UNITS_F_VERILATOR)" bash tests/units/scrub/plant_faults.sh
+	VERILATOR="$(UNITS_F_VERILATOR)" bash tests/units/scrub/plant_faults.sh $(UNITS_F_FAULT)
 
 lint-units-f:
 	verilator --lint-only -Wall rtl/pawnee_pkg.sv rtl/scrub_controller.sv rtl/scrub_cmd_port.sv rtl/sram_cursor.sv \

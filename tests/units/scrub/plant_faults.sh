@@ -1,13 +1,14 @@
 #!/bin/bash
-# Plants each fault in a copy of the RTL and runs the named unit test, which must then fail.
-# Called by "make test-units-f-faults" with SCRUB_SRC, LOG_SRC, APB_SRC and VERILATOR set.
 set -u
 build=build/units_f
 
+# Each fault is planted in a copy of the RTL; its unit test must then fail.
 # name | file | sed expression | bench | test
 faults=(
-  "wrap_late|scrub_controller.sv|s/(wb_offset_inc >= cfg_region_size)/(wb_offset_inc > cfg_region_size)/|scrub|walk_single"
-  "no_settle|scrub_controller.sv|s/(settle_cnt == 16'd0)/(settle_cnt <= 16'd7)/|scrub|walk_single"
+  "wrap_late|scrub_controller.sv|s/(c3_offset_inc >= cfg_region_size)/(c3_offset_inc > cfg_region_size)/|scrub|walk_single"
+  "no_settle|scrub_controller.sv|s/settle_done <= (settle_cnt == 16'd1);/settle_done <= (settle_cnt <= 16'd7);/|scrub|walk_single"
+  "abort_drop|scrub_controller.sv|/abort_pend\\[s\\] <= 1'b1;/{n;s/ST_PEND/ST_FREE/}|scrub|timeout"
+  "commit_ignored|scrub_cmd_port.sv|s/grant_packet \\& (in_packet . commit_ok)/grant_packet/|scrub|port"
   "queue_skip|scrub_controller.sv|s/(rx_beat == 6'd39)/(rx_beat == 6'd38)/|scrub|walk_single"
   "no_quiet|scrub_controller.sv|s/(since_accept >= cfg_read_timeout)/1'b1/|scrub|timeout"
   "skid_lost|scrub_cmd_port.sv|s/skid_valid <= push \& skid_load;/skid_valid <= 1'b0;/|scrub|port"
@@ -17,9 +18,13 @@ faults=(
   "no_carry|apb_regs.sv|s/if (low_ones\[c\]) begin/if (1'b0) begin/|apb|counters"
 )
 
+# An argument names the only fault to plant
 status=0
 for f in "${faults[@]}"; do
   IFS='|' read -r name file expr bench test <<< "$f"
+  if [ $# -gt 0 ] && [ "$1" != "$name" ]; then
+    continue
+  fi
   dir=$build/fault_$name
   rm -rf "$dir"
   mkdir -p "$dir/rtl"
