@@ -1,14 +1,6 @@
 // Shared sizes, opcodes and codes of the Pawnee-RAS engine.
 package pawnee_pkg;
 
-  // STRIPE GEOMETRY
-  localparam int SLOTS = 6;
-  localparam int LANES = 4;
-  localparam int LINES = 8;
-  localparam int BEATS_PER_CODEWORD = 20;
-  localparam int BEATS_PER_STRIPE = 40;
-  localparam int PACKET_BEATS = 6;
-
   // COMMAND OPCODES
   localparam logic [3:0] OP_READ_STRIPE = 4'h1;
   localparam logic [3:0] OP_WRITE_LINE = 4'h2;
