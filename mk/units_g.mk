@@ -61,7 +61,7 @@ endef
 # Planted faults: the sed command that plants each one
 UNITS_G_SED_receive_priority := s/assign patch_write = !write_valid && /assign patch_write = /
 UNITS_G_SED_early_marker := s/assign head_pop = patch_write /assign head_pop = (patch_state == PATCH_READ) /
-UNITS_G_SED_no_forwarding := s/assign operand = (last_valid .*/assign operand = read_data;/
+UNITS_G_SED_no_forwarding := s/assign operand = forward ? last_data : read_data;/assign operand = read_data;/
 UNITS_G_SED_patch_during_stream := s/assign patch_take = !stream_valid && /assign patch_take = /
 UNITS_G_SED_failed_die_not_lost := s/lost = engine_uncorrectable | engine_failed;/lost = engine_uncorrectable;/
 UNITS_G_SED_no_residue_recheck := s/engine_state <= ENGINE_CHECK;/engine_state <= ENGINE_REPORT;/

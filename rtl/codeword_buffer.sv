@@ -41,6 +41,7 @@ module codeword_buffer (
 
   typedef enum logic [1:0] {
     PATCH_IDLE,
+    PATCH_ISSUE,
     PATCH_READ,
     PATCH_HOLD
   } patch_state_t;
@@ -130,15 +131,17 @@ module codeword_buffer (
   end
 
   // PORT ARBITRATION
-  // Receive writes always win. A patch reads its entry, holds the sum and writes it back
-  // before the next patch reads, so two patches of one entry never overlap.
+  // Receive writes always win. A patch takes its entry address from the queue head, reads the entry,
+  // holds the sum and writes it back before the next patch starts, so two patches of one entry never
+  // overlap.
   patch_state_t patch_state;
+  logic [2:0]   patch_slot;
+  logic [5:0]   patch_beat_of_stripe;
   logic [31:0]  patch_sum;
   logic         patch_read;
   logic         patch_write;
   logic         marker_leave;
   logic         readout_issued;
-  logic [7:0]   head_entry;
   logic [7:0]   request_entry;
   logic         port_ce;
   logic         port_we;
@@ -146,11 +149,10 @@ module codeword_buffer (
   logic [31:0]  port_wdata;
   logic [31:0]  port_rdata;
 
-  assign head_entry = entry(head_tag[5:3], stripe_beat(head_tag[0], head_beat));
   assign request_entry = entry(request_slot[request_read],
                                stripe_beat(request_half[request_read], request_beat[request_read]));
 
-  assign patch_read = !write_valid && (patch_state == PATCH_IDLE) && head_valid && !head_mark;
+  assign patch_read = !write_valid && (patch_state == PATCH_ISSUE);
   assign patch_write = !write_valid && (patch_state == PATCH_HOLD);
   assign marker_leave = head_valid && head_mark;
   assign head_pop = patch_write || marker_leave;
@@ -163,7 +165,7 @@ module codeword_buffer (
     if (write_valid) begin
       port_addr = entry(write_slot, write_beat);
     end else if (patch_read || patch_write) begin
-      port_addr = head_entry;
+      port_addr = entry(patch_slot, patch_beat_of_stripe);
     end else begin
       port_addr = request_entry;
     end
@@ -185,6 +187,11 @@ module codeword_buffer (
     end else begin
       case (patch_state)
         PATCH_IDLE: begin
+          if (head_valid && !head_mark) begin
+            patch_state <= PATCH_ISSUE;
+          end
+        end
+        PATCH_ISSUE: begin
           if (patch_read) begin
             patch_state <= PATCH_READ;
           end
@@ -202,6 +209,10 @@ module codeword_buffer (
   end
 
   always_ff @(posedge clk) begin
+    if (patch_state == PATCH_IDLE) begin
+      patch_slot <= head_tag[5:3];
+      patch_beat_of_stripe <= stripe_beat(head_tag[0], head_beat);
+    end
     if (patch_state == PATCH_READ) begin
       patch_sum <= port_rdata ^ head_mask;
     end

@@ -64,7 +64,7 @@ module rebuild_unit (
   input  logic [47:0] slot_lost_mask
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     ENGINE_IDLE,
     ENGINE_DECIDE,
     ENGINE_CHECK,
@@ -72,7 +72,8 @@ module rebuild_unit (
     ENGINE_MARK,
     ENGINE_LANDED,
     ENGINE_REPORT,
-    ENGINE_DRAIN
+    ENGINE_DRAIN,
+    ENGINE_SELECT
   } engine_state_t;
 
   // INPUT REGISTERS
@@ -137,6 +138,7 @@ module rebuild_unit (
   logic            report_taken;
   engine_state_t   engine_state;
   logic [2:0]      engine_slot;
+  logic [5:0]      engine_onehot;
 
   assign slot_clear = abort_mask | slot_started;
 
@@ -199,7 +201,7 @@ module rebuild_unit (
             fly_done[s] <= 1'b1;
           end
         end
-        if (report_taken && (engine_slot == 3'(s))) begin
+        if (report_taken && engine_onehot[s]) begin
           reported[s] <= 1'b1;
         end
       end
@@ -237,8 +239,9 @@ module rebuild_unit (
   end
 
   // STATE OF THE ENGINE'S SLOT
-  // Every input of a slot has arrived before it is picked, so its state holds while the engine works on it.
-  // Counts of lines that were not corrected in this stripe are stale, so they are cleared here.
+  // Every input of a slot has arrived before it is picked, so its state holds while the engine works
+  // on it. It is copied a cycle after the pick, ahead of the decision. Counts of lines that were not
+  // corrected in this stripe are stale, so they are cleared in the copy.
   logic [7:0]  engine_uncorrectable;
   logic [7:0]  engine_failed;
   logic [7:0]  engine_corrected;
@@ -246,22 +249,23 @@ module rebuild_unit (
   logic        engine_fly_nonzero;
   logic [7:0]  engine_lost_mask;
 
-  always_comb begin
-    logic [7:0] sent;
-    sent = syn_nonzero_line[engine_slot] & ~failed[engine_slot];
-    engine_uncorrectable = sent & uncorrectable[engine_slot];
-    engine_failed = failed[engine_slot];
-    engine_corrected = sent & ~uncorrectable[engine_slot];
-    for (int l = 0; l < 8; l++) begin
-      engine_counts[4 * l +: 4] = engine_corrected[l] ? counts[engine_slot][4 * l +: 4] : 4'd0;
-    end
-    engine_fly_nonzero = fly_nonzero[engine_slot];
-    engine_lost_mask = slot_lost_mask[8 * engine_slot +: 8];
-  end
-
   always_ff @(posedge clk) begin
     if (engine_state == ENGINE_IDLE) begin
       engine_slot <= pick_slot;
+      engine_onehot <= 6'd1 << pick_slot;
+    end
+    if (engine_state == ENGINE_SELECT) begin
+      logic [7:0] sent;
+      sent = syn_nonzero_line[engine_slot] & ~failed[engine_slot];
+      engine_uncorrectable <= sent & uncorrectable[engine_slot];
+      engine_failed <= failed[engine_slot];
+      engine_corrected <= sent & ~uncorrectable[engine_slot];
+      for (int l = 0; l < 8; l++) begin
+        engine_counts[4 * l +: 4] <= (sent[l] && !uncorrectable[engine_slot][l]) ? counts[engine_slot][4 * l +: 4]
+                                                                                  : 4'd0;
+      end
+      engine_fly_nonzero <= fly_nonzero[engine_slot];
+      engine_lost_mask <= slot_lost_mask[8 * engine_slot +: 8];
     end
   end
 
@@ -368,11 +372,17 @@ module rebuild_unit (
   end
 
   // ENGINE
+  // The rebuilt line's marker is seen a cycle after it sets its state bit, which keeps the 48-way
+  // select off the state path.
   logic engine_abort;
   logic rebuilt_landed;
 
-  assign engine_abort = slot_clear[engine_slot];
-  assign rebuilt_landed = cw_landed[engine_slot][outcome_lost_line];
+  assign engine_abort = |(slot_clear & engine_onehot);
+
+  always_ff @(posedge clk) begin
+    rebuilt_landed <= cw_landed[engine_slot][outcome_lost_line];
+  end
+
   assign report_taken = (engine_state == ENGINE_REPORT) && outcome_ready;
   assign outcome_valid = (engine_state == ENGINE_REPORT);
 
@@ -406,8 +416,11 @@ module rebuild_unit (
             answer_beat <= '0;
             residue_nonzero <= 1'b0;
             if (|slot_ready) begin
-              engine_state <= ENGINE_DECIDE;
+              engine_state <= ENGINE_SELECT;
             end
+          end
+          ENGINE_SELECT: begin
+            engine_state <= ENGINE_DECIDE;
           end
           ENGINE_DECIDE: begin
             if (framing || lost_count > 4'd1) begin

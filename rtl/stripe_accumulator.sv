@@ -105,7 +105,8 @@ module stripe_accumulator (
   logic        select_write;
   logic        select_old;
   logic        select_fold;
-  logic [6:0]  select_entry;
+  logic [2:0]  select_slot;
+  logic [4:0]  select_beat;
   logic [63:0] select_data;
 
   assign patch_take = !stream_valid && !res_req_valid && head_valid && !head_mark;
@@ -118,13 +119,16 @@ module stripe_accumulator (
     select_read = select_old || request_take;
     select_fold = stream_valid && stream_second;
     if (stream_valid) begin
-      select_entry = entry(stream_slot, stream_offset);
+      select_slot = stream_slot;
+      select_beat = stream_offset;
       select_data = stream_data;
     end else if (!res_req_valid) begin
-      select_entry = entry(head_tag[5:3], head_beat);
+      select_slot = head_tag[5:3];
+      select_beat = head_beat;
       select_data = head_tag[1] ? {head_mask, 32'd0} : {32'd0, head_mask};
     end else begin
-      select_entry = entry(res_req_slot, res_req_beat);
+      select_slot = res_req_slot;
+      select_beat = res_req_beat;
       select_data = '0;
     end
   end
@@ -134,7 +138,6 @@ module stripe_accumulator (
   logic        op_old;
   logic        op_fold;
   logic        op_residue;
-  logic [6:0]  op_entry;
   logic [63:0] op_data;
   logic [2:0]  op_slot;
   logic [4:0]  op_beat;
@@ -150,42 +153,40 @@ module stripe_accumulator (
       op_residue <= request_take;
     end
     op_old <= select_old;
-    op_entry <= select_entry;
     op_data <= select_data;
-    op_slot <= stream_slot;
-    op_beat <= stream_offset;
+    op_slot <= select_slot;
+    op_beat <= select_beat;
   end
 
   // ACCUMULATOR LOOP
   // The 1R1W macro returns the old contents when it reads the entry written at the same edge,
-  // so the last write is kept and used in place of the read data for that entry.
-  logic        last_valid;
-  logic [6:0]  last_entry;
+  // so the value written is kept and used in place of the read data in the next cycle. The
+  // slot and beat compare is made a cycle early, so that the loop sees only a registered select.
+  logic        forward;
   logic [63:0] last_data;
   logic [63:0] read_data;
   logic [63:0] operand;
   logic [63:0] sum;
 
-  assign operand = (last_valid && (last_entry == op_entry)) ? last_data : read_data;
+  assign operand = forward ? last_data : read_data;
   assign sum = (op_old ? operand : 64'd0) ^ op_data;
 
   sram_accumulator u_sram (
     .clk   (clk),
     .wen   (op_write),
-    .waddr (op_entry),
+    .waddr (entry(op_slot, op_beat)),
     .wdata (sum),
     .ren   (select_read),
-    .raddr (select_entry),
+    .raddr (entry(select_slot, select_beat)),
     .rdata (read_data)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_valid <= 1'b0;
+      forward <= 1'b0;
     end else begin
-      last_valid <= op_write;
+      forward <= op_write && ({op_slot, op_beat} == {select_slot, select_beat});
     end
-    last_entry <= op_entry;
     last_data <= sum;
   end
 

@@ -58,9 +58,18 @@ module codeword_buffer_tb;
     expect_data <= wr_data;
   end
 
+  // A patch write held back by a receive write, counted so that the test is known to reach it.
+  int held_writes = 0;
+  always @(posedge clk) begin
+    if (rst_n && dut.patch_state == 2'd3 && dut.write_valid) begin
+      held_writes++;
+    end
+  end
+
   // RECEIVE STREAM
-  // Full rate: 40 beats in every 53 cycles, for slots given by the test.
-  task automatic receive_slot(input int slot, input int gap);
+  // Full rate: 40 beats in every 53 cycles, either in one burst or spread as the 800 MHz beats arrive
+  // (about three cycles in four), which leaves single idle cycles between receive writes.
+  task automatic receive_slot(input int slot, input int gap, input bit spread = 1'b0);
     for (int beat = 0; beat < 40; beat++) begin
       logic [31:0] data;
       data = $urandom;
@@ -70,6 +79,10 @@ module codeword_buffer_tb;
       wr_data <= data;
       model[40 * slot + beat] = data;
       @(posedge clk);
+      if (spread && beat % 3 == 2) begin
+        wr_valid <= 1'b0;
+        @(posedge clk);
+      end
     end
     wr_valid <= 1'b0;
     repeat (gap) @(posedge clk);
@@ -245,6 +258,23 @@ module codeword_buffer_tb;
     receive_slot(2, 13);
     receive_slot(3, 13);
     wait_quiet();
+
+    // Patches of slot 2 while slot 3 arrives again at the rate of the media, so that receive writes
+    // fall between the read and the write of a patch.
+    for (int b = 0; b < 8; b++) begin
+      queue_patch(2, 0, 3 * b, $urandom);
+    end
+    queue_marker(2, 0);
+    for (int b = 0; b < 6; b++) begin
+      queue_patch(2, 1, 19 - b, $urandom);
+    end
+    queue_marker(2, 1);
+    receive_slot(3, 13, 1'b1);
+    receive_slot(5, 13, 1'b1);
+    wait_quiet();
+    read_line(2, 0);
+    read_line(2, 1);
+    wait_quiet();
     if (queue_peak < 8) begin
       fail($sformatf("patch queue peaked at %0d, the stream did not hold it", queue_peak));
     end
@@ -272,6 +302,9 @@ module codeword_buffer_tb;
     read_line(1, 0);
     wait_quiet();
 
+    if (held_writes == 0) begin
+      fail("no patch write was held back by a receive write");
+    end
     if (latency_min != 3) begin
       fail($sformatf("readout latency %0d, expected 3", latency_min));
     end
@@ -279,7 +312,8 @@ module codeword_buffer_tb;
       fail("marker never landed");
     end
     if (errors == 0) begin
-      $display("codeword_buffer: readout latency %0d cycles, patch queue peak %0d", latency_min, queue_peak);
+      $display("codeword_buffer: readout latency %0d cycles, patch queue peak %0d, %0d patch writes held back",
+               latency_min, queue_peak, held_writes);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");

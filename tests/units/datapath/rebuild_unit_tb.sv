@@ -729,6 +729,34 @@ module rebuild_unit_tb;
     run_stripe(3, 13);
     wait_idle();
 
+    // Aborts while the engine rebuilds a line (state 3) and while it re-reads the residue (state 2).
+    // Neither slot reports, the engine goes on, and both slots complete when read again.
+    for (int state = 3; state >= 2; state--) begin
+      int s;
+      s = (state == 3) ? 4 : 5;
+      clear_case();
+      if (state == 3) begin
+        k[3] = UNCORRECTABLE;
+      end else begin
+        k[1] = CORRECTED; c[1] = 3;
+      end
+      prepare(s, k, c, 8'd0);
+      run_stripe(s, 13);
+      while (dut.engine_state != 3'(state)) @(posedge clk);
+      repeat (3) @(posedge clk);
+      abort_mask <= 6'(1 << s);
+      slot_aborted[s] = 1'b1;
+      @(posedge clk);
+      abort_mask <= '0;
+      repeat (100) @(posedge clk);
+      if (dut.engine_state != 3'd0) begin
+        fail("engine not idle after an abort");
+      end
+      slot_busy[s] = 1'b0;
+      run_stripe(s, 13);
+      wait_idle();
+    end
+
     if (kinds_seen[0] < 6 || kinds_seen[1] < 2 || kinds_seen[2] < 2 || kinds_seen[3] < 2 || kinds_seen[4] < 2
         || kinds_seen[5] < 1) begin
       fail($sformatf("outcomes seen per kind %p", kinds_seen));

@@ -52,7 +52,7 @@ module stripe_accumulator_tb;
   // Consecutive updates of one entry, counted so that the test is known to reach them.
   int back_to_back = 0;
   always @(posedge clk) begin
-    if (rst_n && (dut.op_old || dut.op_residue) && dut.last_valid && dut.last_entry == dut.op_entry) begin
+    if (rst_n && (dut.op_old || dut.op_residue) && dut.forward) begin
       back_to_back++;
     end
   end
