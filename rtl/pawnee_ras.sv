@@ -359,7 +359,7 @@ module pawnee_ras #(
   logic [1:0]  rb_lane;
 
   assign corr_mark = done_valid & ~done_uncorrectable;
-  assign corr_send = corr_patch_valid | corr_mark;
+  assign corr_send = (corr_patch_valid & corr_patch_ready) | corr_mark;
   assign corr_send_tag = corr_mark ? done_tag : corr_patch_tag;
   assign corr_lane = corr_send_tag[2:1];
   assign corr_pair = corr_send_tag[2];
