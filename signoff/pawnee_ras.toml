@@ -51,6 +51,11 @@ what = "unread_input"
 names = ["apb_pprot"]
 reason = "APB4 protection attributes are accepted and ignored, as the interface specification states"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word, so the two low bits of the byte address select nothing"
+
 # RESET CROSSINGS
 [[crossing]]
 scheme = "reset"
