@@ -259,7 +259,7 @@ APB
 The APB4 slave takes one transfer at a time and inserts wait states (apb_pready low) while the access crosses to the
 core clock and back. apb_pslverr is set on an access to an unmapped offset and on every access while the core domain is
 in reset, in which case reads return zero and writes are ignored. Byte strobes are honoured on read-write registers.
-Writes to read-only registers are ignored without an error.
+Writes to read-only registers are ignored without an error. Registers are word aligned and apb_paddr[1:0] is ignored.
 
 .. list-table:: Registers
    :header-rows: 1
