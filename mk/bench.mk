@@ -58,3 +58,24 @@ bench-one: bench-build
 	@rm -f $(BENCH_BUILD)/failed
 	$(call bench_run,+test=$(TEST)$(if $(SEED),@+seed=$(SEED)))
 	@test ! -f $(BENCH_BUILD)/failed
+
+# Planted faults at the ports: a wrapper around the real top, which is renamed in a copy under build/. Each run named
+# beside its fault must fail.
+BENCH_FAULTS := late_answer:workload go_for_hold:hostwrite flipped_write_bit:correct
+
+.PHONY: bench-faults
+
+bench-faults:
+	@for entry in $(BENCH_FAULTS); do \
+	  fault=$${entry%%:*}; run=$${entry##*:}; dir=$(BENCH_BUILD)/fault-$$fault; \
+	  mkdir -p $$dir; \
+	  sed -E 's/^module pawnee_ras([ #(]|$$)/module pawnee_ras_inner\1/' rtl/pawnee_ras.sv > $$dir/pawnee_ras_inner.sv; \
+	  rtl="$$(echo '$(BENCH_RTL)' | sed "s#rtl/pawnee_ras.sv#$$dir/pawnee_ras_inner.sv tests/cases/bench/faults/$$fault.sv#")"; \
+	  $(MAKE) -s bench-build BENCH_BUILD=$$dir BENCH_RTL="$$rtl" || exit 1; \
+	  $$dir/obj/bench +verilator+seed+1 +test=$$run $(BENCH_PERIOD) > $$dir/run.log 2>&1; \
+	  if grep -q 'BENCH FAIL' $$dir/run.log; then \
+	    echo "caught $$fault in run $$run: $$(grep -m1 'BENCH FAIL' $$dir/run.log)"; \
+	  else \
+	    echo "MISSED $$fault in run $$run"; exit 1; \
+	  fi; \
+	done

@@ -213,6 +213,7 @@ module pawnee_ras_tb;
   int host_line = 1;
   int host_region = 8;
   bit host_pick_walk = 1'b0;
+  bit trace = 1'b0;                      // +trace prints every command beat, answer and reset
 
   // CLOCKS
   longint core_cycle = 0;
@@ -226,10 +227,8 @@ module pawnee_ras_tb;
   codeword_t live [longint];             // true contents of {stripe, line}
 
   // INJECTION PLAN, BY {stripe, line}
-  int plan_kind [longint];
+  int plan_kind [longint];              // key {stripe, line, read number}
   int plan_param [longint];
-  int plan_first [longint];
-  int plan_last [longint];
   int stripe_reads [longint];            // READ_STRIPEs taken of each stripe
 
   // Whole-read faults, by read number
@@ -240,6 +239,7 @@ module pawnee_ras_tb;
   int fault_repeat = 0;                  // all-ones: also fill this many later reads of the same stripe
   logic [31:0] fault_stripe = '0;
   bit drop_mode = 1'b0;
+  longint fault_reads [$];               // reads that carried a planted receive fault
   longint drop_gap_cycles = 512;
 
   // MIRRORS OF WHAT SOFTWARE PROGRAMMED
@@ -309,6 +309,7 @@ module pawnee_ras_tb;
 
   // Expected writes
   logic [7:0] writes_allowed [longint];
+  logic [7:0] writes_optional [longint];  // writes that a planted receive fault makes possible, not required
   longint writes_expected = 0;
   longint writes_seen = 0;
   longint spare_copies_seen = 0;
@@ -527,14 +528,19 @@ module pawnee_ras_tb;
     endfunction
 
     // INJECTION PLAN
+    // One entry for each read of the line from first_read to last_read (0 is the stripe's first read)
     function automatic void plan(logic [31:0] stripe, int line, int kind, int param, int first_read = 0,
                                  int last_read = 0);
       longint key;
-      key = line_key(stripe, line);
-      plan_kind[key] = kind;
-      plan_param[key] = param;
-      plan_first[key] = first_read;
-      plan_last[key] = last_read;
+      for (int nth = first_read; nth <= last_read; nth++) begin
+        key = plan_key(stripe, line, nth);
+        plan_kind[key] = kind;
+        plan_param[key] = param;
+      end
+    endfunction
+
+    function automatic longint plan_key(logic [31:0] stripe, int line, int nth);
+      return {line_key(stripe, line), nth[7:0]};
     endfunction
 
     // RECEIVE CHANNELS
@@ -599,6 +605,7 @@ module pawnee_ras_tb;
       stripe = reads[id].stripe;
       if (value_of(last_read_order, stripe, -1) == reads[id].order)
         read_done_cycle[stripe] = core_cycle + 1;
+      if (trace) note($sformatf("cycle %0d read %0d of stripe %h returned", core_cycle, id, stripe));
       for (int line = 0; line < 8; line++) read_words.delete(id * 8 + line);
       reads.delete(id);
     endfunction
@@ -875,10 +882,19 @@ module pawnee_ras_tb;
       reads[id].dropped = drop_mode;
       last_read_taken_cycle = core_cycle;
 
+      if (reads[id].dropped || fault_kind == FAULT_DROP_BEAT && id == fault_read) fault_reads.push_back(id);
+
+      // A missing beat leaves the line it falls in unreadable, so the engine may rebuild and write it
+      if (fault_kind == FAULT_DROP_BEAT && id == fault_read) begin
+        if (!writes_optional.exists(stripe)) writes_optional[stripe] = '0;
+        writes_optional[stripe][2 * fault_channel + (fault_beat >= 20 ? 1 : 0)] = 1'b1;
+      end
+
       if (fault_kind == FAULT_ONES && (id == fault_read || (fault_repeat > 0 && stripe == fault_stripe && id > fault_read))) begin
         if (id == fault_read) fault_stripe = stripe;
         else fault_repeat--;
         reads[id].ones = 1'b1;
+        fault_reads.push_back(id);
       end
 
       for (int line = 0; line < 8; line++) begin
@@ -886,11 +902,8 @@ module pawnee_ras_tb;
         word = base;
         state[line] = LINE_CLEAN;
         count[line] = 0;
-        key = line_key(stripe, line);
-        kind = INJ_NONE;
-        if (plan_kind.exists(key)) begin
-          if (nth >= plan_first[key] && nth <= plan_last[key]) kind = plan_kind[key];
-        end
+        key = plan_key(stripe, line, nth);
+        kind = int_of(plan_kind, key, INJ_NONE);
         case (kind)
           INJ_ERRORS: begin
             word = base ^ random_errors(plan_param[key]);
@@ -943,6 +956,7 @@ module pawnee_ras_tb;
       logic [31:0] stripe;
       int line;
       logic [7:0] allowed;
+      logic [7:0] optional;
       bit ordinary;
       stripe = header[31:0];
       line = int'(header[38:36]);
@@ -974,8 +988,11 @@ module pawnee_ras_tb;
       end
       allowed = mask_of(writes_allowed, stripe);
       if (!allowed[line]) begin
+        optional = mask_of(writes_optional, stripe);
         if (flag_of(retire_optional_write, stripe) && int_of(retire_pending, stripe, -1) == line) begin
           retire_optional_write[stripe] = 1'b0;
+        end else if (optional[line]) begin
+          writes_optional[stripe][line] = 1'b0;
         end else begin
           fail($sformatf("WRITE_LINE of stripe %h line %0d, which its outcome does not call for", stripe, line));
         end
@@ -1038,6 +1055,7 @@ module pawnee_ras_tb;
     endfunction
 
     function automatic void take_beat();
+      if (trace) note($sformatf("cycle %0d cmd %s %h", core_cycle, cmd_last ? "last" : "    ", cmd_data));
       if (!packet_open) begin
         check_header(cmd_data);
         case (cmd_data[127:124])
@@ -1100,6 +1118,7 @@ module pawnee_ras_tb;
         reset_assert_cycle = core_cycle;
         reset_release_cycle = -1;
         reset_is_por = por_want == 0;
+        if (trace) note($sformatf("cycle %0d %s asserted", core_cycle, reset_is_por ? "por_n" : "core_rst_n"));
         reset_window_packet = !reset_is_por && open_packet;
         reset_packet_end = reset_window_packet ? -1 : core_cycle;
         // Power-on reset takes any packet away, and the scheduler forgets its part
@@ -1113,6 +1132,7 @@ module pawnee_ras_tb;
       if (core_reset_want == 1 && por_want == 1 && !(core_rst_n && por_n)) begin
         reset_release_cycle = core_cycle;
         earliest_read_cycle = core_cycle + 1024;
+        if (trace) note($sformatf("cycle %0d core resets released", core_cycle));
       end
       next_core_rst_n = core_reset_want[0];
       next_por_n = por_want[0];
@@ -1120,12 +1140,13 @@ module pawnee_ras_tb;
 
     // A request in cycle n around a core reset: 0 must be answered, 1 must not be, 2 either.
     // The port is silent from the reset until the synchronized release (two edges after the pin) and until the
-    // packet under way has ended; the request in the cycle right after the packet's last beat may go either way.
+    // packet under way has ended. A request in the cycle of the packet's last beat, or the cycle after, may go
+    // either way, because the interface note does not say which edge ends the packet.
     function automatic int reset_answer_rule(longint request);
       if (reset_assert_cycle < 0 || request < reset_assert_cycle - 1) return 0;
       if (reset_release_cycle < 0 || request < reset_release_cycle + 2) return 1;
-      if (reset_window_packet || request <= reset_packet_end) return 1;
-      if (request == reset_packet_end + 1) return 2;
+      if (reset_window_packet || request < reset_packet_end) return 1;
+      if (request <= reset_packet_end + 1) return 2;
       return 0;
     endfunction
 
@@ -1170,16 +1191,19 @@ module pawnee_ras_tb;
       compare = request + 1;
       if (!hw_rsp_valid) begin
         if (reset_answer_rule(request) == 0)
-          fail($sformatf("host request of cycle %0d (stripe %h) has no answer in cycle %0d", request, stripe, core_cycle));
+          fail($sformatf("host request of cycle %0d (stripe %h) has no answer in cycle %0d (last core reset cycles %0d to %0d, packet ended %0d)",
+                         request, stripe, core_cycle, reset_assert_cycle, reset_release_cycle, reset_packet_end));
         unanswered_count++;
         host_queue.push_back(stripe);
         host_pending_line.push_back(host_line);
         return;
       end
       if (reset_answer_rule(request) == 1)
-        fail($sformatf("host request of cycle %0d answered, although the core reset or its packet was under way", request));
+        fail($sformatf("host request of cycle %0d answered, although the core reset (cycles %0d to %0d) or its packet (ended %0d) was under way",
+                       request, reset_assert_cycle, reset_release_cycle, reset_packet_end));
       if (hw_rsp_hold) begin
         hold_count++;
+        if (trace) note($sformatf("cycle %0d hold for stripe %h (request %0d)", core_cycle, stripe, request));
         if (!packet_window(stripe, compare) && !region_rebuild[stripe[31:24]])
           fail($sformatf("host request of cycle %0d (stripe %h) answered hold with no write of it under way", request,
                          stripe));
@@ -1188,11 +1212,14 @@ module pawnee_ras_tb;
         return;
       end
       go_count++;
+      if (trace) note($sformatf("cycle %0d go for stripe %h (request %0d)", core_cycle, stripe, request));
       if (packet_window(stripe, compare))
         fail($sformatf("host request of cycle %0d answered go while the WRITE_LINE of stripe %h first offered in cycle %0d was under way",
                        request, stripe, packet_header_cycle[stripe]));
       if (region_rebuild[stripe[31:24]] && tracked_for_certain(stripe, compare))
-        fail($sformatf("host request of cycle %0d answered go for stripe %h, which is under rebuild", request, stripe));
+        fail($sformatf("host request of cycle %0d answered go for stripe %h, which is under rebuild (READ_STRIPE first offered in cycle %0d, data %s)",
+                       request, stripe, value_of(read_visible_cycle, stripe, -1),
+                       value_of(read_done_cycle, stripe, -1) < 0 ? "still arriving" : "done"));
       // A go on a stripe that is certainly being read: it must be read again, unless this read already is that
       if (!region_rebuild[stripe[31:24]] && tracked_for_certain(stripe, compare)) begin
         if (value_of(reread_order, stripe, -2) == value_of(last_read_order, stripe, -1)) certain_skips++;
@@ -1242,9 +1269,10 @@ module pawnee_ras_tb;
       int region;
       if (host_pick_walk) begin
         choice = below(100);
-        if (choice < 25 && last_write_header_cycle >= 0) return last_write_stripe;
-        if (choice < 55) return recent_reads[below(6)];
-        if (choice < 92) begin
+        if (open_packet && choice < 70) return open_packet_stripe;
+        if (choice < 10 && last_write_header_cycle >= 0) return last_write_stripe;
+        if (choice < 30) return recent_reads[below(6)];
+        if (choice < 60) begin
           region = region_enabled[region_first] && chance(50) ? region_first : region_last;
           return {region[7:0], 24'((int_at(walk_next_offset, region, 0) + below(4)) % region_size)};
         end
@@ -1294,6 +1322,9 @@ module pawnee_ras_tb;
     // One APB clock of the master: setup, then access until PREADY. pready is read at the falling edge
     // before the rising edge that ends the access cycle.
     function automatic void apb_step();
+      if (trace && (apb_psel || !apb_rst_n))
+        note($sformatf("apb cycle %0d rst %0d psel %0d penable %0d pready %0d pslverr %0d addr %h", apb_cycle, apb_rst_n,
+                       apb_psel, apb_penable, apb_pready, apb_pslverr, apb_paddr));
       case (apb_state)
         0: begin
           next_psel = 1'b0;
@@ -1413,6 +1444,7 @@ module pawnee_ras_tb;
     task automatic program_walk(input int first, input int last, input int size, input logic [255:0] enabled,
                                 input logic [255:0] rebuild);
       logic [63:0] cursor;
+      logic [63:0] readback;
       for (int region = 0; region < 256; region++) begin
         region_enabled[region] = enabled[region];
         region_rebuild[region] = rebuild[region];
@@ -1420,6 +1452,8 @@ module pawnee_ras_tb;
       for (int region = first; ; region = (region + 1) % 256) begin
         cursor = {30'd0, enabled[region], rebuild[region], 8'd0, 24'd0};
         memory_write(MEMORY_CURSOR, region, cursor);
+        memory_read(MEMORY_CURSOR, region, readback);
+        if (readback != cursor) fail($sformatf("cursor %0d reads back %h after writing %h", region, readback, cursor));
         if (region == last) break;
       end
       apb_write(REGION_RANGE, {16'd0, last[7:0], first[7:0]});
@@ -1470,10 +1504,13 @@ module pawnee_ras_tb;
           apb_read(STATUS, status);
           if (status[6] && media_idle() && !cmd_valid) break;
         end
-        if (core_cycle - start > limit_cycles)
+        if (core_cycle - start > limit_cycles) begin
+          foreach (writes_allowed[stripe])
+            if (writes_allowed[stripe] != 0) note($sformatf("stripe %h still expects writes of lines %b", stripe, writes_allowed[stripe]));
           fail($sformatf("engine not idle after %0d cycles (STATUS %h, %0d reads taken, channels at %0d/%0d/%0d/%0d)",
                          limit_cycles, status, reads_taken, channel_next[0], channel_next[1], channel_next[2],
                          channel_next[3]));
+        end
         wait_core_cycles(20);
       end
     endtask
@@ -1555,6 +1592,8 @@ module pawnee_ras_tb;
           fail($sformatf("log event %0d has bits set outside its fields: %h %h", event_index, first, second));
         kind = first[27:24];
         stripe = {first[15:0], second[15:0]};
+        if (trace) note($sformatf("log event %0d: kind %0d line %0d count %0d stripe %h pass %0d slot %0d", event_index, kind,
+                                  first[23:21], first[20:16], stripe, second[27:20], second[19:17]));
         if (!seen_kinds.exists(int'(kind))) seen_kinds[int'(kind)] = 0;
         seen_kinds[int'(kind)]++;
         found = 1'b0;
@@ -1605,8 +1644,8 @@ module pawnee_ras_tb;
       patrol(1'b0);
       wait_idle();
       check_writes_done();
-      check_counters();
       drain_log(exact_log);
+      check_counters();
       check_irq();
     endtask
 
@@ -1780,6 +1819,10 @@ module pawnee_ras_tb;
     apb_phase_ps = bench.below(5000);
     latency_ps = 60_000 + 1000 * bench.below(81);
     bench.configure_test();
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("stall=%d", ready_low_percent));
+    void'($value$plusargs("gap=%d", gap_percent));
+    void'($value$plusargs("host=%d", host_percent));
     stripe_period_ps = 0;
     for (int c = 0; c < 4; c++)
       if (40 * rx_period_ps[c] > stripe_period_ps) stripe_period_ps = 40 * rx_period_ps[c];

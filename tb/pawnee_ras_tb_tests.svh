@@ -25,7 +25,7 @@
       end
       "hostwrite": begin
         ready_low_percent = 10;
-        host_percent = 40;
+        host_percent = 8;
         strict_writes = 1'b0;
         watchdog_ps = 150_000_000;
       end
@@ -110,7 +110,7 @@
       do begin
         stripe = stripe_at(1 + below(2), below(50));
         line = below(8);
-      end while (plan_kind.exists(line_key(stripe, line)));
+      end while (plan_kind.exists(plan_key(stripe, line, 0)));
       plan(stripe, line, INJ_ERRORS, 1 + k % 8);
     end
     patrol(1'b1);
@@ -184,7 +184,7 @@
     lane = below(4);
     set_failed_die(8'(1 << (2 * lane)));
     first_offset = ahead(3, 2) > ahead(4, 2) ? ahead(3, 2) : ahead(4, 2);
-    for (int offset = first_offset; offset < first_offset + 20; offset++) begin
+    for (int offset = first_offset; offset < first_offset + 12; offset++) begin
       for (int region = 3; region <= 4; region++) begin
         stripe = stripe_at(region, offset);
         case (offset % 5)
@@ -199,10 +199,11 @@
         endcase
       end
     end
-    plan(stripe_at(3, first_offset + 21), 2 * lane + 1, INJ_UNCORRECTABLE, 4);
-    plan(stripe_at(4, first_offset + 22), (2 * lane + 4) % 8, INJ_UNCORRECTABLE, 5);
+    plan(stripe_at(3, first_offset + 7), 2 * lane + 1, INJ_UNCORRECTABLE, 4);
+    plan(stripe_at(4, first_offset + 8), (2 * lane + 4) % 8, INJ_UNCORRECTABLE, 5);
+    // Every stripe logs an event now, so the phase stays well inside the 32 events of the log
     patrol(1'b1);
-    wait_reads(reads_taken + 50);
+    wait_reads(reads_taken + 16);
     settle_and_check();
     set_failed_die(8'h00);
   endtask
@@ -373,10 +374,8 @@
     ready_low_on_write = 1'b0;
     // Host writes enqueued as late as allowed, aimed just ahead of the walk
     host_delay_fixed = 1'b1;
-    host_percent = 70;
     wait_reads(reads_taken + 120);
     host_delay_fixed = 1'b0;
-    host_percent = 40;
     wait_reads(reads_taken + 60);
 
     patrol(1'b0);
@@ -392,6 +391,7 @@
                      certain_overwrites));
     if (certain_overwrites == 0) fail("no go answer hit a stripe under patrol read");
     if (hold_count == 0 || go_count == 0) fail("the hold port answered only one way");
+    if (writes_seen < 20) fail($sformatf("only %0d rewrites in the whole run", writes_seen));
     $display("host writes %0d, certain overwrites %0d", host_writes_done, certain_overwrites);
   endtask
 
@@ -406,10 +406,7 @@
   // RECOVERY: a single region at full rate, then a dropped beat, a dropped read and unserved reads
   task automatic test_recovery();
     logic [31:0] value;
-    longint base;
     int highest;
-    int duplicates;
-    logic [31:0] stripe;
     bring_up(12, 12, 512, regions(12, 12));
     clear_expectations();
     patrol(1'b1);
@@ -422,6 +419,8 @@
     tolerated_kinds[EV_RX_FAULT] = 1;
     tolerated_kinds[EV_FRAMING] = 1;
     tolerated_kinds[EV_TIMEOUT] = 1;
+    tolerated_kinds[EV_REBUILT] = 1;
+    counter_known[C_REBUILDS] = 1'b0;
     counter_known[C_CHECKED] = 1'b0;
     counter_known[C_FRAMING] = 1'b0;
     counter_known[C_ABORTS] = 1'b0;
@@ -466,13 +465,9 @@
     // Every offset up to the highest one read was read; only aborted stripes twice
     highest = 0;
     foreach (offset_reads[key]) if (int'(key[23:0]) > highest) highest = int'(key[23:0]);
-    duplicates = 0;
-    for (int offset = 0; offset <= highest; offset++) begin
-      stripe = stripe_at(12, offset);
-      if (!offset_reads.exists({32'd0, stripe})) fail($sformatf("offset %0d of the region was never read", offset));
-      else duplicates += offset_reads[{32'd0, stripe}] - 1;
-    end
-    if (duplicates > 4 * 7) fail($sformatf("%0d stripes read more than once", duplicates));
+    for (int offset = 0; offset <= highest; offset++)
+      if (!offset_reads.exists({32'd0, stripe_at(12, offset)})) fail($sformatf("offset %0d of the region was never read", offset));
+    check_reads_again();
     // A stripe given up after a second framing error may log it either way
     drain_log(1'b0);
     if (!seen_kinds.exists(EV_TIMEOUT)) fail("no TIMEOUT event after the lost read");
@@ -480,6 +475,31 @@
     apb_read(IRQ_STATUS, value);
     if (!value[5] || !value[2]) fail($sformatf("IRQ_STATUS %h lacks TIMEOUT or FRAMING_ERROR", value));
     check_irq();
+  endtask
+
+  // A stripe may be read again only if its earlier read lies between six reads before a fault and the quiet gap
+  // of the drain that followed it
+  task automatic check_reads_again();
+    longint first_seen [longint];
+    longint window_end;
+    longint key;
+    bit explained;
+    for (longint id = 0; id < reads_taken; id++) begin
+      key = {32'd0, read_stripe_of[id]};
+      if (first_seen.exists(key)) begin
+        explained = 1'b0;
+        foreach (fault_reads[k]) begin
+          window_end = fault_reads[k];
+          while (window_end + 1 < reads_taken && read_taken_cycle[window_end + 1] - read_taken_cycle[window_end] < 512)
+            window_end++;
+          if (first_seen[key] >= fault_reads[k] - 6 && first_seen[key] <= window_end) explained = 1'b1;
+        end
+        if (!explained)
+          fail($sformatf("stripe %h read again (reads %0d and %0d) with no fault around its first read", read_stripe_of[id],
+                         first_seen[key], id));
+      end
+      first_seen[key] = id;
+    end
   endtask
 
   // RESETS: each reset alone in mid-traffic, and accesses in the first cycle after each
@@ -518,7 +538,8 @@
     bring_up(13, 14, 256, regions(13, 14));
     clear_expectations();
     set_thresholds(4, 0);
-    for (int offset = 0; offset < 256; offset++) plan(stripe_at(13, offset), 3, INJ_ERRORS, 5, 0, 9);
+    // A rewrite in every fourth stripe keeps WRITE_LINEs coming without filling the log between reads of it
+    for (int offset = 0; offset < 256; offset += 4) plan(stripe_at(13, offset), 3, INJ_ERRORS, 5, 0, 9);
     for (int kind = 1; kind <= 12; kind++) tolerated_kinds[kind] = 1;
     patrol(1'b1);
     wait_reads(40);
@@ -552,6 +573,11 @@
     patrol(1'b1);
     wait_reads(reads_taken + 30);
 
+    // The stripes in flight at the core reset are not read again in this pass
+    foreach (in_flight[k])
+      if (stripe_reads[in_flight[k]] != 1)
+        fail($sformatf("stripe %h, in flight at the core reset, was read %0d times", in_flight[k], stripe_reads[in_flight[k]]));
+
     // Core reset while a WRITE_LINE waits at the port with cmd_ready low
     ready_low_on_write = 1'b1;
     write_hold_beat = 1 + below(4);
@@ -572,6 +598,7 @@
     reapply_settings();
     patrol(1'b1);
     wait_reads(reads_taken + 30);
+    drain_log(1'b0);
 
     // APB reset alone: an access in progress is abandoned, the core keeps reading
     count_before = reads_taken;
@@ -600,12 +627,12 @@
       #(300);
       lane_reset_n[c] = 1'b1;
       wait_reads(reads_taken + 40);
+      drain_log(1'b0);
     end
 
-    // The stripes in flight at the core reset are not read again in this pass
-    foreach (in_flight[k])
-      if (stripe_reads[in_flight[k]] != 1)
-        fail($sformatf("stripe %h, in flight at the core reset, was read %0d times", in_flight[k], stripe_reads[in_flight[k]]));
+    // Each receive reset starts a drain of its own
+    if (int_at(seen_kinds, EV_RX_FAULT, 0) < 4)
+      fail($sformatf("%0d RX_FAULT events after four receive resets", int_at(seen_kinds, EV_RX_FAULT, 0)));
 
     // Power-on reset alone, with a WRITE_LINE at the port: it goes at once
     ready_low_on_write = 1'b1;
@@ -630,7 +657,6 @@
     patrol(1'b0);
     wait_idle();
     drain_log(1'b0);
-    if (!seen_kinds.exists(EV_RX_FAULT)) fail("no RX_FAULT event after the receive resets");
   endtask
 
   // APB: register map, strobes, errors, interrupt, and APB against the engine on one cursor and one map entry
@@ -643,9 +669,9 @@
     logic [31:0] stripe;
     logic [11:0] unmapped [8];
     logic [11:0] address;
-    int next_offset;
     int jump;
     longint since;
+    longint found;
     power_up();
 
     // Reset values
@@ -666,7 +692,7 @@
     apb_write(SPARE_LIMIT, 32'hFFFF_FFFF, 4'b0101);
     expect_register(SPARE_LIMIT, 32'h00FF_00FF);
     apb_write(SPARE_LIMIT, 32'hA5A5_A5A5, 4'b1010);
-    expect_register(SPARE_LIMIT, 32'h05A5_A5FF);
+    expect_register(SPARE_LIMIT, 32'h05FF_A5FF);
     apb_write(REGION_SIZE, 32'hFFFF_FFFF);
     expect_register(REGION_SIZE, 32'h00FF_FFFF);
     apb_write(REGION_SIZE, 32'h0000_1234, 4'b0010);
@@ -741,63 +767,60 @@
     for (int k = 0; k < 5; k++) begin
       wait_core_cycles(100 + below(400));
       jump = 1000 * (k + 1) + below(100);
-      memory_write(MEMORY_CURSOR, 20, {30'd0, 1'b1, 1'b0, 8'd0, jump[23:0]});
       since = reads_taken;
-      // Stripes taken count_before the write may still be in flight; the new offset must come next
-      next_offset = -1;
-      while (next_offset != jump) begin
-        wait_reads(reads_taken + 1);
-        next_offset = int'(read_stripe_of[reads_taken - 1][23:0]);
-        if (reads_taken - since > 7)
-          fail($sformatf("cursor write of offset %0d was lost: stripe %h read after it", jump, read_stripe_of[reads_taken - 1]));
+      memory_write(MEMORY_CURSOR, 20, {30'd0, 1'b1, 1'b0, 8'd0, jump[23:0]});
+      // Stripes allocated before the write may still come; then the new offset, and the ones after it
+      found = -1;
+      for (longint id = since; found < 0; id++) begin
+        wait_reads(id + 1);
+        if (int'(read_stripe_of[id][23:0]) == jump) found = id;
+        else if (id - since >= 8)
+          fail($sformatf("cursor write of offset %0d was lost: stripe %h read after it", jump, read_stripe_of[id]));
       end
-      wait_reads(reads_taken + 3);
-      for (longint id = reads_taken - 3; id < reads_taken; id++)
-        if (int'(read_stripe_of[id][23:0]) != jump + int'(id - (reads_taken - 4)))
-          fail($sformatf("walk after the cursor write: stripe %h", read_stripe_of[id]));
+      wait_reads(found + 4);
+      for (longint id = found + 1; id <= found + 3; id++)
+        if (int'(read_stripe_of[id][23:0]) != jump + int'(id - found))
+          fail($sformatf("walk after the cursor write of offset %0d: stripe %h", jump, read_stripe_of[id]));
     end
     patrol(1'b0);
     wait_idle();
 
-    // APB against the engine on one map entry: the engine sets a lost bit while software rewrites the entry
+    // APB against the engine on one map entry: software rewrites the entry of a stripe while the engine sets a
+    // lost bit in it, at a different delay after the stripe's READ_STRIPE each time
     run_init();
     program_walk(21, 21, 256, regions(21, 21), '0);
     set_thresholds(4, 0);
     clear_counters();
     clear_expectations();
     for (int k = 0; k < 8; k++) begin
-      stripe = stripe_at(21, k);
-      memory_write(MEMORY_WAY0, k, {1'b1, stripe[31:8], 8'h40, 1'b0, 3'd0, 27'd0});
+      stripe = stripe_at(21, 16 * k + 8);
+      memory_write(MEMORY_WAY0, int'(stripe[7:0]), {1'b1, stripe[31:8], 8'h40, 1'b0, 3'd0, 27'd0});
       allocate_entry(stripe);
       map_lost[stripe] = 8'h40;
       plan(stripe, 3, INJ_UNCORRECTABLE, k);
     end
-    reads_refused = 1'b1;
-    patrol(1'b1);
     for (int k = 0; k < 8; k++) begin
-      stripe = stripe_at(21, k);
-      apb_write(MEM_ADDR, {22'd0, 2'(MEMORY_WAY0), stripe[7:0]});
+      stripe = stripe_at(21, 16 * k + 8);
       rewrite = {1'b1, stripe[31:8], 8'h60, 1'b0, 3'd0, 27'd0};
+      apb_write(MEM_ADDR, {22'd0, 2'(MEMORY_WAY0), stripe[7:0]});
       apb_write(MEM_WDATA_LO, rewrite[31:0]);
       apb_write(MEM_WDATA_HI, rewrite[63:32]);
-      refuse_except = stripe;
-      refuse_except_valid = 1'b1;
-      wait_reads(k + 1);
-      refuse_except_valid = 1'b0;
+      if (k == 0) patrol(1'b1);
+      if (int_of(stripe_reads, {32'd0, stripe}, 0) > 0) fail("bench error: the map race fell behind the walk");
+      while (int_of(stripe_reads, {32'd0, stripe}, 0) == 0) wait_reads(reads_taken + 1);
       repeat (12 * k + below(6)) @(negedge apb_clk);
       apb_write(MEM_CMD, 32'd2);
-      while (mask_of(writes_allowed, stripe) != 0) @(negedge core_clk);
-      wait_core_cycles(200);
-      memory_read(MEMORY_WAY0, k, entry);
-      expected = 32'(entry[38:31]);
-      if (entry[63] != 1'b1 || entry[62:39] != stripe[31:8] || !(entry[38:31] == 8'h60 || entry[38:31] == 8'h68))
-        fail($sformatf("map entry of stripe %h after an APB write raced the engine's lost-bit update: %h (lost %h)",
-                       stripe, entry, expected));
-      map_lost[stripe] = entry[38:31];
     end
-    reads_refused = 1'b0;
     patrol(1'b0);
     wait_idle();
+    for (int k = 0; k < 8; k++) begin
+      stripe = stripe_at(21, 16 * k + 8);
+      memory_read(MEMORY_WAY0, int'(stripe[7:0]), entry);
+      if (entry[63] != 1'b1 || entry[62:39] != stripe[31:8] || !(entry[38:31] == 8'h60 || entry[38:31] == 8'h68))
+        fail($sformatf("map entry of stripe %h after an APB write raced the engine's lost-bit update: %h (lost %h)",
+                       stripe, entry, entry[38:31]));
+    end
     if (expect_counter[C_REBUILDS] != 8) fail("bench error: map race stripes were not all planned as rebuilds");
+    check_writes_done();
     check_counters();
   endtask
