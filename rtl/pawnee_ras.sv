@@ -668,7 +668,6 @@ module pawnee_ras #(
   logic         pkt_ready;
   logic         pkt_drop;
   logic         packet_busy;
-  logic         reset_packet_pending;
   logic         job_result_valid;
   logic [2:0]   job_result_slot;
   logic [2:0]   job_result_line;
@@ -710,7 +709,7 @@ module pawnee_ras #(
     .pkt_ready(pkt_ready),
     .pkt_drop(pkt_drop),
     .packet_busy(packet_busy),
-    .reset_packet_pending(reset_packet_pending),
+    .reset_packet_pending(),
     .job_result_valid(job_result_valid),
     .job_result_slot(job_result_slot),
     .job_result_line(job_result_line),
@@ -737,10 +736,32 @@ module pawnee_ras #(
   logic        write_done_valid;
   logic [2:0]  write_done_slot;
 
+  // A WRITE_LINE committed before a core reset still leaves whole, and the hold port stays silent
+  // until the pins have taken its last beat. The rewrite unit's own flag ends up to two beats
+  // earlier, at the hand-over, so packets are counted here from the registered commit to write_done.
+  logic       commit_taken;
+  logic [1:0] packets_in_port;
+  logic [1:0] packets_next;
+  logic       reset_write_pending;
+
+  assign packets_next = packets_in_port + {1'b0, commit_taken} - {1'b0, write_done_valid};
+
+  always_ff @(posedge core_clk) begin
+    if (!por_rst_sync_n) begin
+      commit_taken <= 1'b0;
+      packets_in_port <= 2'd0;
+      reset_write_pending <= 1'b0;
+    end else begin
+      commit_taken <= commit_valid & commit_ok;
+      packets_in_port <= packets_next;
+      reset_write_pending <= (reset_write_pending | ~core_rst_sync_n) & (packets_next != 2'd0);
+    end
+  end
+
   stripe_lock u_lock (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
-    .port_enable(~reset_packet_pending),
+    .port_enable(~reset_write_pending),
     .hw_req_valid(hw_req_valid),
     .hw_req_stripe(hw_req_stripe),
     .hw_rsp_valid(hw_rsp_valid),
