@@ -44,7 +44,7 @@ $(eval $(call flow_stamp,pdn,$(FLOW_BUILD)/2_1_floorplan.odb flow/pdn.tcl flow/l
 $(eval $(call flow_stamp,scan,$(FLOW_BUILD)/2_2_pdn.odb flow/scan_swap.tcl flow/libraries.tcl,))
 $(eval $(call flow_stamp,gpl,$(FLOW_BUILD)/2_3_scan.odb flow/global_place.tcl flow/libraries.tcl flow/fences.tcl $(FLOW_SDC),))
 $(eval $(call flow_stamp,stitch,$(FLOW_BUILD)/3_1_gpl.odb flow/stitch.tcl flow/libraries.tcl,))
-$(eval $(call flow_stamp,dplace,$(FLOW_BUILD)/3_2_stitch.odb flow/detail_place.tcl flow/libraries.tcl flow/fences.tcl $(FLOW_SDC),))
+$(eval $(call flow_stamp,dplace,$(FLOW_BUILD)/3_2_stitch.odb flow/detail_place.tcl flow/libraries.tcl flow/fences.tcl flow/timing_report.tcl flow/picture.py $(FLOW_SDC),))
 
 # SYNTHESIS
 $(FLOW_BUILD)/clock_only.sdc:
