@@ -55,7 +55,9 @@ module scrub_cmd_port
 
   // ARBITER
   // Rewrite packets go first. A header is offered to the lock straight from flops so that
-  // commit_ok, which the lock decides in the same cycle, only gates valid bits.
+  // commit_ok, which the lock decides in the same cycle, only gates valid bits. A header is loaded
+  // only into an empty output register, so a committed packet shows at the pins at once and never
+  // waits behind a READ_STRIPE that a core reset withdraws.
   logic         grant_packet;
   logic         grant_read;
   logic         push;
@@ -64,11 +66,13 @@ module scrub_cmd_port
   logic [2:0]   push_slot;
   logic [127:0] push_data;
   logic [127:0] read_header;
+  logic         header_room;
 
-  assign commit_valid = pkt_valid & pkt_header & !in_packet & !skid_valid & rst_n;
+  assign header_room  = !cmd_valid & rst_n;
+  assign commit_valid = pkt_valid & pkt_header & !in_packet & header_room;
   assign commit_slot  = pkt_slot;
 
-  assign grant_packet = pkt_valid & !skid_valid & (in_packet | (pkt_header & rst_n));
+  assign grant_packet = pkt_valid & !skid_valid & (in_packet | (pkt_header & header_room));
   assign grant_read   = rd_valid & !skid_valid & !in_packet & !(pkt_valid & pkt_header) & rst_n;
 
   assign pkt_ready = grant_packet & (in_packet | commit_ok);
@@ -101,15 +105,19 @@ module scrub_cmd_port
   end
 
   // OUTPUT AND SKID REGISTERS
-  // cmd_ready only enables these registers. A core reset lets the beats already loaded drain
-  // and the packet in progress finish; only the power-on reset clears them.
+  // cmd_ready only enables these registers. A core reset drops the READ_STRIPEs held here and lets
+  // the WRITE_LINE beats drain, so a started packet finishes; only the power-on reset clears them.
   logic take;
   logic out_advance;
   logic skid_load;
+  logic keep_out;
+  logic keep_skid;
 
   assign take        = cmd_valid & cmd_ready;
   assign out_advance = !cmd_valid | cmd_ready;
   assign skid_load   = !skid_valid & cmd_valid & !cmd_ready;
+  assign keep_out    = out_write | rst_n;
+  assign keep_skid   = skid_write | rst_n;
 
   always_ff @(posedge clk) begin
     if (!por_rst_n) begin
@@ -117,10 +125,12 @@ module scrub_cmd_port
       skid_valid <= 1'b0;
     end else begin
       if (out_advance) begin
-        cmd_valid <= skid_valid | push;
+        cmd_valid <= (skid_valid & keep_skid) | push;
+      end else begin
+        cmd_valid <= keep_out;
       end
       if (skid_valid) begin
-        skid_valid <= !out_advance;
+        skid_valid <= !out_advance & keep_skid;
       end else begin
         skid_valid <= push & skid_load;
       end
