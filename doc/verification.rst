@@ -126,7 +126,48 @@ Runs
      - APB against the engine on one SRAM entry
 
 ``make bench`` builds the bench as signoff does, under ``build/bench/``, and runs every entry. ``make bench-one
-TEST=name [SEED=n]`` builds and runs one.
+TEST=name [SEED=n]`` builds and runs one. ``+trace`` prints every command beat, hold answer, reset, APB cycle and log
+event, and ``+stall=``, ``+gap=`` and ``+host=`` override a run's cmd_ready stalls, receive gaps and host request rate
+(in percent) for a diagnosis.
+
+Faults planted at the ports
+---------------------------
+
+``make bench-faults`` wraps the real top in a module from ``tests/cases/bench/faults/`` (the top is renamed in a copy
+under ``build/``) and runs the named run, which must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - Seen
+   * - late_answer: the hold answer comes in cycle n+3
+     - workload
+     - host request of cycle 45 has no answer in cycle 47
+   * - hold_for_go: every request is answered hold
+     - workload
+     - host request of cycle 45 answered hold with no write of it under way
+   * - flipped_write_bit: one bit of the third data beat of every WRITE_LINE is inverted
+     - correct
+     - WRITE_LINE of stripe 01000000 line 1 carries data that is not the line's true codeword
+
+Results
+-------
+
+On the RTL of commit d07c509 the build takes 111 s and the nine runs take 15.5 s together (workload 1.7 s, correct
+2.9 s, rebuild 1.5 s, zeros 0.9 s, retire 1.8 s, hostwrite 0.2 s, recovery 2.8 s, resets 2.2 s, apb 1.5 s).
+``FIGURE stripe_ns`` is 49.96, with the receive clocks at 1,247 to 1,249 ps. Seven runs pass. Two fail and stand in
+the pending list:
+
+- hostwrite. A request in cycle 1761 for stripe 0b000002 of the rebuild region is answered go while the stripe is
+  being read (its READ_STRIPE showed in cycle 1644 and its data was still arriving). With the rebuild region turned
+  into a patrol region in a diagnosis copy, a request in cycle 2006 is answered go while the stripe's WRITE_LINE,
+  taken from cycle 2005, is still on the port. With that check also left out, a drift rewrite of stripe 0b000000
+  line 1 shows in cycle 2044 from data read in cycle 1572, after a host write of that line was answered go for its
+  request of cycle 1799, so old data would overwrite the host's.
+- resets. An APB access whose setup phase is in the first apb_clk cycle after apb_rst_n is released never completes.
+  The same run passes when the access starts four cycles later.
 
 Limits
 ------

@@ -61,7 +61,7 @@ bench-one: bench-build
 
 # Planted faults at the ports: a wrapper around the real top, which is renamed in a copy under build/. Each run named
 # beside its fault must fail.
-BENCH_FAULTS := late_answer:workload go_for_hold:hostwrite flipped_write_bit:correct
+BENCH_FAULTS := late_answer:workload hold_for_go:workload flipped_write_bit:correct
 
 .PHONY: bench-faults
 
@@ -69,8 +69,9 @@ bench-faults:
 	@for entry in $(BENCH_FAULTS); do \
 	  fault=$${entry%%:*}; run=$${entry##*:}; dir=$(BENCH_BUILD)/fault-$$fault; \
 	  mkdir -p $$dir; \
-	  sed -E 's/^module pawnee_ras([ #(]|$$)/module pawnee_ras_inner\1/' rtl/pawnee_ras.sv > $$dir/pawnee_ras_inner.sv; \
-	  rtl="$$(echo '$(BENCH_RTL)' | sed "s#rtl/pawnee_ras.sv#$$dir/pawnee_ras_inner.sv tests/cases/bench/faults/$$fault.sv#")"; \
+	  top=$$(echo '$(BENCH_RTL)' | tr ' ' '\n' | grep 'rtl/pawnee_ras\.sv$$'); \
+	  sed -E 's/^module pawnee_ras([ #(]|$$)/module pawnee_ras_inner\1/' $$top > $$dir/pawnee_ras_inner.sv; \
+	  rtl="$$(echo '$(BENCH_RTL)' | sed "s#[^ ]*rtl/pawnee_ras\.sv#$$dir/pawnee_ras_inner.sv tests/cases/bench/faults/$$fault.sv#")"; \
 	  $(MAKE) -s bench-build BENCH_BUILD=$$dir BENCH_RTL="$$rtl" || exit 1; \
 	  $$dir/obj/bench +verilator+seed+1 +test=$$run $(BENCH_PERIOD) > $$dir/run.log 2>&1; \
 	  if grep -q 'BENCH FAIL' $$dir/run.log; then \

@@ -961,8 +961,7 @@ module pawnee_ras_tb;
       stripe = header[31:0];
       line = int'(header[38:36]);
       if (data != truth(stripe, line))
-        fail($sformatf("WRITE_LINE of stripe %h line %0d carries data that is not the line's true codeword%s", stripe,
-                       line, data == truth(stripe ^ 1, line) ? " (it is another stripe's)" : ""));
+        fail($sformatf("WRITE_LINE of stripe %h line %0d carries data that is not the line's true codeword", stripe, line));
       if (header[39]) begin
         ordinary = 1'b0;
         if (int_of(retired_line_of, stripe, -1) == line) ordinary = spare_of[stripe] == header[90:64];

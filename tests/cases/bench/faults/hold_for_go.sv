@@ -1,4 +1,4 @@
-// Deliberate test fault for the testbench: the hold port answers go where it should hold.
+// Deliberate test fault for the testbench: the hold port answers hold to every request.
 module pawnee_ras (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -92,5 +92,5 @@ module pawnee_ras (
     .scan_out(scan_out)
   );
 
-  assign hw_rsp_hold = 1'b0;
+  assign hw_rsp_hold = 1'b1;
 endmodule
