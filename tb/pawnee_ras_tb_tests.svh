@@ -558,6 +558,13 @@
         host_percent = host_before;
       end
       begin
+        // An APB read set up as the core reset ends: it completes, either refused or with the reset value
+        wait_core_cycles(199);
+        apb_access(1'b0, THRESHOLDS, '0, 4'h0, value, slverr);
+        if (slverr ? value != 0 : value != 32'h0704)
+          fail($sformatf("APB read at the end of the core reset: PSLVERR %0d data %h", slverr, value));
+      end
+      begin
         wait_core_cycles(6);
         apb_access(1'b0, SETTLE, '0, 4'h0, value, slverr);
         if (!slverr || value != 0) fail($sformatf("APB read during the core reset: PSLVERR %0d data %h", slverr, value));
