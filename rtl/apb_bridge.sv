@@ -89,7 +89,9 @@ module apb_bridge (
 
   // Transfer control
   // The registered inputs show the access phase once more after PREADY, so a transfer starts only
-  // after its setup phase has been seen.
+  // after its setup phase has been seen. The reset sets setup_seen, because the setup phase of a
+  // transfer in the first cycle after the reset falls inside the reset synchronizer's release and
+  // the master starts from IDLE after a reset.
   logic start;
   logic bridge_idle;
 
@@ -98,7 +100,7 @@ module apb_bridge (
 
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
-      setup_seen  <= 1'b0;
+      setup_seen  <= 1'b1;
       waiting     <= 1'b0;
       req_toggle  <= 1'b0;
       hold_write  <= 1'b0;
