@@ -1,6 +1,6 @@
 // Pawnee-RAS media RAS engine for four media channels.
 module pawnee_ras #(
-  parameter int CHIEN_PAR = 16
+  parameter int CHIEN_PAR = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
