@@ -70,8 +70,10 @@ test-bch-fault: $(BCH_BENCHES)
 	@echo "PASS: every BCH bench failed on its corrupted vector"
 
 # TRIAL SYNTHESIS OF THE CORRECTOR
-# Generic cell count, then a mapping by abc onto run-time copies of the ASAP7 RVT SS libraries.
+# Generic cell count, then a mapping by abc onto run-time copies of the ASAP7 RVT SS libraries,
+# without the cells that the flow's platform settings exclude.
 BCH_SYNTH_PARS := 8 16 32
+BCH_DONT_USE := -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG*
 BCH_LIB_DIR := $(BCH_BUILD)/lib
 BCH_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 BCH_GZ_LIBS := AO_RVT_SS_nldm_211120 INVBUF_RVT_SS_nldm_220122 OA_RVT_SS_nldm_211120 SIMPLE_RVT_SS_nldm_211120
@@ -94,8 +96,8 @@ $(BCH_BUILD)/synth_%.log: $(BCH_CORRECTOR_RTL) $(BCH_LIBS)
 	  chformal -remove; \
 	  synth -top bch_corrector -flatten; \
 	  tee -o $(BCH_BUILD)/synth_$*.generic stat; \
-	  dfflibmap -liberty $(BCH_SEQ_LIB); \
-	  abc -D 941 $(foreach l,$(BCH_LIBS),-liberty $(l)); \
+	  dfflibmap $(BCH_DONT_USE) -liberty $(BCH_SEQ_LIB); \
+	  abc -D 941 $(BCH_DONT_USE) $(foreach l,$(BCH_LIBS),-liberty $(l)); \
 	  opt_clean; \
 	  tee -o $(BCH_BUILD)/synth_$*.mapped stat $(foreach l,$(BCH_LIBS),-liberty $(l))" > $@.tmp 2>&1 || (tail -20 $@.tmp; exit 1)
 	mv $@.tmp $@

@@ -70,6 +70,16 @@ def virtual_syndromes(positions):
     return bch.pack_syndromes(full)
 
 
+def long_locators(rng, count):
+    """Random syndromes whose register length exceeds t, which the corrector rejects before the search."""
+    found = []
+    while len(found) < count:
+        packed = rng.getrandbits(80)
+        if bch.berlekamp_massey(bch.unpack_syndromes(packed))[1] > bch.T:
+            found.append(packed)
+    return found
+
+
 def corrector_lines(rng):
     syndromes = [0] * 4
     for count in range(1, bch.T + 1):
@@ -91,6 +101,7 @@ def corrector_lines(rng):
     syndromes.append(bch.packed_syndromes((1 << bch.N) - 1))
     for _ in range(8):
         syndromes.append(rng.getrandbits(80))
+    syndromes.extend(long_locators(rng, 6))
     rng.shuffle(syndromes)
     return [corrector_record(packed) for packed in syndromes]
 

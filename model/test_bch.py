@@ -138,3 +138,14 @@ def test_word_near_another_codeword_is_miscorrected():
     received = codeword ^ other ^ near
     assert bin(other ^ near).count("1") > bch.T
     assert bch.decode(received) == (codeword ^ other, 5, False)
+
+
+def test_register_length_beyond_t_is_uncorrectable():
+    rng = random.Random(13)
+    while True:
+        packed = rng.getrandbits(80)
+        if bch.berlekamp_massey(bch.unpack_syndromes(packed))[1] > bch.T:
+            break
+    result = bch.decode_syndromes(packed)
+    assert result.uncorrectable
+    assert result.degree > bch.T

@@ -23,7 +23,7 @@ module bch_berlekamp (
   logic [9:0] lambda [9];
   logic [9:0] correction [8];    // B(x)
   logic [9:0] gamma;
-  logic [9:0] delta;
+  logic [9:0] partial [3];       // discrepancy in three parts
   logic [3:0] length;
   logic [2:0] iteration;
   logic       update_phase;
@@ -54,10 +54,11 @@ module bch_berlekamp (
 
   // SHARED MULTIPLIERS
   // The discrepancy phase forms lambda(i) * window(i); the update phase reuses the
-  // same multipliers for gamma * lambda(i).
+  // same multipliers for gamma * lambda(i). The discrepancy is registered as three partial
+  // sums and completed in the update phase, which balances the two phases.
   logic [9:0] scaled [9];
   logic [9:0] shifted [9];
-  logic [9:0] delta_next;
+  logic [9:0] delta;
   logic       length_change;
 
   for (genvar i = 0; i < 9; i++) begin : g_term
@@ -69,12 +70,7 @@ module bch_berlekamp (
     end
   end
 
-  always_comb begin
-    delta_next = 10'd0;
-    for (int i = 0; i < 9; i++) begin
-      delta_next = delta_next ^ scaled[i];
-    end
-  end
+  assign delta = partial[0] ^ partial[1] ^ partial[2];
 
   assign length_change = (delta != 10'd0) && ({1'b0, iteration} >= length);
 
@@ -127,7 +123,9 @@ module bch_berlekamp (
       gamma <= 10'd1;
       length <= 4'd0;
     end else if (running && !update_phase) begin
-      delta <= delta_next;
+      for (int g = 0; g < 3; g++) begin
+        partial[g] <= scaled[3*g] ^ scaled[3*g+1] ^ scaled[3*g+2];
+      end
     end else if (running) begin
       for (int i = 0; i < 9; i++) begin
         lambda[i] <= scaled[i] ^ shifted[i];

@@ -99,8 +99,8 @@ module bch_chien #(
   end
 
   // STAGE 2: BEAT MASKS
-  // Hits land at offset within a 64-bit window that starts at the current beat; a cycle
-  // that reaches the end of the beat hands its low half on.
+  // Hits are placed at the offset within a 64-bit window that starts at the current beat.
+  // A cycle that reaches the end of the beat passes the low half on.
   logic [63:0] window;
   logic [63:0] merged;
   logic [4:0]  offset;
@@ -136,6 +136,7 @@ module bch_chien #(
 
   logic       mask_valid;
   logic       mask_last;
+  logic       mask_nonzero;
   logic [4:0] mask_beat;
   logic [31:0] mask;
   logic [3:0]  mask_hits;
@@ -153,7 +154,8 @@ module bch_chien #(
   always_ff @(posedge clk) begin
     if (hits_valid) begin
       mask_beat <= window_beat;
-      mask <= beat_complete ? merged[31:0] : 32'd0;
+      mask <= merged[31:0];
+      mask_nonzero <= beat_complete && (merged[31:0] != 32'd0);
       mask_hits <= hit_count;
     end
   end
@@ -177,14 +179,14 @@ module bch_chien #(
       entry_count <= '0;
     end else if (mask_valid) begin
       root_count <= root_count + mask_hits;
-      if (mask != 32'd0) begin
+      if (mask_nonzero) begin
         entry_count <= entry_count + 4'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (mask_valid && mask != 32'd0) begin
+    if (mask_valid && mask_nonzero) begin
       list_beat[entry_count[2:0]] <= mask_beat;
       list_mask[entry_count[2:0]] <= mask;
     end

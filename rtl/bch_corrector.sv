@@ -29,18 +29,54 @@ module bch_corrector #(
   end
 
   // INTAKE
-  // A tag is {slot, line} with line = {lane, half}, which is also the store entry number.
-  logic [3:0] taken;
-  logic [5:0] lane_tag [4];
+  // The four syndrome feeds are registered on arrival, because they come from units spread
+  // along the block and drive the store clock gates. A tag is {slot, line} with line =
+  // {lane, half}, which is also the store entry number.
+  logic [3:0]  arrived;
+  logic [3:0]  arrived_eligible;  // nonzero syndromes, line not on a failed die
+  logic [3:0]  arrived_tag [4];
+  logic [3:0][79:0] arrived_value;
+  logic [3:0]  taken;
+  logic [5:0]  lane_tag [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      arrived <= 4'd0;
+    end else begin
+      arrived <= synd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      arrived_eligible[n] <= (synd_value[80*n +: 80] != 80'd0) && !failed_die[{2'(n), synd_tag[4*n]}];
+      arrived_tag[n] <= synd_tag[4*n +: 4];
+    end
+  end
 
   for (genvar n = 0; n < 4; n++) begin : g_lane
-    assign lane_tag[n] = {synd_tag[4*n+1 +: 3], 2'(n), synd_tag[4*n]};
-    assign taken[n] = synd_valid[n] && (synd_value[80*n +: 80] != 80'd0) && !failed_die[lane_tag[n][2:0]] && !flush;
+    logic        lane_clk;
+    logic [79:0] value;
+
+    clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(synd_valid[n]),
+      .test_enable(test_enable),
+      .gated_clk(lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      value <= synd_value[80*n +: 80];
+    end
+
+    assign arrived_value[n] = value;
+    assign lane_tag[n] = {arrived_tag[n][3:1], 2'(n), arrived_tag[n][0]};
+    assign taken[n] = arrived[n] && arrived_eligible[n] && !flush;
   end
 
   // SYNDROME STORE
-  // Each entry has its own clock gate, because an enable multiplexer on each of the 3,840 bits
-  // would cost more cells than the store itself.
+  // Each entry has its own clock gate in place of an enable multiplexer on each of its 80 bits,
+  // which saves about 8,000 cells.
   logic [ENTRIES-1:0][79:0] store;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -57,7 +93,7 @@ module bch_corrector #(
     );
 
     always_ff @(posedge entry_clk) begin
-      syndromes <= synd_value[80*LANE +: 80];
+      syndromes <= arrived_value[LANE];
     end
 
     assign store[e] = syndromes;
@@ -65,11 +101,12 @@ module bch_corrector #(
 
   // WAITING ORDER
   // Tags are queued one cycle after their entry is written, in lane order within a cycle.
-  // Both pointers are one-hot rings so that a write or read select is a single AND-OR.
+  // Each lane's place behind the write pointer is registered with the tag, and both pointers
+  // are one-hot rings, so that a write or read select is a single AND-OR.
   logic [3:0]   push;
-  logic [5:0]   push_tag [4];
-  logic [1:0]   ahead [4];
+  logic [3:0]   push_offset [4];  // one-hot place of each lane behind the write pointer
   logic [2:0]   pushes;
+  logic [5:0]   push_tag [4];
   logic [5:0]   order [ENTRIES];
   logic [ENTRIES-1:0] write_slot;
   logic [ENTRIES-1:0] read_slot;
@@ -77,34 +114,37 @@ module bch_corrector #(
   logic [5:0]   head;
   logic         pop;
   logic         decoder_busy;
+  logic [1:0]   ahead [4];
+
+  always_comb begin
+    ahead[0] = 2'd0;
+    for (int n = 1; n < 4; n++) begin
+      ahead[n] = ahead[n-1] + 2'(taken[n-1]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       push <= 4'd0;
+      pushes <= 3'd0;
     end else begin
       push <= taken;
+      pushes <= 3'(ahead[3]) + 3'(taken[3]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
       push_tag[n] <= lane_tag[n];
+      push_offset[n] <= 4'b0001 << ahead[n];
     end
-  end
-
-  always_comb begin
-    ahead[0] = 2'd0;
-    for (int n = 1; n < 4; n++) begin
-      ahead[n] = ahead[n-1] + 2'(push[n-1]);
-    end
-    pushes = 3'(ahead[3]) + 3'(push[3]);
   end
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_order
     always_ff @(posedge clk) begin
       for (int n = 0; n < 4; n++) begin
         for (int k = 0; k < 4; k++) begin
-          if (push[n] && ahead[n] == 2'(k) && write_slot[(e - k + ENTRIES) % ENTRIES]) begin
+          if (push[n] && push_offset[n][k] && write_slot[(e - k + ENTRIES) % ENTRIES]) begin
             order[e] <= push_tag[n];
           end
         end
@@ -162,19 +202,24 @@ module bch_corrector #(
   );
 
   // FETCH
-  // The head tag is registered as a one-hot entry select, and the entry is read with an
-  // AND-OR in the next cycle, to keep the FIFO read and the 48-way select out of one cycle.
+  // The head tag is registered as a one-hot entry select, the entry is read with an AND-OR
+  // into a register in the next cycle, and Berlekamp-Massey starts from that register, so that
+  // the FIFO read, the 48-way select and the even syndromes each have a cycle of their own.
   logic [5:0]   decode_tag;
   logic [ENTRIES-1:0] select;
   logic         fetching;
+  logic         loading;
   logic         berlekamp_busy;
+  logic [79:0]  selected;
   logic [79:0]  fetched;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n || flush) begin
       fetching <= 1'b0;
+      loading <= 1'b0;
     end else begin
       fetching <= pop;
+      loading <= fetching;
     end
   end
 
@@ -188,13 +233,19 @@ module bch_corrector #(
   end
 
   always_comb begin
-    fetched = 80'd0;
+    selected = 80'd0;
     for (int e = 0; e < ENTRIES; e++) begin
-      fetched = fetched | (store[e] & {80{select[e]}});
+      selected = selected | (store[e] & {80{select[e]}});
     end
   end
 
-  assign decoder_busy = fetching || berlekamp_busy;
+  always_ff @(posedge gated_clk) begin
+    if (fetching) begin
+      fetched <= selected;
+    end
+  end
+
+  assign decoder_busy = fetching || loading || berlekamp_busy;
 
   // BERLEKAMP-MASSEY
   logic [89:0] locator;
@@ -206,7 +257,7 @@ module bch_corrector #(
     .clk(gated_clk),
     .rst_n(rst_n),
     .clear(flush),
-    .start(fetching),
+    .start(loading),
     .syndromes(fetched),
     .taken(handoff),
     .busy(berlekamp_busy),
@@ -216,7 +267,6 @@ module bch_corrector #(
   );
 
   // CHIEN SEARCH
-  logic       search_start;
   logic       search_finished;
   logic [3:0] root_count;
   logic [3:0] entry_count;
@@ -224,14 +274,16 @@ module bch_corrector #(
   logic [4:0] entry_beat;
   logic [31:0] entry_mask;
 
-  assign handoff = locator_valid && (state == IDLE) && !flush;
-  assign search_start = handoff && (degree <= 4'd8);
+  // A locator longer than 8 is searched like any other, because it cannot have as many roots
+  // as its length and so always ends uncorrectable. A search started in a flush cycle is
+  // abandoned with the rest, so flush is left out here.
+  assign handoff = locator_valid && (state == IDLE);
 
   bch_chien #(
     .CHIEN_PAR(CHIEN_PAR)
   ) u_chien (
     .clk(gated_clk),
-    .start(search_start),
+    .start(handoff),
     .locator(locator),
     .finished(search_finished),
     .root_count(root_count),
@@ -256,10 +308,7 @@ module bch_corrector #(
       done_valid <= 1'b0;
     end else begin
       done_valid <= 1'b0;
-      if (handoff && !search_start) begin
-        done_valid <= 1'b1;
-      end
-      if (search_start) begin
+      if (handoff) begin
         state <= SEARCH;
       end
       if (verdict && root_count == search_degree) begin
@@ -279,7 +328,7 @@ module bch_corrector #(
   end
 
   always_ff @(posedge gated_clk) begin
-    if (search_start) begin
+    if (handoff) begin
       patch_tag <= decode_tag;
       search_degree <= degree;
       patch_index <= 4'd0;
@@ -292,11 +341,6 @@ module bch_corrector #(
   end
 
   always_ff @(posedge gated_clk) begin
-    if (handoff && !search_start) begin
-      done_tag <= decode_tag;
-      done_uncorrectable <= 1'b1;
-      done_count <= 4'd0;
-    end
     if (verdict) begin
       done_tag <= patch_tag;
       done_uncorrectable <= (root_count != search_degree);
@@ -308,7 +352,7 @@ module bch_corrector #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int n = 0; n < 4; n++) begin
-        assert (!taken[n] || synd_tag[4*n+1 +: 3] < 3'(SLOTS));
+        assert (!taken[n] || lane_tag[n][5:3] < 3'(SLOTS));
       end
       assert (int'(waiting) + int'(pushes) <= ENTRIES);
       assert (write_slot != '0 && (write_slot & (write_slot - 1'b1)) == '0);

@@ -23,7 +23,7 @@ module bch_encoder (
     return value;
   endfunction
 
-  // Remainder step (r x^width + d(x) x^80) mod g over {data, remainder}; data bit j is x^(width-1-j)
+  // Remainder step (r x^width + d(x) x^80) mod g over {data, remainder}, with data bit j at x^(width-1-j)
   function automatic logic [79:0][111:0] step_rows(input int width);
     logic [79:0][111:0] rows;
     logic [79:0] column;

@@ -24,22 +24,32 @@ package gf_pkg;
 
   localparam logic [9:0][18:0] REDUCTION = reduction_rows();
 
-  // VARIABLE MULTIPLIER
-  function automatic logic [9:0] multiply(input logic [9:0] a, input logic [9:0] b);
-    logic [18:0] product;
-    logic [9:0] terms;
-    logic [9:0] result;
-    for (int n = 0; n < 19; n++) begin
-      terms = '0;
+  // Product term a(i) b(j) lands on x^(i+j), so each result bit is one balanced XOR
+  function automatic logic [9:0][99:0] product_rows();
+    logic [9:0][99:0] rows;
+    for (int r = 0; r < 10; r++) begin
       for (int i = 0; i < 10; i++) begin
-        if (n - i >= 0 && n - i < 10) begin
-          terms[i] = a[i] & b[n - i];
+        for (int j = 0; j < 10; j++) begin
+          rows[r][10*i + j] = REDUCTION[r][i + j];
         end
       end
-      product[n] = ^terms;
+    end
+    return rows;
+  endfunction
+
+  localparam logic [9:0][99:0] PRODUCT = product_rows();
+
+  // VARIABLE MULTIPLIER
+  function automatic logic [9:0] multiply(input logic [9:0] a, input logic [9:0] b);
+    logic [99:0] terms;
+    logic [9:0] result;
+    for (int i = 0; i < 10; i++) begin
+      for (int j = 0; j < 10; j++) begin
+        terms[10*i + j] = a[i] & b[j];
+      end
     end
     for (int r = 0; r < 10; r++) begin
-      result[r] = ^(product & REDUCTION[r]);
+      result[r] = ^(terms & PRODUCT[r]);
     end
     return result;
   endfunction

@@ -74,6 +74,7 @@ module bch_corrector_tb #(
   int     verdicts_seen = 0;
   int     latency_correct_min = 1 << 30;
   int     latency_correct_max = 0;
+  int     latency_uncorrectable_min = 1 << 30;
   int     latency_uncorrectable_max = 0;
   int     latency_by_patches [9];
   bit     measuring = 1'b0;
@@ -152,6 +153,7 @@ module bch_corrector_tb #(
           end
           pending[want.tag] = 1'b0;
           if (measuring && want.uncorrectable) begin
+            latency_uncorrectable_min = (latency < latency_uncorrectable_min) ? latency : latency_uncorrectable_min;
             latency_uncorrectable_max = (latency > latency_uncorrectable_max) ? latency : latency_uncorrectable_max;
           end else if (measuring) begin
             latency_correct_min = (latency < latency_correct_min) ? latency : latency_correct_min;
@@ -362,8 +364,9 @@ module bch_corrector_tb #(
     wait_drained(200000);
     repeat (20) @(negedge clk);
 
-    $display("bch_corrector CHIEN_PAR=%0d: decode latency (input to verdict) %0d to %0d cycles when corrected, %0d with 8 patches, %0d at most when uncorrectable",
-             CHIEN_PAR, latency_correct_min, latency_correct_max, latency_by_patches[8], latency_uncorrectable_max);
+    $display("bch_corrector CHIEN_PAR=%0d: decode latency (input to verdict) %0d to %0d cycles when corrected, %0d with 8 patches, %0d to %0d when uncorrectable",
+             CHIEN_PAR, latency_correct_min, latency_correct_max, latency_by_patches[8], latency_uncorrectable_min,
+             latency_uncorrectable_max);
     $display("bch_corrector CHIEN_PAR=%0d: %0d codewords of 8 errors in %0d cycles, %0d.%01d cycles a codeword",
              CHIEN_PAR, throughput_codewords, throughput_cycles, throughput_cycles / throughput_codewords,
              (10 * throughput_cycles / throughput_codewords) % 10);
