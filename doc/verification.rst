@@ -155,10 +155,10 @@ under ``build/``) and runs the named run, which must fail:
 Results
 -------
 
-On the RTL of commit d07c509 the build takes 111 s and the nine runs take 15.5 s together (workload 1.7 s, correct
-2.9 s, rebuild 1.5 s, zeros 0.9 s, retire 1.8 s, hostwrite 0.2 s, recovery 2.8 s, resets 2.2 s, apb 1.5 s).
-``FIGURE stripe_ns`` is 49.96, with the receive clocks at 1,247 to 1,249 ps. Seven runs pass. Two fail and stand in
-the pending list:
+On the committed RTL of 141c99d the build takes about 2 minutes and the nine runs take 17 s together (workload
+1.1 s, correct 2.8 s, rebuild 2.8 s, zeros 1.4 s, retire 2.1 s, hostwrite 0.3 s, recovery 3.6 s, resets 2.8 s, apb
+2.2 s). ``FIGURE stripe_ns`` is 49.96, with the receive clocks at 1,247 to 1,249 ps. Seeds 2 to 4 of the seven passing
+runs pass too. Two runs fail and stand in the pending list:
 
 - hostwrite. A request in cycle 1761 for stripe 0b000002 of the rebuild region is answered go while the stripe is
   being read (its READ_STRIPE showed in cycle 1644 and its data was still arriving). With the rebuild region turned
@@ -180,3 +180,9 @@ Limits
   reported outcome except a framing error, and the corrected codewords of clean, corrected and rebuilt stripes. Runs
   with other outcomes leave those counters out.
 - The bench does not plant a COMPARE_MISMATCH, which needs a fault inside the block.
+- The interface note does not say which edge ends a WRITE_LINE for the hold port after a core reset, so a request in
+  the cycle of the packet's last beat, or the cycle after, may be answered or not.
+- After a missing beat the line it falls in may be rebuilt and written, because the engine cannot tell the loss from
+  an uncorrectable codeword. The bench then checks only that the written data is the line's true codeword.
+- The counterexamples of the Pawnee-RAS lock models are not yet runs of their own. The hostwrite run covers the races
+  that the models name (request against commit, allocation and free) only by random timing.
