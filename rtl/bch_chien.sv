@@ -17,6 +17,7 @@ module bch_chien #(
 
   localparam int CYCLES = 640 / CHIEN_PAR;
   localparam int COUNT_BITS = $clog2(CYCLES);
+  localparam int GROUPS = (CHIEN_PAR + 7) / 8;
 
   // Bit i of the codeword is position p = 639 - i, a root when lambda(alpha^-p) = 0.
   // Register j starts at lambda(j) alpha^(-639 j) and steps by alpha^(CHIEN_PAR j), so term j
@@ -106,15 +107,18 @@ module bch_chien #(
   logic [4:0]  offset;
   logic [4:0]  window_beat;
   logic        beat_complete;
-  logic [3:0]  hit_count;
+  logic [3:0]  group_hits [GROUPS];
 
   assign merged = window | (64'(hits_q) << offset);
   assign beat_complete = (6'(offset) + 6'(CHIEN_PAR)) >= 6'd32;
 
+  // Hits are counted in groups of eight here and the groups are added in the next stage.
   always_comb begin
-    hit_count = '0;
-    for (int m = 0; m < CHIEN_PAR; m++) begin
-      hit_count = hit_count + 4'(hits_q[m]);
+    for (int g = 0; g < GROUPS; g++) begin
+      group_hits[g] = 4'd0;
+      for (int m = 8 * g; m < 8 * g + 8 && m < CHIEN_PAR; m++) begin
+        group_hits[g] = group_hits[g] + 4'(hits_q[m]);
+      end
     end
   end
 
@@ -139,7 +143,8 @@ module bch_chien #(
   logic       mask_nonzero;
   logic [4:0] mask_beat;
   logic [31:0] mask;
-  logic [3:0]  mask_hits;
+  logic [3:0]  mask_hits [GROUPS];
+  logic [3:0]  mask_total;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -156,7 +161,7 @@ module bch_chien #(
       mask_beat <= window_beat;
       mask <= merged[31:0];
       mask_nonzero <= beat_complete && (merged[31:0] != 32'd0);
-      mask_hits <= hit_count;
+      mask_hits <= group_hits;
     end
   end
 
@@ -164,6 +169,13 @@ module bch_chien #(
   // A locator of degree at most 8 has at most 8 roots, so neither the counts nor the list overflow.
   logic [4:0]  list_beat [8];
   logic [31:0] list_mask [8];
+
+  always_comb begin
+    mask_total = 4'd0;
+    for (int g = 0; g < GROUPS; g++) begin
+      mask_total = mask_total + mask_hits[g];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -178,7 +190,7 @@ module bch_chien #(
       root_count <= '0;
       entry_count <= '0;
     end else if (mask_valid) begin
-      root_count <= root_count + mask_hits;
+      root_count <= root_count + mask_total;
       if (mask_nonzero) begin
         entry_count <= entry_count + 4'd1;
       end
