@@ -1,0 +1,31 @@
+Pawnee-RAS runs
+===============
+
+Each run that decided something has a record in this folder. The table lists every recorded run, newest last.
+Timing is at the slow corner with 5% derates and the specification's uncertainty, unless the row says otherwise.
+WNS and TNS are the worst over all clocks of ``func``. Hold is the worst hold slack at the fast corner. Area is the
+standard-cell area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - First synthesis, CHIEN_PAR 16
+     - d0e4e95 (with corrector edits)
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 11,733
+     - first_synthesis.rst
