@@ -32,7 +32,6 @@ run_check rx_units 900 make test-rx
 run_check rx_latency 900 make rx-latency
 run_check control_units 900 make test-units-f
 run_check datapath_units 900 make test-units-g
-run_check sdc_check 600 make sdc-check
 
 # SIGN-OFF ON THE SOURCES
 run_check signoff_front 5400 make signoff-front
@@ -40,6 +39,7 @@ run_check signoff_front 5400 make signoff-front
 # FLOW THROUGH PLACEMENT
 run_check flow_place 5400 make place-all
 run_check signoff_early 1800 make signoff-early
+run_check sdc_check 600 make sdc-check
 run_check floorplan_check 600 make floorplan-check
 
 echo "CI checks:$failures"
