@@ -8,9 +8,9 @@ test-model:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/gen_cases.py --check
 
 bch-cases:
-	$(PYTHON) model/gen_cases.py
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/gen_cases.py
 
-# Plants a wrong length test in a copy of the Berlekamp-Massey model; the unit checks must fail.
+# Plants a wrong length test in a copy of the Berlekamp-Massey model, which the unit checks must catch.
 test-model-fault:
 	rm -rf $(BCH_BUILD)/model-fault
 	mkdir -p $(BCH_BUILD)/model-fault
@@ -19,9 +19,9 @@ test-model-fault:
 	! grep -q 'length <= r' $(BCH_BUILD)/model-fault/bch.py
 	if PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider $(BCH_BUILD)/model-fault > $(BCH_BUILD)/model-fault/pytest.log 2>&1; then \
 	  echo "FAIL: planted model fault not detected"; exit 1; \
-	else \
-	  grep -E "failed" $(BCH_BUILD)/model-fault/pytest.log | tail -1; echo "PASS: planted model fault detected"; \
 	fi
+	grep -E "^[0-9]+ failed, [0-9]+ passed" $(BCH_BUILD)/model-fault/pytest.log
+	@echo "PASS: planted model fault detected"
 
 # RTL UNIT BENCHES
 BCH_CHIEN_PARS := 8 10 16 20 32
@@ -55,12 +55,12 @@ test-bch: lint-bch $(BCH_BENCHES) $(BCH_CASES)
 	  grep -E "^(PASS|bch_)" $$bench.log; \
 	done
 
-# Corrupts one expected value in a copy of each vector file; every bench must then fail.
+# Corrupts one expected value in a copy of each vector file, which every bench must then reject.
 test-bch-fault: $(BCH_BENCHES)
 	rm -rf $(BCH_BUILD)/cases-fault
 	mkdir -p $(BCH_BUILD)/cases-fault
 	cp tests/cases/bch/*.hex $(BCH_BUILD)/cases-fault/
-	$(PYTHON) model/gen_cases.py --corrupt $(BCH_BUILD)/cases-fault
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/gen_cases.py --corrupt $(BCH_BUILD)/cases-fault
 	@set -e; for bench in $(BCH_BENCHES); do \
 	  if $$bench +cases=$(BCH_BUILD)/cases-fault > $$bench.fault.log 2>&1; then \
 	    echo "FAIL: $$bench passed a corrupted vector"; exit 1; \
