@@ -95,7 +95,7 @@ module stripe_lock (
 
   // ENTRY TABLE
   // Writes count packets, because the port can hold the last beat of one rewrite of a slot
-  // when the next one commits; a single bit would clear at the first write done.
+  // when the next one commits. A single bit would clear at the first write done.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;

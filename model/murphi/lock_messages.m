@@ -1,12 +1,10 @@
--- Stripe lock and host-write ordering, message level.
-
 const
   SLOTS: 2;
   STRIPES: 2;
   LINES: 2;
   HOSTS: 2;
   RUNS: 2;                    -- fresh allocations in one run of the model
-  FAULT: 0;                   -- planted fault, 0 for none (see doc/lock_model.rst)
+  FAULT: 0;                   -- planted fault for make model-faults, 0 for none
 
 type
   slot_t: scalarset(SLOTS);

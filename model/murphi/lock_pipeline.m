@@ -1,5 +1,3 @@
--- Stripe lock check and commit pipeline, one rule firing per core cycle.
-
 const
   SLOTS: 2;
   STRIPES: 2;
@@ -12,7 +10,7 @@ const
   PORT: 2;                    -- commands the port holds (output and skid registers)
   HOLD_LIMIT: 42;             -- cycles from the first hold answer to the go answer
   STUCK_LIMIT: 5;             -- cycles a slot may wait for a read or a rewrite without moving on
-  FAULT: 0;                   -- planted fault, 0 for none (see doc/lock_model.rst)
+  FAULT: 0;                   -- planted fault for make model-faults, 0 for none
 
 type
   slot_t: 0..SLOTS-1;
@@ -327,8 +325,8 @@ end;
 
 -- CLOCK
 
--- accept 0 is cmd_ready low or an empty port; 1 to 8 accept the command at the head, with the
--- read's outcome (accept - 1) mod 4, and 5 to 8 put a host write of the same cycle first
+-- accept 0 is cmd_ready low or an empty port. Values 1 to 8 take the command at the head with the
+-- read's outcome (accept - 1) mod 4, and 5 to 8 also put a host write of the same cycle first.
 ruleset accept: 0..8; drive: 0..HOSTS; enqueue: 0..HOSTS; allocate: boolean do
   rule "cycle"
     (accept = 0 -> (port_count = 0 | stall < STALL))
@@ -667,7 +665,8 @@ ruleset s1: stripe_t; r0: stripe_t; r1: stripe_t; k0: kind_t; k1: kind_t do
       host[h].phase := H_IDLE;
       host_lines[h][0] := true;
     end;
-    -- stripes are alike, so the first host write takes stripe 0; it also writes the parity line
+    -- stripes are alike, so the first host write takes stripe 0
+    -- it also writes the parity line
     host_stripe[0] := 0;
     host_stripe[1] := s1;
     host_lines[0][1] := true;
