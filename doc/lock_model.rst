@@ -83,7 +83,8 @@ and two host writes are needed for requests in every cycle.
 Results
 -------
 
-Both models pass with ``make model`` (rumur 2025.02.02, 8 threads, C compiled with ``cc -O2 -mcx16 -pthread``).
+Both models pass with ``make model`` (rumur 2025.02.02, 8 threads, C compiled with ``cc -O2 -mcx16 -pthread``). The
+times vary with the machine's load. ``make model`` fails on a time-out of 300 s.
 
 .. list-table::
    :header-rows: 1
@@ -97,12 +98,12 @@ Both models pass with ``make model`` (rumur 2025.02.02, 8 threads, C compiled wi
      - 219
      - 1,431,135
      - 5,222,123
-     - 65 s, of which about 55 s prove the liveness property
+     - 65 to 71 s, of which about 55 s prove the liveness property
    * - lock_pipeline
      - 176
      - 3,505,948
      - 12,558,212
-     - 91 s
+     - 66 to 91 s
 
 The pipeline model's bounds are exact at this size. With HOLD_LIMIT 41 it fails and with 42 it passes. The longest hold
 is a host write that waits through two whole rebuilds of its stripe, the second allocated in the cycle after the first
