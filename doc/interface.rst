@@ -502,7 +502,11 @@ Where requests meet
    * - Host request and allocation of a lock entry in the same cycle
      - The request does not see the new entry and is answered go. SETTLE keeps the host write ahead of the read
    * - Host request and the commit of an engine WRITE_LINE of the same stripe in the same cycle
-     - The request wins: go, the write is dropped unsent, the stripe is read again
+     - A request that is answered go wins: the write is dropped unsent and the stripe is read again. A request that is
+       answered hold (a rebuild stripe, or another write of the stripe under way) does not block the commit, so that
+       retried held writes cannot starve a rebuild
+   * - Two WRITE_LINEs of one stripe in the command port at once
+     - hold lasts until the last beat of the later one is taken
    * - Host request in the cycle after a commit, up to the cycle the last beat is taken
      - hold
    * - Host request and the free of the entry in the same cycle
