@@ -489,7 +489,9 @@ reset, an elastic buffer overflow, a disagreement of the first-beat marks, a bea
 error each start a drain. Every stripe that has been read or is waiting to be read, and whose writes have not begun,
 is aborted and logged. No read is issued, and every received beat is dropped, until READ_TIMEOUT has passed since the
 last READ_STRIPE was taken. The four receive paths are then cleared together and the aborted stripes are read again.
-A stripe read again after a framing error that fails the same way is aborted for this pass.
+A stripe read again after a framing error that fails the same way is aborted for this pass. A lost beat is not seen by
+the first-beat marks, because each channel counts its own beats. The stripe with the gap may then be rebuilt and
+written with its true data, and the stripes after it fail as framing errors, which resynchronizes the channels.
 
 Where requests meet
 -------------------
@@ -534,8 +536,9 @@ Each reset asserts asynchronously and releases synchronously in its own domain.
      - Clears the whole core domain at once, the WRITE_LINE packet buffer included. cmd_valid is low after it. Assert it
        at power-up until core_clk runs
    * - core_rst_n
-     - Clears the core domain. A WRITE_LINE already started finishes with its checked data and cmd_last; cmd_valid then
-       stays low. The hold port answers nothing from the reset until that packet has ended and the reset is released.
+     - Clears the core domain. A WRITE_LINE whose header has been offered at the pins finishes with its checked data
+       and cmd_last, and cmd_valid then stays low. A READ_STRIPE offered but not taken is withdrawn. The hold port
+       answers nothing from the reset until the last beat of that packet has been taken and the reset is released.
        APB accesses complete with PSLVERR. After the release the engine waits READ_TIMEOUT before its first read and
        does not retry the stripes it had in flight. The cursors and the map keep their contents, and the log's head and
        tail restart at zero
@@ -546,5 +549,8 @@ Each reset asserts asynchronously and releases synchronously in its own domain.
      - Clears channel N's receive path. Its beats are dropped until the next resynchronization, which the engine starts
        at once (a drain, as for any receive fault)
 
-No port accepts a transfer while the logic behind it is in reset. In the first cycle after a reset is released the
-port accepts normally.
+No port accepts a transfer while the logic behind it is in reset. Each reset is released through a two-flop
+synchronizer, so the logic leaves reset two cycles of its clock after the pin. The hold port answers requests from the
+third core cycle after core_rst_n is released (a request in the first two gets no answer and is repeated). The APB
+slave accepts a transfer whose setup phase is in the first apb_clk cycle after apb_rst_n is released, and completes it
+with PSLVERR while the core is still in reset.
