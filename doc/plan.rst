@@ -184,8 +184,10 @@ Clocks, resets and modes
      - West edge, small tree
 
 We aim for 50 ps and 300 ps on core_clk and for 20 ps and 90 ps on each rx_clk. Clock gates (``clock_gate``, ICGx1)
-sit on the corrector, the rewrite unit and the core register file, with scan_en as their test enable. No rx domain is
-gated.
+sit on the corrector, the rewrite unit and the core register file, with scan_en as their test enable. Registers that
+hold a value for many cycles are gated per entry instead of taking an enable multiplexer, because ASAP7 has no flop
+with an enable: each of the corrector's 48 syndrome entries and 4 feed registers, each patch-queue entry and each
+column of the rewrite packet buffer has its own gate. No rx domain is gated.
 
 Each domain has its own active-low reset with asynchronous assertion and synchronized release. The core domain's
 reset is core_rst_n and por_n together. Functional flops use the synchronized reset synchronously, so that they can
@@ -212,9 +214,15 @@ Sizes and margins
   beats). That is under 9 of the 16 entries, so overflow means a fault.
 - Syndrome store. Six stripes of eight codewords can be in flight when every codeword fails, so the corrector stores
   48 syndrome sets of 80 bits, one per slot and line, and never drops one.
-- Corrector time. Berlekamp-Massey takes about 16 cycles, the Chien search 640 / CHIEN_PAR cycles (40 at 16) and the
-  patches up to 8, about 64 cycles a codeword at CHIEN_PAR = 16. CHIEN_PAR is set from the first synthesis (see the
-  run records).
+- Corrector time. Berlekamp-Massey takes 16 cycles, the Chien search 640 / CHIEN_PAR cycles and the patches up to 8,
+  with about ten cycles of feed, fetch and pipeline registers. The unit bench measured 67 to 74 cycles a codeword at
+  CHIEN_PAR = 16 and 107 to 114 at 8. The next codeword's Berlekamp-Massey overlaps the current Chien search, so a
+  stream of failing codewords is served at 51 cycles each at 16 and 91 at 8. Each step of 8 positions costs about
+  1,000 cells, so CHIEN_PAR moves the block's size much less than the plan assumed. It is set to 8 from the first
+  synthesis (see the run records).
+- Corrector flush. A drain flushes the corrector. Codewords offered in the flush cycle and the cycle before it are
+  dropped, and a patch accepted in the flush cycle counts as delivered. A (slot, line) is never reused before its
+  verdict or a flush.
 - Receive latency, from the rx_clk edge that launches the latest channel's beat to the core_clk edge that loads the
   aligned word: 1,250 ps to the pin register, 1,250 ps to the buffer write and pointer update, up to 700 ps to the
   first synchronizer flop and up to one core period to its edge, one period for the second stage and one for the
