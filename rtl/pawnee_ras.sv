@@ -709,7 +709,6 @@ module pawnee_ras #(
     .pkt_ready(pkt_ready),
     .pkt_drop(pkt_drop),
     .packet_busy(packet_busy),
-    .reset_packet_pending(),
     .job_result_valid(job_result_valid),
     .job_result_slot(job_result_slot),
     .job_result_line(job_result_line),

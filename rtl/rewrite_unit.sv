@@ -34,7 +34,6 @@ module rewrite_unit (
   input  logic         pkt_ready,
   input  logic         pkt_drop,
   output logic         packet_busy,
-  output logic         reset_packet_pending,
 
   // RESULTS
   output logic         job_result_valid,
@@ -301,18 +300,6 @@ module rewrite_unit (
     end
   end
 
-  // A packet that a core reset could not clear keeps the hold port silent until it ends.
-  logic packet_orphan;
-
-  always_ff @(posedge unit_clk) begin
-    if (packet_reset || packet_done) begin
-      packet_orphan <= 1'b0;
-    end else if (!rst_n) begin
-      packet_orphan <= 1'b1;
-    end
-  end
-
-  assign reset_packet_pending = packet_orphan;
   assign pkt_valid = packet_offer;
   assign pkt_header = (packet_beat == 3'd0);
   assign pkt_last = (packet_beat == 3'd5);

@@ -33,7 +33,6 @@ module rewrite_unit_tb;
   logic         pkt_ready = 1'b0;
   logic         pkt_drop = 1'b0;
   logic         packet_busy;
-  logic         reset_packet_pending;
   logic         job_result_valid;
   logic [2:0]   job_result_slot;
   logic [2:0]   job_result_line;
@@ -177,19 +176,6 @@ module rewrite_unit_tb;
     end
   end
 
-  // A reset that found no started packet leaves nothing pending.
-  logic reset_seen_with_packet = 1'b0;
-  always @(posedge clk) begin
-    if (!rst_n && packet_busy) begin
-      reset_seen_with_packet <= 1'b1;
-    end else if (!packet_busy) begin
-      reset_seen_with_packet <= 1'b0;
-    end
-    if (por_rst_n && reset_packet_pending && !reset_seen_with_packet) begin
-      fail("reset_packet_pending without a packet that outlived a core reset");
-    end
-  end
-
   // RESULTS AND EVENTS
   always @(posedge clk) begin
     ev_ready <= #1 1'b0;
@@ -271,6 +257,7 @@ module rewrite_unit_tb;
 
   initial begin
     int n;
+    int stalled_beat;
     $readmemh("tests/cases/bch/encoder.hex", vectors);
     n = 4;
     for (int lane = 0; lane < 4; lane++) begin
@@ -333,21 +320,18 @@ module rewrite_unit_tb;
     rst_n <= #1 1'b0;
     repeat (10) @(posedge clk);
     #1;
-    if (!pkt_valid || !packet_busy || !reset_packet_pending) begin
+    if (!pkt_valid || !packet_busy) begin
       fail("started packet withdrawn by the core reset");
     end
+    stalled_beat = beat_index;
     rst_n <= #1 1'b1;
     repeat (5) @(posedge clk);
     #1;
-    if (!reset_packet_pending) begin
-      fail("reset_packet_pending fell before the packet ended");
+    if (!pkt_valid || !packet_busy || beat_index != stalled_beat) begin
+      fail("started packet lost or moved on after the core reset ended");
     end
     hold_ready = 1'b0;
     while (pkt_valid) @(posedge clk);
-    #1;
-    if (reset_packet_pending) begin
-      fail("reset_packet_pending still high after the packet ended");
-    end
     if (packets_sent != 6 || beat_index != 0) begin
       fail($sformatf("%0d packets sent, beat %0d", packets_sent, beat_index));
     end
