@@ -109,8 +109,16 @@ module reset_x_tb;
   // WATCH
   // Every change of a control output is looked at, so that a short unknown pulse is seen as well.
   reg        watching = 1'b0;
-  integer    unknown = 0;
+  integer    unknown = 0;  // changes to an unknown value
   wire [20:0] control = {cmd_valid, cmd_last, hw_rsp_valid, hw_rsp_hold, apb_pready, apb_pslverr, ras_irq, scan_out};
+
+  integer    unknown_cycles = 0;
+
+  always @(negedge core_clk) begin
+    if (watching && ^control === 1'bx) begin
+      unknown_cycles = unknown_cycles + 1;
+    end
+  end
 
   always @(control or watching) begin
     if (watching && ^control === 1'bx) begin
@@ -119,6 +127,19 @@ module reset_x_tb;
         $display("UNKNOWN at %0.3f ns: cmd_valid=%b cmd_last=%b hw_rsp_valid=%b hw_rsp_hold=%b apb_pready=%b apb_pslverr=%b ras_irq=%b scan_out=%b",
                  $realtime, cmd_valid, cmd_last, hw_rsp_valid, hw_rsp_hold, apb_pready, apb_pslverr, ras_irq, scan_out);
       end
+    end
+  end
+
+  // ACTIVITY
+  integer commands = 0;
+  integer answers = 0;
+
+  always @(posedge core_clk) begin
+    if (cmd_valid === 1'b1 && cmd_ready === 1'b1) begin
+      commands = commands + 1;
+    end
+    if (hw_rsp_valid === 1'b1) begin
+      answers = answers + 1;
     end
   end
 
@@ -157,7 +178,7 @@ module reset_x_tb;
   // SEQUENCE
   // Every reset is asserted with every clock running, watched from eight APB cycles on (the slowest
   // domain), released, and watched through initialisation, patrol and a host request for about
-  // 1,500 core cycles.
+  // 2,500 core cycles.
   initial begin
     repeat (8) @(posedge apb_clk);
     watching = 1'b1;
@@ -172,21 +193,30 @@ module reset_x_tb;
     $display("resets released at %0.3f ns", $realtime);
     repeat (50) @(posedge core_clk);
 
+    // INIT, then region 0 enabled, a short READ_TIMEOUT and every interrupt enabled. The media never answers,
+    // so the reads time out and the engine drains, logs and retries.
     apb_write(12'h000, 32'h2);
     repeat (400) @(posedge core_clk);
-    apb_write(12'h020, 32'h0000_0100);
+    apb_write(12'h080, 32'h0);
+    apb_write(12'h084, 32'h0);
+    apb_write(12'h088, 32'h2);
+    apb_write(12'h08c, 32'h2);
+    apb_write(12'h014, 32'd64);
+    apb_write(12'h00c, 32'h7f);
     apb_write(12'h000, 32'h1);
     cmd_ready = 1'b1;
     repeat (200) @(posedge core_clk);
-    hw_req_stripe = 32'h0000_0005;
+    hw_req_stripe = 32'h0000_0000;
     hw_req_valid = 1'b1;
     @(posedge core_clk);
     #0.1;
     hw_req_valid = 1'b0;
-    repeat (800) @(posedge core_clk);
+    repeat (1500) @(posedge core_clk);
 
-    $display("watched until %0.3f ns, %0d unknown control values", $realtime, unknown);
-    if (unknown == 0 && !apb_timeout) begin
+    $display("watched until %0.3f ns: %0d changes to an unknown control value, %0d core cycles with one",
+             $realtime, unknown, unknown_cycles);
+    $display("activity: %0d command beats taken, %0d host answers, ras_irq %b", commands, answers, ras_irq);
+    if (unknown == 0 && unknown_cycles == 0 && !apb_timeout) begin
       $display("RESET X PASS");
     end else begin
       $display("RESET X FAIL");
