@@ -7,6 +7,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import kit_cells
+
 ROOT = Path(__file__).resolve().parents[2]
 KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
 
@@ -21,8 +24,8 @@ def fail(reason):
     finish(False)
 
 
-def run(command, log, timeout):
-    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
+def run(command, log, timeout, environment=None):
+    result = subprocess.run(command, cwd=ROOT, env=environment, capture_output=True, text=True, timeout=timeout)
     text = "\n".join(line for line in (result.stdout + result.stderr).splitlines() if "sorry: ifnone" not in line)
     log.write_text(text + "\n")
     return result.returncode, result.stdout
@@ -62,53 +65,81 @@ def elaborate(build, sources):
 
 
 # NETLIST
-# The kit's models are RVT only, and every flavour has the same function, so the netlist copy names the RVT cell.
 def netlist(build, path):
     if not path.exists():
         fail(f"netlist {path} is missing")
-    text = re.sub(r"_ASAP7_75t_(?:L|SL)\b", "_ASAP7_75t_R", path.read_text())
-    copy = build / "netlist_sim.v"
-    copy.write_text(text)
-    cells = KIT / "verilog/stdcell"
-    kit = [cells / name for name in ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
-                                     "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
-                                     "empty.v"]]
-    return [copy] + kit + sorted((ROOT / "tb/models").glob("*.sv"))
+    renamed, wrappers, _ = kit_cells.prepare(path.read_text())
+    (build / "netlist_sim.v").write_text(renamed)
+    (build / "flops.v").write_text(wrappers)
+    models = [file for file in kit_cells.model_files() if "SEQ" not in file.name]
+    return [build / "netlist_sim.v", build / "flops.v"] + models + sorted((ROOT / "tb/models").glob("*.sv"))
 
 
-def main():
-    name = os.environ.get("CHECK_NAME", "rtl")
-    build = ROOT / "build/checks/reset_x" / name
-    build.mkdir(parents=True, exist_ok=True)
-    bench = ROOT / "tests/checks/reset_x_tb.v"
-    if os.environ.get("CHECK_NETLIST"):
-        source = Path(os.environ["CHECK_NETLIST"])
-        print(f"design: netlist {source}, cells from the kit's Verilog models")
-        files = netlist(build, source)
-    else:
-        sources = Path(os.environ["CHECK_RTL_DIR"]) if os.environ.get("CHECK_RTL_DIR") else None
-        print(f"design: RTL of design.json{f' from {sources}' if sources else ''}, elaborated by Yosys")
-        files = elaborate(build, sources)
-
-    # The clock gate cell comes from the kit's model, a latch and an AND gate.
-    seq_model = KIT / "verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-    command = ["iverilog", "-g2012", "-s", "reset_x_tb", "-o", str(build / "reset_x.vvp"), str(bench)]
-    command += [str(file) for file in files] + [str(seq_model)]
-    code, _ = run(command, build / "compile.log", 1800)
-    if code != 0:
-        print((build / "compile.log").read_text()[-3000:])
-        fail("Icarus could not compile the design")
-
-    code, output = run(["vvp", "-n", str(build / "reset_x.vvp")], build / "simulation.log", 1800)
+def layout_netlist(build):
+    """Write the netlist of the database that the other checks read, in openroad."""
+    environment = dict(os.environ, CHECK_NETLIST_OUT=str(build / "layout.v"))
+    command = ["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", str(ROOT / "scripts/checks/scan_trace.tcl")]
+    code, output = run(command, build / "layout.log", 1200, environment)
     for line in output.splitlines():
-        if not line.startswith("VCD") and "$finish" not in line:
-            print(line)
-    lines = output.splitlines()
-    if "RESET X PASS" in lines:
-        finish(True)
-    if "RESET X FAIL" not in lines:
-        fail(f"the simulation ended without a verdict, see {build / 'simulation.log'}")
-    finish(False)
+        if line.startswith("database:"):
+            print(f"layout {line}")
+    if code != 0 or "trace done" not in output.splitlines():
+        fail(f"openroad could not write the layout netlist, see {build / 'layout.log'}")
+    return build / "layout.v"
+
+
+def prepare(design, build):
+    if design == "rtl":
+        sources = Path(os.environ["CHECK_RTL_DIR"]) if os.environ.get("CHECK_RTL_DIR") else None
+        print(f"rtl: design.json's RTL{f' from {sources}' if sources else ''}, elaborated by Yosys")
+        return elaborate(build, sources)
+    if design == "synth":
+        source = ROOT / "build/flow/1_synth.v"
+        print(f"synth: {source}, cells from the kit's Verilog models")
+        return netlist(build, source)
+    return netlist(build, layout_netlist(build))
+
+
+# DESIGNS
+# The RTL, the synthesized netlist and the netlist of the chosen database run side by side. CHECK_RTL_DIR runs the
+# RTL alone, from another folder.
+def main():
+    designs = ["rtl"] if os.environ.get("CHECK_RTL_DIR") else ["rtl", "synth", "layout"]
+    top = ROOT / "build/checks/reset_x" / os.environ.get("CHECK_NAME", "own")
+    bench = ROOT / "tests/checks/reset_x_tb.v"
+    seq_model = KIT / "verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+    simulations = {}
+    for design in designs:
+        build = top / design
+        build.mkdir(parents=True, exist_ok=True)
+        files = prepare(design, build)
+
+        # The clock gate cell comes from the kit's model, a latch and an AND gate.
+        command = ["iverilog", "-g2012", "-s", "reset_x_tb", "-o", str(build / "reset_x.vvp"), str(bench)]
+        command += [str(file) for file in files] + [str(seq_model)]
+        script = f"{' '.join(command)} > {build / 'compile.log'} 2>&1 && vvp -n {build / 'reset_x.vvp'} > {build / 'simulation.log'} 2>&1"
+        simulations[design] = subprocess.Popen(["bash", "-c", script], cwd=ROOT)
+
+    passed = True
+    for design, process in simulations.items():
+        build = top / design
+        process.wait(timeout=3600)
+        output = (build / "simulation.log").read_text() if (build / "simulation.log").exists() else ""
+        lines = output.splitlines()
+        for line in lines:
+            if not line.startswith("VCD") and "$finish" not in line and not line.startswith("RESET X"):
+                print(f"{design}: {line}")
+        if "RESET X PASS" in lines:
+            print(f"{design}: pass")
+        elif "RESET X FAIL" in lines:
+            print(f"{design}: FAIL")
+            passed = False
+        else:
+            compile_log = (build / "compile.log").read_text() if (build / "compile.log").exists() else ""
+            print(compile_log[-2000:])
+            print(f"{design}: FAIL, the simulation ended without a verdict (see {build})")
+            passed = False
+    finish(passed)
 
 
 if __name__ == "__main__":

@@ -7,6 +7,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import kit_cells
+
 ROOT = Path(__file__).resolve().parents[2]
 BUILD = ROOT / "build" / "checks" / "scan"
 CHAINS = 14
@@ -55,47 +58,6 @@ def trace(environment):
     if result.returncode != 0 or not done:
         fail(f"the chain trace in openroad did not finish, see {BUILD / 'trace.log'}")
     return traced
-
-
-# KIT CELLS
-# The kit's models are RVT only, and every flavour has the same function, so the netlist copy names the RVT cell.
-# Flops get a wrapper with a 10 ps output delay: in a zero-delay simulation a flop behind a deeper branch of the
-# clock tree would otherwise take the data that its neighbour launched on the same edge.
-def model_files():
-    folder = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/verilog/stdcell"
-    names = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_OA_RVT_TT_201020.v",
-             "asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v"]
-    files = [folder / name for name in names]
-    for file in files:
-        if not file.exists():
-            fail(f"kit model {file} is missing")
-    return files
-
-
-def flop_wrappers(netlist_text, models):
-    flops = sorted(set(re.findall(r"^\s*((?:SDF|DFF)\w+_ASAP7_75t_R)\s", netlist_text, re.M)))
-    kit = "".join(Path(file).read_text() for file in models)
-    wrappers = []
-    for cell in flops:
-        match = re.search(rf"module {cell} \(([^)]*)\);(.*?)endmodule", kit, re.S)
-        if not match:
-            fail(f"no kit model for {cell}")
-        ports = [port.strip() for port in match.group(1).split(",")]
-        outputs = set()
-        for names in re.findall(r"^\s*output\s+([^;]+);", match.group(2), re.M):
-            outputs.update(name.strip() for name in names.split(","))
-        lines = [f"module check_{cell} ({', '.join(ports)});"]
-        for port in ports:
-            lines.append(f"  {'output' if port in outputs else 'input'} {port};")
-        for port in sorted(outputs):
-            lines.append(f"  wire {port}_cell;")
-            lines.append(f"  assign #0.01 {port} = {port}_cell;")
-        connections = ", ".join(f".{port}({port}_cell)" if port in outputs else f".{port}({port})" for port in ports)
-        lines.append(f"  {cell} model ({connections});")
-        lines.append("endmodule")
-        wrappers.append("\n".join(lines))
-    renamed = re.sub(r"^(\s*)((?:SDF|DFF)\w+_ASAP7_75t_R)(\s)", r"\1check_\2\3", netlist_text, flags=re.M)
-    return renamed, "\n\n".join(wrappers) + "\n", flops
 
 
 # TESTBENCH
@@ -183,9 +145,8 @@ def main():
         if flops != length:
             structure_ok = False
 
-    models = model_files()
-    netlist = BUILD / "netlist.v"
-    renamed, wrappers, flops = flop_wrappers(re.sub(r"_ASAP7_75t_(?:L|SL)\b", "_ASAP7_75t_R", netlist.read_text()), models)
+    models = kit_cells.model_files()
+    renamed, wrappers, flops = kit_cells.prepare((BUILD / "netlist.v").read_text())
     (BUILD / "netlist_sim.v").write_text(renamed)
     (BUILD / "flops.v").write_text(wrappers)
     cycles = max(length for _, length in chains.values()) + MARGIN

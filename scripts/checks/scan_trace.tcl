@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# Writes the netlist of the chosen database for the shift simulation, and follows each chain from its scan input
-# to its scan output. Each line "trace K FLOPS INVERSIONS END" gives the flops passed, the inversions on the way (QN
+# Writes the netlist of the chosen database for the shift simulation (or to CHECK_NETLIST_OUT), and follows each chain
+# from its scan input to its scan output. Each line "trace K FLOPS INVERSIONS END" gives the flops passed, the inversions on the way (QN
 # outputs and inverters) and where the walk ended. The simulation takes its parity of inversions from here.
 set name scan
 
@@ -42,6 +42,9 @@ check_run $name {
   set database [check_database]
   set block [check_open $database]
   set netlist $check_build/scan/netlist.v
+  if {[info exists ::env(CHECK_NETLIST_OUT)]} {
+    set netlist $::env(CHECK_NETLIST_OUT)
+  }
   file mkdir [file dirname $netlist]
   write_verilog $netlist
   puts "netlist $netlist"
