@@ -135,6 +135,9 @@ check_run $name {
         "corner done *" {
           set done 1
         }
+        "error: *" {
+          lappend misses "$corner [string range $line 7 end]"
+        }
       }
     }
     close $file

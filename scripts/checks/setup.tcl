@@ -51,6 +51,9 @@ proc check_database {} {
   if {$found eq ""} {
     error "no database: none of 6_final.odb, 5_2_route.odb, 4_cts.odb, 3_place.odb in $flow"
   }
+  if {[file exists $flow/1_synth.v] && [file mtime $found] < [file mtime $flow/1_synth.v]} {
+    puts "note: [file tail $found] is older than 1_synth.v and may come from an earlier netlist"
+  }
   return $found
 }
 
@@ -126,6 +129,15 @@ proc check_corner {corner database} {
 # A routed database is extracted with the platform's rules, or takes sign-off's SPEF when one is newer than the
 # database. Otherwise the placement estimate is used, and every figure is marked as an estimate.
 proc check_parasitics {block database corner name} {
+  set unplaced 0
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+  }
+  if {$unplaced > 0} {
+    error "$unplaced instances are not placed, so no wire can be estimated"
+  }
   if {[check_routed $block] == 0} {
     estimate_parasitics -placement
     return "estimate"
