@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set name gray
 set limit_delay 700.0
 set limit_spread 100.0
-set corners {slow fast}
+set corners {slow typical fast}
 
 # BUSES
 # lane pointer launch capture: the pattern pairs of the set_max_delay bounds in constraints/func.sdc.
@@ -159,12 +159,12 @@ check_run $name {
     lappend lines "$corner corner: parasitics $source"
   }
   lappend lines ""
-  lappend lines [format "%-6s %-5s %-7s %-24s %8s %8s %8s  %s" corner lane pointer "bits 0.." max min spread verdict]
+  lappend lines [format "%-7s %-5s %-7s %-24s %8s %8s %8s  %s" corner lane pointer "bits 0.." max min spread verdict]
   set pass [expr {[llength $misses] == 0}]
   foreach corner $corners {
     foreach {lane pointer - -} [gray_buses] {
       if {![dict exists $delays $corner $lane $pointer]} {
-        lappend lines [format "%-6s %-5s %-7s %-24s %8s %8s %8s  %s" $corner $lane $pointer - - - - "FAIL no figure"]
+        lappend lines [format "%-7s %-5s %-7s %-24s %8s %8s %8s  %s" $corner $lane $pointer - - - - "FAIL no figure"]
         set pass 0
         continue
       }
@@ -189,7 +189,7 @@ check_run $name {
         set pass 0
       }
       set each [join [lmap index [lsort -integer [dict keys $bits]] {format %.0f [dict get $bits $index]}] " "]
-      lappend lines [format "%-6s %-5s %-7s %-24s %8.1f %8.1f %8.1f  %s" $corner $lane $pointer $each $max $min $spread $verdict]
+      lappend lines [format "%-7s %-5s %-7s %-24s %8.1f %8.1f %8.1f  %s" $corner $lane $pointer $each $max $min $spread $verdict]
     }
   }
   lappend lines ""

@@ -100,13 +100,26 @@ proc check_routed {block} {
 }
 
 # CORNERS
-# One corner a session: with several corners loaded some figures mix. The SRAMs have one view, which serves both.
+# One corner a session: with several corners loaded some figures mix. The typical corner takes the TT files beside the
+# slow corner's SS files. The SRAMs have one view, which serves every corner.
 proc check_corner {corner database} {
   check_platform
   source $::PLATFORM_DIR/liberty_suppressions.tcl
   switch $corner {
     slow {
       set libraries $::LIB_FILES
+    }
+    typical {
+      set libraries {}
+      foreach library $::LIB_FILES {
+        if {[string match *_SS_* [file tail $library]]} {
+          set library [file join [file dirname $library] [string map {_SS_ _TT_} [file tail $library]]]
+          if {![file exists $library]} {
+            error "no typical view $library"
+          }
+        }
+        lappend libraries $library
+      }
     }
     fast {
       set libraries [concat $::BC_NLDM_LIB_FILES $::ADDITIONAL_LIBS]
