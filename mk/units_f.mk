@@ -8,7 +8,7 @@ LOG_RTL := rtl/error_log.sv rtl/sram_log.sv tb/models/fakeram7_64x28.sv
 APB_RTL := rtl/apb_regs.sv rtl/apb_bridge.sv rtl/sync_bit.sv rtl/clock_gate.sv $(UNITS_F_ICG)
 
 SCRUB_TESTS := walk_single walk_multi timeout rx_faults unexpected outcomes overwrite port framing reset apb_race
-APB_TESTS := registers pslverr resets memory counters
+APB_TESTS := registers pslverr resets abandoned memory counters
 
 .PHONY: test-units-f test-units-f-faults lint-units-f synth-units-f
 

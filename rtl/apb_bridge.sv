@@ -93,17 +93,17 @@ module apb_bridge (
   // transfer in the first cycle after the reset falls inside the reset synchronizer's release and
   // the master starts from IDLE after a reset.
   logic start;
+  logic launch;
   logic bridge_idle;
 
   assign bridge_idle = (ack_sync == req_toggle);
   assign start       = in_psel & in_penable & setup_seen & !waiting;
+  assign launch      = apb_rst_n & start & core_up & bridge_idle;
 
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       setup_seen  <= 1'b1;
       waiting     <= 1'b0;
-      req_toggle  <= 1'b0;
-      hold_write  <= 1'b0;
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata  <= 32'd0;
@@ -119,11 +119,9 @@ module apb_bridge (
         apb_pready  <= 1'b1;
         apb_pslverr <= 1'b1;
         apb_prdata  <= 32'd0;
-      end else if (start & bridge_idle) begin
+      end else if (launch) begin
         setup_seen <= 1'b0;
         waiting    <= 1'b1;
-        req_toggle <= !req_toggle;
-        hold_write <= in_pwrite;
       end
       if (waiting & bridge_idle) begin
         waiting     <= 1'b0;
@@ -139,8 +137,22 @@ module apb_bridge (
     end
   end
 
+  // Request toggle
+  // An APB reset alone keeps the toggle and the held request, because an access that it abandoned may still be
+  // running in the core, and the next access must wait for that acknowledge instead of taking it. Both are cleared
+  // only when the core is in reset too, and the core then takes its toggles from the request.
   always_ff @(posedge apb_clk) begin
-    if (start & core_up & bridge_idle) begin
+    if (!apb_rst_n & !core_up) begin
+      req_toggle <= 1'b0;
+      hold_write <= 1'b0;
+    end else if (launch) begin
+      req_toggle <= !req_toggle;
+      hold_write <= in_pwrite;
+    end
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (launch) begin
       hold_addr  <= in_paddr;
       hold_wdata <= in_pwdata;
       hold_strb  <= in_pstrb;

@@ -525,6 +525,52 @@ module apb_regs_tb;
     expect_read(12'h084, 32'h5555_AAAA);
   endtask
 
+  // An access abandoned by a short APB reset is still waiting in the core when the next one starts. The next
+  // access must run itself and not take the abandoned one's response. The first round abandons the first request
+  // after both resets, the second one the second request, so both toggle values are covered.
+  task automatic test_abandoned();
+    logic [31:0] r;
+    logic e;
+    for (int round = 0; round < 2; round++) begin
+      if (round > 0) reset_both();
+      if (round > 0) apb_write(12'h010, 32'd33);
+      memory[0][0] = 64'h0000_0001_C0DE_0000 + 64'(round);
+      mem_requests = 0;
+      responder_hold = 1'b1;
+      fork
+        begin
+          apb_transfer(1'b1, 12'h08C, 32'd1, 4'hF, r, e);
+        end
+        begin
+          apb_cycles(10);
+          @(posedge apb_clk);
+          apb_rst_n <= 1'b0;
+          abandon = 1'b1;
+          apb_cycles(2);
+        end
+      join
+      abandon = 1'b0;
+      @(posedge apb_clk);
+      apb_rst_n <= 1'b1;
+      fork
+        begin
+          apb_transfer(1'b0, 12'h010, 32'd0, 4'd0, r, e);
+          if (e || (r != ((round > 0) ? 32'd33 : 32'd8))) begin
+            fail($sformatf("round %0d: read after an abandoned access: PSLVERR %0d data %0d", round, e, r));
+          end
+        end
+        begin
+          apb_cycles(20);
+          responder_hold = 1'b0;
+        end
+      join
+      apb_write(12'h010, 32'd60);
+      expect_read(12'h010, 32'd60);
+      expect_read(12'h090, 32'hC0DE_0000 + 32'(round));
+      if (mem_requests != 1) fail($sformatf("round %0d: %0d memory accesses, expected 1", round, mem_requests));
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
     reset_both();
@@ -534,6 +580,7 @@ module apb_regs_tb;
       "counters":  test_counters();
       "memory":    test_memory();
       "resets":    test_resets();
+      "abandoned": test_abandoned();
       default:     fail({"unknown test ", test_name});
     endcase
     if (errors == 0) $display("BENCH PASS %s", test_name);

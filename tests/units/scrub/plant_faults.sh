@@ -15,6 +15,7 @@ faults=(
   "log_no_full|error_log.sv|s/(log_count == 6'd32)/1'b0/|log|full"
   "no_pslverr|apb_regs.sv|s/req_valid \& !mapped/1'b0/|apb|pslverr"
   "no_reset_err|apb_bridge.sv|s/start \& !core_up/start \& 1'b0/|apb|resets"
+  "toggle_apb_reset|apb_bridge.sv|s/if (!apb_rst_n \& !core_up) begin/if (!apb_rst_n) begin/|apb|abandoned"
   "no_carry|apb_regs.sv|s/if (low_ones\[c\]) begin/if (1'b0) begin/|apb|counters"
 )
 
