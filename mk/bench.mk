@@ -59,8 +59,8 @@ bench-one: bench-build
 	$(call bench_run,+test=$(TEST)$(if $(SEED),@+seed=$(SEED)))
 	@test ! -f $(BENCH_BUILD)/failed
 
-# Planted faults at the ports: a wrapper around the real top, which is renamed in a copy under build/. Each run named
-# beside its fault must fail.
+# Planted faults at the ports: a wrapper around the real top, which is renamed in a copy under build/. Then faults
+# planted by a substitution in a copy of one RTL file (the lock models' counterexamples). Each named run must fail.
 BENCH_FAULTS := late_answer:workload hold_for_go:workload flipped_write_bit:correct
 
 .PHONY: bench-faults
@@ -72,6 +72,20 @@ bench-faults:
 	  top=$$(echo '$(BENCH_RTL)' | tr ' ' '\n' | grep 'rtl/pawnee_ras\.sv$$'); \
 	  sed -E 's/^module pawnee_ras([ #(]|$$)/module pawnee_ras_inner\1/' $$top > $$dir/pawnee_ras_inner.sv; \
 	  rtl="$$(echo '$(BENCH_RTL)' | sed "s#[^ ]*rtl/pawnee_ras\.sv#$$dir/pawnee_ras_inner.sv tests/cases/bench/faults/$$fault.sv#")"; \
+	  $(MAKE) -s bench-build BENCH_BUILD=$$dir BENCH_RTL="$$rtl" || exit 1; \
+	  $$dir/obj/bench +verilator+seed+1 +test=$$run $(BENCH_PERIOD) > $$dir/run.log 2>&1; \
+	  if grep -q 'BENCH FAIL' $$dir/run.log; then \
+	    echo "caught $$fault in run $$run: $$(grep -m1 'BENCH FAIL' $$dir/run.log)"; \
+	  else \
+	    echo "MISSED $$fault in run $$run"; exit 1; \
+	  fi; \
+	done
+	@grep -v '^#' tests/cases/bench/faults/substitutions.txt | while IFS='|' read -r fault run file expr; do \
+	  dir=$(BENCH_BUILD)/fault-$$fault; \
+	  mkdir -p $$dir; \
+	  perl -0pe "$$expr" rtl/$$file > $$dir/$$file; \
+	  if cmp -s rtl/$$file $$dir/$$file; then echo "$$fault could not be planted in rtl/$$file"; exit 1; fi; \
+	  rtl="$$(echo '$(BENCH_RTL)' | sed "s#rtl/$$file#$$dir/$$file#")"; \
 	  $(MAKE) -s bench-build BENCH_BUILD=$$dir BENCH_RTL="$$rtl" || exit 1; \
 	  $$dir/obj/bench +verilator+seed+1 +test=$$run $(BENCH_PERIOD) > $$dir/run.log 2>&1; \
 	  if grep -q 'BENCH FAIL' $$dir/run.log; then \

@@ -171,13 +171,10 @@ module pawnee_ras_tb;
     .scan_out(scan_out)
   );
 
-  // Values for the DUT's inputs. The bench's class sets them and module processes drive the ports, because a
-  // write made inside a class method does not wake the DUT's combinational logic in a Verilator build.
-  logic next_cmd_ready = 1'b0;
-  logic next_hw_valid = 1'b0;
-  logic [31:0] next_hw_stripe = '0;
-  logic next_core_rst_n = 1'b0;
-  logic next_por_n = 1'b0;
+  // Values for the DUT's inputs. The bench's class computes them and module processes drive the ports, because a
+  // write made inside a class method does not wake the DUT's combinational logic in a Verilator build. Each
+  // method returns the pin values it chose, and the process assigns the pins from that result: Verilator does not
+  // see a module variable written inside a method, and may move a later read of it ahead of the call.
   logic next_apb_rst_n = 1'b0;
   logic next_psel = 1'b0;
   logic next_penable = 1'b0;
@@ -186,6 +183,17 @@ module pawnee_ras_tb;
   logic [31:0] next_pwdata = '0;
   logic [3:0] next_pstrb = '0;
   logic [2:0] next_pprot = '0;
+
+  typedef struct packed {
+    logic psel;
+    logic penable;
+    logic pwrite;
+    logic [11:0] paddr;
+    logic [31:0] pwdata;
+    logic [3:0] pstrb;
+    logic [2:0] pprot;
+    logic rst_n;
+  } apb_pins_t;
   logic lane_valid [4];
   logic [31:0] lane_data [4];
   logic lane_reset_n [4];
@@ -314,6 +322,7 @@ module pawnee_ras_tb;
   longint writes_seen = 0;
   longint spare_copies_seen = 0;
   bit strict_writes = 1'b1;
+  bit reads_again_only_after_go = 1'b0;   // no drain and no second pass: a stripe is read again only after a go
 
   // Expected counters and events
   longint expect_counter [COUNTER_COUNT];
@@ -361,6 +370,8 @@ module pawnee_ras_tb;
   longint write_hold_cycles = 0;
   longint write_hold_until = 0;
   int write_hold_beat = 0;
+  longint last_beat_hold_cycles = 0;     // then also hold the last data beat this long
+  longint last_beat_hold_until = 0;
   longint writes_on_port = 0;
   logic [31:0] last_write_stripe = '0;
   longint last_write_header_cycle = -1;
@@ -381,6 +392,7 @@ module pawnee_ras_tb;
 
   // HOST WRITE PATH
   bit request_issued [4];
+  bit request_repeated [4];              // sent by the repeating host path, which is its own retry
   longint request_cycle [4];
   logic [31:0] request_stripe [4];
   logic [31:0] host_queue [$];
@@ -392,9 +404,15 @@ module pawnee_ras_tb;
   longint hold_count = 0;
   longint unanswered_count = 0;
   longint host_writes_done = 0;
+  bit repeat_on = 1'b0;                  // a request for repeat_stripe in every cycle, as two held writes retrying
+  logic [31:0] repeat_stripe = '0;
+  longint writes_of_stripe [longint];    // WRITE_LINEs of a stripe whose last beat was taken
+  longint writes_back_to_back = 0;       // headers that showed within two cycles of the last beat of one of the stripe
   longint certain_overwrites = 0;
   longint certain_skips = 0;
   longint overwrite_order [longint];     // stripe -> order of a go that must cause a read again
+  longint last_read_id [longint];        // stripe -> read number of its latest READ_STRIPE
+  longint read_shown_cycle [longint];    // read number -> cycle its READ_STRIPE first showed
   longint reread_order [longint];        // stripe -> order of the read that answers such a go
 
   // APB MASTER
@@ -544,7 +562,7 @@ module pawnee_ras_tb;
     endfunction
 
     // RECEIVE CHANNELS
-    function automatic void drive_channel(int c);
+    function automatic logic [32:0] drive_channel(int c);
       longint id;
       int line;
       int beat;
@@ -574,12 +592,12 @@ module pawnee_ras_tb;
           end
         end
       end
-      if (!channel_active[c]) return;
+      if (!channel_active[c]) return {lane_valid[c], lane_data[c]};
 
       // A gap is taken only by a channel ahead of the slowest, so the skew never grows.
       minimum = channel_total[0];
       for (int k = 1; k < 4; k++) if (channel_total[k] < minimum) minimum = channel_total[k];
-      if (gap_percent > 0 && channel_total[c] > minimum && chance(gap_percent)) return;
+      if (gap_percent > 0 && channel_total[c] > minimum && chance(gap_percent)) return {lane_valid[c], lane_data[c]};
 
       id = channel_next[c];
       beat = channel_beat[c];
@@ -597,6 +615,7 @@ module pawnee_ras_tb;
         channel_next[c]++;
         retire_read_record(id);
       end
+      return {lane_valid[c], lane_data[c]};
     endfunction
 
     function automatic void retire_read_record(longint id);
@@ -787,6 +806,17 @@ module pawnee_ras_tb;
       for (int line = 0; line < 8; line++) if (writes[line]) writes_expected++;
     endfunction
 
+    // A go may have hit the lock entry of the stripe's previous read if it was compared after that entry could
+    // exist. The lock has six entries, so the entry was allocated after the READ_STRIPE six reads before it showed.
+    function automatic bit go_may_have_hit(logic [31:0] stripe);
+      longint previous;
+      longint earliest;
+      previous = value_of(last_read_id, stripe, -1);
+      if (previous < 0 || region_rebuild[stripe[31:24]]) return 1'b0;
+      earliest = previous >= 6 ? value_of(read_shown_cycle, previous - 6, 0) : 0;
+      return value_of(go_request_cycle, stripe, -10) + 1 >= earliest;
+    endfunction
+
     // SCHEDULER: READ_STRIPE
     function automatic bit stripe_in_walk(logic [31:0] stripe);
       int region;
@@ -872,8 +902,15 @@ module pawnee_ras_tb;
       read_taken_cycle[id] = core_cycle;
       read_stripe_of[id] = stripe;
       read_taken_of_stripe[stripe] = core_cycle;
-      if (value_of(overwrite_order, stripe, -1) >= 0 && value_of(last_read_order, stripe, -1) < value_of(overwrite_order, stripe, -1))
+      read_shown_cycle[id] = value_of(read_visible_cycle, stripe, core_cycle);
+      if (value_of(overwrite_order, stripe, -1) > value_of(last_read_order, stripe, -1) || go_may_have_hit(stripe))
         reread_order[stripe] = reads[id].order;
+      last_read_id[stripe] = id;
+      if (reads_again_only_after_go && nth > 0) begin
+        if (value_of(reread_order, stripe, -1) != reads[id].order)
+          fail($sformatf("stripe %h read again with no go answered since its last READ_STRIPE showed", stripe));
+        if (nth > 1) fail($sformatf("stripe %h read a third time in one pass", stripe));
+      end
       last_read_order[stripe] = reads[id].order;
 
       // Lost media: this read and every read until the engine has gone quiet are never answered
@@ -942,6 +979,9 @@ module pawnee_ras_tb;
       end
       if (!reads[id].dropped) predict(id, state, count);
       else reads[id].channels_done = 4'h0;
+      if (trace)
+        note($sformatf("cycle %0d read %0d of stripe %h (slot %0d): outcome %0d, writes %b", core_cycle, id, stripe,
+                       reads[id].slot, reads[id].outcome, reads[id].writes));
 
       // Data starts a fixed round trip after the READ_STRIPE, and never faster than the media streams
       reads[id].start_ps = $time + latency_ps;
@@ -1011,6 +1051,10 @@ module pawnee_ras_tb;
       if (ready_low_on_write && cmd_valid && (packet_open || cmd_data[127:124] == 4'h2)) begin
         if (write_hold_until == 0 && packet_beat == write_hold_beat) write_hold_until = core_cycle + write_hold_cycles;
         if (write_hold_until != 0 && core_cycle < write_hold_until) return 1'b0;
+        if (last_beat_hold_cycles > 0 && packet_open && packet_beat == 4) begin
+          if (last_beat_hold_until == 0) last_beat_hold_until = core_cycle + last_beat_hold_cycles;
+          if (core_cycle < last_beat_hold_until) return 1'b0;
+        end
       end
       if (ready_low_percent > 0 && chance(ready_low_percent)) return 1'b0;
       return 1'b1;
@@ -1028,6 +1072,7 @@ module pawnee_ras_tb;
           fail($sformatf("READ_STRIPE offered in cycle %0d, before cycle %0d (READ_TIMEOUT after the reset)", core_cycle,
                          earliest_read_cycle));
       end else if (cmd_data[127:124] == 4'h2) begin
+        if (value_of(packet_last_cycle, stripe, -10) >= core_cycle - 2) writes_back_to_back++;
         packet_header_cycle[stripe] = core_cycle;
         packet_last_cycle[stripe] = -1;
         open_packet = 1'b1;
@@ -1039,6 +1084,7 @@ module pawnee_ras_tb;
         last_write_stripe = stripe;
         last_write_header_cycle = core_cycle;
         write_hold_until = 0;
+        last_beat_hold_until = 0;
         // A go answered in cycle n + 2 forbids any write of the stripe first offered in cycle n + 2 or later,
         // unless the stripe was read again after that host write reached the scheduler.
         if (value_of(go_request_cycle, stripe, NEVER) <= core_cycle - 2 &&
@@ -1080,6 +1126,7 @@ module pawnee_ras_tb;
           packet_open = 1'b0;
           packet_beat = 0;
           packet_last_cycle[packet_header[31:0]] = core_cycle;
+          writes_of_stripe[packet_header[31:0]] = value_of(writes_of_stripe, packet_header[31:0], 0) + 1;
           open_packet = 1'b0;
           if (reset_window_packet) begin
             reset_window_packet = 1'b0;
@@ -1090,7 +1137,7 @@ module pawnee_ras_tb;
       end
     endfunction
 
-    function automatic void command_port();
+    function automatic bit command_port();
       bit ready;
       if (previous_stalled && (!cmd_valid || {cmd_last, cmd_data} != previous_beat)) begin
         // Only a reset may take back a waiting beat: por_n any beat, core_rst_n a READ_STRIPE
@@ -1098,12 +1145,17 @@ module pawnee_ras_tb;
           fail($sformatf("cmd_valid or the beat changed before the beat was taken (was %h)", previous_beat));
         previous_stalled = 1'b0;
       end
-      if (cmd_valid && !previous_stalled && !packet_open) header_visible();
-      ready = !por_n ? 1'b0 : choose_ready();
-      next_cmd_ready = ready;
+      // The scheduler takes nothing from a port in power-on reset, from the cycle the pin falls
+      if (cmd_valid && !previous_stalled && !packet_open && por_want != 0) header_visible();
+      ready = (!por_n || por_want == 0) ? 1'b0 : choose_ready();
       if (cmd_valid && ready) take_beat();
       previous_stalled = cmd_valid && !ready;
       previous_beat = {cmd_last, cmd_data};
+      return ready;
+    endfunction
+
+    function automatic bit write_header_showing();
+      return cmd_valid && !packet_open && !previous_stalled && cmd_data[127:124] == 4'h2;
     endfunction
 
     function automatic bit withdraw_allowed();
@@ -1112,13 +1164,13 @@ module pawnee_ras_tb;
     endfunction
 
     // RESETS ON THE CORE CLOCK
-    function automatic void apply_resets();
+    function automatic logic [1:0] apply_resets();
       if ((core_reset_want == 0 || por_want == 0) && core_rst_n && por_n) begin
         reset_assert_cycle = core_cycle;
         reset_release_cycle = -1;
         reset_is_por = por_want == 0;
         if (trace) note($sformatf("cycle %0d %s asserted", core_cycle, reset_is_por ? "por_n" : "core_rst_n"));
-        reset_window_packet = !reset_is_por && open_packet;
+        reset_window_packet = !reset_is_por && (open_packet || write_header_showing());
         reset_packet_end = reset_window_packet ? -1 : core_cycle;
         // Power-on reset takes any packet away, and the scheduler forgets its part
         if (reset_is_por && open_packet) begin
@@ -1133,19 +1185,18 @@ module pawnee_ras_tb;
         earliest_read_cycle = core_cycle + 1024;
         if (trace) note($sformatf("cycle %0d core resets released", core_cycle));
       end
-      next_core_rst_n = core_reset_want[0];
-      next_por_n = por_want[0];
+      return {por_want[0], core_reset_want[0]};
     endfunction
 
-    // A request in cycle n around a core reset: 0 must be answered, 1 must not be, 2 either.
-    // The port is silent from the reset until the synchronized release (two edges after the pin) and until the
-    // packet under way has ended. A request in the cycle of the packet's last beat, or the cycle after, may go
-    // either way, because the interface note does not say which edge ends the packet.
+    // A request in cycle n around a core reset: 0 must be answered, 1 must not be, 2 either. The port is silent from
+    // the cycle before the reset until the synchronized release, two cycles after the cycle in which the pin rises,
+    // and up to the cycle in which the last beat of the packet under way is taken. The interface note does not say
+    // whether a request in the cycle after that last beat is answered, so it may go either way.
     function automatic int reset_answer_rule(longint request);
       if (reset_assert_cycle < 0 || request < reset_assert_cycle - 1) return 0;
       if (reset_release_cycle < 0 || request < reset_release_cycle + 2) return 1;
-      if (reset_window_packet || request < reset_packet_end) return 1;
-      if (request <= reset_packet_end + 1) return 2;
+      if (reset_window_packet || request <= reset_packet_end) return 1;
+      if (request == reset_packet_end + 1) return 2;
       return 0;
     endfunction
 
@@ -1160,11 +1211,13 @@ module pawnee_ras_tb;
     endfunction
 
     // HOST WRITE PATH
+    // A request compared in the cycle its header first shows, or driven up to the cycle its last beat is taken,
+    // meets a write under way
     function automatic bit packet_window(logic [31:0] stripe, longint compare);
       longint last;
       if (value_of(packet_header_cycle, stripe, NEVER) > compare) return 1'b0;
       last = value_of(packet_last_cycle, stripe, -1);
-      return last < 0 || last >= compare;
+      return last < 0 || last >= compare - 1;
     endfunction
 
     function automatic bit tracked_for_certain(logic [31:0] stripe, longint compare);
@@ -1193,8 +1246,10 @@ module pawnee_ras_tb;
           fail($sformatf("host request of cycle %0d (stripe %h) has no answer in cycle %0d (last core reset cycles %0d to %0d, packet ended %0d)",
                          request, stripe, core_cycle, reset_assert_cycle, reset_release_cycle, reset_packet_end));
         unanswered_count++;
-        host_queue.push_back(stripe);
-        host_pending_line.push_back(host_line);
+        if (!request_repeated[index]) begin
+          host_queue.push_back(stripe);
+          host_pending_line.push_back(host_line);
+        end
         return;
       end
       if (reset_answer_rule(request) == 1)
@@ -1206,8 +1261,10 @@ module pawnee_ras_tb;
         if (!packet_window(stripe, compare) && !region_rebuild[stripe[31:24]])
           fail($sformatf("host request of cycle %0d (stripe %h) answered hold with no write of it under way", request,
                          stripe));
-        host_queue.push_back(stripe);
-        host_pending_line.push_back(host_line);
+        if (!request_repeated[index]) begin
+          host_queue.push_back(stripe);
+          host_pending_line.push_back(host_line);
+        end
         return;
       end
       go_count++;
@@ -1219,7 +1276,12 @@ module pawnee_ras_tb;
         fail($sformatf("host request of cycle %0d answered go for stripe %h, which is under rebuild (READ_STRIPE first offered in cycle %0d, data %s)",
                        request, stripe, value_of(read_visible_cycle, stripe, -1),
                        value_of(read_done_cycle, stripe, -1) < 0 ? "still arriving" : "done"));
-      // A go on a stripe that is certainly being read: it must be read again, unless this read already is that
+      // A rebuild stripe keeps its lock entry until its last write is taken
+      if (region_rebuild[stripe[31:24]] && mask_of(writes_allowed, stripe) != 0 && !tracked_for_certain(stripe, compare) &&
+          value_of(read_visible_cycle, stripe, NEVER) <= compare)
+        fail($sformatf("host request of cycle %0d answered go for stripe %h, which is under rebuild and waits for its writes (lines %b)",
+                       request, stripe, writes_allowed[stripe]));
+      // A go on a stripe that is certainly being read must be followed by a read of it, unless this read is that
       if (!region_rebuild[stripe[31:24]] && tracked_for_certain(stripe, compare)) begin
         if (value_of(reread_order, stripe, -2) == value_of(last_read_order, stripe, -1)) certain_skips++;
         else if (!(value_of(overwrite_order, stripe, -1) >= 0 &&
@@ -1279,13 +1341,18 @@ module pawnee_ras_tb;
       return {host_region[7:0], 24'(below(4096))};
     endfunction
 
-    function automatic void issue_host_request();
+    function automatic logic [32:0] issue_host_request();
       int index;
       logic [31:0] stripe;
       bit send;
       index = int'(core_cycle % 4);
       send = 1'b0;
-      if (host_queue.size() > 0 && chance(50)) begin
+      request_repeated[index] = 1'b0;
+      if (repeat_on) begin
+        stripe = repeat_stripe;
+        send = 1'b1;
+        request_repeated[index] = 1'b1;
+      end else if (host_queue.size() > 0 && chance(50)) begin
         stripe = host_queue.pop_front();
         host_line = host_pending_line.pop_front();
         send = 1'b1;
@@ -1296,8 +1363,7 @@ module pawnee_ras_tb;
       request_issued[index] = send;
       request_cycle[index] = core_cycle;
       request_stripe[index] = stripe;
-      next_hw_valid = send;
-      next_hw_stripe = send ? stripe : next_random();
+      return {send, send ? stripe : next_random()};
     endfunction
 
     // APB MASTER
@@ -1320,7 +1386,8 @@ module pawnee_ras_tb;
 
     // One APB clock of the master: setup, then access until PREADY. pready is read at the falling edge
     // before the rising edge that ends the access cycle.
-    function automatic void apb_step();
+    function automatic apb_pins_t apb_step();
+      apb_pins_t pins;
       if (trace && (apb_psel || !apb_rst_n))
         note($sformatf("apb cycle %0d rst %0d psel %0d penable %0d pready %0d pslverr %0d addr %h", apb_cycle, apb_rst_n,
                        apb_psel, apb_penable, apb_pready, apb_pslverr, apb_paddr));
@@ -1349,6 +1416,15 @@ module pawnee_ras_tb;
         end
         default: apb_access_cycle();
       endcase
+      pins.psel = next_psel;
+      pins.penable = next_penable;
+      pins.pwrite = next_pwrite;
+      pins.paddr = next_paddr;
+      pins.pwdata = next_pwdata;
+      pins.pstrb = next_pstrb;
+      pins.pprot = next_pprot;
+      pins.rst_n = next_apb_rst_n;
+      return pins;
     endfunction
 
     function automatic void apb_access_cycle();
@@ -1719,13 +1795,14 @@ module pawnee_ras_tb;
 
     // Data changes between 200 and 500 ps after the edge, so it is valid from 500 ps to the next edge plus 200.
     initial begin
+      logic [32:0] lane_pins;
       wait (clocks_go);
       forever begin
         @(posedge rx_clock[c]);
         #(201 + bench.below(299));
-        bench.drive_channel(c);
-        rx_valid[c] = lane_valid[c];
-        rx_data[c] = lane_data[c];
+        lane_pins = bench.drive_channel(c);
+        rx_valid[c] = lane_pins[32];
+        rx_data[c] = lane_pins[31:0];
         rx_reset_n[c] = lane_reset_n[c];
       end
     end
@@ -1733,38 +1810,41 @@ module pawnee_ras_tb;
 
   // CORE-CLOCK PORTS: resets, hold port, command port
   always @(negedge core_clk) begin
+    logic [1:0] reset_pins;
+    logic ready_pin;
+    logic [32:0] request_pins;
     if (clocks_go) begin
-      bench.apply_resets();
+      reset_pins = bench.apply_resets();
+      ready_pin = 1'b0;
+      request_pins = {1'b0, hw_req_stripe};
       if (checks_on) begin
         bench.check_reset_outputs();
         bench.check_host_answer();
-        bench.command_port();
+        ready_pin = bench.command_port();
         bench.enqueue_host_writes();
-        bench.issue_host_request();
-      end else begin
-        next_cmd_ready = 1'b0;
-        next_hw_valid = 1'b0;
+        request_pins = bench.issue_host_request();
       end
-      cmd_ready = next_cmd_ready;
-      hw_req_valid = next_hw_valid;
-      hw_req_stripe = next_hw_stripe;
-      core_rst_n = next_core_rst_n;
-      por_n = next_por_n;
+      cmd_ready = ready_pin;
+      hw_req_valid = request_pins[32];
+      hw_req_stripe = request_pins[31:0];
+      core_rst_n = reset_pins[0];
+      por_n = reset_pins[1];
     end
   end
 
   // APB PORT
   always @(negedge apb_clk) begin
+    apb_pins_t pins;
     if (clocks_go) begin
-      bench.apb_step();
-      apb_psel = next_psel;
-      apb_penable = next_penable;
-      apb_pwrite = next_pwrite;
-      apb_paddr = next_paddr;
-      apb_pwdata = next_pwdata;
-      apb_pstrb = next_pstrb;
-      apb_pprot = next_pprot;
-      apb_rst_n = next_apb_rst_n;
+      pins = bench.apb_step();
+      apb_psel = pins.psel;
+      apb_penable = pins.penable;
+      apb_pwrite = pins.pwrite;
+      apb_paddr = pins.paddr;
+      apb_pwdata = pins.pwdata;
+      apb_pstrb = pins.pstrb;
+      apb_pprot = pins.pprot;
+      apb_rst_n = pins.rst_n;
     end
   end
 
@@ -1782,6 +1862,7 @@ module pawnee_ras_tb;
       channel_active[c] = 1'b0;
       channel_total[c] = 0;
       request_issued[c] = 1'b0;
+      request_repeated[c] = 1'b0;
       request_cycle[c] = -10;
       request_stripe[c] = '0;
     end

@@ -27,6 +27,7 @@
         ready_low_percent = 10;
         host_percent = 8;
         strict_writes = 1'b0;
+        reads_again_only_after_go = 1'b1;
         watchdog_ps = 150_000_000;
       end
       "recovery": begin
@@ -328,9 +329,56 @@
   endtask
 
   // HOSTWRITE: the hold port against patrol reads, rewrites, rebuilds and allocation
+  // A request for one stripe in every cycle, as two held host writes that retry in alternate cycles, until every
+  // write of the stripe's outcome has been taken.
+  // Patrol stripe (counterexample 2): drift rewrites of two lines, the first held on its last beat so that the
+  // second follows it at once, and the requests start when the first header shows, so none of them is a go.
+  // Rebuild stripe (counterexample 1): the requests start ahead of the read, and the held requests must not keep
+  // the rebuilt line from being written.
+  task automatic repeat_while_written(input int region, input int distance, input bit patrol_pair);
+    logic [31:0] target;
+    longint start;
+    int k;
+    k = distance;
+    if (!patrol_pair) while (ahead(region, k) % 4 != 1) k++;
+    target = stripe_at(region, ahead(region, k));
+    if (int_of(stripe_reads, {32'd0, target}, 0) > 0) fail($sformatf("bench error: stripe %h was read already", target));
+    if (trace) note($sformatf("cycle %0d requests in every cycle for stripe %h", core_cycle, target));
+    if (patrol_pair) begin
+      plan(target, (host_line + 2) % 8, INJ_ERRORS, 6, 0, 9);
+      ready_low_on_write = 1'b1;
+      write_hold_beat = 3;
+      write_hold_cycles = 200;
+      last_beat_hold_cycles = 8;
+      start = core_cycle;
+      while (!(open_packet && open_packet_stripe == target)) begin
+        @(negedge core_clk);
+        if (core_cycle - start > 20_000) fail($sformatf("no WRITE_LINE of stripe %h", target));
+      end
+    end
+    repeat_stripe = target;
+    repeat_on = 1'b1;
+    start = core_cycle;
+    while (int_of(stripe_reads, {32'd0, target}, 0) == 0 || mask_of(writes_allowed, target) != 0 ||
+           open_packet && open_packet_stripe == target) begin
+      if (patrol_pair && value_of(go_request_cycle, target, -1) >= start) break;
+      @(negedge core_clk);
+      if (core_cycle - start > 20_000)
+        fail($sformatf("the writes of stripe %h (lines %b) never came while a request for it was held in every cycle",
+                       target, mask_of(writes_allowed, target)));
+    end
+    repeat_on = 1'b0;
+    ready_low_on_write = 1'b0;
+    last_beat_hold_cycles = 0;
+    if (trace) note($sformatf("cycle %0d stripe %h: %0d WRITE_LINEs, last go for the request of cycle %0d", core_cycle,
+                              target, value_of(writes_of_stripe, target, 0), value_of(go_request_cycle, target, -1)));
+  endtask
+
   task automatic test_hostwrite();
     logic [31:0] value;
     int hold_phase_reads;
+    int host_before;
+    longint back_to_back_before;
     bring_up(10, 11, 256, regions(10, 11), regions(11, 11));
     clear_expectations();
     set_thresholds(4, 0);
@@ -377,6 +425,17 @@
     wait_reads(reads_taken + 120);
     host_delay_fixed = 1'b0;
     wait_reads(reads_taken + 60);
+
+    // Lock model counterexamples, with the random requests paused
+    host_before = host_percent;
+    host_percent = 0;
+    back_to_back_before = writes_back_to_back;
+    for (int k = 0; k < 3; k++) repeat_while_written(10, 8 + 4 * k, 1'b1);
+    for (int k = 0; k < 2; k++) repeat_while_written(11, 8 + 4 * k, 1'b0);
+    if (writes_back_to_back == back_to_back_before)
+      fail("no two rewrites of one stripe followed each other at the port, so counterexample 2 was not driven");
+    host_percent = host_before;
+    wait_reads(reads_taken + 10);
 
     patrol(1'b0);
     wait_idle();
@@ -530,6 +589,7 @@
 
   task automatic test_resets();
     logic [31:0] in_flight [$];
+    logic [31:0] withdrawn;
     logic [31:0] value;
     logic [63:0] cursor;
     bit slverr;
@@ -584,6 +644,21 @@
     foreach (in_flight[k])
       if (stripe_reads[in_flight[k]] != 1)
         fail($sformatf("stripe %h, in flight at the core reset, was read %0d times", in_flight[k], stripe_reads[in_flight[k]]));
+
+    // Core reset while a READ_STRIPE waits at the port with cmd_ready low: it is withdrawn and never read
+    reads_refused = 1'b1;
+    while (!(cmd_valid && cmd_data[127:124] == 4'h1 && previous_stalled)) @(negedge core_clk);
+    withdrawn = cmd_data[31:0];
+    wait_core_cycles(5 + below(20));
+    core_reset_pulse(20);
+    reads_refused = 1'b0;
+    wait_core_cycles(40);
+    check_reset_values();
+    reapply_settings();
+    patrol(1'b1);
+    wait_reads(reads_taken + 30);
+    if (int_of(stripe_reads, {32'd0, withdrawn}, 0) != 0)
+      fail($sformatf("stripe %h, withdrawn from the port by the core reset, was read later", withdrawn));
 
     // Core reset while a WRITE_LINE waits at the port with cmd_ready low
     ready_low_on_write = 1'b1;
