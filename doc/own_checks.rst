@@ -1,0 +1,154 @@
+Pawnee-RAS own checks
+=====================
+
+The ``signoff`` command judges timing, layout, crossings and the testbench, but it does not measure every target of
+the Pawnee-RAS specification. Six short checks of our own cover the rest: the per-bus Gray crossing report, the SLVT
+share, utilization, clock skew and insertion, a scan shift through every chain, and a four-state reset simulation.
+None of them repeats a check that ``signoff`` makes.
+
+Each check prints one line per item with its figure and its limit, and ends with ``CHECK PASS name`` or
+``CHECK FAIL name`` (exit code 1). A missing file, a missing section, a line that cannot be read or a crash fails
+the check. ``make check-NAME`` runs one check and passes only on its own pass line, ``make checks`` runs all six, and
+every log stays in ``build/checks``.
+
+Database and corners
+--------------------
+
+A check reads the database named by ``CHECK_DB``. Without it, the routed ``build/flow/6_final.odb`` is read when it
+exists, and otherwise the furthest of ``5_2_route.odb``, ``4_cts.odb`` and ``3_place.odb``. A later stage's file that
+is older than an earlier stage's is stale and is left out. Every check prints the database and its stage, and notes
+a database that is older than the synthesized netlist.
+
+- Libraries are the platform's, as the flow loads them: the SS files for the slow corner and the FF files for the fast
+  corner. The SRAMs have one typical view, which serves both. Each corner runs in an openroad session of its own,
+  because some figures mix when several corners are loaded.
+- Parasitics. A routed database is extracted with the platform's RC rules, unless ``signoff`` has left a SPEF under
+  ``build/signoff/*/parasitics`` that is newer than the database. Before routing, the wires come from
+  ``estimate_parasitics -placement`` and every figure is marked as an estimate. A database with unplaced cells fails.
+- The constraints are ``constraints/func.sdc``, with its 5% derates.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check and figure
+     - Limit
+   * - Gray pointer crossings (``make check-gray``, ``scripts/checks/gray.tcl``)
+     - For each of the eight buses, per channel the write pointer ``wr_gray`` (rx_clkN to core_clk) and the read
+       pointer ``rd_gray`` (core_clk to rx_clkN), the data path of each bit from the launch register's clock pin to the
+       D pin of its first synchronizer flop (``g_wr_sync`` or ``g_rd_sync``, ``stage1``), at the slow and the fast
+       corner. This is the arrival that the SDC's ``set_max_delay -ignore_clock_latency`` times, and a bit whose path
+       is not under that bound fails. Per bus the table gives every bit, the largest, the smallest and the spread
+       (largest less smallest). The bus width is read from the RTL, so a lost bit fails. The table is also written to
+       ``build/checks/gray_report.txt``
+     - 700 ps from launch to first flop, and 100 ps between the bits of a bus, at every corner
+   * - SLVT share (``make check-slvt``)
+     - Cells whose master ends in ``_SL`` over every standard cell. SRAMs, taps, fill and decap are left out and
+       counted on their own line
+     - 25% of the cells at most
+   * - Utilization (``make check-util``)
+     - Cells, taps and macros over the core area, as ``signoff`` defines its ``utilisation_pct``, and the cells and taps
+       over the core area that the macros leave free. Decap and fill count in neither. The part of a macro outside
+       the core is not counted
+     - The starting 54% at the floorplan. The tree and timing repair add cells, so the figure is reported only, and
+       the check fails only if it cannot measure
+   * - Clock trees (``make check-clocks``)
+     - At the slow corner with propagated clocks, the late arrival of the rising edge at every register and SRAM clock
+       pin of each clock, counted from the clock port. Insertion is the latest of these arrivals. Skew is the latest
+       less the earliest, over every sink of the clock, so it carries no derate or common-path difference between
+       launch and capture. The line also gives the mean, the skew over flops alone, and the latest and earliest
+       sink. A clock whose port net reaches a sink directly, or whose database predates the tree, fails with "no
+       clock tree". ``report_clock_skew`` is printed below the table for reference and is not judged
+     - core_clk 80 ps skew and 350 ps insertion, each rx_clkN 30 ps and 120 ps. apb_clk has no target and is
+       reported only
+   * - Scan shift (``make check-scan``, ``scripts/checks/scan.py``)
+     - The netlist of the database in Icarus, with the kit's Verilog cell models (read in place from the platform) and
+       the SRAM models of ``tb/models``. All six clock pins take one 5 ns clock, scan_en is 1 and every reset is
+       released. A random pattern enters every chain at once for the longest chain's length plus 200 cycles, and
+       each scan_out must give each bit back after the chain's length from ``build/flow/scan_chains.txt``. An SDFH
+       scan flop has only QN, so a chain may invert. The parity is taken from the netlist by following each chain
+       from scan_in to scan_out through its flops, buffers and inverters, and that walk must also pass the listed
+       number of flops
+     - Every bit of every chain out unchanged (or inverted by the chain's parity) after exactly the chain's length
+   * - Four-state reset (``make check-reset-x``, ``scripts/checks/reset_x.py``, bench ``tests/checks/reset_x_tb.v``)
+     - Icarus with every reset asserted and every clock running, then released. The bench runs INIT, enables one
+       region with a short READ_TIMEOUT and every interrupt, starts patrol and sends a host request. The media never
+       answers, so reads time out and the engine drains, logs and retries. From eight APB cycles after the resets
+       are asserted to the end (about 2,500 core cycles) every change of cmd_valid, cmd_last, hw_rsp_valid,
+       hw_rsp_hold, apb_pready, apb_pslverr, ras_irq and scan_out is watched, and each is also sampled every core
+       cycle. It runs on the RTL, on the synthesized netlist ``build/flow/1_synth.v`` and on the netlist of the chosen
+       database, side by side
+     - No control output unknown (X or Z) at any time in that window
+
+The scan and reset simulations use a few workarounds that an engineer would not expect.
+
+- Icarus reads neither packed array parameters nor ``inside``, so Yosys (``read_slang``) elaborates the RTL first and
+  writes it back as plain Verilog. Processes become multiplexers and case statements multiplexer trees, and a
+  multiplexer with an unknown select gives an unknown result, so an unknown travels at least as far as in the RTL.
+  Assertions are dropped. The clock gate cell comes from the kit's model.
+- The kit's Verilog models are RVT only. Every flavour has the same function, so a copy of the netlist under
+  ``build/checks`` names the RVT cell.
+- In a zero-delay simulation a flop behind a deeper branch of the clock tree, or behind a clock gate, takes the data
+  that its neighbour launched on the same edge. Each flop is therefore wrapped with a 10 ps output delay.
+
+Planted faults
+--------------
+
+``make checks-faults`` plants one fault for each check in a copy of the database (or of the RTL) under
+``build/checks/faults`` and passes only if every check fails there with its own fail line. ``make check-NAME-fault``
+runs one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Planted fault (``tests/checks``)
+     - Seen
+   * - Gray
+     - 80 buffers before the first synchronizer flop of bit 2 of lane 1's write pointer (``plant_gray_fault.tcl``)
+     - Lane 1 write pointer bit 2 at 2,332 ps slow and 1,066 ps fast, spread 2,245 ps: FAIL
+   * - SLVT
+     - Every LVT and RVT cell swapped for its SLVT twin (``plant_slvt_fault.tcl``)
+     - 100% SLVT: FAIL
+   * - Utilization
+     - The database cut short after its first megabyte (``plant_util_fault.tcl``)
+     - read_db stops with ORD-0054: FAIL
+   * - Clock trees
+     - 10 buffers before the clock pin of one rx_clk0 register (``plant_clock_fault.tcl``). On a database without a
+       tree the check fails with "no clock tree" instead
+     - On a trial tree built on the placement, rx_clk0 skew 248 ps and insertion 369 ps: FAIL. On the placed
+       database, "no clock tree" for every clock: FAIL
+   * - Scan shift
+     - Chain 10 cut before its 100th flop, whose scan input takes the data of the 99th flop's input, so the 99th drops
+       out (``plant_scan_fault.tcl``)
+     - The walk of chain 10 branches after 98 flops, and 215 of 441 bits come out wrong: FAIL
+   * - Four-state reset
+     - A copy of the RTL without the reset of the APB bridge's PSLVERR register (``plant_reset_fault.py``)
+     - apb_pslverr unknown from the first watched cycle to the first APB transfer, 149 core cycles: FAIL
+
+Results
+-------
+
+Weaknesses
+----------
+
+- Before routing every timing figure rests on placement estimates of the wires, and the check says so. The SRAM
+  views are typical-only at every corner.
+- The Gray spread compares the late arrival of each bit at one corner. It does not set the early arrival of one bit
+  against the late arrival of another, which the 5% derate would widen by a few picoseconds.
+- Clock skew is the spread of late arrivals over all sinks of a clock, SRAM clock pins included. It is neither the
+  launch-to-capture skew of related pairs nor the timer's skew with derates and common-path credit, which is printed
+  for reference only. ``report_clock_skew -clocks`` stops with a Tcl error in this OpenROAD, so it is called for every
+  clock at once.
+- A clock tree is recognised by its structure (no sink on the port's net, at least one buffer) and by the stage of
+  the file. A tree that is only partly built would pass that test, and its figures would then judge it.
+- The shift simulation is zero-delay and checks function only. Shift timing is left to ``signoff`` in mode ``shift``.
+  The kit's models are RVT, and the other flavours are taken to have the same function.
+- The reset simulation reads the RTL through Yosys, not directly. Its multiplexers are more pessimistic than the RTL's
+  ``if``, so a failure there needs a look at the RTL before it is called a design fault. It covers one sequence, every
+  reset together. Each reset alone is covered by the testbench, which is two-state.
+- The SLVT share counts cells, as the specification states, not area or leakage.
+- Utilization is reported against the floorplan's 54% and never judged.
