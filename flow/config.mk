@@ -16,9 +16,10 @@ export GDS_ALLOW_EMPTY = fake.*
 # SYNTHESIS
 # Mapping is done at the slow corner. LVT comes first so that flops and clock
 # buffers are LVT; RVT stays loaded for the port driver (BUFx4_ASAP7_75t_R) and
-# the clock gate cell.
+# the clock gate cell. With SLVT as well, 30% of the cells came out SLVT against
+# the limit of 25%, so synthesis maps to LVT and RVT only.
 export CORNER                  = WC
-export ASAP7_USE_VT            = LVT RVT SLVT
+export ASAP7_USE_VT            = LVT RVT
 export ABC_CLOCK_PERIOD_IN_PS  = 941
 export ADDER_MAP_FILE         :=
 export SYNTH_ARGS              = -noabc

@@ -25,12 +25,13 @@ FLOW_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_OPENROAD = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) QT_QPA_PLATFORM=offscreen \
 	/usr/bin/time -f "$$stage: %e s, %M kB" openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-# $(call flow_stamp,NAME,FILES,TEXT) keeps stamps/NAME.sha equal to the hash of FILES and TEXT.
+# $(call flow_stamp,NAME,FILES,TEXT) keeps stamps/NAME.sha equal to the hash of the contents
+# of FILES (not their names) and of TEXT.
 # FILES are prerequisites only so that generated ones are made first.
 define flow_stamp
 $(FLOW_STAMPS)/$(1).sha: $(2) flow-force
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@{ sha256sum $(2) | cut -d ' ' -f 1; echo '$(3)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -57,12 +58,13 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/synth.sha | $(FLOW_SDC)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $@
 	cp $(FLOW_ORFS)/reports/asap7/pawnee_ras/base/synth_stat.txt $(FLOW_BUILD)/synth_stat.txt
 
-# The kit's file lists as the ORFS configuration resolves them, for the Tcl stages
+# The kit's file lists as the ORFS configuration resolves them, for the Tcl stages.
+# These also load SLVT, so that timing repair can swap single cells to it.
 $(FLOW_BUILD)/platform.tcl: $(FLOW_STAMPS)/synth.sha
 	@mkdir -p $(@D)
-	$(FLOW_ORFS_MAKE) -s print-PLATFORM_DIR print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-LIB_FILES \
+	$(FLOW_ORFS_MAKE) ASAP7_USE_VT="LVT RVT SLVT" -s print-PLATFORM_DIR print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-LIB_FILES \
 		print-BC_NLDM_LIB_FILES print-ADDITIONAL_LIBS print-TAP_CELL_NAME print-MIN_ROUTING_LAYER \
-		print-MAX_ROUTING_LAYER print-PLACE_SITE \
+		print-MAX_ROUTING_LAYER print-PLACE_SITE print-DONT_USE_CELLS \
 		| sed -E 's/^([A-Z_]+): *(.*)$$/set \1 {\2}/' > $@
 
 synth: $(FLOW_BUILD)/1_synth.v
