@@ -132,6 +132,46 @@ runs one.
 Results
 -------
 
+No placed database of the full netlist exists yet. ``3_place.odb`` is the placement of an earlier development
+netlist, older than ``1_synth.v``, and the checks say so. Figures of the full netlist come from its floorplan and
+scan-swap databases, which no timing check can use because their cells are unplaced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Database
+     - Result
+   * - Gray
+     - ``3_place.odb``
+     - FAIL. The development netlist has 4-bit pointers under other names, so no bus has its five bits
+   * - Gray
+     - ``2_3_scan.odb``
+     - FAIL. 83,301 instances are not placed. The names of all 40 bits and their bounds match
+   * - SLVT
+     - ``3_place.odb``
+     - FAIL, 35.1% of 27,613 cells
+   * - SLVT
+     - ``2_3_scan.odb``
+     - Pass, 0.0% of 83,301 cells (LVT 46.5%, RVT 53.5%), before any timing repair
+   * - Utilization
+     - ``2_1_floorplan.odb``, ``2_3_scan.odb``
+     - 55.3% at the floorplan and 59.8% after the scan swap (free area 48.3% and 53.5%), against the starting 54%
+   * - Clock trees
+     - ``3_place.odb``
+     - FAIL, no clock tree on any clock
+   * - Scan shift
+     - ``3_place.odb``
+     - FAIL on chains 2 to 5, whose flops behind the development netlist's clock gate never shift because its test
+       enable is tied low. The other ten chains pass
+   * - Four-state reset
+     - RTL, ``1_synth.v``
+     - Pass on both, with 76 command beats, a host answer and ras_irq raised
+   * - Four-state reset
+     - ``3_place.odb``
+     - FAIL. scan_out is unknown on several chains, because a chain ends on a flop without a reset, and cmd_valid
+       of the development netlist turns unknown at 638 ns
+
 Weaknesses
 ----------
 
