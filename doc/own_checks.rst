@@ -19,8 +19,9 @@ exists, and otherwise the furthest of ``5_2_route.odb``, ``4_cts.odb`` and ``3_p
 is older than an earlier stage's is stale and is left out. Every check prints the database and its stage, and notes
 a database that is older than the synthesized netlist.
 
-- Libraries are the platform's, as the flow loads them: the SS files for the slow corner and the FF files for the fast
-  corner. The SRAMs have one typical view, which serves both. Each corner runs in an openroad session of its own,
+- Libraries are the platform's, as the flow loads them: the SS files for the slow corner, the FF files for the fast
+  corner and the TT files beside the SS ones for the typical corner. The SRAMs have one typical view, which serves
+  every corner. Each corner runs in an openroad session of its own,
   because some figures mix when several corners are loaded.
 - Parasitics. A routed database is extracted with the platform's RC rules, unless ``signoff`` has left a SPEF under
   ``build/signoff/*/parasitics`` that is newer than the database. Before routing, the wires come from
@@ -39,8 +40,8 @@ Checks
    * - Gray pointer crossings (``make check-gray``, ``scripts/checks/gray.tcl``)
      - For each of the eight buses, per channel the write pointer ``wr_gray`` (rx_clkN to core_clk) and the read
        pointer ``rd_gray`` (core_clk to rx_clkN), the data path of each bit from the launch register's clock pin to the
-       D pin of its first synchronizer flop (``g_wr_sync`` or ``g_rd_sync``, ``stage1``), at the slow and the fast
-       corner. This is the arrival that the SDC's ``set_max_delay -ignore_clock_latency`` times, and a bit whose path
+       D pin of its first synchronizer flop (``g_wr_sync`` or ``g_rd_sync``, ``stage1``), at the slow, typical and
+       fast corners. This is the arrival that the SDC's ``set_max_delay -ignore_clock_latency`` times, and a bit whose path
        is not under that bound fails. Per bus the table gives every bit, the largest, the smallest and the spread
        (largest less smallest). The bus width is read from the RTL, so a lost bit fails. The table is also written to
        ``build/checks/gray_report.txt``
