@@ -1,0 +1,268 @@
+set flow_dir [file dirname [info script]]
+source $::env(FLOW_BUILD)/platform.tcl
+source $PLATFORM_DIR/liberty_suppressions.tcl
+
+# CORNERS
+# The SRAMs have typical views only, which serve both corners. Reading them a
+# second time for the fast corner warns that the library exists (STA-1140), and
+# the RVT fast libraries are a later release whose XOR arcs differ (STA-1111).
+suppress_message STA 1140
+suppress_message STA 1111
+define_corners slow fast
+foreach lib $LIB_FILES {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $BC_NLDM_LIB_FILES $ADDITIONAL_LIBS] {
+  read_liberty -corner fast $lib
+}
+read_db $::env(FLOW_BUILD)/3_place.odb
+foreach pattern $DONT_USE_CELLS {
+  if {$pattern ne "SDF*"} {
+    set_dont_use [get_lib_cells $pattern]
+  }
+}
+
+# PARASITIC ESTIMATES
+# The platform's clock estimate is 51 ohm/um. The trunks are on M5 and M6, so
+# the tree is built and timed with M5's 19 ohm/um.
+source $PLATFORM_DIR/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M5-M6
+
+source $flow_dir/fences.tcl
+read_sdc $::env(FLOW_SDC)
+set scan_ports [get_ports {scan_en scan_in*}]
+unset_case_analysis $scan_ports
+
+set block [ord::get_db_block]
+set reports $::env(FLOW_BUILD)/reports
+
+# SRAM CLOCK PINS
+# The tree builder puts macros on a tree of their own, which clocked them far
+# ahead of the flops. Their clock pins are taken off the net here and joined to
+# the nearest leaf of the register tree once it is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterms {}
+  foreach lib_pin [get_lib_pins */[[$inst getMaster] getName]/*] {
+    set iterm [$inst findITerm [get_name $lib_pin]]
+    if {[get_property $lib_pin is_clock] && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend iterms $iterm
+      $iterm disconnect
+    }
+  }
+  if {[llength $iterms]} {
+    lappend sram_pins $inst $iterms
+  }
+}
+puts "cts: [expr {[llength $sram_pins] / 2}] SRAMs taken off the tree"
+
+# CLOCK TREES
+# The root nets get no non-default rule, because timing repair after the tree
+# stopped on one (ODB-0445).
+repair_clock_inverters
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
+  -repair_clock_nets -apply_ndr none
+
+# tree_cells lists the buffers and inverters that a clock port drives, through
+# every level of the tree down to the registers and clock gates.
+proc tree_cells {port} {
+  set found {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend found $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Each receive tree stays inside its channel's fence.
+foreach lane {0 1 2 3} {
+  set group [$block findGroup rx_fence$lane]
+  set joined 0
+  foreach inst [tree_cells rx_clk$lane] {
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+      incr joined
+    }
+  }
+  puts "cts: $joined tree cells of rx_clk$lane joined rx_fence$lane"
+}
+
+# Each SRAM gets a buffer of its own in the row nearest its clock pins, driven
+# by the net that drives the nearest leaf buffer of the core tree, so that it
+# is clocked like the registers of that leaf without loading it. Leaves behind
+# a clock gate are left out.
+set leaves {}
+foreach inst [tree_cells core_clk] {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves $inst
+      break
+    }
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach {inst iterms} $sram_pins {
+  lassign [[lindex $iterms 0] getAvgXY] - px py
+  set nearest {}
+  set nearest_distance 1e18
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set name [string map {/ _ . _} [$inst getName]]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_sram_$name]
+  set net [odb::dbNet_create $block clknet_sram_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  set spot {}
+  set spot_distance 1e18
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x [expr {min(max($px, [$box xMin]), [$box xMax] - [[$buffer getMaster] getWidth])}]
+    set distance [expr {abs($x - $px) + abs([$box yMin] - $py)}]
+    if {$distance < $spot_distance} {
+      set spot [list $x [$box yMin]]
+      set spot_distance $distance
+    }
+  }
+  $buffer setLocation {*}$spot
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clocked beside %s, %.1f um away" [$inst getName] [$nearest getName] \
+    [expr {$nearest_distance / double($dbu)}]]
+}
+global_connect
+
+# CONSTRAINTS WITH THE TREE
+# The port budgets count from the mean arrival at the registers, which exists
+# only now. The SDC is read once more, and never again in this session, because
+# a second input delay with another reference pin is refused.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+unset_case_analysis $scan_ports
+estimate_parasitics -placement
+
+# CLOCK REPORT
+# For each clock and corner: the earliest and latest arrival at its registers,
+# their spread, and the port registers furthest from the mean arrival.
+proc clock_report {file} {
+  set out [open $file w]
+  puts $out [format "%-9s %-5s %8s %8s %8s %8s %6s %12s" clock corner min max mean skew sinks "port worst"]
+  set port_registers {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_full_name $port]
+    if {[string match scan* $name] || [string match *rst* $name] || $name eq "por_n"} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      set pins [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set pins [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $pins {
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+      set arrivals {}
+      set ports {}
+      foreach pin [all_registers -clock $name -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        set instance [get_full_name $cell]
+        if {[[[ord::get_db] findMaster [get_property $cell ref_name]] isBlock]} {
+          continue
+        }
+        set arrival [get_property $pin $property]
+        lappend arrivals $arrival
+        if {[dict exists $port_registers $instance]} {
+          lappend ports $arrival
+        }
+      }
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set worst 0.0
+      foreach arrival $ports {
+        set worst [expr {max($worst, abs($arrival - $mean))}]
+      }
+      set low [tcl::mathfunc::min {*}$arrivals]
+      set high [tcl::mathfunc::max {*}$arrivals]
+      puts $out [format "%-9s %-5s %8.1f %8.1f %8.1f %8.1f %6d %6.1f (%d)" $name $corner $low $high $mean \
+        [expr {$high - $low}] [llength $arrivals] $worst [llength $ports]]
+    }
+  }
+  close $out
+  puts [read [open $file]]
+}
+
+# timing_summary writes the worst slack and total negative slack of setup and
+# hold at each corner, in the functional mode.
+proc timing_summary {file} {
+  set_case_analysis 0 [get_ports {scan_en scan_in*}]
+  set out [open $file w]
+  puts $out [format "%-6s %-6s %10s %12s" corner check "WNS (ps)" "TNS (ps)"]
+  foreach corner {slow fast} {
+    foreach {check side} {setup max hold min} {
+      set scene [sta::find_scene $corner]
+      puts $out [format "%-6s %-6s %10.1f %12.1f" $corner $check [expr {1e12 * [sta::worst_slack_scene $scene $side]}] \
+        [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]]
+    }
+  }
+  close $out
+  puts [read [open $file]]
+  unset_case_analysis [get_ports {scan_en scan_in*}]
+}
+
+timing_summary $reports/cts_timing_before_repair.txt
+
+# REPAIR
+# Setup first, then hold with a margin for the difference between the
+# placement estimate and the extracted wires.
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+join_fences
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $::env(FLOW_BUILD)/4_cts.odb
+
+# REPORTS
+clock_report $reports/cts_clocks.txt
+timing_summary $reports/cts_timing.txt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $reports/cts_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $reports/cts_paths.txt
