@@ -218,7 +218,6 @@ module pawnee_ras_tb;
   int host_percent = 0;
   int host_delay_max = 6;
   bit host_delay_fixed = 1'b0;
-  int host_line = 1;
   int host_region = 8;
   bit host_pick_walk = 1'b0;
   bit trace = 1'b0;                      // +trace prints every command beat, answer and reset
@@ -259,6 +258,9 @@ module pawnee_ras_tb;
   logic [26:0] spare_limit_model = '0;
   int region_first = 0;
   int region_last = 0;
+  int old_region_first = 0;
+  int old_region_last = 0;
+  int old_range_reads_left = 0;          // reads of the previous range still allowed after a change
   int region_size = 256;
   bit region_enabled [256];
   bit region_rebuild [256];
@@ -303,6 +305,8 @@ module pawnee_ras_tb;
   longint last_read_taken_cycle = -1;
   longint earliest_read_cycle = 0;
   bit reads_refused = 1'b0;              // hold every READ_STRIPE at the port
+  bit patrol_on = 1'b0;                  // PATROL_EN as software last wrote it
+  longint reads_forbidden_from = NEVER;  // no READ_STRIPE may show from this cycle (patrol off, engine idle)
   logic [31:0] refuse_except = '0;
   bit refuse_except_valid = 1'b0;
 
@@ -396,7 +400,6 @@ module pawnee_ras_tb;
   longint request_cycle [4];
   logic [31:0] request_stripe [4];
   logic [31:0] host_queue [$];
-  int host_pending_line [$];
   longint host_due [$];
   logic [31:0] host_due_stripe [$];
   int host_due_line [$];
@@ -629,6 +632,23 @@ module pawnee_ras_tb;
       reads.delete(id);
     endfunction
 
+    // A stripe's worth of beats on every channel with no READ_STRIPE behind it
+    function automatic void send_unrequested_stripe();
+      longint id;
+      id = reads_taken;
+      reads_taken++;
+      reads[id] = '0;
+      reads[id].stripe = 32'hFFFF_FFFF;
+      reads[id].taken_cycle = core_cycle;
+      reads[id].order = order_counter++;
+      reads[id].start_ps = $time + 2000;
+      if (reads[id].start_ps < previous_start_ps + stripe_period_ps) reads[id].start_ps = previous_start_ps + stripe_period_ps;
+      previous_start_ps = reads[id].start_ps;
+      read_taken_cycle[id] = core_cycle;
+      read_stripe_of[id] = 32'hFFFF_FFFF;
+      for (int line = 0; line < 8; line++) read_words[id * 8 + line] = other_codeword('0);
+    endfunction
+
     function automatic bit media_idle();
       for (int c = 0; c < 4; c++) if (channel_active[c] || reads.exists(channel_next[c])) return 1'b0;
       return 1'b1;
@@ -818,13 +838,15 @@ module pawnee_ras_tb;
     endfunction
 
     // SCHEDULER: READ_STRIPE
+    function automatic bit in_range(int region, int first, int last);
+      if (first <= last) return region >= first && region <= last;
+      return region >= first || region <= last;
+    endfunction
+
     function automatic bit stripe_in_walk(logic [31:0] stripe);
       int region;
-      bit in_range;
       region = int'(stripe[31:24]);
-      if (region_first <= region_last) in_range = region >= region_first && region <= region_last;
-      else in_range = region >= region_first || region <= region_last;
-      return in_range && region_enabled[region] && int'(stripe[23:0]) < region_size;
+      return in_range(region, region_first, region_last) && region_enabled[region] && int'(stripe[23:0]) < region_size;
     endfunction
 
     function automatic int next_enabled_region(int region);
@@ -869,7 +891,13 @@ module pawnee_ras_tb;
       id = reads_taken;
       reads_taken++;
       if (header[123:121] > 3'd5) fail($sformatf("READ_STRIPE with slot %0d", header[123:121]));
-      if (!stripe_in_walk(stripe)) fail($sformatf("READ_STRIPE of stripe %h, which is outside the programmed walk", stripe));
+      if (!stripe_in_walk(stripe)) begin
+        // Stripes that the engine tracked before REGION_RANGE changed may still be read
+        if (old_range_reads_left > 0 && in_range(int'(stripe[31:24]), old_region_first, old_region_last))
+          old_range_reads_left--;
+        else
+          fail($sformatf("READ_STRIPE of stripe %h, which is outside the programmed walk", stripe));
+      end
       if (core_cycle < earliest_read_cycle)
         fail($sformatf("READ_STRIPE taken in cycle %0d, before cycle %0d (READ_TIMEOUT after the reset)", core_cycle,
                        earliest_read_cycle));
@@ -1064,6 +1092,9 @@ module pawnee_ras_tb;
       logic [31:0] stripe;
       stripe = cmd_data[31:0];
       if (cmd_data[127:124] == 4'h1) begin
+        if (core_cycle >= reads_forbidden_from)
+          fail($sformatf("READ_STRIPE of %h offered in cycle %0d, while PATROL_EN is clear and the engine had gone idle",
+                         stripe, core_cycle));
         read_visible_cycle[stripe] = core_cycle;
         read_done_cycle[stripe] = -1;
         recent_reads[recent_index] = stripe;
@@ -1169,6 +1200,8 @@ module pawnee_ras_tb;
         reset_assert_cycle = core_cycle;
         reset_release_cycle = -1;
         reset_is_por = por_want == 0;
+        patrol_on = 1'b0;
+        if (reads_forbidden_from > core_cycle + 1) reads_forbidden_from = core_cycle + 1;
         if (trace) note($sformatf("cycle %0d %s asserted", core_cycle, reset_is_por ? "por_n" : "core_rst_n"));
         reset_window_packet = !reset_is_por && (open_packet || write_header_showing());
         reset_packet_end = reset_window_packet ? -1 : core_cycle;
@@ -1246,10 +1279,7 @@ module pawnee_ras_tb;
           fail($sformatf("host request of cycle %0d (stripe %h) has no answer in cycle %0d (last core reset cycles %0d to %0d, packet ended %0d)",
                          request, stripe, core_cycle, reset_assert_cycle, reset_release_cycle, reset_packet_end));
         unanswered_count++;
-        if (!request_repeated[index]) begin
-          host_queue.push_back(stripe);
-          host_pending_line.push_back(host_line);
-        end
+        if (!request_repeated[index]) host_queue.push_back(stripe);
         return;
       end
       if (reset_answer_rule(request) == 1)
@@ -1261,10 +1291,7 @@ module pawnee_ras_tb;
         if (!packet_window(stripe, compare) && !region_rebuild[stripe[31:24]])
           fail($sformatf("host request of cycle %0d (stripe %h) answered hold with no write of it under way", request,
                          stripe));
-        if (!request_repeated[index]) begin
-          host_queue.push_back(stripe);
-          host_pending_line.push_back(host_line);
-        end
+        if (!request_repeated[index]) host_queue.push_back(stripe);
         return;
       end
       go_count++;
@@ -1294,7 +1321,12 @@ module pawnee_ras_tb;
       go_order[stripe] = NEVER;
       host_due.push_back(core_cycle + (host_delay_fixed ? host_delay_max : below(host_delay_max + 1)));
       host_due_stripe.push_back(stripe);
-      host_due_line.push_back(host_line);
+      host_due_line.push_back(host_line_of(stripe));
+    endfunction
+
+    // The data line that host writes change in a stripe. It moves with the offset, so that every lane corrects.
+    function automatic int host_line_of(logic [31:0] stripe);
+      return int'(stripe[23:0] % 7);
     endfunction
 
     // The data line and the parity line change together, so the stripe stays a stripe.
@@ -1354,7 +1386,6 @@ module pawnee_ras_tb;
         request_repeated[index] = 1'b1;
       end else if (host_queue.size() > 0 && chance(50)) begin
         stripe = host_queue.pop_front();
-        host_line = host_pending_line.pop_front();
         send = 1'b1;
       end else if (host_percent > 0 && chance(host_percent)) begin
         stripe = pick_host_stripe();
@@ -1563,7 +1594,9 @@ module pawnee_ras_tb;
     endtask
 
     task automatic patrol(input bit on);
+      if (on) reads_forbidden_from = NEVER;
       apb_write(CTRL, {31'd0, on});
+      patrol_on = on;
       if (on) walk_previous_region = -1;
     endtask
 
@@ -1577,7 +1610,10 @@ module pawnee_ras_tb;
         if (status[6] && media_idle() && !packet_open && !cmd_valid && host_due.size() == 0) begin
           wait_core_cycles(40);
           apb_read(STATUS, status);
-          if (status[6] && media_idle() && !cmd_valid) break;
+          if (status[6] && media_idle() && !cmd_valid) begin
+            if (!patrol_on) reads_forbidden_from = core_cycle;
+            break;
+          end
         end
         if (core_cycle - start > limit_cycles) begin
           foreach (writes_allowed[stripe])
@@ -1602,6 +1638,8 @@ module pawnee_ras_tb;
       next_apb_rst_n = 1'b1;
       // Outputs are judged only once the resets have acted
       checks_on = 1'b1;
+      patrol_on = 1'b0;
+      reads_forbidden_from = core_cycle;
       reset_assert_cycle = core_cycle;
       reset_is_por = 1'b1;
       reset_window_packet = 1'b0;
@@ -1648,6 +1686,10 @@ module pawnee_ras_tb;
       logic [31:0] head;
       logic [63:0] first;
       logic [63:0] second;
+      logic [63:0] oldest_first;
+      logic [63:0] oldest_second;
+      logic [63:0] again_first;
+      logic [63:0] again_second;
       int unread;
       int event_index;
       bit found;
@@ -1665,6 +1707,10 @@ module pawnee_ras_tb;
         memory_read(MEMORY_LOG, 2 * event_index + 1, second);
         if (first[63:28] != '0 || second[63:28] != '0 || second[16])
           fail($sformatf("log event %0d has bits set outside its fields: %h %h", event_index, first, second));
+        if (n == 0) begin
+          oldest_first = first;
+          oldest_second = second;
+        end
         kind = first[27:24];
         stripe = {first[15:0], second[15:0]};
         if (trace) note($sformatf("log event %0d: kind %0d line %0d count %0d stripe %h pass %0d slot %0d", event_index, kind,
@@ -1682,6 +1728,14 @@ module pawnee_ras_tb;
         if (!found && !tolerated_kinds.exists(int'(kind)))
           fail($sformatf("unexpected log event: kind %0d line %0d count %0d stripe %h slot %0d", kind, first[23:21],
                          first[20:16], stripe, second[19:17]));
+      end
+      // A second read of the oldest event must find it unchanged
+      if (unread > 0) begin
+        memory_read(MEMORY_LOG, 2 * int'(head[4:0]), again_first);
+        memory_read(MEMORY_LOG, 2 * int'(head[4:0]) + 1, again_second);
+        if (again_first != oldest_first || again_second != oldest_second)
+          fail($sformatf("log event %0d read %h %h, then %h %h", head[4:0], oldest_first, oldest_second, again_first,
+                         again_second));
       end
       apb_write(LOG_HEAD, (int'(head[4:0]) + unread) % 32);
       if (expect_all && expected_events.size() > 0)

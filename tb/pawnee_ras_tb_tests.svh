@@ -12,6 +12,7 @@
         watchdog_ps = 80_000_000;
       end
       "correct": begin
+        rx_skew_beats = '{2, 0, 1, 4};
         ready_low_percent = 25;
         gap_percent = 10;
         host_percent = 5;
@@ -19,6 +20,8 @@
         watchdog_ps = 120_000_000;
       end
       "rebuild", "zeros", "retire": begin
+        if (test_name == "rebuild") rx_skew_beats = '{4, 1, 0, 2};
+        if (test_name == "zeros") rx_skew_beats = '{1, 2, 4, 0};
         ready_low_percent = 10;
         walk_strict = 1'b1;
         watchdog_ps = 150_000_000;
@@ -77,13 +80,14 @@
     return mask;
   endfunction
 
-  // WORKLOAD: clean stripes at full rate, with host requests to stripes that the walk never reaches
+  // WORKLOAD: clean stripes at full rate, with host requests to stripes that the walk never reaches. The range
+  // wraps from region 254 to region 2, and region 0 inside it is disabled.
   task automatic test_workload();
     longint first_ps;
     longint last_ps;
     longint window;
     longint first_id;
-    bring_up(0, 3, 256, regions(0, 3));
+    bring_up(254, 2, 256, regions(254, 255) | regions(1, 2));
     clear_expectations();
     patrol(1'b1);
     wait_reads(60);
@@ -101,6 +105,10 @@
   task automatic test_correct();
     logic [31:0] stripe;
     int line;
+    logic [3:0] lanes;
+    logic [3:0] lane_sets [6];
+    int nth;
+    lane_sets = '{4'b1111, 4'b0111, 4'b1110, 4'b0101, 4'b1010, 4'b1011};
     bring_up(1, 2, 64, regions(1, 2));
     clear_expectations();
     set_thresholds(4, 0);
@@ -116,6 +124,49 @@
     end
     patrol(1'b1);
     wait_reads(100);
+    settle_and_check();
+
+    // First codeword A at DRIFT ahead of codeword B below it, so that only A is rewritten and logged with its own
+    // count, on every codeword A of every slot. Then two to four lanes correcting codewords of one half in the same
+    // stripe.
+    for (int phase = 0; phase < 2; phase++) begin
+      clear_counters();
+      clear_expectations();
+      for (int k = 2; k < 14; k++) begin
+        for (int region = 1; region <= 2; region++) begin
+          stripe = stripe_at(region, ahead(region, k));
+          nth = int_of(stripe_reads, stripe, 0);
+          if (phase == 0) begin
+            plan(stripe, 2 * (k % 4), INJ_ERRORS, 4 + k % 3, nth, nth);
+            plan(stripe, 2 * ((k + region) % 4) + 1, INJ_ERRORS, 1 + k % 3, nth, nth);
+          end else begin
+            lanes = lane_sets[(k + region) % 6];
+            for (int lane = 0; lane < 4; lane++)
+              if (lanes[lane]) plan(stripe, 2 * lane + k % 2, INJ_ERRORS, 2 + (lane + k) % 3, nth, nth);
+          end
+        end
+      end
+      patrol(1'b1);
+      wait_reads(reads_taken + 30);
+      settle_and_check();
+    end
+
+    // Lanes 2 and 3 correcting codewords of one half in the same stripe, 48 times in a row with one lone correction
+    // between, so that the pair meets every place of the corrector's 48-entry queue
+    clear_counters();
+    clear_expectations();
+    for (int k = 0; k < 49; k++) begin
+      stripe = stripe_at(1 + k % 2, ahead(1 + k % 2, 2 + k / 2));
+      nth = int_of(stripe_reads, stripe, 0);
+      if (k == 24) begin
+        plan(stripe, 0, INJ_ERRORS, 2, nth, nth);
+      end else begin
+        plan(stripe, 4 + k % 2, INJ_ERRORS, 1 + k % 3, nth, nth);
+        plan(stripe, 6 + k % 2, INJ_ERRORS, 3 - k % 3, nth, nth);
+      end
+    end
+    patrol(1'b1);
+    wait_reads(reads_taken + 54);
     settle_and_check();
 
     // DRIFT = 8: only a count of 8 is rewritten
@@ -345,7 +396,7 @@
     if (int_of(stripe_reads, {32'd0, target}, 0) > 0) fail($sformatf("bench error: stripe %h was read already", target));
     if (trace) note($sformatf("cycle %0d requests in every cycle for stripe %h", core_cycle, target));
     if (patrol_pair) begin
-      plan(target, (host_line + 2) % 8, INJ_ERRORS, 6, 0, 9);
+      plan(target, (host_line_of(target) + 2) % 8, INJ_ERRORS, 6, 0, 9);
       ready_low_on_write = 1'b1;
       write_hold_beat = 3;
       write_hold_cycles = 200;
@@ -397,9 +448,10 @@
 
     // Drifted host line on every read, so a stale rewrite would carry old data; some rebuilds in the rebuild region
     for (int offset = 0; offset < 256; offset++) begin
-      plan(stripe_at(10, offset), host_line, INJ_ERRORS, 5, 0, 9);
-      plan(stripe_at(11, offset), host_line, INJ_ERRORS, 4 + offset % 3, 0, 9);
-      if (offset % 4 == 1) plan(stripe_at(11, offset), (host_line + 3) % 8, INJ_UNCORRECTABLE, offset % 8, 0, 0);
+      plan(stripe_at(10, offset), host_line_of(stripe_at(10, offset)), INJ_ERRORS, 5, 0, 9);
+      plan(stripe_at(11, offset), host_line_of(stripe_at(11, offset)), INJ_ERRORS, 4 + offset % 3, 0, 9);
+      if (offset % 4 == 1)
+        plan(stripe_at(11, offset), (host_line_of(stripe_at(11, offset)) + 3) % 8, INJ_UNCORRECTABLE, offset % 8, 0, 0);
     end
     tolerated_kinds[EV_DRIFT] = 1;
     tolerated_kinds[EV_REBUILT] = 1;
@@ -515,6 +567,21 @@
       fail($sformatf("stripe %h that failed twice as all ones was read %0d times, expected twice", fault_stripe,
                      stripe_reads[fault_stripe]));
     fault_kind = FAULT_NONE;
+
+    // Beats that no read asked for start a drain, logged as RX_FAULT with cause 4, and the walk then goes on
+    patrol(1'b0);
+    wait_idle();
+    check_writes_done();
+    drain_log(1'b0);
+    expected_events.delete();
+    add_event(EV_RX_FAULT, 0, 4, '0, 0, 1'b0, 1'b1);
+    expected_events[0].check_stripe = 1'b0;
+    send_unrequested_stripe();
+    wait_core_cycles(200);
+    wait_idle();
+    drain_log(1'b1);
+    patrol(1'b1);
+    wait_reads(reads_taken + 20);
 
     patrol(1'b0);
     wait_idle();
@@ -866,6 +933,38 @@
     end
     patrol(1'b0);
     wait_idle();
+
+    // REGION_RANGE rewritten while the engine walks: once the stripes it tracked have been read (six slots and one
+    // cursor read under way), every read is in the new range, whatever region the walk had reached. SETTLE is long
+    // here, so that slots are free whenever the walk takes the next stripe.
+    run_init();
+    apb_write(SETTLE, 32'd120);
+    for (int region = 24; region <= 49; region++) begin
+      memory_write(MEMORY_CURSOR, region, {30'd0, 1'b1, 1'b0, 8'd0, 24'd0});
+      region_enabled[region] = 1'b1;
+      region_rebuild[region] = 1'b0;
+    end
+    apb_write(REGION_RANGE, 32'h2F18);
+    apb_write(REGION_SIZE, 32'd8);
+    region_first = 24;
+    region_last = 47;
+    region_size = 8;
+    patrol(1'b1);
+    since = reads_taken;
+    wait_reads(since + 10 + below(3));
+    old_region_first = region_first;
+    old_region_last = region_last;
+    old_range_reads_left = 1000;
+    region_first = 48;
+    region_last = 49;
+    apb_write(REGION_RANGE, 32'h3130);
+    old_range_reads_left = 7;
+    wait_reads(reads_taken + 16);
+    if (trace) note($sformatf("%0d reads of the previous range after REGION_RANGE changed", 7 - old_range_reads_left));
+    patrol(1'b0);
+    wait_idle();
+    old_range_reads_left = 0;
+    apb_write(SETTLE, 32'd8);
 
     // APB against the engine on one map entry: software rewrites the entry of a stripe while the engine sets a
     // lost bit in it, at a different delay after the stripe's READ_STRIPE each time
