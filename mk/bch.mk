@@ -33,12 +33,15 @@ BCH_CASES := $(wildcard tests/cases/bch/*.hex)
 .PHONY: test-bch lint-bch test-bch-fault
 
 $(BCH_BUILD)/syndrome_unit/syndrome_unit_tb: rtl/gf_pkg.sv rtl/syndrome_unit.sv tests/bch/syndrome_unit_tb.sv
+	@mkdir -p $(@D)
 	$(BCH_VERILATOR) --top-module syndrome_unit_tb -Mdir $(@D) $^ -o $(@F) > $(@D).log 2>&1 || (cat $(@D).log; exit 1)
 
 $(BCH_BUILD)/bch_encoder/bch_encoder_tb: rtl/gf_pkg.sv rtl/bch_encoder.sv tests/bch/bch_encoder_tb.sv
+	@mkdir -p $(@D)
 	$(BCH_VERILATOR) --top-module bch_encoder_tb -Mdir $(@D) $^ -o $(@F) > $(@D).log 2>&1 || (cat $(@D).log; exit 1)
 
 $(BCH_BUILD)/corrector_%/bch_corrector_tb: $(BCH_CORRECTOR_RTL) $(BCH_CORRECTOR_BENCH)
+	@mkdir -p $(@D)
 	$(BCH_VERILATOR) -GCHIEN_PAR=$* --top-module bch_corrector_tb -Mdir $(@D) $^ -o $(@F) > $(@D).log 2>&1 || (cat $(@D).log; exit 1)
 
 BCH_BENCHES := $(BCH_BUILD)/syndrome_unit/syndrome_unit_tb $(BCH_BUILD)/bch_encoder/bch_encoder_tb \
