@@ -86,6 +86,7 @@ module pawnee_ras_tb;
   localparam int FAULT_DROP_BEAT = 1;
   localparam int FAULT_DROP_READ = 2;
   localparam int FAULT_ONES = 3;
+  localparam int FAULT_SKEW = 4;          // the other channels start 24 beats after fault_channel
 
   localparam int STRIPE_BEATS = 40;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -584,7 +585,9 @@ module pawnee_ras_tb;
         // Each channel starts at its own skew, but never more than 4 beats after the first one, drift included
         if (reads.exists(channel_next[c])) begin
           id = channel_next[c];
-          if ($time >= reads[id].start_ps + rx_skew_beats[c] * 1250 ||
+          if (fault_kind == FAULT_SKEW && id == fault_read ?
+              $time >= reads[id].start_ps + (c == fault_channel ? 0 : 24 * 1250) :
+              $time >= reads[id].start_ps + rx_skew_beats[c] * 1250 ||
               reads[id].started && $time + rx_period_ps[c] > reads[id].first_beat_ps + 4700) begin
             channel_active[c] = 1'b1;
             channel_beat[c] = 0;
@@ -947,7 +950,8 @@ module pawnee_ras_tb;
       reads[id].dropped = drop_mode;
       last_read_taken_cycle = core_cycle;
 
-      if (reads[id].dropped || fault_kind == FAULT_DROP_BEAT && id == fault_read) fault_reads.push_back(id);
+      if (reads[id].dropped || (fault_kind == FAULT_DROP_BEAT || fault_kind == FAULT_SKEW) && id == fault_read)
+        fault_reads.push_back(id);
 
       // A missing beat leaves the line it falls in unreadable, so the engine may rebuild and write it
       if (fault_kind == FAULT_DROP_BEAT && id == fault_read) begin

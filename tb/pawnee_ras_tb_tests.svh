@@ -230,34 +230,47 @@
     wait_reads(80);
     settle_and_check();
 
-    // Failed die on codeword A of one lane: every stripe is rebuilt, and codeword B of the lane stays alive
-    clear_counters();
-    clear_expectations();
-    lane = below(4);
-    set_failed_die(8'(1 << (2 * lane)));
-    first_offset = ahead(3, 2) > ahead(4, 2) ? ahead(3, 2) : ahead(4, 2);
-    for (int offset = first_offset; offset < first_offset + 12; offset++) begin
-      for (int region = 3; region <= 4; region++) begin
-        stripe = stripe_at(region, offset);
-        case (offset % 5)
-          0: plan(stripe, 2 * lane, INJ_UNCORRECTABLE, 12 + region);
-          1: plan(stripe, 2 * lane + 1, INJ_ERRORS, 5);
-          2: plan(stripe, 2 * lane, INJ_ZEROS, 0);
-          3: begin
-            other = (2 * lane + 2 + region) % 8;
-            plan(stripe, other, INJ_ERRORS, 3);
-          end
-          default: ;
-        endcase
+    // Failed die on codeword A of one lane: every stripe is rebuilt, and codeword B of the lane stays alive. Once on
+    // lane 2 or 3 and once on lane 0 or 1, so that the rebuild's patches into a lane's buffer meet the corrector's
+    // patches of codeword B on either side of the chip.
+    for (int pass = 0; pass < 2; pass++) begin
+      clear_counters();
+      clear_expectations();
+      lane = pass == 0 ? 2 + below(2) : below(2);
+      set_failed_die(8'(1 << (2 * lane)));
+      // The first pass planned offsets that it did not reach, for another failed die
+      plan_kind.delete();
+      plan_param.delete();
+      first_offset = ahead(3, 2) > ahead(4, 2) ? ahead(3, 2) : ahead(4, 2);
+      for (int offset = first_offset; offset < first_offset + 12; offset++) begin
+        for (int region = 3; region <= 4; region++) begin
+          stripe = stripe_at(region, offset);
+          case (offset % 5)
+            0: begin
+              plan(stripe, 2 * lane, INJ_UNCORRECTABLE, 12 + region);
+              plan(stripe, 2 * lane + 1, INJ_ERRORS, 4);
+            end
+            1: plan(stripe, 2 * lane + 1, INJ_ERRORS, 5);
+            2: begin
+              plan(stripe, 2 * lane, INJ_ZEROS, 0);
+              plan(stripe, 2 * lane + 1, INJ_ERRORS, 7);
+            end
+            3: begin
+              other = (2 * lane + 2 + region) % 8;
+              plan(stripe, other, INJ_ERRORS, 3);
+            end
+            default: plan(stripe, 2 * lane + 1, INJ_ERRORS, 6);
+          endcase
+        end
       end
+      plan(stripe_at(3, first_offset + 7), 2 * lane + 1, INJ_UNCORRECTABLE, 4);
+      plan(stripe_at(4, first_offset + 8), (2 * lane + 4) % 8, INJ_UNCORRECTABLE, 5);
+      // Every stripe logs one or two events now, so the phase stays inside the 32 events of the log
+      patrol(1'b1);
+      wait_reads(reads_taken + 16);
+      settle_and_check();
+      set_failed_die(8'h00);
     end
-    plan(stripe_at(3, first_offset + 7), 2 * lane + 1, INJ_UNCORRECTABLE, 4);
-    plan(stripe_at(4, first_offset + 8), (2 * lane + 4) % 8, INJ_UNCORRECTABLE, 5);
-    // Every stripe logs an event now, so the phase stays well inside the 32 events of the log
-    patrol(1'b1);
-    wait_reads(reads_taken + 16);
-    settle_and_check();
-    set_failed_die(8'h00);
   endtask
 
   // ZEROS: a die that returns zeros, miscorrections and stale parity give a parity mismatch and no write
@@ -543,6 +556,18 @@
     fault_channel = below(4);
     fault_beat = below(40);
     wait_reads(reads_taken + 80);
+
+    // One channel 24 beats ahead of the others: its elastic buffer overflows (RX_FAULT cause 1), and the stripes
+    // aborted by the drain are read again
+    drain_log(1'b0);
+    expected_events.delete();
+    add_event(EV_RX_FAULT, 0, 1, '0, 0, 1'b0, 1'b1);
+    expected_events[0].check_stripe = 1'b0;
+    fault_kind = FAULT_SKEW;
+    fault_read = reads_taken + 4;
+    fault_channel = below(4);
+    wait_reads(reads_taken + 60);
+    drain_log(1'b1);
 
     // A read whose data never starts, and the reads queued behind it
     fault_kind = FAULT_DROP_READ;
@@ -887,6 +912,20 @@
       if (!slverr) fail($sformatf("APB write to unmapped offset %h without PSLVERR", unmapped[k]));
     end
 
+    // Byte strobes on the registers whose fields sit in separate bytes
+    apb_write(THRESHOLDS, 32'h0000_0506, 4'b0010);
+    expect_register(THRESHOLDS, 32'h0503);
+    apb_write(REGION_RANGE, 32'h0000_1234);
+    apb_write(REGION_RANGE, 32'h0000_5678, 4'b0001);
+    expect_register(REGION_RANGE, 32'h1278);
+    apb_write(REGION_RANGE, 32'h0000_9ABC, 4'b0010);
+    expect_register(REGION_RANGE, 32'h9A78);
+    apb_write(REGION_RANGE, 32'h0);
+    apb_write(FAILED_DIE, 32'h0000_00FF, 4'b1110);
+    expect_register(FAILED_DIE, 32'h0);
+    apb_write(CTRL, 32'h0000_0004, 4'b1110);
+    expect_register(CTRL, 32'h0);
+
     // Interrupt test bit
     apb_write(CTRL, 32'h4);
     repeat (12) @(negedge apb_clk);
@@ -938,6 +977,18 @@
     // cursor read under way), every read is in the new range, whatever region the walk had reached. SETTLE is long
     // here, so that slots are free whenever the walk takes the next stripe.
     run_init();
+
+    // First a range of disabled regions only: the walk finds nothing to read, and later cursor writes wake it
+    apb_write(REGION_RANGE, 32'h3332);
+    region_first = 50;
+    region_last = 51;
+    since = reads_taken;
+    patrol(1'b1);
+    wait_core_cycles(2000);
+    if (reads_taken != since) fail("READ_STRIPE taken with every region of the range disabled");
+    expect_register(STATUS, 32'h40, 32'h7F);
+    patrol(1'b0);
+
     apb_write(SETTLE, 32'd120);
     for (int region = 24; region <= 49; region++) begin
       memory_write(MEMORY_CURSOR, region, {30'd0, 1'b1, 1'b0, 8'd0, 24'd0});
