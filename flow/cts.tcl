@@ -107,6 +107,68 @@ foreach lane {0 1 2 3} {
   puts "cts: $joined tree cells of rx_clk$lane joined rx_fence$lane"
 }
 
+# LONG LEAVES
+# The tree builder left some leaf nets 70 to 100 um across, which routed on M5
+# and M6 to 190 um and gave 140 ps of slew at their far registers. A leaf wider
+# than 40 um is split at its median into two, the second half on a copy of the
+# leaf buffer driven from the same net, until every leaf is narrower.
+set dbu [$block getDbUnitsPerMicron]
+set queue {}
+foreach port {core_clk apb_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
+  lappend queue {*}[tree_cells $port]
+}
+set splits 0
+while {[llength $queue]} {
+  set buffer [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set net [[$buffer findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= 40 * $dbu} {
+    continue
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_split_$splits]
+  set copy_net [odb::dbNet_create $block clknet_split_$splits]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  set x_sum 0
+  set y_sum 0
+  foreach sink [lrange $sorted $half end] {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set count [expr {[llength $sorted] - $half}]
+  $copy setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+  $copy setPlacementStatus PLACED
+  if {[$buffer getGroup] ne "NULL"} {
+    [$buffer getGroup] addInst $copy
+  }
+  lappend queue $buffer $copy
+  incr splits
+}
+puts "cts: $splits leaf buffers added to split wide leaves"
+
 # Each SRAM gets a buffer of its own in the row nearest its clock pins, driven
 # by the net that drives the nearest leaf buffer of the core tree, so that it
 # is clocked like the registers of that leaf without loading it. Leaves behind
@@ -124,7 +186,6 @@ foreach inst [tree_cells core_clk] {
     }
   }
 }
-set dbu [$block getDbUnitsPerMicron]
 foreach {inst iterms} $sram_pins {
   lassign [[lindex $iterms 0] getAvgXY] - px py
   set nearest {}
@@ -175,10 +236,11 @@ estimate_parasitics -placement
 
 # CLOCK REPORT
 # For each clock and corner: the earliest and latest arrival at its registers,
-# their spread, and the port registers furthest from the mean arrival.
+# their spread, the worst slew at their clock pins, and the port register
+# furthest from the mean arrival (with the number of port registers).
 proc clock_report {file} {
   set out [open $file w]
-  puts $out [format "%-9s %-5s %8s %8s %8s %8s %6s %12s" clock corner min max mean skew sinks "port worst"]
+  puts $out [format "%-9s %-5s %8s %8s %8s %8s %6s %6s %12s" clock corner min max mean skew slew sinks "port worst"]
   set port_registers {}
   foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     set name [get_full_name $port]
@@ -199,9 +261,10 @@ proc clock_report {file} {
   }
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+    foreach {corner property slew_property} {slow arrival_max_rise slew_max_rise fast arrival_min_rise slew_min_rise} {
       set arrivals {}
       set ports {}
+      set slew 0.0
       foreach pin [all_registers -clock $name -clock_pins] {
         set cell [get_cells -of_objects $pin]
         set instance [get_full_name $cell]
@@ -210,6 +273,7 @@ proc clock_report {file} {
         }
         set arrival [get_property $pin $property]
         lappend arrivals $arrival
+        set slew [expr {max($slew, [get_property $pin $slew_property])}]
         if {[dict exists $port_registers $instance]} {
           lappend ports $arrival
         }
@@ -221,8 +285,8 @@ proc clock_report {file} {
       }
       set low [tcl::mathfunc::min {*}$arrivals]
       set high [tcl::mathfunc::max {*}$arrivals]
-      puts $out [format "%-9s %-5s %8.1f %8.1f %8.1f %8.1f %6d %6.1f (%d)" $name $corner $low $high $mean \
-        [expr {$high - $low}] [llength $arrivals] $worst [llength $ports]]
+      puts $out [format "%-9s %-5s %8.1f %8.1f %8.1f %8.1f %6.1f %6d %6.1f (%d)" $name $corner $low $high $mean \
+        [expr {$high - $low}] $slew [llength $arrivals] $worst [llength $ports]]
     }
   }
   close $out
