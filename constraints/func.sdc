@@ -104,8 +104,10 @@ foreach lane {0 1 2 3} {
 
     # Reset state of each side as seen by the other, through a synchronizer, so that the elastic buffer is cleared
     # while either domain is in reset. The launching reset synchronizer lies outside the channel.
-    set_max_delay 700 -ignore_clock_latency -to [get_cells [list $rx/u_core_seen*stage1* $rx/u_rx_seen*stage1*]]
-    set_false_path -hold -to [get_cells [list $rx/u_core_seen*stage1* $rx/u_rx_seen*stage1*]]
+    set_max_delay 700 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells $rx/u_core_seen*stage1*]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_cells $rx/u_core_seen*stage1*]
+    set_max_delay 700 -ignore_clock_latency -from [get_clocks rx_clk$lane] -to [get_cells $rx/u_rx_seen*stage1*]
+    set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_cells $rx/u_rx_seen*stage1*]
 
     # Elastic buffer words, read in core_clk only after the synchronized write pointer shows them written, so they
     # are stable when the deskew register takes them.
@@ -125,8 +127,8 @@ set_false_path -hold -from [get_cells $bridge*ack_toggle*] -to [get_cells $bridg
 # Core reset state and interrupt level into apb_clk, each a level through its own synchronizer. Their launching
 # registers lie outside the bridge.
 set apb_levels [get_cells [list $bridge*u_core_up_sync*stage1* $bridge*u_irq_sync*stage1*]]
-set_max_delay 700 -ignore_clock_latency -to $apb_levels
-set_false_path -hold -to $apb_levels
+set_max_delay 700 -ignore_clock_latency -from [get_clocks core_clk] -to $apb_levels
+set_false_path -hold -from [get_clocks core_clk] -to $apb_levels
 
 # The request is held from before its toggle until the acknowledge, and the response from before the acknowledge
 # until the next request, so each is stable when the other side takes it.

@@ -34,8 +34,11 @@ set_output_delay {*}$scan -max 2000 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]
 
 # FUNCTIONAL CROSSINGS
-# The functional paths between the domains carry nothing while scan_en is high, and the six clock trees are
-# balanced apart, so these paths keep the functional mode's 700 ps bound and have no hold check.
+# In shift every scan flop takes its scan input, because scan_en = 1 selects SI inside the SDFH cell, and every clock
+# gate passes each edge through its test enable. A functional D input is therefore never captured while scan_en is
+# high, so the functional paths between the domains carry nothing here. The six trees are balanced apart, so these
+# paths keep the functional mode's 700 ps bound and have no hold check. The scan shift simulation shifts every chain
+# through with these paths untimed.
 foreach lane {0 1 2 3} {
     set rx u_rx$lane
 
