@@ -32,10 +32,10 @@ run_check() {
   report "$name" $? $(( $(date +%s) - start ))
 }
 
-# The flow through global placement and stitching takes the longest, so it runs beside the other checks.
-PLACED=build/flow/3_2_stitch.odb
+# The flow through placement takes the longest, so it runs beside the other checks.
+PLACED=build/flow/3_place.odb
 flow_start=$(date +%s)
-timeout 7200 make stitch >build/ci/flow_place.log 2>&1 &
+timeout 7200 make place-all >build/ci/flow_place.log 2>&1 &
 flow_pid=$!
 
 # UNIT CHECKS
@@ -55,8 +55,7 @@ wait $flow_pid
 report flow_place $? $(( $(date +%s) - flow_start ))
 run_check signoff_early 1800 signoff run signoff/pawnee_ras.toml --early $PLACED --out build/signoff/early
 run_check sdc_check 600 make sdc-check SDC_CHECK_DB=$PLACED
-run_check floorplan_check 600 env FLOW_BUILD=build/flow FLOW_DB=$PLACED \
-  openroad -no_init -no_splash -threads 4 -exit tests/floorplan/check.tcl
+run_check floorplan_check 600 make floorplan-check
 
 echo "CI checks failed:${failures:- none}"
 echo "$passed passed, $failed failed"
