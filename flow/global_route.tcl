@@ -1,0 +1,99 @@
+set flow_dir [file dirname [info script]]
+source $::env(FLOW_BUILD)/platform.tcl
+source $PLATFORM_DIR/liberty_suppressions.tcl
+
+# CORNERS
+suppress_message STA 1140
+suppress_message STA 1111
+define_corners slow fast
+foreach lib $LIB_FILES {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $BC_NLDM_LIB_FILES $ADDITIONAL_LIBS] {
+  read_liberty -corner fast $lib
+}
+read_db $::env(FLOW_BUILD)/4_cts.odb
+foreach pattern $DONT_USE_CELLS {
+  if {$pattern ne "SDF*"} {
+    set_dont_use [get_lib_cells $pattern]
+  }
+}
+
+source $PLATFORM_DIR/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
+
+source $flow_dir/fences.tcl
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set scan_ports [get_ports {scan_en scan_in*}]
+unset_case_analysis $scan_ports
+
+set block [ord::get_db_block]
+set reports $::env(FLOW_BUILD)/reports
+
+# LAYERS
+# M8 and M9 carry only the grid. The clock trees were built for M5 and M6.
+# With the platform's 25% reserve on every layer, the channels at the SRAM pin
+# edges overflowed on M4 and M6. M2 keeps a larger reserve for pin access.
+set_routing_layers -signal M2-M7 -clock M5-M6
+set_global_routing_layer_adjustment M2-M7 0.15
+set_global_routing_layer_adjustment M2 0.4
+
+# ROUTE
+# Routing stops here with overflow, after the congestion map is written.
+pin_access
+set congestion $reports/grt_congestion.rpt
+if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose} message]} {
+  puts "global_route: $message"
+  save_image -width 3000 -display_option {"Heat Maps/Routing Congestion" true} $reports/grt_congestion.png
+  write_db $::env(FLOW_BUILD)/5_1_grt-failed.odb
+  exit 1
+}
+
+# timing_summary writes the worst slack and total negative slack of setup and
+# hold at each corner, in the functional mode.
+proc timing_summary {file} {
+  set_case_analysis 0 [get_ports {scan_en scan_in*}]
+  set out [open $file w]
+  puts $out [format "%-6s %-6s %10s %12s" corner check "WNS (ps)" "TNS (ps)"]
+  foreach corner {slow fast} {
+    foreach {check side} {setup max hold min} {
+      set scene [sta::find_scene $corner]
+      puts $out [format "%-6s %-6s %10.1f %12.1f" $corner $check [expr {1e12 * [sta::worst_slack_scene $scene $side]}] \
+        [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]]
+    }
+  }
+  close $out
+  puts [read [open $file]]
+  unset_case_analysis [get_ports {scan_en scan_in*}]
+}
+
+# INCREMENTAL REPAIR
+# Repair with global-route parasitics, then legalize and route the changed nets again.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+timing_summary $reports/grt_timing_before_repair.txt
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+join_fences
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+
+# ANTENNAS
+# The ASAP7 technology LEF has no antenna rules, so check_antennas has nothing
+# to find and no diodes are inserted. It runs so that a rule would be seen.
+check_antennas -report_file $reports/grt_antennas.txt
+
+estimate_parasitics -global_routing
+write_guides $::env(FLOW_BUILD)/5_1_grt.guide
+write_db $::env(FLOW_BUILD)/5_1_grt.odb
+
+# REPORTS
+timing_summary $reports/grt_timing.txt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $reports/grt_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $reports/grt_paths.txt
