@@ -239,6 +239,13 @@ module pawnee_ras_tb;
   int plan_param [longint];
   int stripe_reads [longint];            // READ_STRIPEs taken of each stripe
 
+  // A lost codeword followed, in the next read that its slot takes, by a correctable one on the same line
+  bit follow_on = 1'b0;
+  bit follow_armed = 1'b0;
+  logic [2:0] follow_slot = '0;
+  int follow_line = 0;
+  int follow_count = 0;
+
   // Whole-read faults, by read number
   int fault_kind = FAULT_NONE;
   longint fault_read = -1;
@@ -964,6 +971,22 @@ module pawnee_ras_tb;
         else fault_repeat--;
         reads[id].ones = 1'b1;
         fault_reads.push_back(id);
+      end
+
+      // The next read in the slot of a lost codeword corrects the same line (see test_rebuild)
+      if (follow_armed && reads[id].slot == follow_slot) begin
+        plan(stripe, follow_line, INJ_ERRORS, 2, nth, nth);
+        follow_armed = 1'b0;
+        follow_count++;
+      end
+      if (follow_on && !follow_armed) begin
+        for (int line = 0; line < 8; line++) begin
+          if (int_of(plan_kind, plan_key(stripe, line, nth), INJ_NONE) == INJ_UNCORRECTABLE) begin
+            follow_armed = 1'b1;
+            follow_slot = reads[id].slot;
+            follow_line = line;
+          end
+        end
       end
 
       for (int line = 0; line < 8; line++) begin

@@ -169,6 +169,26 @@
     wait_reads(reads_taken + 54);
     settle_and_check();
 
+    // Every WRITE_LINE held 150 cycles at the port, so that finished stripes wait for their outcome while later
+    // verdicts arrive: codeword B of lane 3 at DRIFT and another line below it in every stripe
+    clear_counters();
+    clear_expectations();
+    for (int k = 2; k < 14; k++) begin
+      for (int region = 1; region <= 2; region++) begin
+        stripe = stripe_at(region, ahead(region, k));
+        nth = int_of(stripe_reads, stripe, 0);
+        plan(stripe, 7, INJ_ERRORS, 5, nth, nth);
+        plan(stripe, (k + region) % 7, INJ_ERRORS, 1 + k % 3, nth, nth);
+      end
+    end
+    ready_low_on_write = 1'b1;
+    write_hold_beat = 2;
+    write_hold_cycles = 150;
+    patrol(1'b1);
+    wait_reads(reads_taken + 30);
+    settle_and_check();
+    ready_low_on_write = 1'b0;
+
     // DRIFT = 8: only a count of 8 is rewritten
     clear_counters();
     clear_expectations();
@@ -271,6 +291,21 @@
       settle_and_check();
       set_failed_die(8'h00);
     end
+
+    // A lost codeword in a quiet stretch, so that its verdict is the corrector's last when its slot takes the next
+    // stripe, which has a correctable codeword on the same line: that line must wait for its own verdict
+    clear_counters();
+    clear_expectations();
+    plan_kind.delete();
+    plan_param.delete();
+    follow_on = 1'b1;
+    follow_count = 0;
+    for (int k = 0; k < 3; k++) plan(stripe_at(3, ahead(3, 2 + 8 * k)), 1 + 3 * k, INJ_UNCORRECTABLE, 2 * k);
+    patrol(1'b1);
+    wait_reads(reads_taken + 56);
+    settle_and_check();
+    follow_on = 1'b0;
+    if (follow_count != 3) fail($sformatf("bench error: %0d of 3 lost codewords were followed in their slot", follow_count));
   endtask
 
   // ZEROS: a die that returns zeros, miscorrections and stale parity give a parity mismatch and no write
@@ -772,6 +807,26 @@
     reapply_settings();
     patrol(1'b1);
     wait_reads(reads_taken + 30);
+    drain_log(1'b0);
+
+    // Core reset while an APB access waits for the core: it completes, refused or with the register's value
+    fork
+      begin
+        apb_access(1'b0, THRESHOLDS, '0, 4'h0, value, slverr);
+        if (slverr ? value != 0 : value != 32'h0004)
+          fail($sformatf("APB read cut by a core reset: PSLVERR %0d data %h", slverr, value));
+      end
+      begin
+        @(posedge apb_penable);
+        wait_core_cycles(1 + below(3));
+        core_reset_pulse(20);
+      end
+    join
+    wait_core_cycles(40);
+    check_reset_values();
+    reapply_settings();
+    patrol(1'b1);
+    wait_reads(reads_taken + 20);
     drain_log(1'b0);
 
     // APB reset alone: an access in progress is abandoned, the core keeps reading
