@@ -29,3 +29,13 @@ standard-cell area without the SRAMs.
      -
      - 11,733
      - first_synthesis.rst
+   * - First placement, CHIEN_PAR 8, LVT and RVT
+     - c2cbd8c
+     - detailed placement (ideal clocks)
+     - +5.5
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 12,984
+     - placement.rst
