@@ -60,6 +60,7 @@ endef
 
 # Planted faults: the sed command that plants each one
 UNITS_G_SED_receive_priority := s/assign patch_write = !write_valid && /assign patch_write = /
+UNITS_G_SED_ready_room_two := s/(DEPTH - 3)/(DEPTH - 2)/
 UNITS_G_SED_early_marker := s/assign head_pop = patch_write /assign head_pop = (patch_state == PATCH_READ) /
 UNITS_G_SED_no_forwarding := s/assign operand = forward ? last_data : read_data;/assign operand = read_data;/
 UNITS_G_SED_patch_during_stream := s/assign patch_take = !stream_valid && /assign patch_take = /
@@ -73,6 +74,7 @@ UNITS_G_SED_no_parity_compare := s/assign mismatch = (parity != stored_parity);/
 test-units-g-fault:
 	$(call units_g_plant,receive_priority,codeword_buffer,rtl/codeword_buffer.sv)
 	$(call units_g_plant,early_marker,codeword_buffer,rtl/codeword_buffer.sv)
+	$(call units_g_plant,ready_room_two,codeword_buffer,rtl/patch_queue.sv)
 	$(call units_g_plant,no_forwarding,stripe_accumulator,rtl/stripe_accumulator.sv)
 	$(call units_g_plant,patch_during_stream,stripe_accumulator,rtl/stripe_accumulator.sv)
 	$(call units_g_plant,failed_die_not_lost,rebuild_unit,rtl/rebuild_unit.sv)

@@ -26,7 +26,7 @@ module patch_queue #(
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(DEPTH - 1);
-  localparam logic [COUNT_BITS-1:0] READY_LIMIT = COUNT_BITS'(DEPTH - 2);
+  localparam logic [COUNT_BITS-1:0] READY_LIMIT = COUNT_BITS'(DEPTH - 3);
 
   // INPUT REGISTER
   // Patches arrive from across the block, so they are registered here before they are stored.
@@ -73,8 +73,8 @@ module patch_queue #(
   end
 
   // POINTERS
-  // The sender may see patch_ready one cycle late, so it is raised only while two places are free,
-  // counting the input register.
+  // The sender registers patch_ready once more and may add a marker after its last patch, so the
+  // flag is raised only while three places are free, counting the input register.
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
   logic                  take;

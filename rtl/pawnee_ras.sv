@@ -346,6 +346,8 @@ module pawnee_ras #(
   logic        corr_pair;
   logic [3:0]  cw_patch_ready;
   logic [1:0]  acc_patch_ready;
+  logic [3:0]  cw_ready_q;
+  logic [1:0]  acc_ready_q;
   logic [3:0]  cw_landed_valid;
   logic [23:0] cw_landed_tag;
   logic [1:0]  acc_landed_valid;
@@ -363,11 +365,23 @@ module pawnee_ras #(
   assign corr_send_tag = corr_mark ? done_tag : corr_patch_tag;
   assign corr_lane = corr_send_tag[2:1];
   assign corr_pair = corr_send_tag[2];
-  assign corr_patch_ready = cw_patch_ready[corr_patch_tag[2:1]] & acc_patch_ready[corr_patch_tag[2]];
+  assign corr_patch_ready = cw_ready_q[corr_patch_tag[2:1]] & acc_ready_q[corr_patch_tag[2]];
   assign rb_lane = rb_patch_tag[2:1];
-  assign rb_patch_ready = cw_patch_ready[rb_lane] & ~(corr_send & (corr_lane == rb_lane));
+  assign rb_patch_ready = cw_ready_q[rb_lane] & ~(corr_send & (corr_lane == rb_lane));
 
-  // A marker needs no ready: a consumer's patch_ready means room for two entries.
+  // The queues sit near the ends of the strip, so their ready flags are registered here before they steer
+  // the corrector and the rebuild unit. A queue's ready leaves room for that cycle and for a marker.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      cw_ready_q <= '0;
+      acc_ready_q <= '0;
+    end else begin
+      cw_ready_q <= cw_patch_ready;
+      acc_ready_q <= acc_patch_ready;
+    end
+  end
+
+  // A marker needs no ready.
   assert property (@(posedge core_clk) disable iff (!core_rst_sync_n) !(done_valid && corr_patch_valid));
 
   // CODEWORD BUFFERS

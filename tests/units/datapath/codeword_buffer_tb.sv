@@ -89,7 +89,7 @@ module codeword_buffer_tb;
   endtask
 
   // PATCH SENDER
-  // The sender looks at patch_ready one cycle late, which the room-for-two rule allows.
+  // As at the top, the sender sends a patch on patch_ready registered once more, and a marker at once.
   typedef struct packed {
     logic       mark;
     logic [5:0] tag;
@@ -118,7 +118,7 @@ module codeword_buffer_tb;
       @(posedge clk);
       #1;
       patch_valid = 1'b0;
-      if (ready_late && patch_ready && send_queue.size() != 0) begin
+      if (send_queue.size() != 0 && (ready_late || send_queue[0].mark)) begin
         patch_t p;
         p = send_queue.pop_front();
         patch_valid = 1'b1;
