@@ -7,7 +7,7 @@ lock:
 	signoff lock
 
 signoff-front:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/front
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/front
 
 signoff-early: build/flow/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb --out build/signoff/early
