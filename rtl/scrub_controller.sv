@@ -293,12 +293,12 @@ module scrub_controller
   logic [23:0] map_tag_q;
   logic        map_hit0;
   logic        map_hit1;
-  logic [63:0] map_hit_entry;
+  logic [38:0] map_hit_entry;
   logic [2:0]  map_owner;
 
   assign map_hit0 = way_q[0][63] & (way_q[0][62:39] == map_tag_q);
   assign map_hit1 = way_q[1][63] & (way_q[1][62:39] == map_tag_q);
-  assign map_hit_entry = map_hit0 ? way_q[0] : way_q[1];
+  assign map_hit_entry = map_hit0 ? way_q[0][38:0] : way_q[1][38:0];
 
   logic look_done;
   assign look_done = (map_owner == MO_LOOK) & mp_rd2;
@@ -508,14 +508,12 @@ module scrub_controller
     map_we[0] = 1'b0;
     map_we[1] = 1'b0;
     map_addr  = oc_stripe[7:0];
-    map_wdata = oc_map_entry;
     if (init_run) begin
       map_ce[0] = 1'b1;
       map_ce[1] = 1'b1;
       map_we[0] = 1'b1;
       map_we[1] = 1'b1;
       map_addr  = init_addr;
-      map_wdata = '0;
     end else if (map_read) begin
       map_ce[0] = 1'b1;
       map_ce[1] = 1'b1;
@@ -528,12 +526,17 @@ module scrub_controller
       map_ce[mem_req_sel[1]] = 1'b1;
       map_we[mem_req_sel[1]] = 1'b1;
       map_addr  = mem_req_addr;
-      map_wdata = mem_req_wdata;
     end else if (((oc_state == OC_MAPWR) | (oc_state == OC_RMAPWR)) & oc_map_write) begin
       map_ce[oc_map_way] = 1'b1;
       map_we[oc_map_way] = 1'b1;
     end
   end
+
+  // The write data follows the owner register alone, so the grant decode does not reach the macro inputs.
+  // The outcome path writes only while it owns the map, and an APB write is granted only while nobody does.
+  assign map_wdata = init_run ? '0 : (map_owner == MO_OUT) ? oc_map_entry : mem_req_wdata;
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   ((map_we[0] | map_we[1]) & !init_run) |-> (grant_apb ^ (map_owner == MO_OUT)));
 
   sram_retire u_retire0 (
     .clk   (clk),
@@ -888,13 +891,15 @@ module scrub_controller
   assign oc_accept     = outcome_valid & outcome_ready;
 
   // Map update decision for the outcome, from the registered ways. way_q holds through the
-  // write cycle, so the new entry is formed there and not registered.
+  // write cycle, so the new entry is formed there from the way and hit decided a cycle before.
   logic [7:0]  lost_bits;
   logic        way0_free;
   logic        way1_free;
   logic        map_room;
   logic        map_hit;
-  logic [63:0] map_base;
+  logic        map_retired;
+  logic        oc_map_hit;
+  logic [63:0] oc_base;
   logic        ovf_lost;
   logic        ovf_retire;
   logic [2:0]  first_lost;
@@ -905,13 +910,14 @@ module scrub_controller
   assign way1_free = !way_q[1][63];
   assign map_hit   = map_hit0 | map_hit1;
   assign map_room  = map_hit | way0_free | way1_free;
-  assign map_base  = map_hit ? map_hit_entry : {1'b1, oc_stripe[31:8], 39'd0};
+  assign map_retired = map_hit & map_hit_entry[30];
   assign spare_full = (cfg_spare_next == cfg_spare_limit);
   assign ovf_lost   = (lost_bits != 8'd0) & !map_room;
-  assign ovf_retire = oc_retire & (!map_room | map_base[30] | spare_full);
+  assign ovf_retire = oc_retire & (!map_room | map_retired | spare_full);
   assign oc_retire_write = (oc_state == OC_RMAPWR);
-  assign oc_map_entry = oc_retire_write ? {map_base[63:31], 1'b1, oc_retire_line, oc_spare}
-                                        : {map_base[63:39], map_base[38:31] | lost_bits, map_base[30:0]};
+  assign oc_base = oc_map_hit ? way_q[oc_map_way] : {1'b1, oc_stripe[31:8], 39'd0};
+  assign oc_map_entry = oc_retire_write ? {oc_base[63:31], 1'b1, oc_retire_line, oc_spare}
+                                        : {oc_base[63:39], oc_base[38:31] | lost_bits, oc_base[30:0]};
 
   always_comb begin
     first_lost = 3'd0;
@@ -1057,6 +1063,7 @@ module scrub_controller
           if (mp_rd2) begin
             oc_map_write <= map_room & ((lost_bits != 8'd0) | (oc_retire & !ovf_retire));
             oc_map_way   <= map_hit ? map_hit1 & !map_hit0 : !way0_free;
+            oc_map_hit   <= map_hit;
             oc_overflow  <= ovf_lost | ovf_retire;
             oc_retire_go <= oc_retire & !ovf_retire;
             oc_spare     <= cfg_spare_next;
@@ -1116,6 +1123,7 @@ module scrub_controller
             oc_map_write <= map_room;
             oc_retire_ok <= map_room;
             oc_map_way   <= map_hit ? map_hit1 & !map_hit0 : !way0_free;
+            oc_map_hit   <= map_hit;
             oc_state     <= OC_RMAPWR;
           end
         end
