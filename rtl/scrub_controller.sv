@@ -536,7 +536,7 @@ module scrub_controller
   // The outcome path writes only while it owns the map, and an APB write is granted only while nobody does.
   assign map_wdata = init_run ? '0 : (map_owner == MO_OUT) ? oc_map_entry : mem_req_wdata;
   assert property (@(posedge clk) disable iff (!rst_n)
-                   ((map_we[0] | map_we[1]) & !init_run) |-> (grant_apb ^ (map_owner == MO_OUT)));
+    !(map_we[0] || map_we[1]) || init_run || (grant_apb != (map_owner == MO_OUT)));
 
   sram_retire u_retire0 (
     .clk   (clk),
