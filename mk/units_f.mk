@@ -7,7 +7,7 @@ SCRUB_RTL := rtl/pawnee_pkg.sv rtl/scrub_controller.sv rtl/scrub_cmd_port.sv rtl
 LOG_RTL := rtl/error_log.sv rtl/sram_log.sv tb/models/fakeram7_64x28.sv
 APB_RTL := rtl/apb_regs.sv rtl/apb_bridge.sv rtl/sync_bit.sv rtl/clock_gate.sv $(UNITS_F_ICG)
 
-SCRUB_TESTS := walk_single walk_multi timeout rx_faults unexpected outcomes overwrite port framing reset apb_race
+SCRUB_TESTS := walk_single walk_multi walk_carry timeout rx_faults unexpected outcomes overwrite port framing reset apb_race
 APB_TESTS := registers pslverr resets abandoned memory counters
 
 .PHONY: test-units-f test-units-f-faults lint-units-f synth-units-f

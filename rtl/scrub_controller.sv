@@ -233,6 +233,7 @@ module scrub_controller
   logic        c2_valid;
   logic [7:0]  c2_region;
   logic [33:0] c2_data;
+  logic [1:0]  c2_carry;   // offset carries into bits 8 and 16
   logic        c3_valid;
   logic [7:0]  c3_region;
   logic [33:0] c3_data;
@@ -277,7 +278,8 @@ module scrub_controller
 
   // Cursor write-back: offset + 1, wrapping at REGION_SIZE with the pass count. The memory output
   // is registered as read and the increments a stage later, so the write cycle holds only the
-  // compare and the select.
+  // compare and the select. The offset is incremented in bytes whose carries are taken beside the
+  // memory output, because a 24-bit carry chain did not fit the stage once placed.
   logic        wb_wrap;
   logic [33:0] wb_cursor;
 
@@ -354,12 +356,13 @@ module scrub_controller
         c2_valid   <= rd1_valid;
         c2_region  <= rd1_region;
         if (rd1_valid | apb_cursor_rd1) begin
-          c2_data <= cur_rdata;
+          c2_data  <= cur_rdata;
+          c2_carry <= {&cur_rdata[15:0], &cur_rdata[7:0]};
         end
         c3_valid      <= c2_valid;
         c3_region     <= c2_region;
         c3_data       <= c2_data;
-        c3_offset_inc <= c2_data[23:0] + 24'd1;
+        c3_offset_inc <= {c2_data[23:16] + 8'(c2_carry[1]), c2_data[15:8] + 8'(c2_carry[0]), c2_data[7:0] + 8'd1};
         c3_pass_inc   <= c2_data[31:24] + 8'd1;
         if (walk_read) begin
           scan_addr <= next_region(scan_addr, cfg_region_first, cfg_region_last);

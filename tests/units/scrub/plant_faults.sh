@@ -9,6 +9,7 @@ faults=(
   "no_settle|scrub_controller.sv|s/settle_done <= (settle_cnt == 16'd1);/settle_done <= (settle_cnt <= 16'd7);/|scrub|walk_single"
   "abort_drop|scrub_controller.sv|/abort_pend\\[s\\] <= 1'b1;/{n;s/ST_PEND/ST_FREE/}|scrub|timeout"
   "commit_ignored|scrub_cmd_port.sv|s/grant_packet \\& (in_packet . commit_ok)/grant_packet/|scrub|port"
+  "offset_carry|scrub_controller.sv|s/c2_data\[23:16\] + 8'(c2_carry\[1\])/c2_data[23:16]/|scrub|walk_carry"
   "queue_skip|scrub_controller.sv|s/(rx_beat == 6'd39)/(rx_beat == 6'd38)/|scrub|walk_single"
   "no_quiet|scrub_controller.sv|s/(since_accept >= cfg_read_timeout)/1'b1/|scrub|timeout"
   "skid_lost|scrub_cmd_port.sv|s/skid_valid <= push \& skid_load;/skid_valid <= 1'b0;/|scrub|port"

@@ -748,6 +748,31 @@ module scrub_controller_tb;
     if (rebuild_allocs < 4) fail("region under rebuild did not allocate rebuild entries");
   endtask
 
+  // Offsets that carry across the bytes of the offset increment, and a wrap just past such a carry
+  task automatic test_walk_carry();
+    logic [31:0] want[$];
+    logic [33:0] cur;
+    cfg_region_first = 8'd7;
+    cfg_region_last  = 8'd8;
+    cfg_region_size  = 24'h010001;
+    cursor_write(8'd7, 1'b1, 1'b0, 8'd0, 24'h0000FE);
+    cursor_write(8'd8, 1'b1, 1'b0, 8'd4, 24'h00FFFE);
+    cfg_patrol_en <= 1'b1;
+    wait_reads(8, 6000);
+    cfg_patrol_en <= 1'b0;
+    want = '{{8'd7, 24'h0000FE}, {8'd8, 24'h00FFFE}, {8'd7, 24'h0000FF}, {8'd8, 24'h00FFFF},
+             {8'd7, 24'h000100}, {8'd8, 24'h010000}, {8'd7, 24'h000101}, {8'd8, 24'h000000}};
+    for (int i = 0; i < 8; i++) begin
+      if (reads_all[i].stripe != want[i]) begin
+        fail($sformatf("read %0d of stripe %h, expected %h", i, reads_all[i].stripe, want[i]));
+        break;
+      end
+    end
+    wait_quiet(3000);
+    cursor_read(8'd8, cur);
+    if (cur[31:24] != 8'd5) fail($sformatf("pass count %0d after the wrap, expected 5", cur[31:24]));
+  endtask
+
   // A read that never returns: timeout, aborts, drain, every stripe read again
   task automatic test_timeout();
     int n_before;
@@ -1109,6 +1134,7 @@ module scrub_controller_tb;
     case (test_name)
       "walk_single": test_walk_single();
       "walk_multi":  test_walk_multi();
+      "walk_carry":  test_walk_carry();
       "timeout":     test_timeout();
       "rx_faults":   test_rx_faults();
       "unexpected":  test_unexpected();
