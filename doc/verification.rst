@@ -13,19 +13,27 @@ The bench plays every neighbour of the block and checks each port against the in
 
 - Clocks. core_clk at the period given by ``+period_ns``, four rx clocks within 1% of 1.25 ns, each with its own period
   and phase so that they drift against each other and against core_clk, and apb_clk at 5 ns.
+- Pins. Module processes drive every input at the falling edge of its clock, from the value that the bench's method
+  for that port returns. Verilator does not see a module variable that a class method writes, and it moved the
+  assignment of hw_req_stripe ahead of the call, so the pin lagged hw_req_valid by a cycle until the value was
+  returned instead.
 - Media. The true contents of every line are kept per stripe. Each data line is a valid codeword (the XOR of two
   codewords of ``tests/cases/bench/codewords.hex``) and the eighth line is the XOR of the seven. Each READ_STRIPE is
   returned in order a fixed round trip after it is taken (60 to 140 ns to the first beat, so the last beat arrives
-  within 200 ns), 40 beats a channel, with a skew of up to 4 beats between channels and optional gaps. Data changes
-  between 200 and 500 ps after the rx_clk edge. A READ_STRIPE that names a spare gets the live data of its retired line.
+  within 200 ns), 40 beats a channel, with a skew of up to 4 beats between channels and optional gaps. Each lane is the
+  latest channel in at least one run. Data changes between 200 and 500 ps after the rx_clk edge. A READ_STRIPE that
+  names a spare gets the live data of its retired line.
 - Faults planted per line and read: 1 to 8 bit errors, an uncorrectable pattern (9 or 12 errors or dense garbage, each
   one checked uncorrectable by the reference model), all zeros, another valid codeword with or without errors on top,
-  and per read a missing beat on one channel, a read that is never answered, or a read returned as all ones.
+  and per read a missing beat on one channel, a read that is never answered, a read returned as all ones, or one
+  channel 24 beats ahead of the others. The media can also send a stripe's beats that no read asked for.
 - Scheduler. cmd_ready is driven per run: always high, random stalls, held low on a chosen beat of a WRITE_LINE, or
   low for READ_STRIPEs until the run releases one. Every beat is decoded and its reserved fields checked.
 - Host write path. Requests on the hold port in any cycle, answered or not according to the rules below. A write
   answered go reaches the scheduler 0 to 6 cycles after the answer (exactly 6 in parts of the hostwrite run), with its
-  data line and the parity line changed together, so the stripe stays consistent.
+  data line and the parity line changed together, so the stripe stays consistent. The data line is the stripe's offset
+  modulo 7, so host writes and drift errors reach every lane. A held request is repeated later, and the path can also
+  repeat a request for one stripe in every cycle, as two held writes retrying in alternate cycles.
 - APB master. APB4 with random pprot, byte strobes, and any number of wait states, with a time-out.
 
 Each run predicts the outcome of every stripe it returns from the faults it planted, by the outcome table of the
@@ -52,25 +60,34 @@ Checks
      - In the runs without retries the regions are visited in turn and each region's offsets follow one another
    * - Hold port
      - A request in cycle n is answered in cycle n+2 and no answer comes without a request. Around a core reset the
-       port is silent from the cycle before the reset until two cycles after the release of the pin and after the
-       packet under way has ended, and answers again after that
+       port is silent from the cycle before the reset, through the first two cycles from the one in which the pin
+       rises, and through the cycle in which the last beat of the packet under way is taken. Every later request is
+       answered, except one in the cycle after that last beat, which may go either way
    * - Hold port, answer
-     - hold is required from the cycle after a WRITE_LINE's header first shows (its commit) until the cycle its last
-       beat is taken, and on a stripe of a rebuild region from its READ_STRIPE until its last data beat. On a patrol
-       stripe hold is wrong outside those windows
+     - hold is required for a request compared in the cycle a WRITE_LINE's header first shows, or driven up to the
+       cycle its last beat is taken (the write done is registered a cycle later). On a stripe of a rebuild region go is
+       wrong from its READ_STRIPE until its last expected write has been taken. On a patrol stripe hold is wrong outside
+       the WRITE_LINE windows
    * - Hold port, order
      - No WRITE_LINE of a stripe may first show two or more cycles after a go for it unless the stripe was read again
        after that host write reached the scheduler. A go on a stripe that is certainly being read must be followed by
-       a read of it, and OVERWRITE_RETRIES must count at least those
+       a read of it, and OVERWRITE_RETRIES must count at least those. In the hostwrite run a stripe is read a second
+       time only after a go that may have found its lock entry, and never a third time
+   * - Command, reads
+     - No READ_STRIPE once PATROL_EN is clear and the engine has gone idle, and none with every region of the range
+       disabled, when STATUS must also show IDLE. After REGION_RANGE is rewritten during the walk, at most seven reads
+       of the old range (six slots and one cursor read under way) may follow
    * - Reset
-     - cmd_valid is low during por_n, and during core_rst_n once any WRITE_LINE under way has ended. No READ_STRIPE
-       comes within READ_TIMEOUT of a core reset's release, and no WRITE_LINE comes from a read made before the reset
+     - cmd_valid is low during por_n, and during core_rst_n once any WRITE_LINE whose header showed has ended. A
+       READ_STRIPE waiting at the port is withdrawn and never read in that pass. No READ_STRIPE comes within
+       READ_TIMEOUT of a core reset's release, and no WRITE_LINE comes from a read made before the reset
    * - APB
      - Reset values, field widths, strobes, PSLVERR on unmapped offsets and during a core reset, writes to read-only
        registers ignored, IRQ_TEST, counters cleared by a write
    * - Registers after a run
      - Counters, IRQ_STATUS, ras_irq, LOG_TAIL and every log event (kind, line, count, stripe, slot) against the
-       predicted ones. A counter or event kind that a run cannot predict exactly is left out of that run only
+       predicted ones, and the oldest event read a second time must be unchanged. A counter or event kind that a run
+       cannot predict exactly is left out of that run only
 
 Runs
 ----
@@ -82,18 +99,21 @@ Runs
      - What it covers
      - Review findings
    * - workload
-     - Four regions of clean stripes at full rate with a 140 ns round trip and host requests to other stripes. Prints
-       ``FIGURE stripe_ns``, the mean time between READ_STRIPEs over 200 stripes in steady state. It gives the
-       activity for power
+     - Four regions of clean stripes at full rate with a 140 ns round trip and host requests to other stripes. The
+       range wraps from region 254 to region 2 and skips the disabled region 0. Prints ``FIGURE stripe_ns``, the mean
+       time between READ_STRIPEs over 200 stripes in steady state. It gives the activity for power
      - O1, the 200 ns round trip
    * - correct
      - Five codewords with each count from 1 to 8, drift rewrites at DRIFT = 4, then at 8 and at 0 (never), random
-       cmd_ready stalls and receive gaps, counters and log
+       cmd_ready stalls and receive gaps, counters and log. Codeword A at DRIFT with codeword B below it on every A line
+       of every slot, two to four lanes correcting one half together, lanes 2 and 3 correcting together 48 times in a
+       row, and outcomes waiting behind WRITE_LINEs held 150 cycles at the port
      - O2 (written data)
    * - rebuild
      - Codewords with 9 and 12 errors and dense garbage rebuilt, some beside corrected and drifted lines, stripes with
-       two and three lost codewords. Then a failed die on codeword A of one lane, returning garbage or zeros, with
-       drift rewrites of codeword B of the same lane
+       two and three lost codewords. Then a failed die on codeword A of a lane of each side, returning garbage or
+       zeros, with drift rewrites of codeword B of the same lane in most stripes. Then lost codewords in a quiet stretch,
+       each followed in its slot by a correctable codeword on the same line
      - O2, failed-die bypass
    * - zeros
      - A die returning zeros, alone and beside a corrected line at DRIFT, another valid codeword with 3 or 6 errors on
@@ -107,22 +127,27 @@ Runs
    * - hostwrite
      - SETTLE floor with strobes. Host requests every few cycles against reads, rewrites (cmd_ready held low on a
        random beat of a WRITE_LINE), rebuild-region stripes and stripes about to be taken, with writes enqueued up to
-       6 cycles late. Every rewritten line carries drift errors, so a stale rewrite would show
-     - O3, L1, SETTLE floor, second review cases 3 and 6
+       6 cycles late. Every rewritten line carries drift errors, so a stale rewrite would show. Then the lock models'
+       counterexamples, below
+     - O3, L1, SETTLE floor, second review cases 3 and 6, lock model counterexamples 1 and 2
    * - recovery
-     - One region at full rate with every offset read exactly once. Then a missing beat on one channel, a read never
-       answered (TIMEOUT), a read returned as all ones (framing error, read once more) and one returned as all ones
-       twice (given up). No offset is skipped and no write happens
+     - One region at full rate with every offset read exactly once. Then a missing beat on one channel, one channel 24
+       beats ahead (RX_FAULT cause 1), a read never answered (TIMEOUT), a read returned as all ones (framing error, read
+       once more), one returned as all ones twice (given up), and beats that no read asked for (RX_FAULT cause 4). No
+       offset is skipped and only the line with the missing beat may be written
      - O4, L2, L3, second review case 1
    * - resets
      - core_rst_n alone with reads outstanding and APB accesses in it, host requests in every cycle from the release,
-       core_rst_n while a WRITE_LINE waits with cmd_ready low, apb_rst_n alone during an access, each rx_rst_nN alone
-       in mid-stripe, por_n alone with a WRITE_LINE at the port, and power-up with por_n
+       core_rst_n while a READ_STRIPE waits with cmd_ready low, core_rst_n while a WRITE_LINE waits with cmd_ready low,
+       core_rst_n while an APB access waits for the core, apb_rst_n alone during an access, each rx_rst_nN alone in
+       mid-stripe, por_n alone with a WRITE_LINE at the port, and power-up with por_n
      - L2, L3, L4, second review cases 5 and 6
    * - apb
-     - Register map, widths, strobes, read-only writes, unmapped offsets, IRQ_TEST, PSLVERR during a core reset. A
-       cursor rewritten while the engine walks its region (the new offset must come next), and a map entry rewritten
-       by APB while the engine sets a lost bit in it, at eight different delays (neither update may be lost)
+     - Register map, widths, strobes (also on registers with fields in separate bytes), read-only writes, unmapped
+       offsets, IRQ_TEST, PSLVERR during a core reset. A cursor rewritten while the engine walks its region (the new
+       offset must come next), a walk over disabled regions only, REGION_RANGE rewritten during the walk (with SETTLE
+       at 120, so that slots are free when the next stripe is taken), and a map entry rewritten by APB while the engine
+       sets a lost bit in it, at eight different delays (neither update may be lost)
      - APB against the engine on one SRAM entry
 
 ``make bench`` builds the bench as signoff does, under ``build/bench/``, and runs every entry. ``make bench-one
@@ -130,11 +155,32 @@ TEST=name [SEED=n]`` builds and runs one. ``+trace`` prints every command beat, 
 event, and ``+stall=``, ``+gap=`` and ``+host=`` override a run's cmd_ready stalls, receive gaps and host request rate
 (in percent) for a diagnosis.
 
-Faults planted at the ports
----------------------------
+Lock model counterexamples
+--------------------------
 
-``make bench-faults`` wraps the real top in a module from ``tests/cases/bench/faults/`` (the top is renamed in a copy
-under ``build/``) and runs the named run, which must fail:
+The Pawnee-RAS lock models note gives two counterexamples of the lock as the plan first stated it. The hostwrite run
+drives each from the ports after its random phases, with the random requests paused.
+
+- Counterexample 1, held requests starving a rebuild commit. For two stripes of the rebuild region with a lost line and
+  a drifted line, the host path requests the stripe in every cycle, as two held writes retrying in alternate cycles,
+  from before its READ_STRIPE until both of its writes have been taken. Every answer after the read is hold, and both
+  WRITE_LINEs must come within 20,000 cycles.
+- Counterexample 2, the first write done clearing writing while a second rewrite is on the port. For three patrol
+  stripes with drift rewrites of two lines, cmd_ready is held low for 200 cycles on data beat 3 of the first packet and
+  8 cycles on its last beat, and the host path requests the stripe in every cycle from the first header until both
+  packets have been taken. Every answer must be hold. The engine leaves one idle cycle between two packets, so the
+  second header commits in the cycle in which the first packet's write done reaches the lock, which is the second case
+  of the counterexample. Two WRITE_LINEs never sit in the port at once, so its first case cannot be driven from the
+  ports and stays with the unit bench of the lock.
+
+A rebuild stripe keeps its lock entry until its last write has been taken, so a go on it in that time fails the run.
+
+Faults planted
+--------------
+
+``make bench-faults`` first wraps the real top in a module from ``tests/cases/bench/faults/`` (the top is renamed in a
+copy under ``build/``). It then plants each substitution listed in ``tests/cases/bench/faults/substitutions.txt`` in a
+copy of one RTL file. The named run must fail:
 
 .. list-table::
    :header-rows: 1
@@ -150,39 +196,127 @@ under ``build/``) and runs the named run, which must fail:
      - host request of cycle 45 answered hold with no write of it under way
    * - flipped_write_bit: one bit of the third data beat of every WRITE_LINE is inverted
      - correct
-     - WRITE_LINE of stripe 01000000 line 1 carries data that is not the line's true codeword
+     - WRITE_LINE of stripe 01000001 line 2 carries data that is not the line's true codeword
+   * - hold_blocks_commit: a held request blocks a commit (counterexample 1)
+     - hostwrite
+     - host request of cycle 2380 answered go for stripe 0b000001, which is under rebuild and waits for its writes
+   * - done_wins_over_commit: a write done and a commit of one slot in one cycle clear writing (counterexample 2)
+     - hostwrite
+     - host request of cycle 45159 answered go while the WRITE_LINE of stripe 0a000099 first offered in cycle 45160
+       was under way
+
+The lock model's own fault for counterexample 2 (writing as one bit, with a commit and a write done of one cycle
+leaving it set) is not seen at the top, because of the idle cycle between packets.
 
 Results
 -------
 
-On the committed RTL of 141c99d the build takes about 2 minutes and the nine runs take 17 s together (workload
-1.1 s, correct 2.8 s, rebuild 2.8 s, zeros 1.4 s, retire 2.1 s, hostwrite 0.3 s, recovery 3.6 s, resets 2.8 s, apb
-2.2 s). ``FIGURE stripe_ns`` is 49.96, with the receive clocks at 1,247 to 1,249 ps. Seeds 2 to 4 of the seven passing
-runs pass too. Two runs fail and stand in the pending list:
+On the committed RTL and bench of b09e721 all nine runs pass on seeds 1 to 4. The signoff bench check builds in about
+45 s and runs the nine entries in 21.6 s together (rtl_simulation_s), well inside the 40 s limit. Measured one at a time
+on seed 1 the runs take: workload 0.8 s, correct 4.9 s, rebuild 1.9 s, zeros 1.0 s, retire 1.7 s, hostwrite 5.4 s,
+recovery 2.0 s, resets 4.0 s and apb 1.4 s. ``FIGURE stripe_ns`` is 49.96, with the receive clocks at 1,247 to 1,249 ps.
+The bench check also passes on 770ac73, the newest commit when this note was written.
 
-- hostwrite. A request in cycle 1761 for stripe 0b000002 of the rebuild region is answered go while the stripe is
-  being read (its READ_STRIPE showed in cycle 1644 and its data was still arriving). With the rebuild region turned
-  into a patrol region in a diagnosis copy, a request in cycle 2006 is answered go while the stripe's WRITE_LINE,
-  taken from cycle 2005, is still on the port. With that check also left out, a drift rewrite of stripe 0b000000
-  line 1 shows in cycle 2044 from data read in cycle 1572, after a host write of that line was answered go for its
-  request of cycle 1799, so old data would overwrite the host's.
-- resets. An APB access whose setup phase is in the first apb_clk cycle after apb_rst_n is released never completes.
-  The same run passes when the access starts four cycles later.
+.. list-table:: Sign-off checks of b09e721
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Wall time
+   * - bench
+     - 9 of 9 runs pass
+     - 66 s
+   * - mutants, all modules
+     - 27 of 30 caught (90%, bar 85%), one more set aside by rule
+     - 844 s with ``-j 4``, 14 minutes with the bench
+   * - mutants, control logic
+     - 16 of 20 caught (80%, bar 70%)
+     -
+   * - coverage
+     - lines 98.0% (1,873 of 1,911), branches 96.4% (855 of 887)
+     - 62 s
+
+The mutants check draws again when an expression's text changes, so the figures hold for b09e721. The first draw, with
+the bench of 765b38b, caught 21 of 30 and 13 of 20 in 1,187 s.
+
+Mutants
+-------
+
+Each survivor of the first draws was read at its line to see what it changes at the ports, and a check was added from
+the interface note. The checks that caught them are in the runs above: each lane as the latest channel (a read enable
+of the deskew that ignored lane 3), a log event read twice (a log memory written on every access), beats that no read
+asked for (the unexpected-beat fault), a wrapping range with a disabled region (the wrapped range compare), REGION_RANGE
+rewritten during the walk (the walk's restart at FIRST), lanes 2 and 3 correcting together at every place of the
+corrector's queue (one place of its ordering), rebuild patches meeting corrector patches at one lane (a lane's ready
+taken from the other half of the strip), a walk over disabled regions (the park condition), and a lost codeword followed
+in its slot by a correctable one (a stale verdict). These survive on b09e721:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change at the ports, and why no short test reaches it
+   * - rebuild_unit.sv:349, in_flight resets to 2
+     - The count only paces the rebuild unit's residue reads against its patches. Rebuilt lines, events and counters
+       stay right, and no check bounds how long a rebuild takes
+   * - reset_sync.sv:11, u_rx_reset1.stage2 not reset
+     - Channel 1 enters reset one rx_clk edge later. The beat in that cycle is dropped by the drain that the receive
+       reset starts in any case
+   * - sram_accumulator.sv:12, read enable of u_acc01 stuck at 1
+     - The register file reads in every cycle, and the design uses its data only in the cycle after a read. The rule
+       that sets such mutants aside did not finish on this design
+   * - apb_bridge.sv:203, held request copied in every other cycle
+     - The held request is stable from its toggle to the acknowledge, so the copy differs only if an APB reset lands
+       while the core still runs an access. The interface leaves that access abandoned, with no outcome to check
+   * - error_log.sv:115, arbiter always prefers the rewrite input
+     - The rewrite unit posts only COMPARE_MISMATCH, which needs a fault inside the block
+   * - bch_corrector.sv:74, a codeword offered in the flush cycle is taken
+     - Needs a drain to flush the corrector in the very cycle a syndrome result arrives. The drains of the recovery and
+       resets runs have not met it
+   * - rebuild_unit.sv:185, verdict of slot 4 line 7 taken from every verdict
+     - A later verdict would overwrite line 7's count before the slot's outcome. Line 7 is the last codeword of a stripe
+       to reach the corrector, and the outcome is taken before the next stripe's verdict, even with outcomes held
+       behind a stalled port
+
+Coverage
+--------
+
+On b09e721 the nine runs cover 98.0% of the lines and 96.4% of the branches, with no exclusion. The largest areas left
+are:
+
+- The COMPARE_MISMATCH path: the rewrite unit's event state, the error log's rewrite input and the scrub controller's
+  handling of a mismatch result. A mismatch needs a fault inside the block.
+- Back-pressure and retirement corners of the scrub controller's outcome handler: an event or a write job not taken at
+  once, a map write that finds the retirement no longer possible, and the default state.
+- Receive recovery: a first-beat mismatch (each channel counts its own beats, so no planted fault makes the marks
+  disagree), the flush handshake waiting for a late acknowledge, and the 16-bit timeout counters saturating.
+- The carry into the upper half of a counter, which needs 65,536 events.
+- An abort that reaches the rebuild unit while it works on a slot. The run of the commit before covered it, so it
+  depends on timing.
 
 Limits
 ------
 
-- The bench cannot see when the engine allocates or frees a lock entry. It therefore requires hold on a rebuild stripe
-  only between its READ_STRIPE and its last data beat, and counts an overwrite as certain only in that window.
+- The bench cannot see when the engine allocates or frees a lock entry. It requires hold on a rebuild stripe from its
+  READ_STRIPE until its last expected write, and counts an overwrite as certain only between a READ_STRIPE and its
+  last data beat. A go counts as possibly overwriting a stripe if it was compared after the READ_STRIPE six reads
+  before the stripe's last one showed, because the lock holds six entries. This rests on reads being offered in the
+  order in which they are allocated, which the interface note does not state.
+- The interface note says that the hold port answers from the third core cycle after core_rst_n is released. The bench
+  changes its pins between clock edges and counts the cycle in which the pin rises as the first, so a request two
+  cycles later must be answered. The note does not say whether a request in the cycle after the last beat of a
+  packet that outlived a core reset is answered, so that request may go either way.
+- With every region of the range disabled the bench requires STATUS to show IDLE. The interface note defines IDLE as no
+  slot busy, and no slot can hold a stripe then.
+- REGION_RANGE rewritten during the walk allows seven reads of the old range afterwards. The interface note does not
+  bound how many stripes the engine may still hold.
 - Outcomes with one lost codeword and another line that is wrong but valid are not planted: parity cannot tell them
   apart, and the rebuild would write a wrong codeword that passes the compare.
 - The interface note does not say which outcomes STRIPES_CHECKED and CODEWORDS_CORRECTED count. The bench counts every
   reported outcome except a framing error, and the corrected codewords of clean, corrected and rebuilt stripes. Runs
   with other outcomes leave those counters out.
 - The bench does not plant a COMPARE_MISMATCH, which needs a fault inside the block.
-- The interface note does not say which edge ends a WRITE_LINE for the hold port after a core reset, so a request in
-  the cycle of the packet's last beat, or the cycle after, may be answered or not.
 - After a missing beat the line it falls in may be rebuilt and written, because the engine cannot tell the loss from
   an uncorrectable codeword. The bench then checks only that the written data is the line's true codeword.
-- The counterexamples of the Pawnee-RAS lock models are not yet runs of their own. The hostwrite run covers the races
-  that the models name (request against commit, allocation and free) only by random timing.
+- Signoff runs each entry on seed 1 only. Other seeds are run by hand with ``make bench-one TEST=name SEED=n``.
+- Gate-level runs (the gatesim check) were not run for this note.
