@@ -251,7 +251,8 @@ parity line together, both within those 6 cycles. A held write is retried later.
 in bounded time, because every stripe it holds finishes or is aborted.
 
 Because the engine offers a stripe's READ_STRIPE at least SETTLE cycles (8 or more) after it starts to track the stripe,
-a host write that was answered go before the stripe was tracked reaches the scheduler ahead of the read.
+a host write that was answered go before the stripe was tracked reaches the scheduler ahead of the read. The engine
+offers its READ_STRIPEs in the order in which it starts to track the stripes.
 
 APB
 ---
@@ -538,7 +539,8 @@ Each reset asserts asynchronously and releases synchronously in its own domain.
    * - core_rst_n
      - Clears the core domain. A WRITE_LINE whose header has been offered at the pins finishes with its checked data
        and cmd_last, and cmd_valid then stays low. A READ_STRIPE offered but not taken is withdrawn. The hold port
-       answers nothing from the reset until the last beat of that packet has been taken and the reset is released.
+       answers nothing from the reset until the last beat of that packet has been taken and the reset is released. A
+       request in the cycle after that last beat may go unanswered.
        APB accesses complete with PSLVERR. After the release the engine waits READ_TIMEOUT before its first read and
        does not retry the stripes it had in flight. The cursors and the map keep their contents, and the log's head and
        tail restart at zero

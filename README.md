@@ -20,17 +20,17 @@ figure below comes from a routed layout. Each row names the run and the commit t
 | Target | Limit (specification) | Measured | Run |
 |---|---|---|---|
 | Clock, slow corner, `func` | 941.18 ps, every clock's setup slack >= 0 | worst +5.5 ps (core_clk), every clock positive, ideal clocks, placement wires | `runs/placement.rst`, c2cbd8c |
-| Clean stripe time (`bench_stripe_ns`) | at most 50 ns | 49.96 ns | bench run workload, `signoff run --only bench`, 765b38b |
+| Clean stripe time (`bench_stripe_ns`) | at most 50 ns | 49.96 ns | bench run workload, `signoff run --only bench`, b09e721 |
 | Receive latency | at most 9 core cycles | 6.41 cycles (5.66 in simulation, plus 700 ps for the pointer crossing) | `make rx-latency`, 7f1cff2 |
-| Host-write stripe check | one core cycle from the registered request | one cycle: every request answered exactly in cycle n+2 | bench run hostwrite and the lock unit bench, 765b38b |
+| Host-write stripe check | one core cycle from the registered request | one cycle: every request answered exactly in cycle n+2 | bench run hostwrite and the lock unit bench, b09e721 |
 | Gray pointer crossings (8 buses) | at most 700 ps, at most 100 ps between bits | 128 ps worst, 17.3 ps widest spread (estimate from placement) | `make check-gray` on the placed database, c2cbd8c |
 | SLVT share | at most 25% of cells | 0.0% (25 of 81,271) | `make check-slvt` on the placed database, c2cbd8c |
 | Outline and utilization | 5:1 strip, starting at 54% | 378.0 x 75.6 um, 55.3% at floorplan, 59.8% placed | floorplan check, `runs/placement.rst` |
 | Placed cells | about 50,000 | 81,271 at CHIEN_PAR 8 (open) | `runs/placement.rst`, `runs/first_synthesis.rst` |
 | Layers | signal M1 to M7, power M8 and M9 | held by the floorplan check (routing layers, supply straps and pins) | floorplan check, c2cbd8c |
 | Lock protocol | model-checked before the RTL | both Murphi models pass (1.43 and 3.51 million states) | `make model`, 14bee95 |
-| Mutants | 26 of 30, 14 of 20 in control logic | passed | `signoff run --only bench,mutants`, bench at 765b38b and later |
-| Coverage | 90% of lines and branches | passed | `signoff run --only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | `signoff run --only bench,mutants`, b09e721 |
+| Coverage | 90% of lines and branches | 98.0% of lines, 96.4% of branches | `signoff run --only coverage`, b09e721 |
 | core_clk tree | skew at most 80 ps, insertion at most 350 ps | not measured: no clock tree on the design yet | |
 | rx_clk trees | skew at most 30 ps, insertion at most 120 ps | not measured | |
 | Hold at the fast corner, extracted timing, both modes | slack >= 0 | not measured | |
