@@ -545,8 +545,8 @@ Each reset asserts asynchronously and releases synchronously in its own domain.
        does not retry the stripes it had in flight. The cursors and the map keep their contents, and the log's head and
        tail restart at zero
    * - apb_rst_n
-     - Clears the APB slave. An access in progress is abandoned. The core keeps running and its registers keep their
-       values
+     - Clears the APB slave. An access in progress is abandoned, but the core finishes it, and the next access waits
+       until it has. The core keeps running and its registers keep their values
    * - rx_rst_nN
      - Clears channel N's receive path. Its beats are dropped until the next resynchronization, which the engine starts
        at once (a drain, as for any receive fault)
