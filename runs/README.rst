@@ -39,3 +39,13 @@ standard-cell area without the SRAMs.
      - not run
      - 12,984
      - placement.rst
+   * - First clock tree
+     - 404aae2
+     - clock tree (first try)
+     - -1.9
+     - -3.5
+     - -118.4 (slow), -101.8 (fast)
+     - not routed
+     - not run
+     - not measured
+     - cts_trial.rst
