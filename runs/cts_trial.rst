@@ -34,7 +34,7 @@ Timing after the tree and its repair, with the SDC sourced again on the built tr
     fast   hold       -101.8     -30116.6
 
 The receive trees meet their targets inside the fences. The core tree misses both of its targets by about a factor of
-two: it spans the 378 um strip from the north-centre pin to 14,948 sinks, behind about 120 clock gates, and hold was
-not repaired in this run. The port-register spread (column "port worst" of the clock report) is 20 ps at most, within
+two: it spans the 378 um strip from the north-centre pin to 14,948 sinks, behind about 120 clock gates, and the hold repair left
+misses of up to 118 ps. The largest distance of a port register from its mean arrival (column "port worst" of the clock report) is 20 ps, within
 the 30 ps that sign-off allows. The next attempt is a designed core trunk on M5 and M6 with taps per region ahead of
 the gates, and hold repair at both corners with a margin.
