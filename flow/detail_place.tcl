@@ -19,6 +19,8 @@ join_fences
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
+repair_design
+join_fences
 detailed_placement
 global_connect
 check_placement -verbose

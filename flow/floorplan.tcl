@@ -53,6 +53,7 @@ set core_x1 [expr {$width - 0.54}]
 initialize_floorplan -die_area "0 0 $width $height" -core_area "$core_x0 0.27 $core_x1 [expr {$height - 0.27}]" \
   -site $PLACE_SITE
 source $PLATFORM_DIR/openRoad/make_tracks.tcl
+
 set scale [expr {$width / 290.0}]
 
 # MACROS AND FENCES

@@ -6,6 +6,12 @@ read_sdc $::env(FLOW_SDC)
 
 # PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.60
+
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind for the whole block, and its net
+# would span the die. Each load gets its own, placed beside it.
+repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 join_fences
 
 write_db $::env(FLOW_BUILD)/3_1_gpl.odb

@@ -1,8 +1,8 @@
 # TIMING BY CLOCK
 set summary [open $reports/place_timing.txt w]
-puts $summary [format "%-10s %10s %12s %10s" clock "WNS (ps)" "TNS (ps)" endpoints]
+puts $summary [format "%-10s %10s %12s %10s" clock "WNS (ps)" "TNS (ps)" failing]
 foreach clock [lsort [lmap c [all_clocks] {get_property $c name}]] {
-  set worst 0.0
+  set worst 1e9
   set total 0.0
   set failing 0
   foreach path [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 100000 \

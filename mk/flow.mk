@@ -102,11 +102,15 @@ floorplan-check: $(FLOW_BUILD)/3_place.odb
 	FLOW_BUILD=$(FLOW_BUILD) FLOW_DB=$(FLOW_BUILD)/3_place.odb openroad -no_init -no_splash -threads 4 -exit \
 		tests/floorplan/check.tcl
 
-# A copy of the placed database with one macro flipped and one rx pin moved north must fail the check.
+# A copy of the placed database with codeword buffer 0 turned upside down and
+# rx0_data[0] moved to the north edge must fail the check on exactly those items.
 floorplan-fault: $(FLOW_BUILD)/3_place.odb
 	FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -no_splash -exit tests/floorplan/plant_fault.tcl
-	if FLOW_BUILD=$(FLOW_BUILD) FLOW_DB=$(FLOW_BUILD)/fault.odb openroad -no_init -no_splash -threads 4 -exit \
-		tests/floorplan/check.tcl; then echo "floorplan check passed a planted fault"; exit 1; \
-	else echo "floorplan check caught the planted fault"; fi
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_DB=$(FLOW_BUILD)/fault.odb openroad -no_init -no_splash -threads 4 -exit \
+		tests/floorplan/check.tcl > $(FLOW_BUILD)/reports/fault_check.txt 2>&1; test $$? -eq 1
+	grep '^FAIL .*cwbuf0.* upright' $(FLOW_BUILD)/reports/fault_check.txt
+	grep '^FAIL every pin on its edge .*rx0_data\[0\] on north' $(FLOW_BUILD)/reports/fault_check.txt
+	grep '^floorplan: [0-9]* passed, [1-9][0-9]* failed' $(FLOW_BUILD)/reports/fault_check.txt
+	@echo "floorplan check caught the planted faults"
 
 .DELETE_ON_ERROR: $(FLOW_BUILD)/1_synth.v
