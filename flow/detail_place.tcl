@@ -35,6 +35,12 @@ set reports $::env(FLOW_BUILD)/reports
 source $flow_dir/timing_report.tcl
 
 # PICTURE
+set fences {}
+foreach region [[ord::get_db_block] getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend fences [join [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / 1000.0}}]]
+  }
+}
 exec klayout -zz -r $flow_dir/picture.py -rd def_file=$::env(FLOW_BUILD)/3_place.def \
   -rd lefs=[join [concat $TECH_LEF $SC_LEF $ADDITIONAL_LEFS]] -rd lyt=$PLATFORM_DIR/KLayout/asap7.lyt \
-  -rd lyp=$PLATFORM_DIR/KLayout/asap7.lyp -rd png=$reports/place.png -rd width=3000 -rd height=700 >@ stdout 2>@ stderr
+  -rd lyp=$PLATFORM_DIR/KLayout/asap7.lyp -rd png=$reports/place.png -rd width=3000 -rd height=700 -rd fences=[join $fences {;}] >@ stdout 2>@ stderr
