@@ -49,3 +49,13 @@ standard-cell area without the SRAMs.
      - not run
      - not measured
      - cts_trial.rst
+   * - Placement with split tie nets and a second slew repair
+     - 84b3cf3 (RTL), 16150c0 (flow)
+     - detailed placement (ideal clocks)
+     - +5.0
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - not measured
+     - first_placement.rst
