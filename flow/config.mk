@@ -30,3 +30,8 @@ export ABC_AREA                = 0
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
 export SYNTH_CANONICALIZE_TCL   = $(FLOW_CONFIG_DIR)/synth_keep.tcl
+
+# ROUTING
+# M8 and M9 carry only the power grid.
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7

@@ -61,16 +61,16 @@ set scale [expr {$width / 290.0}]
 # west edge and MY on the east edge. Each macro is found by its master and a
 # pattern of its hierarchical name.
 set macros {
-  log     fakeram7_64x28     *           0   MY
-  cwbuf0  fakeram7_256x32    *cwbuf0[./]*   52  R0
-  retire0 fakeram_256x64     *retire0[./]*  65  MY
-  cwbuf1  fakeram7_256x32    *cwbuf1[./]*   85  MY
-  acc01   fakeregfile_128x64 *acc01[./]*    98  MY
-  acc23   fakeregfile_128x64 *acc23[./]*    170 R0
-  cwbuf2  fakeram7_256x32    *cwbuf2[./]*   197 R0
-  retire1 fakeram_256x64     *retire1[./]*  210 R0
-  cursor  fakeram7_256x34    *           232 R0
-  cwbuf3  fakeram7_256x32    *cwbuf3[./]*   270 R0
+  log     fakeram7_64x28     *             0    MY
+  cwbuf0  fakeram7_256x32    *cwbuf0[./]*  52   R0
+  retire0 fakeram_256x64     *retire0[./]* 65   MY
+  cwbuf1  fakeram7_256x32    *cwbuf1[./]*  85   MY
+  acc01   fakeregfile_128x64 *acc01[./]*   98   MY
+  acc23   fakeregfile_128x64 *acc23[./]*   170  R0
+  cwbuf2  fakeram7_256x32    *cwbuf2[./]*  197  R0
+  retire1 fakeram_256x64     *retire1[./]* 210  R0
+  cursor  fakeram7_256x34    *             232  R0
+  cwbuf3  fakeram7_256x32    *cwbuf3[./]*  270  R0
 }
 
 # A fence is filled to 55% by its rx_channel as synthesized, which leaves room
