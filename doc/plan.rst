@@ -256,7 +256,8 @@ cell area plus the 3,833 um2 of the ten SRAMs, at 54% utilization. The run recor
 frozen at RTL freeze.
 
 A 42 um SRAM leaves only about 16 um of height beside it in a 58 um strip. So no 42 um SRAM shares an x range with
-another or with an rx fence (about 22 x 18 um). The 33.6 um accumulators can stand over a fence. The x plan, to scale
+another or with an rx fence. Each fence is 35.2 x 21.6 um, because a synthesized rx_channel is 418 um2 (3,168
+cells), which would fill the planned 22 x 18 um fence beyond 100%. The 33.6 um accumulators can stand over a fence. The x plan, to scale
 at a width of 290 um and scaled with the real width, is:
 
 .. list-table::

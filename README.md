@@ -45,8 +45,9 @@ figure below comes from a routed layout. Each row names the run and the commit t
 - The placed cell count is far above the planned 50,000 (`signoff/pending`). CHIEN_PAR is already at its smallest
   value. The excess comes from the corrector's 48-entry syndrome store, held registers that ASAP7 builds from a flop
   and a multiplexer, and the patch queues (`runs/first_synthesis.rst`).
-- Slew at placement: the reset synchronizer nets and the scan_en net break the slew limit until the clock tree and
-  repair stages buffer them.
+- The core_clk setup margin at placement is only +5 ps, set by the synchronized core reset crossing the strip; the
+  clock tree can take it negative (`runs/first_placement.rst`). The first clock tree misses the core_clk skew and
+  insertion targets (`runs/cts_trial.rst`).
 - CI takes about an hour and a half, most of it in global placement, against the 20 minutes aimed for.
 - RTL is not frozen.
 
