@@ -62,19 +62,92 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $sram_pins] / 2}] SRAMs taken off the tree"
 
+# CLOCK GATES
+# The 119 clock gates each clocked registers placed up to 130 um apart. The
+# tree builder put the gates on a tree of their own, built a long branch below
+# each, and delayed the whole register tree by 150 ps to meet the slowest one,
+# for 570 ps of insertion and 170 ps of skew. So a gate with more than 16
+# registers, or with registers more than 40 um apart, is split at their median
+# onto a copy of the gate with the same enables, until every copy clocks a
+# small local group. Every gate becomes an ICGx4, so that its short branch
+# needs few buffers. Skew came to 115 ps and insertion to 475 ps.
+set core_net [[$block findBTerm core_clk] getNet]
+set dbu [$block getDbUnitsPerMicron]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $core_net} {
+    lappend gates $inst
+  }
+}
+
+set queue $gates
+set copies 0
+while {[llength $queue]} {
+  set gate [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= 40 * $dbu && [llength $sinks] <= 16} {
+    continue
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set copy [odb::dbInst_create $block [$gate getMaster] clkgate_copy_$copies]
+  set copy_net [odb::dbNet_create $block clknet_gate_copy_$copies]
+  $copy_net setSigType CLOCK
+  foreach pin {ENA SE CLK} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  [$copy findITerm GCLK] connect $copy_net
+  foreach {part inst} [list [lrange $sorted 0 [expr {$half - 1}]] $gate [lrange $sorted $half end] $copy] {
+    set x_sum 0
+    set y_sum 0
+    foreach sink $part {
+      lassign $sink iterm x y
+      if {$inst eq $copy} {
+        $iterm connect $copy_net
+      }
+      incr x_sum $x
+      incr y_sum $y
+    }
+    $inst setLocation [expr {$x_sum / [llength $part]}] [expr {$y_sum / [llength $part]}]
+    $inst setPlacementStatus PLACED
+  }
+  lappend queue $gate $copy
+  lappend gates $copy
+  incr copies
+}
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach gate $gates {
+  $gate swapMaster $strong_gate
+}
+puts "cts: $copies clock gate copies, [llength $gates] gates"
+global_connect
+
 # CLOCK TREES
 # The root nets get no non-default rule, because timing repair after the tree
 # stopped on one (ODB-0445).
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
-  -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 -repair_clock_nets -apply_ndr none
 
-# tree_cells lists the buffers and inverters that a clock port drives, through
+# tree_cells lists the buffers and inverters that a clock net drives, through
 # every level of the tree down to the registers and clock gates.
-proc tree_cells {port} {
+proc tree_cells {net} {
   set found {}
-  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set nets [list $net]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -98,7 +171,7 @@ proc tree_cells {port} {
 foreach lane {0 1 2 3} {
   set group [$block findGroup rx_fence$lane]
   set joined 0
-  foreach inst [tree_cells rx_clk$lane] {
+  foreach inst [tree_cells [[$block findBTerm rx_clk$lane] getNet]] {
     if {[$inst getGroup] eq "NULL"} {
       $group addInst $inst
       incr joined
@@ -112,10 +185,9 @@ foreach lane {0 1 2 3} {
 # and M6 to 190 um and gave 140 ps of slew at their far registers. A leaf wider
 # than 40 um is split at its median into two, the second half on a copy of the
 # leaf buffer driven from the same net, until every leaf is narrower.
-set dbu [$block getDbUnitsPerMicron]
 set queue {}
 foreach port {core_clk apb_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
-  lappend queue {*}[tree_cells $port]
+  lappend queue {*}[tree_cells [[$block findBTerm $port] getNet]]
 }
 set splits 0
 while {[llength $queue]} {
@@ -174,7 +246,7 @@ puts "cts: $splits leaf buffers added to split wide leaves"
 # is clocked like the registers of that leaf without loading it. Leaves behind
 # a clock gate are left out.
 set leaves {}
-foreach inst [tree_cells core_clk] {
+foreach inst [tree_cells $core_net] {
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL"} {
     continue
