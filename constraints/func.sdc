@@ -33,7 +33,8 @@ if {![info exists ::env(VIEW_SDC)] || !$::env(VIEW_SDC)} {
 set_load 10 [all_outputs]
 
 # SCAN
-# Scan is idle in functional operation: the enable is low and the chain inputs carry nothing.
+# Scan is idle in functional operation: the enable is low, the chain inputs carry nothing and each scan output is
+# held low by its gate.
 set_case_analysis 0 [get_ports {scan_en scan_in*}]
 
 # RECEIVE CHANNELS
@@ -64,12 +65,6 @@ set_input_delay {*}$apb -max 2250 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 2250 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
-
-# SCAN OUTPUTS
-# The last flop of each chain drives its scan output, which nothing samples in functional operation. The bound keeps
-# the port timed without tying it to one clock, since the chains belong to different domains.
-set_max_delay 700 -ignore_clock_latency -to [get_ports scan_out*]
-set_false_path -hold -to [get_ports scan_out*]
 
 # RESETS
 # Every reset input is asynchronous and reaches only reset synchronizers, which release it in their own domain.

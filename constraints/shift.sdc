@@ -37,33 +37,38 @@ set_output_delay {*}$scan -min 0 [all_outputs]
 # In shift every scan flop takes its scan input, because scan_en = 1 selects SI inside the SDFH cell, and every clock
 # gate passes each edge through its test enable. A functional D input is therefore never captured while scan_en is
 # high, so the functional paths between the domains carry nothing here. The six trees are balanced apart, so these
-# paths keep the functional mode's 700 ps bound and have no hold check. The scan shift simulation shifts every chain
-# through with these paths untimed.
+# paths keep the functional mode's 700 ps bound and have no hold check. Each exception ends on D pins only, so that
+# every shift path into SI and every path to a scan output keeps its setup and hold checks. The scan shift simulation
+# shifts every chain through with these paths untimed.
+proc data_pins {cells} {
+    return [get_pins -of_objects $cells -filter "name == D"]
+}
+
 foreach lane {0 1 2 3} {
     set rx u_rx$lane
 
     # Gray write and read pointers
-    set_max_delay 700 -ignore_clock_latency -from [get_cells $rx/wr_gray*] -to [get_cells $rx/g_wr_sync*stage1*]
-    set_false_path -hold -from [get_cells $rx/wr_gray*] -to [get_cells $rx/g_wr_sync*stage1*]
-    set_max_delay 700 -ignore_clock_latency -from [get_cells $rx/rd_gray*] -to [get_cells $rx/g_rd_sync*stage1*]
-    set_false_path -hold -from [get_cells $rx/rd_gray*] -to [get_cells $rx/g_rd_sync*stage1*]
+    set_max_delay 700 -ignore_clock_latency -from [get_cells $rx/wr_gray*] -to [data_pins [get_cells $rx/g_wr_sync*stage1*]]
+    set_false_path -hold -from [get_cells $rx/wr_gray*] -to [data_pins [get_cells $rx/g_wr_sync*stage1*]]
+    set_max_delay 700 -ignore_clock_latency -from [get_cells $rx/rd_gray*] -to [data_pins [get_cells $rx/g_rd_sync*stage1*]]
+    set_false_path -hold -from [get_cells $rx/rd_gray*] -to [data_pins [get_cells $rx/g_rd_sync*stage1*]]
 
     # Receive status, flush and reset state synchronizers
-    set status_capture [get_cells [list $rx/u_clear_sync*stage1* $rx/u_dropping_sync*stage1* $rx/u_overflow_sync*stage1* \
-        $rx/u_flush_sync*stage1* $rx/u_core_seen*stage1* $rx/u_rx_seen*stage1*]]
+    set status_capture [data_pins [get_cells [list $rx/u_clear_sync*stage1* $rx/u_dropping_sync*stage1* \
+        $rx/u_overflow_sync*stage1* $rx/u_flush_sync*stage1* $rx/u_core_seen*stage1* $rx/u_rx_seen*stage1*]]]
     set_max_delay 700 -ignore_clock_latency -to $status_capture
     set_false_path -hold -to $status_capture
 
     # Elastic buffer words into the deskew register
-    set_max_delay 700 -ignore_clock_latency -from [get_cells $rx/buffer*]
-    set_false_path -hold -from [get_cells $rx/buffer*]
+    set_max_delay 700 -ignore_clock_latency -from [get_cells $rx/buffer*] -to [data_pins [all_registers]]
+    set_false_path -hold -from [get_cells $rx/buffer*] -to [data_pins [all_registers]]
 }
 
 # APB toggles, levels and held request and response
 set bridge u_apb/u_bridge
-set apb_capture [get_cells [list $bridge*u_req_sync*stage1* $bridge*u_ack_sync*stage1* $bridge*u_core_up_sync*stage1* \
-    $bridge*u_irq_sync*stage1*]]
+set apb_capture [data_pins [get_cells [list $bridge*u_req_sync*stage1* $bridge*u_ack_sync*stage1* \
+    $bridge*u_core_up_sync*stage1* $bridge*u_irq_sync*stage1*]]]
 set_max_delay 700 -ignore_clock_latency -to $apb_capture
 set_false_path -hold -to $apb_capture
-set_max_delay 700 -ignore_clock_latency -from [get_cells [list $bridge*hold_* $bridge*resp_*]]
-set_false_path -hold -from [get_cells [list $bridge*hold_* $bridge*resp_*]]
+set_max_delay 700 -ignore_clock_latency -from [get_cells [list $bridge*hold_* $bridge*resp_*]] -to [data_pins [all_registers]]
+set_false_path -hold -from [get_cells [list $bridge*hold_* $bridge*resp_*]] -to [data_pins [all_registers]]

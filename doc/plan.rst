@@ -193,7 +193,10 @@ The core tree is built by the clock tree stage itself, with seven cells from the
 four levels along a spine at y = 32 um, taps in each eighth of the strip, branch buffers, and at the bottom a clock
 gate or a leaf buffer over at most 16 registers within 40 um. Every clock gate is split into copies that each clock
 such a group, so that a gate stands where a leaf buffer would, and it is sized to match one. The receive and APB
-trees are left to the tree builder.
+trees are left to the tree builder. In shift all six trees take the scan clock and every port counts from the mean
+arrival over all of them, which the core tree sets. The short APB tree would then launch the APB outputs about 60 ps
+early for their hold budget, so BUFx4 cells at the APB root raise its mean arrival to within 20 ps of the core tree's.
+apb_clk has no insertion target, and its functional budgets count from its own mean arrival.
 
 Each domain has its own active-low reset with asynchronous assertion and synchronized release. The core domain's
 reset is core_rst_n and por_n together. Functional flops use the synchronized reset synchronously, so that they can
@@ -322,9 +325,16 @@ at a width of 290 um and scaled with the real width, is:
 Power grid
 ----------
 
-M1 followpins, M5 vertical and M6 horizontal straps, M7, and M8 and M9 for power only, with the block's supply pins on
-M9. The SRAMs' M4 power pins are strapped on M5 in a macro grid. Vias between M6 and M7 and between M8 and M9 use the
-cut pitches that ASAP7 requires. Signals stay on M1 to M7.
+M1 followpins, M5 vertical and M6 horizontal straps at 5.4 um, M7 at 10.8 um, and M8 (5.4 um) and M9 (10.8 um) for
+power only, with the block's supply pins on M9. Vias between M6 and M7 and between M8 and M9 use the cut pitches that
+ASAP7 requires. Signals stay on M1 to M7.
+
+Each SRAM draws its current from the middle of its M4 supply bars. Over every SRAM the macro grid doubles the M5
+straps (2.7 um), so that each bar meets a strap of its net within 1.35 um. The log SRAM is only 6 um tall, in the
+north-west corner, and on the plain grid one M6 strap of each net and the M7 straps at its ends carried its whole
+current (5.3% static drop on the first routed layout). Its own grid doubles M6 as well and runs M7 straps across it
+at 2.7 um. On a scratch copy of the grid with only the ten SRAMs drawing their 4 mW each, the worst drop at the log
+SRAM fell from 22.6 mV to 8.5 mV (VDD) and from 24.7 mV to 8.1 mV (VSS).
 
 Scan
 ----
@@ -332,4 +342,5 @@ Scan
 There are 14 chains: one for each rx domain inside its fence, one for APB and nine core chains of about 670 flops.
 Flops are swapped to ASAP7 scan flops after the floorplan and stitched by placement after global placement. No chain
 ends on a synchronizer's first stage and no chain crosses clock domains. The scan ports stand in the RTL with the
-outputs tied low, and the chains are added in layout.
+outputs tied low, and the chains are added in layout. Each scan output is the chain's last flop ANDed with scan_en,
+so that it stays low in functional operation, as in the RTL, even where that flop has no reset.

@@ -578,7 +578,7 @@ proc first_stage {flop} {
 }
 
 # Each core chain keeps the net at its first flop's scan input (the port or
-# its buffer) and the sink of its last flop's output (the port or its buffer).
+# its buffer) and the gate in front of its scan output.
 set core {}
 set heads {}
 set tails {}
@@ -589,14 +589,11 @@ foreach chain $chains {
   }
   lappend core $index
   lappend heads [[[lindex $chain 2] findITerm SI] getNet]
-  set bterm [$block findBTerm "scan_out\[$index\]"]
-  set tail $bterm
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
-      set tail [[$iterm getInst] findITerm A]
-    }
+  set gate [$block findInst "scan_out_gate_$index"]
+  if {$gate eq "NULL"} {
+    error "scan order: no gate on scan_out\[$index\]"
   }
-  lappend tails $tail
+  lappend tails [$gate findITerm A]
 }
 
 set leaves {}
@@ -662,9 +659,6 @@ foreach index $core part $parts head $heads tail $tails {
     [$flop findITerm SI] connect $net
     set net [[$flop findITerm QN] getNet]
   }
-  if {[string match *BTerm* [$tail getObjectType]]} {
-    $tail disconnect
-  }
   $tail connect $net
   dict set new_chains $index $order
 }
@@ -695,7 +689,36 @@ close $report
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 unset_case_analysis $scan_ports
+source $flow_dir/scan_inputs.tcl
 estimate_parasitics -placement
+
+# APB ROOT DELAY
+# In shift all six trees take the scan clock, and the port budgets count from
+# the mean arrival over all of them, which the core tree sets. The APB outputs,
+# launched from a short tree, then missed hold by about 60 ps. Buffers at the
+# APB root bring its mean arrival up to within 20 ps of the core tree's. The
+# functional APB budgets count from the APB tree's own mean, so they move with it.
+set apb_net [[$block findBTerm apb_clk] getNet]
+set port_box [[lindex [[$block findBTerm apb_clk] getBPins] 0] getBBox]
+set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+set delays 0
+while {[mean_clock_arrival apb_clk slow] < [mean_clock_arrival core_clk slow] - 20 && $delays < 16} {
+  set loads {}
+  foreach iterm [$apb_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set buffer [add_buffer $delay_master clkbuf_apb_delay_$delays [expr {[$port_box xMax] + 4 * $dbu}] [$port_box yMin] $apb_net]
+  set apb_net [[$buffer findITerm Y] getNet]
+  foreach iterm $loads {
+    $iterm connect $apb_net
+  }
+  incr delays
+  estimate_parasitics -placement
+}
+puts [format "cts: %d delay buffers at the APB root, mean arrival %.1f ps against %.1f ps on core_clk" $delays \
+  [mean_clock_arrival apb_clk slow] [mean_clock_arrival core_clk slow]]
 
 # CLOCK REPORT
 # For each clock and corner: the earliest and latest arrival at its registers,

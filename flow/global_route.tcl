@@ -28,6 +28,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set scan_ports [get_ports {scan_en scan_in*}]
 unset_case_analysis $scan_ports
+source $flow_dir/scan_inputs.tcl
 
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports

@@ -15,8 +15,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 
 # Via arrays between M6 and M7, and between M8 and M9, need wider cut pitches than
 # pdngen's defaults to meet the via spacing rules.
@@ -27,16 +27,36 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM GRID
-# The SRAM supply pins are M4 bars across each macro, reached by the core M5 straps.
+# SRAM GRIDS
+# The SRAM supply pins are M4 bars across each macro, and each macro draws its
+# whole current from their middle. Over the macros the M5 straps are twice as
+# dense as in the core, so that every bar meets a strap within 1.35 um. The log
+# SRAM is 6 um tall in the north-west corner, where one M6 strap of each net and
+# the M7 straps at its edges carried all of its current (5.3% static drop), so
+# its grid also doubles M6 and puts M7 straps across it. M8 and M9 carry no
+# signals, so they are dense everywhere: M8 at 5.4 um puts a strap of each net
+# along the north edge as well.
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend masters [[$inst getMaster] getName]
   }
 }
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $masters] -halo {1.0 1.0 1.0 1.0}
+set masters [lsort -unique $masters]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsearch -all -inline -not $masters fakeram7_64x28] \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+define_pdn_grid -name log_sram -voltage_domains CORE -macro -cells fakeram7_64x28 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid log_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid log_sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid log_sram -layer M7 -width 0.544 -spacing 0.256 -pitch 2.7 -offset 0.4
+add_pdn_connect -grid log_sram -layers {M4 M5}
+add_pdn_connect -grid log_sram -layers {M5 M6}
+add_pdn_connect -grid log_sram -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid log_sram -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD

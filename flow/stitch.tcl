@@ -125,6 +125,8 @@ proc port_net {name} {
   return $net
 }
 
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set report [open $::env(FLOW_BUILD)/scan_chains.txt w]
 set k 0
 foreach {clock chain} $ordered {
@@ -141,7 +143,18 @@ foreach {clock chain} $ordered {
     puts $report "  [$flop getName]"
   }
 
-  # The scan output was tied low in the RTL. Its tie cell goes once it drives nothing.
+  # The scan output was tied low in the RTL. It is now the last flop's output
+  # gated by scan_en, so that it stays low in functional operation, as in the
+  # RTL, even where the last flop has no reset. The tie cell goes once it
+  # drives nothing.
+  lassign [$flop getLocation] x y
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$k"]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  set net [odb::dbNet_create $block "scan_out_gated_$k"]
+  [$gate findITerm Y] connect $net
   set bterm [$block findBTerm "scan_out\[$k\]"]
   set tie [$bterm getNet]
   $bterm disconnect

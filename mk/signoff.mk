@@ -13,9 +13,11 @@ signoff-early: build/flow/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb --out build/signoff/early
 
 # Every stage through the GDS and the hand-off views, then the command and our own checks. The checks run even
-# when the command fails, and the target fails if either did.
+# when the command fails, and the target fails if either did. The command's figures go to runs/signoff.csv.
+SIGNOFF_CORES := 12
+
 signoff: final views pins
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/full; status=$$?; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # CROSSING BOUNDS

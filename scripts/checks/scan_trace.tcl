@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] setup.tcl]
 # outputs and inverters) and where the walk ended. The simulation takes its parity of inversions from here.
 set name scan
 
-# next_stage searches from a net through buffers and inverters for scan inputs and for the chain's scan output.
+# next_stage searches from a net through buffers, inverters and the scan output gate (its A input, which passes while
+# scan_en is high) for scan inputs and for the chain's scan output.
 proc next_stage {net port} {
   set found {}
   set queue [list [list $net 0 0]]
@@ -26,7 +27,7 @@ proc next_stage {net port} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI"} {
         lappend found [list flop $inst $inversions]
-      } elseif {$depth < 8 && [regexp {^(BUF|HB|INV)} $master kind]} {
+      } elseif {$depth < 8 && ([regexp {^(BUF|HB|INV)} $master] || ([string match scan_out_gate_* [$inst getName]] && $pin eq "A"))} {
         set output [$inst findITerm Y]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           set step [expr {[string match INV* $master] ? 1 : 0}]

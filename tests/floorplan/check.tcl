@@ -252,6 +252,17 @@ proc port_source {name} {
   return [source_of [$bterm getNet]]
 }
 
+# The scan output gate passes its A input while scan_en is high.
+proc scan_out_source {k} {
+  set block [ord::get_db_block]
+  set gate [$block findInst "scan_out_gate_$k"]
+  if {$gate eq "NULL" || [port_source "scan_out\[$k\]"] ne "scan_out_gate_$k"
+      || [source_of [[$gate findITerm B] getNet]] ne "scan_en"} {
+    return NULL
+  }
+  return [source_of [[$gate findITerm A] getNet]]
+}
+
 set chains {}
 set file [open $::env(FLOW_BUILD)/scan_chains.txt]
 while {[gets $file line] >= 0} {
@@ -304,7 +315,7 @@ dict for {k chain} $chains {
       incr synchronizer
     }
   }
-  if {[port_source "scan_out\[$k\]"] ne $previous} {
+  if {[scan_out_source $k] ne $previous} {
     incr broken
   }
   check "chain $k ($clock, [llength $flops] flops) connected" [expr {$broken == 0}] "($broken breaks)"
