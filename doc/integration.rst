@@ -52,7 +52,8 @@ the engine, and lets a WRITE_LINE in progress finish. apb_rst_n and each rx_rst_
 asserted for at least three cycles of each clock that it reaches, so that the other side of each crossing sees it.
 
 In scan shift (``shift``) scan_clk at 5 ns drives all six clock pins, scan_en is 1 and the resets are held released.
-The block has 14 chains on scan_in[13:0] and scan_out[13:0].
+The block has 14 chains on scan_in[13:0] and scan_out[13:0]. Each scan_out is gated by scan_en, so it is low
+whenever scan_en is low.
 
 Pin order
 ---------

@@ -72,7 +72,7 @@ Checks
        each scan_out must give each bit back after the chain's length from ``build/flow/scan_chains_cts.txt`` (the
        chains as the clock tree stage stitches them again, leaf by leaf). An SDFH
        scan flop has only QN, so a chain may invert. The parity is taken from the netlist by following each chain
-       from scan_in to scan_out through its flops, buffers and inverters, and that walk must also pass the listed
+       from scan_in to scan_out through its flops, buffers, inverters and the scan output gate, and that walk must also pass the listed
        number of flops
      - Every bit of every chain out unchanged (or inverted by the chain's parity) after exactly the chain's length
    * - Four-state reset (``make check-reset-x``, ``scripts/checks/reset_x.py``, bench ``tests/checks/reset_x_tb.v``)

@@ -76,13 +76,16 @@ proc timing_summary {file} {
 
 # INCREMENTAL REPAIR
 # Repair with global-route parasitics, then legalize and route the changed nets again.
+# On the first routed layout the extracted slews were up to 48% above these
+# estimates and setup lost 52 ps, and the ECO stage can then only swap threshold
+# voltages, so slew, capacitance and setup are repaired here with margins.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 timing_summary $reports/grt_timing_before_repair.txt
 
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_design -slew_margin 30 -cap_margin 30
+repair_timing -setup -setup_margin 30 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 join_fences
 detailed_placement
