@@ -1,4 +1,3 @@
-set flow_dir [file dirname [info script]]
 source $::env(FLOW_BUILD)/platform.tcl
 source $PLATFORM_DIR/liberty_suppressions.tcl
 
@@ -27,7 +26,6 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 
-source $flow_dir/fences.tcl
 set block [ord::get_db_block]
 set build $::env(FLOW_BUILD)
 set reports $build/reports
@@ -47,7 +45,6 @@ source $::env(FLOW_SDC)
 # WHAT FAILS
 # Setup and hold at either corner, and the slew and capacitance limits, all in
 # the functional mode. The fanout count of sta crashed here (signal 11).
-set scan_ports [get_ports {scan_en scan_in*}]
 proc failures {} {
   set found {}
   foreach corner {slow fast} {
@@ -80,68 +77,50 @@ if {![llength $failing]} {
 }
 
 # EDITS
-# Every cell keeps its place unless the repair adds or resizes it. Cells are
-# recorded first, so that the nets whose pins change can be rerouted.
-unset_case_analysis $scan_ports
+# The detailed router could not take an incremental ECO on this block. On the
+# first routed layout its first pass dropped the wires of about 14,000 nets
+# that no edit had touched, and it then stopped on signal 11. So this round
+# changes no wire and no place: it only swaps cells on failing setup paths to a
+# faster threshold voltage, whose layout, pins and obstructions are the same.
+# Slew, capacitance and hold are repaired before detailed routing, with margins.
+# The swaps drop the extracted parasitics of the nets that they touch, so the
+# unchanged wires are read again afterwards.
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
-
+# A cell swap marks its nets for the global router, which crashes (signal 11)
+# unless its incremental mode is open. The mode is never closed, so nothing is
+# routed again.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -setup -sequence vt_swap -setup_margin 5
 
-set locked {}
+set swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
-        && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
+    error "eco: $name was added, but this round changes no wire"
   }
-}
-join_fences
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# REROUTE
-# The wires of every net on a new, resized or moved cell are removed, and the
-# global router adds guides for those nets before they are routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  set old [dict get $before $name]
+  if {$master ne $old} {
+    if {[regsub {_ASAP7_75t_(L|R|SL)$} $master {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} $old {}]} {
+      error "eco: $name changed from $old to $master, which is not a threshold voltage swap"
     }
+    incr swaps
   }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+if {[dict size $before] != [llength [$block getInsts]]} {
+  error "eco: cells were removed, but this round changes no wire"
 }
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+puts "eco: $swaps cells swapped to another threshold voltage"
 write_db $build/5_3_eco.odb
 
 # RESULT
-extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
 read_spef -corner slow $build/5_3_eco.spef
 read_spef -corner fast $build/5_3_eco.spef
-set_case_analysis 0 $scan_ports
 set failing [failures]
 set out [open $reports/eco.txt a]
-puts $out "after: [expr {[llength $failing] ? [join $failing {, }] : {nothing fails}}]"
+puts $out "after $swaps threshold voltage swaps: [expr {[llength $failing] ? [join $failing {, }] : {nothing fails}}]"
 close $out
 puts [read [open $reports/eco.txt]]
