@@ -85,6 +85,7 @@ if {![llength $failing]} {
 # Slew, capacitance and hold are repaired before detailed routing, with margins.
 # The swaps drop the extracted parasitics of the nets that they touch, so the
 # unchanged wires are read again afterwards.
+set db [ord::get_db]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -94,6 +95,58 @@ foreach inst [$block getInsts] {
 # routed again.
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 5
+
+# HOLD
+# A hold miss left after routing is mended in the same way: cells on its data
+# path move to a slower threshold voltage (SL to L, L to R) where their setup
+# slack at the slow corner is at least 40 ps. The wires are read again after
+# each round, because a swap leaves its nets without parasitics.
+set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+read_spef -corner slow $build/5_3_eco.spef
+read_spef -corner fast $build/5_3_eco.spef
+for {set round 1} {$round <= 6} {incr round} {
+  set ends [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    break
+  }
+  # The paths are read out before any slack is asked for, since a new timing
+  # query frees them.
+  set pins {}
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if {[string match */CLK [get_full_name $pin]]} {
+        break
+      }
+      lappend pins $pin
+    }
+  }
+  set chosen {}
+  foreach pin $pins {
+    if {[get_property $pin direction] ne "output" || [get_property $pin slack_max] < 40} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [[$inst getMaster] getName]
+    foreach {from to} $slower {
+      if {[string match *$from $master]} {
+        set target [$db findMaster [string range $master 0 end-[string length $from]]$to]
+        if {$target ne "NULL"} {
+          dict set chosen [$inst getName] [list $inst $target]
+        }
+        break
+      }
+    }
+  }
+  if {![dict size $chosen]} {
+    break
+  }
+  dict for {name item} $chosen {
+    [lindex $item 0] swapMaster [lindex $item 1]
+  }
+  read_spef -corner slow $build/5_3_eco.spef
+  read_spef -corner fast $build/5_3_eco.spef
+  puts "eco: hold round $round, [llength $ends] endpoints, [dict size $chosen] cells to a slower threshold voltage"
+}
 
 set swaps 0
 foreach inst [$block getInsts] {

@@ -48,8 +48,15 @@ met on the extracted wires, read again after the swaps::
 The swaps need the global router's incremental mode open: without it the first swap stopped on signal 11 in
 ``grt::GlobalRouter::addDirtyNet``, called from ``odb::dbInst::swapMaster``. The mode is opened and never closed.
 
+A hold miss left after routing is mended in the same way, in the other direction: cells on the failing data path move
+to a slower threshold voltage (SL to L, L to R) where their setup slack at the slow corner is at least 40 ps. The paths
+are read out before any slack is asked for, because a new timing query frees them (reading them afterwards gave
+signal 11 or a NULL object). The loop was seen to work on the first routed layout with the hold uncertainty raised
+from 8 to 25 ps for the test only: 1,113 failing endpoints, then 508, 500 and so on, one launching flop or driver per
+path swapped each round.
+
 Not done
 --------
 
-- No ECO round can add a buffer on a routed layout here. A hold or slew miss found after routing stays open until the
-  stages before detailed routing cover it.
+- No ECO round can add a buffer on a routed layout here. A slew or capacitance miss found after routing, or a hold miss
+  that threshold voltages cannot cover, stays open until the stages before detailed routing cover it.
