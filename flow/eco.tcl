@@ -31,13 +31,12 @@ set build $::env(FLOW_BUILD)
 set reports $build/reports
 
 # PARASITICS
-# The routed wires are extracted here. Sign-off's own files describe the final
-# database, which already holds the previous round's edits, so they are not read.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
-read_spef -corner slow $build/5_3_eco.spef
-read_spef -corner fast $build/5_3_eco.spef
+# The route stage's extraction of these same wires is read. Extracting here
+# would drop the detailed router's patches from the database that this stage
+# writes, and the GDS streamed from it then missed M2 patches and opened four
+# nets (signoff lvs).
+read_spef -corner slow $build/5_2_route.spef
+read_spef -corner fast $build/5_2_route.spef
 
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
@@ -102,8 +101,8 @@ repair_timing -setup -sequence vt_swap -setup_margin 5
 # slack at the slow corner is at least 40 ps. The wires are read again after
 # each round, because a swap leaves its nets without parasitics.
 set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
-read_spef -corner slow $build/5_3_eco.spef
-read_spef -corner fast $build/5_3_eco.spef
+read_spef -corner slow $build/5_2_route.spef
+read_spef -corner fast $build/5_2_route.spef
 for {set round 1} {$round <= 6} {incr round} {
   set ends [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
   if {![llength $ends]} {
@@ -143,8 +142,8 @@ for {set round 1} {$round <= 6} {incr round} {
   dict for {name item} $chosen {
     [lindex $item 0] swapMaster [lindex $item 1]
   }
-  read_spef -corner slow $build/5_3_eco.spef
-  read_spef -corner fast $build/5_3_eco.spef
+  read_spef -corner slow $build/5_2_route.spef
+  read_spef -corner fast $build/5_2_route.spef
   puts "eco: hold round $round, [llength $ends] endpoints, [dict size $chosen] cells to a slower threshold voltage"
 }
 
@@ -170,8 +169,8 @@ puts "eco: $swaps cells swapped to another threshold voltage"
 write_db $build/5_3_eco.odb
 
 # RESULT
-read_spef -corner slow $build/5_3_eco.spef
-read_spef -corner fast $build/5_3_eco.spef
+read_spef -corner slow $build/5_2_route.spef
+read_spef -corner fast $build/5_2_route.spef
 set failing [failures]
 set out [open $reports/eco.txt a]
 puts $out "after $swaps threshold voltage swaps: [expr {[llength $failing] ? [join $failing {, }] : {nothing fails}}]"
