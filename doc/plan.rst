@@ -344,3 +344,13 @@ Flops are swapped to ASAP7 scan flops after the floorplan and stitched by placem
 ends on a synchronizer's first stage and no chain crosses clock domains. The scan ports stand in the RTL with the
 outputs tied low, and the chains are added in layout. Each scan output is the chain's last flop ANDed with scan_en,
 so that it stays low in functional operation, as in the RTL, even where that flop has no reset.
+
+Routing and ECO
+---------------
+
+Timing, slew and capacitance are repaired at global route with margins of 30 ps, 30% and 30%, because the first routed
+layout read slews up to 48% above the global-route estimate and lost 52 ps of setup in detailed routing. The detailed
+router can't take an incremental change on this block (runs/eco_round.rst), so the ECO stage changes no wire and no
+place. It reads the route stage's extraction, and swaps cells on failing paths between threshold voltages of the same
+layout: to a faster one for setup, and to a slower one for hold where setup keeps 40 ps. A miss that needs a new cell
+goes back to the stages before detailed routing.

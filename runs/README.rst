@@ -139,3 +139,23 @@ standard-cell area without the SRAMs.
      - 0 (router)
      - not measured
      - first_route.rst
+   * - Second routed layout, ECO of 589b8c2 (sign-off stopped after lvs)
+     - 844a568, 52ec831, 589b8c2
+     - sign-off, stopped after the layout checks
+     - met (flow's extraction after the ECO)
+     - 0
+     - -21.4 (fast), +26.4 (slow)
+     - 0
+     - 0 (router); lvs 9 missing M2 shapes and 4 open nets
+     - not measured
+     - second_route.rst
+   * - Second routed layout, ``make signoff`` from a clean checkout
+     - 844a568, 52ec831, efc3375
+     - sign-off in both modes and own checks
+     - +9.4
+     - 0
+     - -8.6 (fast), +27.3 (slow); shift -32.8 (fast)
+     - 0
+     - 0 (signoff drc); 4 open nets
+     - 13,706
+     - second_route.rst, eco_round.rst, power_grid.rst

@@ -96,3 +96,56 @@ stage's own report leaves SRAM pins out, so the 419 ps was first seen after rout
 target too. The fix is a leaf buffer of its own beside each SRAM's clock pin, driven from the nearest branch, so that
 the SRAM is clocked with the registers around it. It needs the clock tree, global route and detailed route again and
 has not been made.
+
+Router patches lost in the ECO stage
+------------------------------------
+
+The first sign-off run on this layout was stopped after its layout checks, because lvs failed::
+
+    FAIL  lvs          5 of 7 items passed, 719 s
+        fail gds/wires: 9 wires, vias or pins of the database are missing from the GDS: on M2 at 190.374 1.701 um, ...
+        fail opens: 4 of 86764 nets open: net5261 (u_rx1/_4271_/A on M1 at 135.198 17.784 um does not reach ...
+
+The ECO stage extracted parasitics and then wrote its database, and extraction drops the detailed router's patches.
+The route stage already writes its database before extracting, and on the first routed layout, whose ECO database was
+a copy of the routed one, lvs passed (7 of 7). The ECO stage now reads the route stage's SPEF of the same wires
+(efc3375), and make redid the ECO stage and everything after it. The ECO stage of that second pass has the hold swaps
+of faea79c.
+
+Sign-off
+--------
+
+``signoff run signoff/pawnee_ras.toml -j 12 --record`` on the layout of efc3375 (figures in runs/signoff.csv)::
+
+    SIGNOFF FAIL pawnee_ras (not signed off): 21 passed; failed: rtl, routing, ir, lvs, parasitics; open: slack,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+rtl and ir failed only because their pending rows had nothing left to cover: the rtl check passes on this netlist
+(the fix of af38c7e), and the static drop is 2.0% (14.0 mV) against 3%. Both rows are removed. Every other check of the
+command ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, placement, structure, design, grid, bench, coverage, crossings, equiv, corners, power, gatesim,
+       macros, drc, mutants, clocks, constrained, exceptions, sdc, goals
+     - pass (drc: 0 violations, 59,913 markers in rules that stock blocks break, 61 of 304 windows)
+   * - slack
+     - func setup +9.4 ps (SS), +152.3 ps (TT), +214.7 ps (FF); func hold -8.6 ps at FF on 3 inputs of the retire
+       SRAM; shift setup +99.2 ps; shift output hold on scan_out[10] -11.7 ps (SS), -24.4 ps (TT), -32.8 ps (FF)
+   * - electrical
+     - 22 pins over 320 ps at FF, all on the scan_en tree, worst 327.1 ps
+   * - lvs, routing, parasitics
+     - 4 nets open (net5261, net5260, net7212, net7213), an M1 pin that does not reach the rest of its net
+   * - ir
+     - 2.0% (14.0 mV) at 102.0 mW
+
+The four open nets have wires in the routed database, and the detailed router ended with 0 violations, so the break
+is one that its own check does not see. They are the same four nets in both sign-off runs, before and after the hold
+swaps, so the swaps did not make them. Their cause was not looked for in this run.
+
+In shift, scan_out[10] is driven from the end of the rx0 chain. The rx trees are about 110 ps long against a shift
+mean arrival of 277 ps at SS, and the flow pads only the scan inputs (flow/scan_inputs.tcl), so the output misses its
+zero hold budget. The other receive chain outputs pass, scan_out[11] by only 7.0 ps at FF.
