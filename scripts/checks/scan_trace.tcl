@@ -27,7 +27,7 @@ proc next_stage {net port} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI"} {
         lappend found [list flop $inst $inversions]
-      } elseif {$depth < 8 && ([regexp {^(BUF|HB|INV)} $master] || ([string match scan_out_gate_* [$inst getName]] && $pin eq "A"))} {
+      } elseif {$depth < 64 && ([regexp {^(BUF|HB|INV)} $master] || ([string match scan_out_gate_* [$inst getName]] && $pin eq "A"))} {
         set output [$inst findITerm Y]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           set step [expr {[string match INV* $master] ? 1 : 0}]
