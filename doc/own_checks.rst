@@ -134,45 +134,34 @@ runs one.
 Results
 -------
 
-No placed database of the full netlist exists yet. ``3_place.odb`` is the placement of an earlier development
-netlist, older than ``1_synth.v``, and the checks say so. Figures of the full netlist come from its floorplan and
-scan-swap databases, which no timing check can use because their cells are unplaced.
+The checks ran through ``make signoff`` on the second routed layout (``6_final.odb`` of efc3375,
+runs/second_route.rst), with every timing figure on extracted wires.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Database
      - Result
    * - Gray
-     - ``3_place.odb``
-     - FAIL. The development netlist has 4-bit pointers under other names, so no bus has its five bits
-   * - Gray
-     - ``2_3_scan.odb``
-     - FAIL. 83,301 instances are not placed. The names of all 40 bits and their bounds match
+     - Pass at every corner. Worst launch to first synchronizer flop 119.2 ps (slow, lane 3 write pointer), widest
+       spread between bits 16.3 ps (slow, lane 3 read pointer)
    * - SLVT
-     - ``3_place.odb``
-     - FAIL, 35.1% of 27,613 cells
-   * - SLVT
-     - ``2_3_scan.odb``
-     - Pass, 0.0% of 83,301 cells (LVT 46.5%, RVT 53.5%), before any timing repair
+     - Pass, 0.2% of 86,090 standard cells (LVT 46.3%, RVT 53.5%)
    * - Utilization
-     - ``2_1_floorplan.odb``, ``2_3_scan.odb``
-     - 55.3% at the floorplan and 59.8% after the scan swap (free area 48.3% and 53.5%), against the starting 54%
+     - Pass, 62.2% of the core with taps and SRAMs, 56.4% of the area free of macros
    * - Clock trees
-     - ``3_place.odb``
-     - FAIL, no clock tree on any clock
+     - FAIL on core_clk: skew 124.9 ps and insertion 419.2 ps, both at the clock pin of the retire SRAM
+       ``u_scrub/u_retire0``, which hangs 40.6 um from its leaf buffer. Over the flops alone the skew is 73.3 ps.
+       Each rx_clk passes with 3.5 to 5.6 ps of skew and at most 113.0 ps of insertion. apb_clk (report only) has
+       279.6 ps of mean arrival, raised on purpose for shift
    * - Scan shift
-     - ``3_place.odb``
-     - FAIL on chains 2 to 5, whose flops behind the development netlist's clock gate never shift because its test
-       enable is tied low. The other ten chains pass
+     - The shift simulation brought every bit of all 14 chains out after exactly the chain's length (0 wrong). The
+       chain trace stopped on chains 0, 1, 2 and 9, whose scan inputs now pass up to about 20 hold buffers, because
+       it followed at most 8. It follows up to 64 since 70175f1; rerun with ``make check-scan`` on the same database it passes: all 14 chains traced flop by flop to
+       their scan outputs, 0 wrong bits. The planted-fault run of the scan check has not been repeated since
    * - Four-state reset
-     - RTL, ``1_synth.v``
-     - Pass on both, with 76 command beats, a host answer and ras_irq raised
-   * - Four-state reset
-     - ``3_place.odb``
-     - FAIL. scan_out is unknown on several chains, because a chain ends on a flop without a reset, and cmd_valid
-       of the development netlist turns unknown at 638 ns
+     - Pass on the layout netlist: 0 changes to an unknown control value up to 2,440 ns, 76 command beats, a host
+       answer and ras_irq raised. scan_out is now gated by scan_en, which was the cause of the earlier miss
 
 Weaknesses
 ----------

@@ -149,3 +149,29 @@ swaps, so the swaps did not make them. Their cause was not looked for in this ru
 In shift, scan_out[10] is driven from the end of the rx0 chain. The rx trees are about 110 ps long against a shift
 mean arrival of 277 ps at SS, and the flow pads only the scan inputs (flow/scan_inputs.tcl), so the output misses its
 zero hold budget. The other receive chain outputs pass, scan_out[11] by only 7.0 ps at FF.
+
+Own checks
+----------
+
+``make checks`` ran after the command, on ``6_final.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - gray, slvt, util
+     - pass (worst pointer crossing 119.2 ps, spread 16.3 ps; SLVT 0.2%; 62.2% of the core)
+   * - clocks
+     - FAIL: core_clk skew 124.9 ps and insertion 419.2 ps at the retire SRAM's clock pin (73.3 ps over flops);
+       rx_clk 3.5 to 5.6 ps and at most 113.0 ps
+   * - scan
+     - FAIL in the chain trace only: the shift simulation brought every bit of all 14 chains out after exactly the
+       chain's length, but the trace followed at most 8 buffers between two stages and the scan inputs of chains
+       0, 1, 2 and 9 now pass up to about 20 hold buffers. The trace follows up to 64 since 70175f1, and ``make check-scan`` on the same database then passed
+       (all 14 chains traced to their outputs, 0 wrong bits, 644 s). The planted-fault run was not repeated
+   * - reset-x
+     - pass: no control output unknown after reset on the layout netlist, scan_out now gated
+
+``make signoff`` took 17,099 s from the clean clone (07:50 to 12:36), with the global route restarted once and the
+stages from the ECO on run twice, as above.
