@@ -59,6 +59,40 @@ add_pdn_connect -grid log_sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid log_sram -layers {M7 M8}
 
 pdngen
+
+# SUPPLY PINS
+# The block is fed from M9 alone. The SRAM grids' M5 and M7 straps of the
+# macros along the north edge run through their halo to the die edge, and
+# pdngen gave the supply pins a shape at each end there. A supply has one pin
+# holding all of its shapes, so the pin is made again from its M9 shapes alone;
+# the straps stay.
+set removed 0
+foreach supply {VDD VSS} {
+  foreach bterm [[[ord::get_db_block] findNet $supply] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set kept {}
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M9"} {
+          lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+          incr removed
+        }
+      }
+      if {![llength $kept]} {
+        error "supply pins: a pin of $supply has no M9 shape"
+      }
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box $kept {
+        odb::dbBox_create $bpin {*}$box
+      }
+      $bpin setPlacementStatus $status
+    }
+  }
+}
+puts "pdn: $removed pin shapes below M9 removed"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
