@@ -192,7 +192,10 @@ column of the rewrite packet buffer has its own gate. No rx domain is gated.
 The core tree is built by the clock tree stage itself, with seven cells from the pin to every register: an H-tree of
 four levels along a spine at y = 32 um, taps in each eighth of the strip, branch buffers, and at the bottom a clock
 gate or a leaf buffer over at most 16 registers within 40 um. Every clock gate is split into copies that each clock
-such a group, so that a gate stands where a leaf buffer would, and it is sized to match one. The receive and APB
+such a group, so that a gate stands where a leaf buffer would, and it is sized to match one. Each SRAM's clock pins
+hang on two buffers of their own at the depth of a leaf: one beside the nearest branch buffer, on the same tap, and
+one at the SRAM's clock pin, sized so that the pin is clocked between 25 ps before and 10 ps after the registers'
+mean arrival at the slow corner (the SRAM inputs need about 50 ps of hold). The receive and APB
 trees are left to the tree builder. In shift all six trees take the scan clock and every port counts from the mean
 arrival over all of them, which the core tree sets. The short APB tree would then launch the APB outputs about 60 ps
 early for their hold budget, so BUFx4 cells at the APB root raise its mean arrival to within 20 ps of the core tree's.
@@ -326,7 +329,8 @@ Power grid
 ----------
 
 M1 followpins, M5 vertical and M6 horizontal straps at 5.4 um, M7 at 10.8 um, and M8 (5.4 um) and M9 (10.8 um) for
-power only, with the block's supply pins on M9. Vias between M6 and M7 and between M8 and M9 use the cut pitches that
+power only, with the block's supply pins on M9 alone (the SRAM grids' M5 and M7 straps reach the north die edge,
+and the power stage keeps no pin shape there). Vias between M6 and M7 and between M8 and M9 use the cut pitches that
 ASAP7 requires. Signals stay on M1 to M7.
 
 Each SRAM draws its current from the middle of its M4 supply bars. Over every SRAM the macro grid doubles the M5
@@ -344,6 +348,11 @@ Flops are swapped to ASAP7 scan flops after the floorplan and stitched by placem
 ends on a synchronizer's first stage and no chain crosses clock domains. The scan ports stand in the RTL with the
 outputs tied low, and the chains are added in layout. Each scan output is the chain's last flop ANDed with scan_en,
 so that it stays low in functional operation, as in the RTL, even where that flop has no reset.
+
+The functional constraints hold scan_en and the scan inputs at 0, so the flow times the chain ends with constraints of
+its own: each scan input is taken 100 ps ahead of its core or APB tree's mean arrival (at it for a receive chain),
+and each scan output must not change until 20 ps after the shift mode's mean arrival over all six trees, counted
+from its own tree's mean, at both corners. Hold repair then pads the chain ends that the shift budgets need.
 
 Routing and ECO
 ---------------

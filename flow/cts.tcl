@@ -41,8 +41,8 @@ set reports $::env(FLOW_BUILD)/reports
 
 # SRAM CLOCK PINS
 # The tree builder puts macros on a tree of their own, which clocked them far
-# ahead of the flops. Their clock pins are taken off the net here and joined to
-# the nearest leaf of the register tree once it is built.
+# ahead of the flops. Their clock pins are taken off the net here and hung on
+# the register tree once it is built (SRAM CLOCKS below).
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -448,40 +448,39 @@ while {[llength $queue]} {
 }
 puts "cts: $splits leaf buffers added to split wide leaves"
 
-# Each SRAM gets a buffer of its own in the row nearest its clock pins, driven
-# by the net that drives the nearest leaf buffer of the core tree, so that it
-# is clocked like the registers of that leaf without loading it. Leaves behind
-# a clock gate are left out.
-set leaves {}
-foreach inst [tree_cells $core_net] {
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves $inst
-      break
-    }
-  }
-}
+# SRAM CLOCKS
+# Each SRAM gets two buffers of its own, at the depth of a leaf buffer: an upper
+# one beside the nearest branch buffer of the core tree, driven by the same tap,
+# and a lower one in the row nearest the SRAM's clock pins. Hung instead on the
+# net that drives the nearest leaf, three SRAMs shared one branch net, which
+# then ran 40 um up the channels between the SRAMs: at this stage they were
+# clocked 48 to 70 ps after the registers' mean, and the retire SRAM's clock
+# pin came to 419 ps after routing, 125 ps after that mean. The two buffers are
+# sized below once the timing is read.
+set sram_sizes {{BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L} {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+  {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L} {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}}
+set sram_buffers {}
 foreach {inst iterms} $sram_pins {
   lassign [[lindex $iterms 0] getAvgXY] - px py
   set nearest {}
   set nearest_distance 1e18
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
+  foreach branch $branches {
+    lassign [$branch getLocation] x y
     set distance [expr {abs($x - $px) + abs($y - $py)}]
     if {$distance < $nearest_distance} {
-      set nearest $leaf
+      set nearest $branch
       set nearest_distance $distance
     }
   }
   set name [string map {/ _ . _} [$inst getName]]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_sram_$name]
+  lassign [lindex $sram_sizes 2] upper_master lower_master
+  set upper [add_buffer [$db findMaster $upper_master] clkbuf_sram_upper_$name {*}[$nearest getLocation] \
+    [[$nearest findITerm A] getNet]]
+  set buffer [odb::dbInst_create $block [$db findMaster $lower_master] clkbuf_sram_$name]
   set net [odb::dbNet_create $block clknet_sram_$name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect [[$upper findITerm Y] getNet]
   [$buffer findITerm Y] connect $net
   foreach iterm $iterms {
     $iterm connect $net
@@ -499,7 +498,8 @@ foreach {inst iterms} $sram_pins {
   }
   $buffer setLocation {*}$spot
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clocked beside %s, %.1f um away" [$inst getName] [$nearest getName] \
+  lappend sram_buffers [list $inst [lindex $iterms 0] $upper $buffer 2]
+  puts [format "cts: %s clocked from the tap of %s, %.1f um away" [$inst getName] [$nearest getName] \
     [expr {$nearest_distance / double($dbu)}]]
 }
 global_connect
@@ -689,7 +689,6 @@ close $report
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 unset_case_analysis $scan_ports
-source $flow_dir/scan_inputs.tcl
 estimate_parasitics -placement
 
 # APB ROOT DELAY
@@ -719,6 +718,41 @@ while {[mean_clock_arrival apb_clk slow] < [mean_clock_arrival core_clk slow] - 
 }
 puts [format "cts: %d delay buffers at the APB root, mean arrival %.1f ps against %.1f ps on core_clk" $delays \
   [mean_clock_arrival apb_clk slow] [mean_clock_arrival core_clk slow]]
+
+# SRAM CLOCK SIZES
+# Each SRAM's pair of buffers steps up in size while its clock pin is more than
+# 10 ps after the registers' mean arrival at the slow corner, and down while it
+# is more than 25 ps before, since the SRAM inputs need about 50 ps of hold.
+for {set round 0} {$round < 4} {incr round} {
+  set mean [mean_clock_arrival core_clk slow]
+  set changed 0
+  set index 0
+  foreach entry $sram_buffers {
+    lassign $entry inst iterm upper buffer size
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set late [expr {[get_property $pin arrival_max_rise] - $mean}]
+    set step [expr {$late > 10 ? 1 : ($late < -25 ? -1 : 0)}]
+    if {$step && $size + $step >= 0 && $size + $step < [llength $sram_sizes]} {
+      incr size $step
+      lassign [lindex $sram_sizes $size] upper_master lower_master
+      $upper swapMaster [$db findMaster $upper_master]
+      $buffer swapMaster [$db findMaster $lower_master]
+      lset sram_buffers $index 4 $size
+      incr changed
+    }
+    puts [format "cts: round %d, %s clock %+.1f ps from the mean, buffers %s" $round [$inst getName] $late \
+      [lindex $sram_sizes $size]]
+    incr index
+  }
+  if {!$changed} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# The scan port constraints count from the mean arrivals, so they follow the
+# APB root delay.
+source $flow_dir/scan_inputs.tcl
 
 # CLOCK REPORT
 # For each clock and corner: the earliest and latest arrival at its registers,
@@ -773,6 +807,21 @@ proc clock_report {file} {
       set high [tcl::mathfunc::max {*}$arrivals]
       puts $out [format "%-9s %-5s %8.1f %8.1f %8.1f %8.1f %6.1f %6d %6.1f (%d)" $name $corner $low $high $mean \
         [expr {$high - $low}] $slew [llength $arrivals] $worst [llength $ports]]
+    }
+  }
+  # The SRAMs are left out of the rows above, so their clock pins get lines of their own.
+  puts $out ""
+  puts $out [format "%-36s %8s %8s" "SRAM clock pin" slow fast]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        puts $out [format "%-36s %8.1f %8.1f" [get_full_name $pin] [get_property $pin arrival_max_rise] \
+          [get_property $pin arrival_min_rise]]
+      }
     }
   }
   close $out
