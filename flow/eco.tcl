@@ -81,7 +81,8 @@ if {![llength $failing]} {
 # that no edit had touched, and it then stopped on signal 11. So this round
 # changes no wire and no place: it only swaps cells on failing setup paths to a
 # faster threshold voltage, whose layout, pins and obstructions are the same.
-# Slew, capacitance and hold are repaired before detailed routing, with margins.
+# Slew, capacitance and hold are repaired before detailed routing, with margins;
+# what is left of hold and slew is mended by swaps below.
 # The swaps drop the extracted parasitics of the nets that they touch, so the
 # unchanged wires are read again afterwards.
 set db [ord::get_db]
@@ -145,6 +146,52 @@ for {set round 1} {$round <= 6} {incr round} {
   read_spef -corner slow $build/5_2_route.spef
   read_spef -corner fast $build/5_2_route.spef
   puts "eco: hold round $round, [llength $ends] endpoints, [dict size $chosen] cells to a slower threshold voltage"
+}
+
+# SLEW
+# A pin over its slew limit gets the driver of its net moved to a faster
+# threshold voltage (R to L, L to SL), whose stronger output takes the slew
+# down. On the second routed layout 22 clock gate test enables on the scan_en
+# tree were at most 7.1 ps over the 320 ps limit at FF.
+set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+for {set round 1} {$round <= 3} {incr round} {
+  sta::with_output_to_variable report {
+    report_check_types -max_slew -violators
+  }
+  set chosen {}
+  set pins 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)\s.*VIOLATED} $line - name]} {
+      continue
+    }
+    incr pins
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set master [[$inst getMaster] getName]
+      foreach {from to} $faster {
+        if {[string match *$from $master]} {
+          set target [$db findMaster [string range $master 0 end-[string length $from]]$to]
+          if {$target ne "NULL"} {
+            dict set chosen [$inst getName] [list $inst $target]
+          }
+          break
+        }
+      }
+    }
+  }
+  if {![dict size $chosen]} {
+    break
+  }
+  dict for {name item} $chosen {
+    [lindex $item 0] swapMaster [lindex $item 1]
+  }
+  read_spef -corner slow $build/5_2_route.spef
+  read_spef -corner fast $build/5_2_route.spef
+  puts "eco: slew round $round, $pins pins over the limit, [dict size $chosen] drivers to a faster threshold voltage"
 }
 
 set swaps 0
