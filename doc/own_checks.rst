@@ -134,8 +134,8 @@ runs one.
 Results
 -------
 
-The checks ran through ``make signoff`` on the second routed layout (``6_final.odb`` of efc3375,
-runs/second_route.rst), with every timing figure on extracted wires.
+The checks ran through ``make signoff`` on the third routed layout (``6_final.odb`` built at f5d6c86,
+runs/third_route.rst), with every timing figure on extracted wires.
 
 .. list-table::
    :header-rows: 1
@@ -143,25 +143,30 @@ runs/second_route.rst), with every timing figure on extracted wires.
    * - Check
      - Result
    * - Gray
-     - Pass at every corner. Worst launch to first synchronizer flop 119.2 ps (slow, lane 3 write pointer), widest
-       spread between bits 16.3 ps (slow, lane 3 read pointer)
+     - Pass at every corner. Worst launch to first synchronizer flop 117.9 ps (slow, lane 1 write pointer), widest
+       spread between bits 17.9 ps (slow, lane 3 read pointer)
    * - SLVT
-     - Pass, 0.2% of 86,090 standard cells (LVT 46.3%, RVT 53.5%)
+     - Pass, 0.2% of 85,159 standard cells (LVT 46.9%, RVT 52.9%)
    * - Utilization
-     - Pass, 62.2% of the core with taps and SRAMs, 56.4% of the area free of macros
+     - Pass, 62.0% of the core with taps and SRAMs, 56.1% of the area free of macros
    * - Clock trees
-     - FAIL on core_clk: skew 124.9 ps and insertion 419.2 ps, both at the clock pin of the retire SRAM
-       ``u_scrub/u_retire0``, which hangs 40.6 um from its leaf buffer. Over the flops alone the skew is 73.3 ps.
-       Each rx_clk passes with 3.5 to 5.6 ps of skew and at most 113.0 ps of insertion. apb_clk (report only) has
-       279.6 ps of mean arrival, raised on purpose for shift
+     - FAIL on core_clk insertion: 354.0 ps against 350 ps, at a corrector register
+       (``u_corrector/g_entry[17].syndromes[29]``), on late arrivals with the SDC's 5% derate. Skew 68.2 ps passes.
+       The SRAM clock pins, which broke both targets on the second layout (419.2 ps), now lie inside the registers'
+       range. Each rx_clk passes with 3.4 to 6.1 ps of skew and at most 113.6 ps of insertion. apb_clk (report only)
+       has 279.7 ps of mean arrival, raised on purpose for shift
    * - Scan shift
-     - The shift simulation brought every bit of all 14 chains out after exactly the chain's length (0 wrong). The
-       chain trace stopped on chains 0, 1, 2 and 9, whose scan inputs now pass up to about 20 hold buffers, because
-       it followed at most 8. It follows up to 64 since 70175f1; rerun with ``make check-scan`` on the same database it passes: all 14 chains traced flop by flop to
-       their scan outputs, 0 wrong bits. The planted-fault run of the scan check has not been repeated since
+     - Pass: all 14 chains traced flop by flop to their scan outputs and shifted through, 0 wrong bits, every bit
+       out after exactly the chain's length. The planted-fault run was repeated on this database (``make
+       check-scan-fault``): with one rx0 flop bypassed in chain 10, the trace stopped after 98 flops at the
+       branch and the shift showed 642 wrong bits of 1,277, so the check failed as it must
    * - Four-state reset
-     - Pass on the layout netlist: 0 changes to an unknown control value up to 2,440 ns, 76 command beats, a host
-       answer and ras_irq raised. scan_out is now gated by scan_en, which was the cause of the earlier miss
+     - Pass on the synthesis and the layout netlists: 0 changes to an unknown control value up to 2,440 ns, 76
+       command beats, a host answer and ras_irq raised
+
+The clock check also prints the worst setup slack of its own session (-149.6 ps on this layout). That session reads
+the SDC without the tree marked built, so its port budgets count from the ideal clock edge; the figure is not judged
+and is not the block's slack, which sign-off gives (+2.3 ps at SS).
 
 Weaknesses
 ----------

@@ -159,3 +159,13 @@ standard-cell area without the SRAMs.
      - 0 (signoff drc); 4 open nets
      - 13,706
      - second_route.rst, eco_round.rst, power_grid.rst
+   * - Third routed layout, ``make signoff`` on a new machine (SRAM clock pairs, scan output hold, M9-only pins)
+     - 2950c29, 8f25f15, f5d6c86
+     - sign-off in both modes and own checks
+     - +2.3
+     - 0
+     - +8.1 (fast), +28.1 (slow); shift +7.9 (fast)
+     - 0
+     - 0 (signoff drc); no open net
+     - 13,640
+     - third_route.rst

@@ -8,42 +8,46 @@ ten SRAM macros, between the media PHY (south edge) and the media scheduler (nor
 
 ![Routed block: the ten SRAMs along the north edge, the four receive fences along the south edge](runs/route.png)
 
-The picture is the routed and filled block (378 x 75.6 um) of the second routed layout (`runs/second_route.rst`).
+The picture is the routed and filled block (378 x 75.6 um) of the third routed layout (`runs/third_route.rst`).
 
-The block is **not signed off**. The specification, the RTL, the testbench, the lock models and the whole flow are
-in place, and the RTL is frozen. `make signoff` has run from a clean checkout through synthesis, placement, the clock
-trees, routing, the ECO, fill, GDS, the hand-off views, the whole `signoff run` in both modes and the own checks
-(`runs/second_route.rst`). The detailed router left no violation, DRC passes and the static drop is 2.0%. Setup
-is met in both modes. Hold misses at one SRAM and on one scan output, and four nets are open in signoff's trace.
-What still fails is listed below and in `signoff/pending`.
-Figures come from that run (flow at 844a568 with 52ec831, ECO at efc3375) unless the row names another.
+`signoff run signoff/pawnee_ras.toml` passes on the third routed layout: **SIGNOFF PASS** (28 checks passed; frozen,
+antenna, rebuilt, levels, faults and record not applicable), in both modes at the slow, typical and fast corners.
+`make` built it stage by stage from an empty `build/` on a new machine, through synthesis, placement, the clock trees
+and routing, and `make signoff` then ran the ECO, fill, GDS, the hand-off views, the command and the own checks
+(`runs/third_route.rst`; the command's first run there failed only on five pending rows left from the second layout,
+which were removed before the passing run). Two targets that signoff does not judge stay open, in
+`signoff/pending` and below: core_clk insertion misses its 350 ps by 4.0 ps in the own clock check, and the cell
+count is far above the planned 50,000. The specification, the RTL, the testbench, the lock models and the whole flow
+are in place, and the RTL is frozen.
+Figures come from that layout (flow at f5d6c86: 2950c29 for the power stage, 8f25f15 for the clock trees, f5d6c86
+for the ECO) unless the row names another.
 
 ## Targets
 
 | Target | Limit (specification) | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner, `func` | 941.18 ps, every clock's setup slack >= 0 | +9.4 ps (SS); +152.3 ps (TT), +214.7 ps (FF); shift +99.2 ps (SS) | `signoff run`, `runs/second_route.rst` |
-| Hold, every corner and mode | slack >= 0 | func: +27.3 ps (SS), +14.9 ps (TT), -8.6 ps (FF) on 3 inputs of one SRAM; shift: -11.7 / -24.4 / -32.8 ps on scan_out[10] (open) | same run |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 22 pins over 320 ps at FF, all on the scan_en tree to clock gates, worst 327.1 ps (open); 175 on the first layout | same run |
-| core_clk tree | skew at most 80 ps, insertion at most 350 ps | routed: skew 124.9 ps (73.3 ps over the flops alone), insertion 419.2 ps at the retire SRAM's clock pin (open); 47.3 and 332.3 ps over the registers at the clock tree stage | own clock check (`make checks`), `runs/second_route.rst` |
-| rx_clk trees | skew at most 30 ps, insertion at most 120 ps | routed: 3.5 to 5.6 ps, at most 113.0 ps | own clock check, same run |
+| Clock, slow corner, `func` | 941.18 ps, every clock's setup slack >= 0 | +2.3 ps (SS); +157.1 ps (TT), +219.6 ps (FF); shift +110.0 ps (SS) | `signoff run`, `runs/third_route.rst` |
+| Hold, every corner and mode | slack >= 0 | func: +28.1 ps (SS), +16.6 ps (TT), +8.1 ps (FF); shift: +7.9 ps (FF); output hold at least +38.2 ps | same run |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no violation (22 scan_en pins over 320 ps on the second layout) | same run |
+| core_clk tree | skew at most 80 ps, insertion at most 350 ps | routed: skew 68.2 ps; insertion 354.0 ps at a corrector register, with the 5% late derate (open); SRAM clock pins within the registers' range | own clock check (`make checks`), same run |
+| rx_clk trees | skew at most 30 ps, insertion at most 120 ps | routed: 3.4 to 6.1 ps, at most 113.6 ps | own clock check, same run |
 | Port registers | within 30 ps of the mean arrival (ASAP7 5% or 30 ps) | signoff clocks passes at every corner | `signoff run`, same run |
-| Global route overflow | none before detailed routing | none (28.3% of the capacity used) | same run |
-| Detailed route | no violation, no open | 0 router violations in 4,246 s on 14 threads; 4 nets open by signoff's trace (open) | same run |
-| DRC | no class of error beyond a stock block's | 0 violations (59,913 stock markers not judged), 61 of 304 windows | `signoff run`, same run |
-| LVS | every pin on the database's net | 6 of 7 items; the same 4 open nets (open) | same run |
-| Static IR drop | at most 3% per rail, SRAMs at 4 mW | 2.0% (14.0 mV); 5.3% and 5.8% on the first layout | `signoff run`, `runs/power_grid.rst` |
+| Global route overflow | none before detailed routing | none (28.1% of the capacity used) | same run |
+| Detailed route | no violation, no open | 0 router violations in 2,249 s on 14 threads; signoff routing finds no open or short | same run |
+| DRC | no class of error beyond a stock block's | 0 violations, the GDS equal to the database | `signoff run`, same run |
+| LVS | every pin on the database's net | pass (7 of 7 items) | same run |
+| Static IR drop | at most 3% per rail, SRAMs at 4 mW | 2.00% (14.0 mV) on VDD, 1.89% on VSS | `signoff run`, same run, `runs/power_grid.rst` |
 | Power | reported | 102.0 mW at TT on the workload, 75.8 mW of it in the SRAMs at 4 mW each | same run |
 | Clean stripe time (`bench_stripe_ns`) | at most 50 ns | 49.96 ns | `signoff run` (bench), same run |
 | Receive latency | at most 9 core cycles | 6.41 cycles (5.66 in simulation, plus 700 ps for the pointer crossing) | `make rx-latency`, 7f1cff2 |
 | Host-write stripe check | one core cycle from the registered request | one cycle: every request answered exactly in cycle n+2 | bench run hostwrite and the lock unit bench, b09e721 |
-| Scan shift (14 chains) | every chain shifts through | all 14 chains traced and shifted, 0 wrong bits (after the trace fix 70175f1) | `make check-scan`, same database |
-| Four-state reset | no control output unknown after reset | pass on the layout netlist | `make checks`, same run |
-| Gray pointer crossings (8 buses) | at most 700 ps, at most 100 ps between bits | 119.2 ps worst (slow), 16.3 ps widest spread, on the extracted wires | `make checks` after `signoff run`, same run |
-| SLVT share | at most 25% of cells | 0.2% of 86,090 standard cells | final stage cell count, same run |
-| Outline and utilization | 5:1 strip, starting at 54% | 378.0 x 75.6 um, 62.3% (signoff placement) | same run |
-| Placed cells | about 50,000 | 86,090 standard cells, 13,705.9 um2 (open, architectural) | same run, `runs/first_synthesis.rst` |
-| Layers | signal M1 to M7, power M8 and M9 | signals on M2 to M7 (2,527 um on M7); signoff routing layers pass | same run |
+| Scan shift (14 chains) | every chain shifts through | all 14 chains traced and shifted, 0 wrong bits | `make check-scan`, same run |
+| Four-state reset | no control output unknown after reset | pass on the synthesis and layout netlists | `make checks`, same run |
+| Gray pointer crossings (8 buses) | at most 700 ps, at most 100 ps between bits | 117.9 ps worst (slow), 17.9 ps widest spread, on the extracted wires | `make checks`, same run |
+| SLVT share | at most 25% of cells | 0.2% of 85,159 standard cells | own slvt check, same run |
+| Outline and utilization | 5:1 strip, starting at 54% | 378.0 x 75.6 um, 62.0% | own util check, same run |
+| Placed cells | about 50,000 | 85,159 standard cells, 13,639.8 um2 (open, architectural) | same run, `runs/first_synthesis.rst` |
+| Layers | signal M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 only; signoff routing layers pass | same run |
 | Lock protocol | model-checked before the RTL | both Murphi models pass (1.43 and 3.51 million states) | `make model`, 14bee95 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 (86.7%), 17 of 20 (85%) | `signoff run`, same run |
 | Coverage | 90% of lines and branches | 98.0% of lines, 96.4% of branches (in CI) | `signoff run`, same run |
@@ -51,23 +55,24 @@ Figures come from that run (flow at 844a568 with 52ec831, ECO at efc3375) unless
 
 ## Open items
 
-- Hold at the fast corner misses by 8.6 ps on three data inputs of the retire SRAM `u_scrub/u_retire0`, and its clock
-  pin arrives at 419 ps, which breaks the core_clk insertion (350 ps) and skew (80 ps) targets. The clock tree stage
-  hangs each SRAM's clock pin on the nearest leaf, 40.6 um away for this one. The fix is a leaf buffer of its own beside
-  each SRAM's clock pin; it needs the tree, global route and detailed route again (`runs/second_route.rst`).
-- In shift, scan_out[10] misses output hold by 11.7 to 32.8 ps. The receive chains end on the short rx trees, and the
-  flow pads scan inputs for hold but no scan output. A minimum output delay on the scan outputs in the flow, as
-  `flow/scan_inputs.tcl` does for the inputs, is the planned fix.
-- Four nets (net5261, net5260, net7212, net7213) are open in signoff's trace of the database and in lvs, although the
-  detailed router ended with 0 violations and every net has wires. The cause is not found yet (`signoff/pending`).
-- 22 clock gate test enables on the scan_en tree are over the 320 ps slew limit at FF, by at most 7.1 ps.
+- core_clk insertion is 354.0 ps against 350 ps at the slow corner with the SDC's 5% late derate (own clock check),
+  at a corrector register; the skew (68.2 ps) passes. The clock tree stage read 328.7 ps on placement wires without
+  the derate. Three tree designs have missed it (the tree builder's 567 ps, the hand-built tree with SRAMs on the
+  nearest leaf at 419.2 ps, this one at 354.0 ps). By reasoning, not by a measured breakdown, what limits it is the
+  seven cells from the north-centre pin and the trunk along the 378 um strip (`signoff/pending`).
 - The placed cell count is far above the planned 50,000 (`signoff/pending`). CHIEN_PAR is already at its smallest
   value. The excess comes from the corrector's 48-entry syndrome store, held registers that ASAP7 builds from a flop
   and a multiplexer, and the patch queues (`runs/first_synthesis.rst`).
-- The ECO stage can only swap threshold voltages, because the detailed router breaks untouched nets when it routes
+- Setup at SS is met by 2.3 ps only, and hold at FF by 7.9 ps.
+- The global route stage reads the scan port constraints before it estimates any wire, so its scan output leads are
+  too small (93.0 ps against 174.6 ps at the clock tree stage for scan_out[10]). The clock tree stage pads those
+  outputs and sign-off's shift output hold passes, but the global route stage alone would not.
+- The four open nets of the second layout were not explained; the third layout has none.
+- The ECO stage can only swap threshold voltages, because the detailed router broke untouched nets when it routed
   incrementally (`runs/eco_round.rst`). A miss that needs a new cell goes back to the stages before detailed routing.
 - CI takes about 44 minutes (2,624 s at 3053063), most of it in global placement, against the 20 minutes
-  aimed for.
+  aimed for. The last CI run on record failed its floorplan check on supply pin shapes on M5 and M7, which 2950c29
+  removes; that check passes on the new placement, and CI has not run again since.
 - Seven surviving mutants are listed with reasons in `doc/verification.rst`.
 
 ## RTL freeze
@@ -94,11 +99,11 @@ sources, the flow through detailed placement, `signoff run --early` on the place
 and the floorplan and scan check, and ends with a pass and fail count. It took 2,624 s on 15 cores at 3053063, most
 of it in global placement, against the 20 minutes aimed for.
 
-`make signoff` from a clean clone (07:50 to 12:36 on 15 cores) took 17,099 s, 4 h 45 min. That includes a global route
-stopped after 8 minutes for the margin change, and the ECO, fill, views and the sign-off command run a second time
-after the lvs fix (about 41 minutes of the first pass lost). Detailed routing took 4,246 s on 14 threads, global
-placement 1,490 s, global route 1,844 s, the sign-off command about 27 minutes on 12 cores and the own checks 21
-minutes (`runs/second_route.rst`).
+`make signoff` on the third routed layout started from an empty `build/` on a new machine: the stages from
+synthesis to the views took about 6,700 s (1 h 52 min) on 15 cores, with detailed routing 2,249 s on 14 threads,
+global placement 1,055 s and global route 1,243 s; the sign-off command took about 20 minutes on 12 cores and the own
+checks about 17 minutes (`runs/third_route.rst`). The second layout's run from a clean clone took 17,099 s, with
+restarts (`runs/second_route.rst`).
 
 | Target | What it does |
 |---|---|
