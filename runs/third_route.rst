@@ -158,6 +158,27 @@ Own checks
      - pass: on the synthesis and the layout netlists, 0 changes to an unknown control value after the resets
        are released (watched to 2,440 ns)
 
+core_clk insertion
+------------------
+
+The clock path to the latest register, read with the slow libraries, the sign-off SS extraction and the SDC's
+derates (a scratch session on ``6_final.odb``; arrival at each cell's output)::
+
+    clkbuf_core_root        BUFx16f  (189.0, 32.1)   in  18.9   out  54.8
+    clkbuf_core_trunk2_1    BUFx16f  (283.5, 31.9)   in  83.5   out 127.1
+    clkbuf_core_trunk4_3    BUFx16f  (330.7, 31.9)   in 136.0   out 169.4
+    clkbuf_core_trunk8_7    BUFx24   (354.4, 31.6)   in 172.9   out 208.8
+    clkbuf_core_tap7_2      BUFx16f  (346.2, 32.9)   in 212.6   out 246.7
+    clkbuf_core_branch_67   BUFx12   (350.0, 40.5)   in 249.0   out 292.0
+    clkgate_copy_401        ICGx2 R  (361.5, 38.9)                 out 351.9
+    u_corrector/g_entry[17].syndromes[29] CLK                          354.0
+
+Two stages stand out: the 94.5 um wire from the root to the east half of the H-tree (28.7 ps from the root's output
+to trunk2_1's input), and the clock gate at the bottom, an RVT ICGx2 that the tree stage chose for a gate over one or
+two registers, which takes 59.9 ps against about 40 ps for a leaf buffer. A stronger root and an LVT gate for small
+groups are the changes that these figures point to; they need the clock tree stage and everything after it again and
+were not made in this session.
+
 Weaknesses seen in this run
 ---------------------------
 

@@ -58,8 +58,9 @@ for the ECO) unless the row names another.
 - core_clk insertion is 354.0 ps against 350 ps at the slow corner with the SDC's 5% late derate (own clock check),
   at a corrector register; the skew (68.2 ps) passes. The clock tree stage read 328.7 ps on placement wires without
   the derate. Three tree designs have missed it (the tree builder's 567 ps, the hand-built tree with SRAMs on the
-  nearest leaf at 419.2 ps, this one at 354.0 ps). By reasoning, not by a measured breakdown, what limits it is the
-  seven cells from the north-centre pin and the trunk along the 378 um strip (`signoff/pending`).
+  nearest leaf at 419.2 ps, this one at 354.0 ps). On the latest register's clock path, the root's 94.5 um wire to the east half
+  of the H-tree takes 28.7 ps and its clock gate (an RVT ICGx2, chosen for one or two registers) 59.9 ps against
+  about 40 ps for a leaf buffer (`runs/third_route.rst`, `signoff/pending`).
 - The placed cell count is far above the planned 50,000 (`signoff/pending`). CHIEN_PAR is already at its smallest
   value. The excess comes from the corrector's 48-entry syndrome store, held registers that ASAP7 builds from a flop
   and a multiplexer, and the patch queues (`runs/first_synthesis.rst`).
