@@ -176,8 +176,13 @@ derates (a scratch session on ``6_final.odb``; arrival at each cell's output)::
 Two stages stand out: the 94.5 um wire from the root to the east half of the H-tree (28.7 ps from the root's output
 to trunk2_1's input), and the clock gate at the bottom, an RVT ICGx2 that the tree stage chose for a gate over one or
 two registers, which takes 59.9 ps against about 40 ps for a leaf buffer. A stronger root and an LVT gate for small
-groups are the changes that these figures point to; they need the clock tree stage and everything after it again and
-were not made in this session.
+groups are the changes that these figures point to.
+
+One of them was tried at the clock tree stage only, on a scratch copy of the stage (not committed) and the same
+placement: LVT ICGx2 for gates over one or two registers as well. On placement wires without derates the latest
+register moved from 328.7 to 325.6 ps and the earliest from 285.0 to 278.7 ps (skew 43.7 to 46.9 ps), with 2,161 hold
+buffers against 2,160 and the same setup and hold. That is too small a gain at this stage to say whether it would
+bring the routed 354.0 ps under 350 ps; it was not taken further, and the layout above keeps RVT gates.
 
 Weaknesses seen in this run
 ---------------------------
