@@ -6,11 +6,11 @@ ahead of the stages that they touch, each committed before its stage started:
 
 - 2950c29, power stage: the SRAM grids' M5 and M7 straps of the macros along the north edge reach the die edge, and
   pdngen had given the VDD and VSS pins 88 shapes there. CI's floorplan check failed on them ("VDD pins on M9 (M7 M5
-  M9)"); the stage now makes each supply pin again from its M9 shapes alone. The floorplan check passed on the new
+  M9)"). The stage now makes each supply pin again from its M9 shapes alone. The floorplan check passed on the new
   placement (134 passed, 0 failed).
 - 8f25f15, clock tree stage: each SRAM's clock pins hang on two buffers of their own at leaf depth (one beside the
   nearest branch buffer on the same tap, one at the clock pin), stepped in size until the pin lies between 25 ps
-  before and 10 ps after the registers' mean arrival; and the flow gives each scan output a minimum output delay
+  before and 10 ps after the registers' mean arrival. The flow also gives each scan output a minimum output delay
   that holds it until 20 ps after the shift mode's mean arrival over all six trees.
 - f5d6c86, ECO stage: a pin over its slew limit gets its driver moved to a faster threshold voltage. It had nothing
   to do on this layout (below).
@@ -63,7 +63,7 @@ Stages
      - LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin files
 
 The stages from synthesis to the views took about 6,700 s (1 h 52 min), not counting the first clock tree run
-(887 s); detailed routing took 2,249 s against
+(887 s). Detailed routing took 2,249 s against
 4,246 s on the second layout, with a third fewer violations in its first iteration.
 
 Timing on the flow's own extraction (route stage)::
@@ -93,7 +93,7 @@ Sign-off
     SIGNOFF FAIL pawnee_ras (not signed off): 23 passed; failed: routing, lvs, parasitics, slack, electrical;
     not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Each of the five failed only on its pending row ("nothing fails under the pending row ...: remove the row"); every
+Each of the five failed only on its pending row ("nothing fails under the pending row ...: remove the row"), and every
 other item of the five passed. The rows were removed, and the whole command ran again on the same layout with the
 same options (about 19 minutes)::
 
@@ -128,7 +128,7 @@ Figures of both runs (they are the same layout and give the same figures):
 
 The four open nets of the second layout (net5261, net5260, net7212, net7213) do not occur here: signoff's routing
 check on the route stage's own database (``--only routing`` on a scratch configuration) passed 6 of 6 items, and the
-whole run passed lvs, routing and parasitics on the final one. Their cause on the second layout was not found; the
+whole run passed lvs, routing and parasitics on the final one. Their cause on the second layout was not found. The
 netlist of this layout differs from that one from the clock tree stage on, so the same nets do not exist here.
 
 Own checks
@@ -182,7 +182,7 @@ One of them was tried at the clock tree stage only, on a scratch copy of the sta
 placement: LVT ICGx2 for gates over one or two registers as well. On placement wires without derates the latest
 register moved from 328.7 to 325.6 ps and the earliest from 285.0 to 278.7 ps (skew 43.7 to 46.9 ps), with 2,161 hold
 buffers against 2,160 and the same setup and hold. That is too small a gain at this stage to say whether it would
-bring the routed 354.0 ps under 350 ps; it was not taken further, and the layout above keeps RVT gates.
+bring the routed 354.0 ps under 350 ps. It was not taken further, and the layout above keeps RVT gates.
 
 Weaknesses seen in this run
 ---------------------------
@@ -193,5 +193,5 @@ Weaknesses seen in this run
   shift output hold passes (at least +38.2 ps), but the global route stage would not pad them on its own.
 - The own clock check prints a worst setup slack (-149.6 ps) from a session whose SDC was read without the tree
   marked built, so its port budgets count from the ideal edge. The figure is not judged and is not the block's
-  slack; sign-off's is above.
+  slack. Sign-off's is above.
 - Setup at SS is met by 2.3 ps only, and hold at FF by 7.9 ps.

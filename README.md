@@ -56,7 +56,7 @@ for the ECO) unless the row names another.
 ## Open items
 
 - core_clk insertion is 354.0 ps against 350 ps at the slow corner with the SDC's 5% late derate (own clock check),
-  at a corrector register; the skew (68.2 ps) passes. The clock tree stage read 328.7 ps on placement wires without
+  at a corrector register, while the skew (68.2 ps) passes. The clock tree stage read 328.7 ps on placement wires without
   the derate. Three tree designs have missed it (the tree builder's 567 ps, the hand-built tree with SRAMs on the
   nearest leaf at 419.2 ps, this one at 354.0 ps). On the latest register's clock path, the root's 94.5 um wire to the east half
   of the H-tree takes 28.7 ps and its clock gate (an RVT ICGx2, chosen for one or two registers) 59.9 ps against
@@ -68,12 +68,12 @@ for the ECO) unless the row names another.
 - The global route stage reads the scan port constraints before it estimates any wire, so its scan output leads are
   too small (93.0 ps against 174.6 ps at the clock tree stage for scan_out[10]). The clock tree stage pads those
   outputs and sign-off's shift output hold passes, but the global route stage alone would not.
-- The four open nets of the second layout were not explained; the third layout has none.
+- The four open nets of the second layout were not explained. The third layout has none.
 - The ECO stage can only swap threshold voltages, because the detailed router broke untouched nets when it routed
   incrementally (`runs/eco_round.rst`). A miss that needs a new cell goes back to the stages before detailed routing.
-- CI takes about 44 minutes (2,624 s at 3053063), most of it in global placement, against the 20 minutes
-  aimed for. The last CI run on record failed its floorplan check on supply pin shapes on M5 and M7, which 2950c29
-  removes; that check passes on the new placement, and CI has not run again since.
+- CI takes about 32 minutes, most of it in the flow through placement, against the 20 minutes aimed for. The last
+  CI run on record failed its floorplan check on supply pin shapes on M5 and M7, which 2950c29 removes. `.ci/run` on
+  a clean clone of 4269f2f with an empty HOME then passed all 12 checks in 1,899 s.
 - Seven surviving mutants are listed with reasons in `doc/verification.rst`.
 
 ## RTL freeze
@@ -82,7 +82,7 @@ The RTL was frozen at the content of `rtl/` in 770ac73. From here an RTL change 
 or a failing test, given in its commit and in `runs/`. One change has followed, af38c7e: the scrub controller holds
 the error cause as one timeout flag, because signoff's rtl check could not prove a 4-bit kind whose top bit synthesis
 had removed as a constant (`runs/route_trial.rst`); the same commit keeps register and state names in synthesis. The
-rtl check passes on the second routed layout, which is built from that RTL.
+rtl check passes on the second and third routed layouts, which are built from that RTL.
 
 The frozen outline is the die of 378.000 x 75.600 um (28,576.8 um2) with a core of 376.920 x 75.060 um
 (28,291.6 um2). Synthesis of the RTL at 770ac73 gave 83,208 cells and 11,714.9 um2 of standard cells, 15,457.9 um2 with
@@ -97,8 +97,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the unit benches, the receive latency bench, `signoff run --only lock,design,bench,coverage,mutants` on the
 sources, the flow through detailed placement, `signoff run --early` on the placed database, the crossing-bound check
-and the floorplan and scan check, and ends with a pass and fail count. It took 2,624 s on 15 cores at 3053063, most
-of it in global placement, against the 20 minutes aimed for.
+and the floorplan and scan check, and ends with a pass and fail count. On a clean clone of 4269f2f it took 1,899 s on 15 cores,
+with the flow through placement taking 1,700 s of it beside the other checks.
 
 `make signoff` on the third routed layout started from an empty `build/` on a new machine: the stages from
 synthesis to the views took about 6,700 s (1 h 52 min) on 15 cores, with detailed routing 2,249 s on 14 threads,
