@@ -62,7 +62,8 @@ Checks
        less the earliest, over every sink of the clock, so it carries no derate or common-path difference between
        launch and capture. The line also gives the mean, the skew over flops alone, and the latest and earliest
        sink. A clock whose port net reaches a sink directly, or whose database predates the tree, fails with "no
-       clock tree". ``report_clock_skew`` is printed below the table for reference and is not judged
+       clock tree". The SDC is read with the tree marked built, as sign-off reads it, and the check prints no
+       slack or timer skew report, since it judges neither
      - core_clk 80 ps skew and 350 ps insertion, each rx_clkN 30 ps and 120 ps. apb_clk has no target and is
        reported only
    * - Scan shift (``make check-scan``, ``scripts/checks/scan.py``)
@@ -163,10 +164,6 @@ runs/third_route.rst), with every timing figure on extracted wires.
    * - Four-state reset
      - Pass on the synthesis and the layout netlists: 0 changes to an unknown control value up to 2,440 ns, 76
        command beats, a host answer and ras_irq raised
-
-The clock check also prints the worst setup slack of its own session (-149.6 ps on this layout). That session reads
-the SDC without the tree marked built, so its port budgets count from the ideal clock edge; the figure is not judged
-and is not the block's slack, which sign-off gives (+2.3 ps at SS).
 
 Weaknesses
 ----------

@@ -8,9 +8,75 @@ We harden it as one flat block, ``pawnee_ras``, in ASAP7 at 1.0625 GHz (941.18 p
 100 C). What the ports and registers show is specified in the Pawnee-RAS interface note. This note gives the inside of
 the block, its sizes and margins, the floorplan and the clocking.
 
-We keep one level. At about 50,000 placed cells a flat run to GDS fits in a working day, and a flat layout lets each
-receive clock tree stay inside its channel's fence. There are no hardened partitions, so no flat-timing merge is
-needed and the IR-drop limit is not shared between levels.
+We keep one level. A flat run to GDS fits in a working day at the block's size, and a flat layout lets each receive
+clock tree stay inside its channel's fence. There are no hardened partitions, so no flat-timing merge is needed and
+the IR-drop limit is not shared between levels.
+
+Size
+----
+
+The requirements estimate about 50,000 placed cells. The block is larger, because the estimate left out the
+corrector's syndrome store, counted held registers without the multiplexer that ASAP7 needs in place of an enable flop,
+and had no patch queues. We plan on the synthesized size at CHIEN_PAR = 8, its smallest value, and do not pad or cut
+the design to meet the estimate. The synthesized counts are from the netlist of the RTL at af38c7e (standard cells,
+without the ten SRAMs), and the first estimates from the first synthesis record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - First estimate
+     - Synthesized
+     - Main cause of the difference
+   * - bch_corrector (with Berlekamp-Massey and Chien search)
+     - 9,000
+     - 22,249
+     - The 48-entry syndrome store (3,840 flops and a 48-way read multiplexer) and its per-entry clock gates
+   * - scrub_controller
+     - 3,700
+     - 10,303
+     - Slot tables and held registers, each bit a flop and a multiplexer
+   * - apb_regs
+     - 3,000
+     - 5,974
+     - Held registers, as above
+   * - rebuild_unit
+     - 1,200
+     - 4,269
+     - Not broken down further
+   * - rx_channel (four)
+     - 5,600
+     - 12,680
+     - Each lane's 16 x 33 elastic buffer of held registers
+   * - rewrite_unit (with the encoder)
+     - 4,200
+     - 4,944
+     - Close to the estimate
+   * - syndrome_unit (four)
+     - 8,000
+     - 5,196
+     - Smaller than estimated
+   * - patch_queue (six)
+     - none
+     - 9,144
+     - Not in the estimate, ten entries each with their own clock gates
+   * - stripe_lock
+     - 1,000
+     - 1,226
+     - Close to the estimate
+   * - Top and small modules (codeword buffers, accumulators, deskew, error log)
+     - 2,300 (the remainder of the plan's total)
+     - 6,622
+     - Not broken down further
+   * - Whole block
+     - 38,000 (requirements: about 50,000)
+     - 82,609
+     -
+
+The layout adds the clock trees, hold buffers and timing repair on top: 85,159 standard cells on the third routed
+layout. The reductions that would bring the block nearer the estimate are architectural (recomputing syndromes from
+the codeword buffer instead of storing them, about 6,000 cells, and shallower patch queues, about 1,500) and are not
+planned for this version.
 
 Units
 -----

@@ -32,6 +32,7 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M5-M6
 
 source $flow_dir/fences.tcl
+source $flow_dir/reports.tcl
 read_sdc $::env(FLOW_SDC)
 set scan_ports [get_ports {scan_en scan_in*}]
 unset_case_analysis $scan_ports
@@ -69,10 +70,11 @@ puts "cts: [expr {[llength $sram_pins] / 2}] SRAMs taken off the tree"
 # for 570 ps of insertion and 170 ps of skew. So a gate with more than 16
 # registers, or with registers more than 40 um apart, is split at their median
 # onto a copy of the gate with the same enables, until every copy clocks a
-# small local group. A gate takes the place of a leaf buffer in the core tree,
-# so it is sized to take as long as a leaf buffer with 16 registers (about
-# 40 ps at the slow corner): an LVT ICGx4, an LVT ICGx2 for three or four
-# registers, and an RVT ICGx2 for one or two.
+# small local group. A gate takes the place of a leaf buffer in the core tree.
+# Gates and tree buffers are SLVT: on the third layout the core tree's seven
+# LVT and RVT cells took 286 ps of the latest register's 354 ps, against a
+# 350 ps target, and the tree is about 2% of the cells. An ICGx4 drives more
+# than four registers and an ICGx2 the rest.
 set core_net [[$block findBTerm core_clk] getNet]
 set dbu [$block getDbUnitsPerMicron]
 set gates {}
@@ -133,8 +135,8 @@ while {[llength $queue]} {
 }
 foreach gate $gates {
   set registers [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
-  set size [expr {$registers <= 2 ? "x2_ASAP7_75t_R" : ($registers <= 4 ? "x2_ASAP7_75t_L" : "x4_ASAP7_75t_L")}]
-  $gate swapMaster [[ord::get_db] findMaster ICG$size]
+  set size [expr {$registers <= 4 ? "x2" : "x4"}]
+  $gate swapMaster [[ord::get_db] findMaster ICG${size}_ASAP7_75t_SL]
 }
 puts "cts: $copies clock gate copies, [llength $gates] gates"
 global_connect
@@ -148,9 +150,10 @@ global_connect
 # registers. Skew came to 42 ps and the largest insertion to 329 ps.
 repair_clock_inverters
 set db [ord::get_db]
-set core_master [$db findMaster BUFx16f_ASAP7_75t_L]
-set branch_master [$db findMaster BUFx12_ASAP7_75t_L]
-set leaf_master [$db findMaster BUFx8_ASAP7_75t_L]
+set core_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set root_master [$db findMaster BUFx24_ASAP7_75t_SL]
+set branch_master [$db findMaster BUFx12_ASAP7_75t_SL]
+set leaf_master [$db findMaster BUFx8_ASAP7_75t_SL]
 
 # Tree cells are kept off the macros and out of the receive fences.
 set core [$block getCoreArea]
@@ -304,7 +307,7 @@ puts "cts: $index core branch buffers"
 # is driven by a BUFx24.
 set strip [[$block getDieArea] xMax]
 set spine [expr {32 * $dbu}]
-set root [add_buffer $core_master clkbuf_core_root [expr {$strip / 2}] $spine $core_net]
+set root [add_buffer $root_master clkbuf_core_root [expr {$strip / 2}] $spine $core_net]
 set level [list $root]
 foreach count {2 4 8} {
   set next {}
@@ -331,7 +334,7 @@ dict for {column items} $columns {
     incr index
   }
   if {$index > 3} {
-    [lindex $level $column] swapMaster [$db findMaster BUFx24_ASAP7_75t_L]
+    [lindex $level $column] swapMaster $root_master
   }
   puts "cts: eighth $column has [llength $items] branches on $index taps"
 }
@@ -457,9 +460,10 @@ puts "cts: $splits leaf buffers added to split wide leaves"
 # clocked 48 to 70 ps after the registers' mean, and the retire SRAM's clock
 # pin came to 419 ps after routing, 125 ps after that mean. The two buffers are
 # sized below once the timing is read.
-set sram_sizes {{BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L} {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-  {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L} {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-  {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}}
+set sram_sizes {{BUFx12_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+  {BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+  {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+  {BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}}
 set sram_buffers {}
 foreach {inst iterms} $sram_pins {
   lassign [[lindex $iterms 0] getAvgXY] - px py
@@ -723,7 +727,7 @@ puts [format "cts: %d delay buffers at the APB root, mean arrival %.1f ps agains
 # Each SRAM's pair of buffers steps up in size while its clock pin is more than
 # 10 ps after the registers' mean arrival at the slow corner, and down while it
 # is more than 25 ps before, since the SRAM inputs need about 50 ps of hold.
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   set mean [mean_clock_arrival core_clk slow]
   set changed 0
   set index 0
@@ -753,98 +757,6 @@ for {set round 0} {$round < 4} {incr round} {
 # The scan port constraints count from the mean arrivals, so they follow the
 # APB root delay.
 source $flow_dir/scan_inputs.tcl
-
-# CLOCK REPORT
-# For each clock and corner: the earliest and latest arrival at its registers,
-# their spread, the worst slew at their clock pins, and the port register
-# furthest from the mean arrival (with the number of port registers).
-proc clock_report {file} {
-  set out [open $file w]
-  puts $out [format "%-9s %-5s %8s %8s %8s %8s %6s %6s %12s" clock corner min max mean skew slew sinks "port worst"]
-  set port_registers {}
-  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-    set name [get_full_name $port]
-    if {[string match scan* $name] || [string match *rst* $name] || $name eq "por_n"} {
-      continue
-    }
-    if {[get_property $port direction] eq "input"} {
-      set pins [get_fanout -from $port -endpoints_only -flat]
-    } else {
-      set pins [get_fanin -to $port -startpoints_only -flat]
-    }
-    foreach pin $pins {
-      if {[get_property $pin is_port]} {
-        continue
-      }
-      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-    }
-  }
-  foreach clock [all_clocks] {
-    set name [get_name $clock]
-    foreach {corner property slew_property} {slow arrival_max_rise slew_max_rise fast arrival_min_rise slew_min_rise} {
-      set arrivals {}
-      set ports {}
-      set slew 0.0
-      foreach pin [all_registers -clock $name -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        set instance [get_full_name $cell]
-        if {[[[ord::get_db] findMaster [get_property $cell ref_name]] isBlock]} {
-          continue
-        }
-        set arrival [get_property $pin $property]
-        lappend arrivals $arrival
-        set slew [expr {max($slew, [get_property $pin $slew_property])}]
-        if {[dict exists $port_registers $instance]} {
-          lappend ports $arrival
-        }
-      }
-      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-      set worst 0.0
-      foreach arrival $ports {
-        set worst [expr {max($worst, abs($arrival - $mean))}]
-      }
-      set low [tcl::mathfunc::min {*}$arrivals]
-      set high [tcl::mathfunc::max {*}$arrivals]
-      puts $out [format "%-9s %-5s %8.1f %8.1f %8.1f %8.1f %6.1f %6d %6.1f (%d)" $name $corner $low $high $mean \
-        [expr {$high - $low}] $slew [llength $arrivals] $worst [llength $ports]]
-    }
-  }
-  # The SRAMs are left out of the rows above, so their clock pins get lines of their own.
-  puts $out ""
-  puts $out [format "%-36s %8s %8s" "SRAM clock pin" slow fast]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        puts $out [format "%-36s %8.1f %8.1f" [get_full_name $pin] [get_property $pin arrival_max_rise] \
-          [get_property $pin arrival_min_rise]]
-      }
-    }
-  }
-  close $out
-  puts [read [open $file]]
-}
-
-# timing_summary writes the worst slack and total negative slack of setup and
-# hold at each corner, in the functional mode.
-proc timing_summary {file} {
-  set_case_analysis 0 [get_ports {scan_en scan_in*}]
-  set out [open $file w]
-  puts $out [format "%-6s %-6s %10s %12s" corner check "WNS (ps)" "TNS (ps)"]
-  foreach corner {slow fast} {
-    foreach {check side} {setup max hold min} {
-      set scene [sta::find_scene $corner]
-      puts $out [format "%-6s %-6s %10.1f %12.1f" $corner $check [expr {1e12 * [sta::worst_slack_scene $scene $side]}] \
-        [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]]
-    }
-  }
-  close $out
-  puts [read [open $file]]
-  unset_case_analysis [get_ports {scan_en scan_in*}]
-}
 
 timing_summary $reports/cts_timing_before_repair.txt
 

@@ -24,11 +24,11 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
 
 source $flow_dir/fences.tcl
+source $flow_dir/reports.tcl
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set scan_ports [get_ports {scan_en scan_in*}]
 unset_case_analysis $scan_ports
-source $flow_dir/scan_inputs.tcl
 
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
@@ -56,24 +56,6 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file $con
   exit 1
 }
 
-# timing_summary writes the worst slack and total negative slack of setup and
-# hold at each corner, in the functional mode.
-proc timing_summary {file} {
-  set_case_analysis 0 [get_ports {scan_en scan_in*}]
-  set out [open $file w]
-  puts $out [format "%-6s %-6s %10s %12s" corner check "WNS (ps)" "TNS (ps)"]
-  foreach corner {slow fast} {
-    foreach {check side} {setup max hold min} {
-      set scene [sta::find_scene $corner]
-      puts $out [format "%-6s %-6s %10.1f %12.1f" $corner $check [expr {1e12 * [sta::worst_slack_scene $scene $side]}] \
-        [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]]
-    }
-  }
-  close $out
-  puts [read [open $file]]
-  unset_case_analysis [get_ports {scan_en scan_in*}]
-}
-
 # INCREMENTAL REPAIR
 # Repair with global-route parasitics, then legalize and route the changed nets again.
 # On the first routed layout the extracted slews were up to 48% above these
@@ -81,6 +63,10 @@ proc timing_summary {file} {
 # voltages, so slew, capacitance and setup are repaired here with margins.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# The scan port constraints count from the mean arrivals, so they are set once
+# the wires are estimated.
+source $flow_dir/scan_inputs.tcl
 timing_summary $reports/grt_timing_before_repair.txt
 
 global_route -start_incremental
@@ -102,6 +88,7 @@ write_guides $::env(FLOW_BUILD)/5_1_grt.guide
 write_db $::env(FLOW_BUILD)/5_1_grt.odb
 
 # REPORTS
+clock_report $reports/grt_clocks.txt
 timing_summary $reports/grt_timing.txt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $reports/grt_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $reports/grt_paths.txt

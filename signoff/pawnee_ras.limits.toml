@@ -81,3 +81,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_stripe_ns"
 max = 50.0
+
+# Frozen outline: a 378.0 x 75.6 um die (5:1) from the synthesized area at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 28577.0

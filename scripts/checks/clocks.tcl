@@ -97,11 +97,11 @@ check_run $name {
   }
 
   # TIMING
+  uplevel #0 [list set ::clock_tree_built 1]
   uplevel #0 [list source $check_root/constraints/func.sdc]
   set_propagated_clock [all_clocks]
   set parasitics [check_parasitics $block $database slow clocks]
   puts "slow corner, parasitics: $parasitics, clocks propagated, late arrivals with the SDC's derates"
-  report_worst_slack -max -digits 1
 
   # LATENCY AT EACH SINK
   # Insertion is the latest arrival of the rising edge at a register or SRAM clock pin, counted from the clock port.
@@ -176,15 +176,6 @@ check_run $name {
   if {$estimate} {
     puts "note: placement estimates of the wires, not extracted parasitics; the figures are estimates"
   }
-
-  # For reference only: the timer's own skew between launch and capture, with derates and common-path credit.
-  set skew_file $check_build/clocks_report_clock_skew.txt
-  report_clock_skew -setup -digits 1 > $skew_file
-  set file [open $skew_file]
-  set text [string trim [read $file]]
-  close $file
-  puts "report_clock_skew -setup (reference, not judged):"
-  puts [expr {$text eq "" ? "  (printed nothing)" : $text}]
 
   check_end $name $pass
 }

@@ -155,11 +155,13 @@ proc check_parasitics {block database corner name} {
     estimate_parasitics -placement
     return "estimate"
   }
+  # Sign-off names its extractions by corner (SS, TT, FF).
   set spef ""
+  set tag [dict get {slow SS typical TT fast FF} $corner]
   foreach candidate [lsort [glob -nocomplain $::check_root/build/signoff/*/parasitics/*.spef]] {
     if {[file mtime $candidate] > [file mtime $database]} {
       set spef $candidate
-      if {[string match -nocase *$corner* [file tail $candidate]]} {
+      if {[file tail $candidate] eq "$tag.spef"} {
         break
       }
     }

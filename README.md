@@ -37,7 +37,7 @@ for the ECO) unless the row names another.
 | DRC | no class of error beyond a stock block's | 0 violations, the GDS equal to the database | `signoff run`, same run |
 | LVS | every pin on the database's net | pass (7 of 7 items) | same run |
 | Static IR drop | at most 3% per rail, SRAMs at 4 mW | 2.00% (14.0 mV) on VDD, 1.89% on VSS | `signoff run`, same run, `runs/power_grid.rst` |
-| Power | reported | 102.0 mW at TT on the workload, 75.8 mW of it in the SRAMs at 4 mW each | same run |
+| Power | reported | 102.0 mW at TT on the workload. 75.8 mW of it is the ten SRAMs: 35.8 mW from their Liberty models (2.9 to 5.9 mW each) and 40 mW from the specification's 4 mW each, which sign-off adds | same run |
 | Clean stripe time (`bench_stripe_ns`) | at most 50 ns | 49.96 ns | `signoff run` (bench), same run |
 | Receive latency | at most 9 core cycles | 6.41 cycles (5.66 in simulation, plus 700 ps for the pointer crossing) | `make rx-latency`, 7f1cff2 |
 | Host-write stripe check | one core cycle from the registered request | one cycle: every request answered exactly in cycle n+2 | bench run hostwrite and the lock unit bench, b09e721 |
