@@ -19,12 +19,12 @@ $(BACKEND_STAMPS)/$(1).sha: $(2) backend-force
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: backend-force cts grt route eco final views pins route-all
+.PHONY: backend-force cts grt route eco final views pins handoff route-all
 backend-force:
 
 # STAGE INPUTS
-$(eval $(call backend_stamp,cts,$(BACKEND_BUILD)/3_place.odb flow/cts.tcl flow/fences.tcl flow/scan_inputs.tcl $(BACKEND_SDC)))
-$(eval $(call backend_stamp,grt,$(BACKEND_BUILD)/4_cts.odb flow/global_route.tcl flow/fences.tcl flow/scan_inputs.tcl $(BACKEND_SDC)))
+$(eval $(call backend_stamp,cts,$(BACKEND_BUILD)/3_place.odb flow/cts.tcl flow/fences.tcl flow/scan_inputs.tcl flow/reports.tcl $(BACKEND_SDC)))
+$(eval $(call backend_stamp,grt,$(BACKEND_BUILD)/4_cts.odb flow/global_route.tcl flow/fences.tcl flow/scan_inputs.tcl flow/reports.tcl $(BACKEND_SDC)))
 $(eval $(call backend_stamp,route,$(BACKEND_BUILD)/5_1_grt.odb flow/detail_route.tcl $(BACKEND_SDC)))
 $(eval $(call backend_stamp,eco,$(BACKEND_BUILD)/5_2_route.odb $(BACKEND_BUILD)/5_2_route.spef flow/eco.tcl $(BACKEND_SDC)))
 $(eval $(call backend_stamp,final,$(BACKEND_BUILD)/5_3_eco.odb flow/finish.tcl flow/picture.py))
@@ -63,13 +63,18 @@ $(BACKEND_BUILD)/5_2_route.spef: $(BACKEND_BUILD)/5_2_route.odb
 # HAND-OFF VIEWS
 # One session for each corner (timing model and parasitics), then one for
 # each mode (constraints) on the slow corner's parasitics.
+BACKEND_CORNERS := slow typical fast
+BACKEND_MODES   := func shift
+
+$(BACKEND_VIEWS)/pawnee_ras.lef $(BACKEND_VIEWS)/pins_south.txt: private FLOW_THREADS := 4
+
 $(BACKEND_VIEWS)/pawnee_ras.lef: $(BACKEND_STAMPS)/views.sha
 	@mkdir -p $(BACKEND_VIEWS)
 	rm -f $(BACKEND_VIEWS)/pawnee_ras*
-	set -o pipefail; for corner in slow fast; do \
+	set -o pipefail; for corner in $(BACKEND_CORNERS); do \
 		stage=views_$$corner; VIEW_DIR=$(BACKEND_VIEWS) VIEW_CORNER=$$corner $(FLOW_OPENROAD) flow/views.tcl 2>&1 \
 			| tee $(BACKEND_LOGS)/views_$$corner.log || exit 1; done
-	set -o pipefail; for mode in func shift; do \
+	set -o pipefail; for mode in $(BACKEND_MODES); do \
 		stage=views_$$mode; VIEW_DIR=$(BACKEND_VIEWS) VIEW_CORNER=slow VIEW_MODE=$$mode $(FLOW_OPENROAD) flow/views.tcl 2>&1 \
 			| tee $(BACKEND_LOGS)/views_$$mode.log || exit 1; done
 	cp $(BACKEND_BUILD)/6_final.gds $(BACKEND_VIEWS)/pawnee_ras.gds
@@ -79,6 +84,19 @@ $(BACKEND_VIEWS)/pins_south.txt: $(BACKEND_STAMPS)/pins.sha
 	set -o pipefail; stage=pins; VIEW_DIR=$(BACKEND_VIEWS) $(FLOW_OPENROAD) flow/pins.tcl 2>&1 | tee $(BACKEND_LOGS)/pins.log
 
 $(BACKEND_VIEWS)/pins_north.txt: $(BACKEND_VIEWS)/pins_south.txt
+
+# HAND-OFF SET
+# The small views that chip integration reads are committed in views/, and
+# the pin tables of doc/integration.rst are made from its pin files. GDS,
+# netlist and parasitics stay in build/views.
+HANDOFF_DIR   := views
+HANDOFF_FILES := pawnee_ras.lef $(BACKEND_CORNERS:%=pawnee_ras_%.lib) $(BACKEND_MODES:%=pawnee_ras_%.sdc) \
+	pins_south.txt pins_north.txt
+
+handoff: views pins
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(addprefix $(BACKEND_VIEWS)/,$(HANDOFF_FILES)) $(HANDOFF_DIR)/
+	tclsh scripts/pin_tables.tcl $(HANDOFF_DIR)
 
 cts: $(BACKEND_BUILD)/4_cts.odb
 grt: $(BACKEND_BUILD)/5_1_grt.odb

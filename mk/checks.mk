@@ -7,7 +7,7 @@ CHECKS_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threa
 CHECKS := gray slvt util clocks scan reset-x
 CHECKS_HASH := \#
 
-CHECK_COMMAND_gray = $(CHECKS_OPENROAD) scripts/checks/gray.tcl
+CHECK_COMMAND_gray = CHECK_BUILD=$(CHECKS_BUILD) $(CHECKS_OPENROAD) scripts/checks/gray.tcl
 CHECK_COMMAND_slvt = $(CHECKS_OPENROAD) scripts/checks/slvt.tcl
 CHECK_COMMAND_util = $(CHECKS_OPENROAD) scripts/checks/util.tcl
 CHECK_COMMAND_clocks = $(CHECKS_OPENROAD) scripts/checks/clocks.tcl
@@ -24,6 +24,19 @@ checks_run = mkdir -p $(dir $(2)); $(3) $(CHECK_COMMAND_$(1)) > $(2) 2>&1; statu
 $(addprefix check-,$(CHECKS)): check-%:
 	@$(call checks_run,$*,$(CHECKS_BUILD)/$*.log,) \
 	test $$status -eq 0 && grep -qx 'CHECK PASS $*' $(CHECKS_BUILD)/$*.log
+
+# GRAY CROSSING REPORT
+# The committed report is always taken from the final database, whose wires are extracted. It is copied even when
+# the check fails, so that the failing figures are kept.
+GRAY_REPORT := reports/gray_crossings.txt
+
+.PHONY: gray-report
+gray-report:
+	@$(call checks_run,gray,$(CHECKS_BUILD)/gray.log,CHECK_DB=build/flow/6_final.odb) \
+	test -f $(CHECKS_BUILD)/gray_report.txt || { echo "the gray check wrote no report"; exit 1; }; \
+	mkdir -p $(dir $(GRAY_REPORT)) && cp $(CHECKS_BUILD)/gray_report.txt $(GRAY_REPORT) || exit 1; \
+	echo "report copied to $(GRAY_REPORT)"; \
+	test $$status -eq 0 && grep -qx 'CHECK PASS gray' $(CHECKS_BUILD)/gray.log
 
 checks:
 	@failed=""; \

@@ -74,9 +74,27 @@ rx-unit: $(RX_BUILD)/unit/sync/rx_sync_tb $(RX_BUILD)/unit/deskew/rx_deskew_tb $
 	vvp -n $(RX_BUILD)/unit/clock_gate.vvp | tee $(RX_BUILD)/unit/clock_gate.log | grep -q "^CLOCK GATE PASS"
 	@echo "RX UNIT PASS"
 
+# Eight seeds of steady traffic and two with media bubbles, each run to its own log. The report is committed, and
+# it is written even when a run fails, so that the failing figures are kept.
+RX_LATENCY_SEEDS := 1 2 3 4 5 6 7 8
+RX_BUBBLE_SEEDS := 9 10
+RX_REPORT := reports/rx_latency.txt
+
 rx-latency: $(RX_LATENCY)
-	$(RX_LATENCY) +test=latency +seed=1 +stripes=6000 +limit_cycles=$(RX_LIMIT) | tee $(RX_BUILD)/latency.log
-	grep -q "^RX LATENCY PASS" $(RX_BUILD)/latency.log
+	@mkdir -p $(RX_BUILD)/latency_runs
+	rm -f $(RX_BUILD)/latency_runs/*.log
+	for seed in $(RX_LATENCY_SEEDS); do \
+	  $(RX_LATENCY) +test=latency +seed=$$seed +stripes=6000 +limit_cycles=$(RX_LIMIT) \
+	    > $(RX_BUILD)/latency_runs/steady_$$seed.log 2>&1 || true; \
+	done
+	for seed in $(RX_BUBBLE_SEEDS); do \
+	  $(RX_LATENCY) +test=latency +seed=$$seed +stripes=6000 +bubbles +gap_min=4 +limit_cycles=$(RX_LIMIT) \
+	    > $(RX_BUILD)/latency_runs/bubbles_$$seed.log 2>&1 || true; \
+	done
+	@mkdir -p $(dir $(RX_REPORT))
+	tclsh scripts/rx_latency_report.tcl $(RX_LIMIT) $(RX_REPORT) \
+	  $(foreach seed,$(RX_LATENCY_SEEDS),$(RX_BUILD)/latency_runs/steady_$(seed).log) \
+	  $(foreach seed,$(RX_BUBBLE_SEEDS),$(RX_BUILD)/latency_runs/bubbles_$(seed).log)
 
 test-rx: rx-lint rx-unit $(RX_LATENCY)
 	for seed in $(RX_SEEDS); do \

@@ -12,13 +12,15 @@ signoff-front:
 signoff-early: build/flow/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb --out build/signoff/early
 
-# Every stage through the GDS and the hand-off views, then the command and our own checks. The checks run even
-# when the command fails, and the target fails if either did. The command's figures go to runs/signoff.csv.
+# Every stage through the GDS and the hand-off views, then the command, our own checks and the Gray crossing
+# report on the command's extraction. The checks run even when the command fails, and the target fails if any of
+# them did. The command's figures go to runs/signoff.csv.
 SIGNOFF_CORES := 12
 
 signoff: final views pins
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/full; status=$$?; \
-	$(MAKE) --no-print-directory checks || status=1; exit $$status
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory gray-report || status=1; exit $$status
 
 # CROSSING BOUNDS
 # sdc-check-fault drops the write pointer bounds from a copy of func.sdc, and the check must then fail on them.

@@ -15,6 +15,24 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# HAND-OFF VIEWS
+# make handoff copies these from build/views into views/.
+[[rebuilt]]
+committed = "views/pawnee_ras.lef"
+built = "build/views/pawnee_ras.lef"
+
+[[rebuilt]]
+committed = "views/pawnee_ras_*.lib"
+built = "build/views/pawnee_ras_*.lib"
+
+[[rebuilt]]
+committed = "views/pawnee_ras_*.sdc"
+built = "build/views/pawnee_ras_*.sdc"
+
+[[rebuilt]]
+committed = "views/pins_*.txt"
+built = "build/views/pins_*.txt"
+
 # MACROS
 # The kit's Liberty and LEF serve. The behavioural models are our own, because the kit's fakeram model ORs writes
 # and the 64x28 and register-file models do not match their macros.

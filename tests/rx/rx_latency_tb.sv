@@ -556,6 +556,9 @@ module rx_latency_tb;
     end
     $display("test %s seed %0d phases %0.0f %0.0f %0.0f %0.0f ps", test_name, seed, rx_phase[0], rx_phase[1],
              rx_phase[2], rx_phase[3]);
+    $display("drift %0.2f %0.2f %0.2f %0.2f ps, steps %0.3f %0.3f %0.3f %0.3f ps", drift_limit[0], drift_limit[1],
+             drift_limit[2], drift_limit[3], drift_step[0], drift_step[1], drift_step[2], drift_step[3]);
+    $display("traffic %0d stripes, gaps %0d to %0d beats, bubbles %0d", stripes, gap_min, gap_max, bubbles);
     core_arst_n = 1'b0;
     flush = 1'b0;
     checking = 1'b0;
