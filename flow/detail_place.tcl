@@ -18,7 +18,13 @@ join_fences
 # LEGALIZATION
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+
+# CI's lean placement skips setup repair, which after a placement without timing
+# drive runs far beyond CI's time. Legalization and design repair stay.
+set lean [expr {[info exists ::env(FLOW_LEAN)] && [string is true -strict $::env(FLOW_LEAN)]}]
+if {!$lean} {
+  repair_timing -setup -setup_margin 0
+}
 repair_design
 join_fences
 detailed_placement

@@ -113,4 +113,21 @@ floorplan-fault: $(FLOW_BUILD)/3_place.odb
 	grep '^floorplan: [0-9]* passed, [1-9][0-9]* failed' $(FLOW_BUILD)/reports/fault_check.txt
 	@echo "floorplan check caught the planted faults"
 
+# CI PLACEMENT
+# CI places in a folder of its own with FLOW_LEAN set, so global placement is not
+# timing-driven and detailed placement skips setup repair. Its placement differs
+# from the real flow's, and the real flow's stamps and databases stay as they are.
+CI_FLOW_BUILD   := build/ci/flow
+CI_FLOW_THREADS := 10
+
+.PHONY: ci-place ci-floorplan-check
+
+ci-place:
+	FLOW_LEAN=1 $(MAKE) --no-print-directory place-all FLOW_BUILD=$(CI_FLOW_BUILD) FLOW_THREADS=$(CI_FLOW_THREADS)
+
+# Checks the database that ci-place left, and builds nothing.
+ci-floorplan-check:
+	FLOW_BUILD=$(CI_FLOW_BUILD) FLOW_DB=$(CI_FLOW_BUILD)/3_place.odb openroad -no_init -no_splash -threads 4 -exit \
+		tests/floorplan/check.tcl
+
 .DELETE_ON_ERROR: $(FLOW_BUILD)/1_synth.v

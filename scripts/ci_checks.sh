@@ -32,10 +32,40 @@ run_check() {
   report "$name" $? $(( $(date +%s) - start ))
 }
 
-# The flow through placement takes the longest, so it runs beside the other checks.
-PLACED=build/flow/3_place.odb
-flow_start=$(date +%s)
-timeout 7200 make place-all >build/ci/flow_place.log 2>&1 &
+# run_beside runs a check like run_check but leaves its exit code and time in build/ci/NAME.result, for a job in
+# the background.
+run_beside() {
+  local name=$1
+  local limit=$2
+  shift 2
+  local start=$(date +%s)
+  timeout "$limit" "$@" >"build/ci/$name.log" 2>&1
+  echo "$? $(( $(date +%s) - start ))" >"build/ci/$name.result"
+}
+
+report_beside() {
+  local name=$1
+  local result=(1 0)
+  if [ -f "build/ci/$name.result" ]; then
+    read -r -a result <"build/ci/$name.result"
+  else
+    echo "no result" >>"build/ci/$name.log"
+  fi
+  report "$name" "${result[0]}" "${result[1]}"
+}
+
+# FLOW THROUGH PLACEMENT
+# CI places with the lean setting in build/ci/flow (make ci-place), beside the other checks, and the three checks of
+# that placed database then run side by side. None of them judges slack.
+PLACED=build/ci/flow/3_place.odb
+rm -f build/ci/*.result
+(
+  run_beside flow_place 3600 make ci-place
+  run_beside signoff_early 1800 signoff run signoff/pawnee_ras.toml --early $PLACED --out build/signoff/early &
+  run_beside sdc_check 600 make sdc-check SDC_CHECK_DB=$PLACED &
+  run_beside floorplan_check 600 make ci-floorplan-check &
+  wait
+) &
 flow_pid=$!
 
 # UNIT CHECKS
@@ -50,12 +80,11 @@ run_check datapath_units 900 make test-units-g
 # SIGN-OFF ON THE SOURCES
 run_check signoff_front 5400 make signoff-front
 
-# FLOW THROUGH PLACEMENT
+# CHECKS OF THE PLACED DATABASE
 wait $flow_pid
-report flow_place $? $(( $(date +%s) - flow_start ))
-run_check signoff_early 1800 signoff run signoff/pawnee_ras.toml --early $PLACED --out build/signoff/early
-run_check sdc_check 600 make sdc-check SDC_CHECK_DB=$PLACED
-run_check floorplan_check 600 make floorplan-check
+for name in flow_place signoff_early sdc_check floorplan_check; do
+  report_beside $name
+done
 
 echo "CI checks failed:${failures:- none}"
 echo "$passed passed, $failed failed"

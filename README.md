@@ -71,9 +71,9 @@ for the ECO) unless the row names another.
 - The four open nets of the second layout were not explained. The third layout has none.
 - The ECO stage can only swap threshold voltages, because the detailed router broke untouched nets when it routed
   incrementally (`runs/eco_round.rst`). A miss that needs a new cell goes back to the stages before detailed routing.
-- CI takes about 32 minutes, most of it in the flow through placement, against the 20 minutes aimed for. The last
-  CI run on record failed its floorplan check on supply pin shapes on M5 and M7, which 2950c29 removes. `.ci/run` on
-  a clean clone of 4269f2f with an empty HOME then passed all 12 checks in 1,899 s.
+- CI places with the lean setting, so its placement is not the one that `make place-all` gives, and no slack is
+  checked in CI. The expected 15 minutes rests on one trial of the lean flow and its checks on a loaded machine and on
+  the bench side measured before. The whole of `.ci/run` has not been run with the lean setting yet.
 - Seven surviving mutants are listed with reasons in `doc/verification.rst`.
 
 ## RTL freeze
@@ -97,8 +97,24 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the unit benches, the receive latency bench, `signoff run --only lock,design,bench,coverage,mutants` on the
 sources, the flow through detailed placement, `signoff run --early` on the placed database, the crossing-bound check
-and the floorplan and scan check, and ends with a pass and fail count. On a clean clone of 4269f2f it took 1,899 s on 15 cores,
-with the flow through placement taking 1,700 s of it beside the other checks.
+and the floorplan and scan check, and ends with a pass and fail count. The flow runs with the lean setting below,
+beside the benches and the sign-off of the sources, and the three checks of the placed database run side by side once
+it ends.
+
+CI places with a lean setting, because the timing-driven global placement of the real flow (1,055 s) made CI take
+about 31 minutes. `make ci-place` sets FLOW_LEAN and builds in `build/ci/flow` on 10 threads, apart from the real
+flow's `build/flow`. Global placement then runs without timing-driven mode and detailed placement skips setup repair,
+while design repair, legalization and every other stage stay as in `make place-all`. CI's placement therefore differs
+from the real flow's and misses setup by about 800 ps (2,489 failing core_clk endpoints), so CI judges no slack. The
+checks of the placed database are the same three as before, now on `build/ci/flow/3_place.odb`: `signoff run --early`
+(lock, SDC, constrained endpoints, exceptions and the tap rule with ideal clocks), the crossing-bound check and the
+floorplan and scan check (`make ci-floorplan-check`).
+
+We expect CI to take about 900 s (15 minutes) on 15 cores, set by the benches and the sign-off of the sources (about
+890 s), which now end after the flow and its checks. In one trial on a clean clone of 1e7c118 with the lean setting,
+on a machine loaded by other runs and with 6 flow threads, the lean flow took 582 s (synthesis 220 s, floorplan 14 s,
+power grid 69 s, scan 12 s, global placement 121 s, scan stitching 11 s and detailed placement 131 s). The three
+checks then passed side by side in 154 s. The whole of `.ci/run` was not run in that trial.
 
 `make signoff` on the third routed layout started from an empty `build/` on a new machine: the stages from
 synthesis to the views took about 6,700 s (1 h 52 min) on 15 cores, with detailed routing 2,249 s on 14 threads,
