@@ -130,3 +130,68 @@ reason = "core reset state and interrupt level into apb_clk, each held for many 
 scheme = "qualified"
 from = ["u_apb/u_bridge*hold_*", "u_apb/u_bridge*resp_*"]
 reason = "APB request held from before its toggle until the acknowledge, and the response held from before the acknowledge until the next request"
+
+# PLANTED FAULTS
+# Stripe lock faults of the lock unit bench that the top-level bench catches too, all in its hostwrite run
+[[fault]]
+patch = "tests/cases/faults/lock_hold_hit_blocks_commit.patch"
+fails = "bench:run/test=hostwrite"
+
+[[fault]]
+patch = "tests/cases/faults/lock_hold_on_any_hit.patch"
+fails = "bench:run/test=hostwrite"
+
+[[fault]]
+patch = "tests/cases/faults/lock_writing_does_not_hold.patch"
+fails = "bench:run/test=hostwrite"
+
+# Own checks, each with its plant script. The damaged copy of the database replaces 6_final.odb, which the
+# checks choose, and the reset fault replaces the APB bridge's RTL.
+# The reset check runs on the RTL alone here, so that it needs no layout.
+[[fault]]
+name = "reset_x_pslverr_unreset"
+build = "python3 tests/checks/plant_reset_fault.py && cp build/checks/faults/rtl/apb_bridge.sv rtl/apb_bridge.sv"
+command = "CHECK_RTL_DIR=rtl make check-reset-x"
+says = "CHECK FAIL reset-x"
+
+[[fault]]
+name = "gray_pointer_delay"
+build = "QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit tests/checks/plant_gray_fault.tcl && mv build/checks/faults/gray.odb build/flow/6_final.odb"
+command = "make check-gray"
+says = "CHECK FAIL gray"
+release = true
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "slvt_every_cell"
+build = "QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit tests/checks/plant_slvt_fault.tcl && mv build/checks/faults/slvt.odb build/flow/6_final.odb"
+command = "make check-slvt"
+says = "CHECK FAIL slvt"
+release = true
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "util_truncated_database"
+build = "QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit tests/checks/plant_util_fault.tcl && mv build/checks/faults/util.odb build/flow/6_final.odb"
+command = "make check-util"
+says = "CHECK FAIL util"
+release = true
+needs = ["build/flow/6_final.odb"]
+
+# The clock check fails on a clean copy while core_clk insertion is open, and it finds no arrival at any sink
+# when it extracts its own parasitics, so this entry fails at a release until both are mended.
+[[fault]]
+name = "clocks_delayed_sink"
+build = "QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit tests/checks/plant_clock_fault.tcl && mv build/checks/faults/clocks.odb build/flow/6_final.odb"
+command = "make check-clocks"
+says = "CHECK FAIL clocks"
+release = true
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "scan_bypassed_flop"
+build = "QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit tests/checks/plant_scan_fault.tcl && mv build/checks/faults/scan.odb build/flow/6_final.odb"
+command = "make check-scan"
+says = "CHECK FAIL scan"
+release = true
+needs = ["build/flow/6_final.odb"]
