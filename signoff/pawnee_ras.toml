@@ -178,8 +178,7 @@ says = "CHECK FAIL util"
 release = true
 needs = ["build/flow/6_final.odb"]
 
-# The clock check fails on a clean copy while core_clk insertion is open, and it finds no arrival at any sink
-# when it extracts its own parasitics, so this entry fails at a release until both are mended.
+# The clock check fails on a clean copy while core_clk insertion is over 350 ps, so this entry then fails too.
 [[fault]]
 name = "clocks_delayed_sink"
 build = "QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit tests/checks/plant_clock_fault.tcl && mv build/checks/faults/clocks.odb build/flow/6_final.odb"

@@ -103,6 +103,9 @@ check_run $name {
   set parasitics [check_parasitics $block $database slow clocks]
   puts "slow corner, parasitics: $parasitics, clocks propagated, late arrivals with the SDC's derates"
 
+  # The arrival paths below are read from the timer's store, which only a full update fills.
+  sta::find_timing -full_update
+
   # LATENCY AT EACH SINK
   # Insertion is the latest arrival of the rising edge at a register or SRAM clock pin, counted from the clock port.
   # Skew is the latest less the earliest of those arrivals over every sink of the clock, on the same late arrivals,
