@@ -121,7 +121,9 @@
       "+test=hostwrite",
       "+test=recovery",
       "+test=resets",
-      "+test=apb"
+      "+test=apb",
+      "+test=compare",
+      "+test=drains"
     ]
   },
   "spec": "doc/plan.rst",

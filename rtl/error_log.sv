@@ -20,6 +20,7 @@ module error_log (
   input  logic [2:0]  rw_ev_line,
   input  logic [31:0] rw_ev_stripe,
   input  logic [2:0]  rw_ev_slot,
+  input  logic [7:0]  rw_ev_pass,
 
   // indirect access
   input  logic        log_req_valid,
@@ -55,6 +56,7 @@ module error_log (
   logic [2:0]  rw_line;
   logic [31:0] rw_stripe;
   logic [2:0]  rw_slot;
+  logic [7:0]  rw_pass;
 
   assign sc_ev_ready = !sc_held;
   assign rw_ev_ready = !rw_held;
@@ -73,6 +75,7 @@ module error_log (
       rw_line   <= rw_ev_line;
       rw_stripe <= rw_ev_stripe;
       rw_slot   <= rw_ev_slot;
+      rw_pass   <= rw_ev_pass;
     end
   end
 
@@ -137,7 +140,7 @@ module error_log (
   always_comb begin
     if (write_rewrite) begin
       entry0 = {rw_kind, rw_line, 5'd0, rw_stripe[31:16]};
-      entry1 = {8'd0, rw_slot, 1'b0, rw_stripe[15:0]};
+      entry1 = {rw_pass, rw_slot, 1'b0, rw_stripe[15:0]};
     end else begin
       entry0 = {sc_kind, sc_line, sc_count, sc_stripe[31:16]};
       entry1 = {sc_pass, sc_slot, 1'b0, sc_stripe[15:0]};

@@ -674,6 +674,7 @@ module pawnee_ras #(
   logic         job_to_spare;
   logic [26:0]  job_spare;
   logic [1:0]   job_kind;
+  logic [7:0]   job_pass;
   logic         pkt_valid;
   logic         pkt_header;
   logic         pkt_last;
@@ -693,6 +694,7 @@ module pawnee_ras #(
   logic [2:0]   rw_ev_line;
   logic [31:0]  rw_ev_stripe;
   logic [2:0]   rw_ev_slot;
+  logic [7:0]   rw_ev_pass;
 
   rewrite_unit u_rewrite (
     .clk(core_clk),
@@ -707,6 +709,7 @@ module pawnee_ras #(
     .job_to_spare(job_to_spare),
     .job_spare(job_spare),
     .job_kind(job_kind),
+    .job_pass(job_pass),
     .rd_req_valid(cw_rd_req_valid),
     .rd_req_lane(cw_rd_req_lane),
     .rd_req_slot(cw_rd_req_slot),
@@ -733,7 +736,8 @@ module pawnee_ras #(
     .ev_kind(rw_ev_kind),
     .ev_line(rw_ev_line),
     .ev_stripe(rw_ev_stripe),
-    .ev_slot(rw_ev_slot)
+    .ev_slot(rw_ev_slot),
+    .ev_pass(rw_ev_pass)
   );
 
   // STRIPE LOCK
@@ -882,6 +886,7 @@ module pawnee_ras #(
     .job_to_spare(job_to_spare),
     .job_spare(job_spare),
     .job_kind(job_kind),
+    .job_pass(job_pass),
     .pkt_valid(pkt_valid),
     .pkt_header(pkt_header),
     .pkt_last(pkt_last),
@@ -945,6 +950,7 @@ module pawnee_ras #(
     .rw_ev_line(rw_ev_line),
     .rw_ev_stripe(rw_ev_stripe),
     .rw_ev_slot(rw_ev_slot),
+    .rw_ev_pass(rw_ev_pass),
     .log_req_valid(log_req_valid),
     .log_req_ready(log_req_ready),
     .log_req_write(log_req_write),

@@ -14,6 +14,7 @@ module rewrite_unit (
   input  logic         job_to_spare,
   input  logic [26:0]  job_spare,
   input  logic [1:0]   job_kind,
+  input  logic [7:0]   job_pass,
 
   // READOUT
   output logic         rd_req_valid,
@@ -48,7 +49,8 @@ module rewrite_unit (
   output logic [3:0]   ev_kind,
   output logic [2:0]   ev_line,
   output logic [31:0]  ev_stripe,
-  output logic [2:0]   ev_slot
+  output logic [2:0]   ev_slot,
+  output logic [7:0]   ev_pass
 );
 
   localparam int JOB_DEPTH = 2;
@@ -90,6 +92,7 @@ module rewrite_unit (
   logic        queue_to_spare [JOB_DEPTH];
   logic [26:0] queue_spare [JOB_DEPTH];
   logic [1:0]  queue_kind [JOB_DEPTH];
+  logic [7:0]  queue_pass [JOB_DEPTH];
   logic        queue_write;
   logic        queue_read;
   logic        job_push;
@@ -107,6 +110,7 @@ module rewrite_unit (
       queue_to_spare[queue_write] <= job_to_spare;
       queue_spare[queue_write] <= job_spare;
       queue_kind[queue_write] <= job_kind;
+      queue_pass[queue_write] <= job_pass;
     end
   end
 
@@ -138,6 +142,7 @@ module rewrite_unit (
   logic        line_to_spare;
   logic [26:0] line_spare;
   logic [1:0]  line_kind;
+  logic [7:0]  line_pass;
 
   always_ff @(posedge unit_clk) begin
     if (job_pop) begin
@@ -147,6 +152,7 @@ module rewrite_unit (
       line_to_spare <= queue_to_spare[queue_read];
       line_spare <= queue_spare[queue_read];
       line_kind <= queue_kind[queue_read];
+      line_pass <= queue_pass[queue_read];
     end
   end
 
@@ -361,5 +367,6 @@ module rewrite_unit (
   assign ev_line = line_line;
   assign ev_stripe = line_stripe;
   assign ev_slot = line_slot;
+  assign ev_pass = line_pass;
 
 endmodule

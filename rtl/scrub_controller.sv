@@ -80,6 +80,7 @@ module scrub_controller
   output logic         job_to_spare,
   output logic [26:0]  job_spare,
   output logic [1:0]   job_kind,
+  output logic [7:0]   job_pass,
   input  logic         pkt_valid,
   input  logic         pkt_header,
   input  logic         pkt_last,
@@ -955,6 +956,7 @@ module scrub_controller
   assign job_to_spare = (oc_state == OC_COPY) | line_to_spare;
   assign job_spare    = (oc_state == OC_COPY) ? oc_spare : st_spare[oc_slot];
   assign job_kind     = (oc_state == OC_COPY) ? JOB_RETIRE_COPY : (line_rebuilt ? JOB_REBUILD : JOB_DRIFT);
+  assign job_pass     = st_pass[oc_slot];
 
   logic job_sent;
   assign job_sent = job_valid & job_ready;

@@ -348,15 +348,38 @@ module pawnee_ras_tb;
     logic [4:0] count;
     logic [31:0] stripe;
     logic [2:0] slot;
+    logic [7:0] pass;
     logic check_line;
     logic check_count;
     logic check_stripe;
+    logic check_pass;
+    logic optional;                      // may be absent
   } event_t;
 
   event_t expected_events [$];
   int seen_kinds [int];
   int tolerated_kinds [int];             // kind -> 1: may appear any number of times
   int minimum_kinds [int];               // kind -> least number that must appear
+  bit check_event_pass = 1'b0;           // events carry the pass of their read, which is its read number
+  int event_pass = 0;
+
+  // Codeword buffer upsets, by {stripe, line, read number}
+  bit upset_plan [longint];
+  longint upset_expire_ps [codeword_upset::ENTRIES];
+  longint upsets_planted = 0;
+
+  // Receive resets: a watched beat, and the reads that a reset cuts
+  longint watch_read = -1;
+  int watch_channel = 0;
+  int watch_beat = 0;
+  longint watch_ps = -1;
+  logic [31:0] cut_stripes [$];
+  longint cut_reads = 0;
+
+  // Unrequested beats behind the last read of a batch
+  longint unrequested_first = -1;
+  longint unrequested_after = -1;
+  longint unrequested_gap_ps = 0;
 
   // Walk order
   bit walk_strict = 1'b0;
@@ -581,6 +604,8 @@ module pawnee_ras_tb;
       longint minimum;
       lane_valid[c] = 1'b0;
       lane_data[c] = next_random();
+      if (c == 0) expire_upsets();
+      if (!lane_reset_n[c] && rx_reset_n[c]) cut_by_reset(c);
       if (!channel_active[c]) begin
         forever begin
           if (!reads.exists(channel_next[c])) break;
@@ -616,6 +641,7 @@ module pawnee_ras_tb;
       beat = channel_beat[c];
       channel_beat[c]++;
       channel_total[c]++;
+      if (id == watch_read && c == watch_channel && beat == watch_beat) watch_ps = $time;
       if (!(fault_kind == FAULT_DROP_BEAT && id == fault_read && c == fault_channel && beat == fault_beat)) begin
         line = 2 * c + (beat >= 20 ? 1 : 0);
         word = read_words[id * 8 + line];
@@ -642,8 +668,8 @@ module pawnee_ras_tb;
       reads.delete(id);
     endfunction
 
-    // A stripe's worth of beats on every channel with no READ_STRIPE behind it
-    function automatic void send_unrequested_stripe();
+    // A stripe's worth of beats on every channel with no READ_STRIPE behind it, at least gap_ps after the last one
+    function automatic void send_unrequested_stripe(longint gap_ps = 0);
       longint id;
       id = reads_taken;
       reads_taken++;
@@ -652,7 +678,8 @@ module pawnee_ras_tb;
       reads[id].taken_cycle = core_cycle;
       reads[id].order = order_counter++;
       reads[id].start_ps = $time + 2000;
-      if (reads[id].start_ps < previous_start_ps + stripe_period_ps) reads[id].start_ps = previous_start_ps + stripe_period_ps;
+      if (reads[id].start_ps < previous_start_ps + stripe_period_ps + gap_ps)
+        reads[id].start_ps = previous_start_ps + stripe_period_ps + gap_ps;
       previous_start_ps = reads[id].start_ps;
       read_taken_cycle[id] = core_cycle;
       read_stripe_of[id] = 32'hFFFF_FFFF;
@@ -673,9 +700,12 @@ module pawnee_ras_tb;
       e.count = count[4:0];
       e.stripe = stripe;
       e.slot = slot[2:0];
+      e.pass = event_pass[7:0];
       e.check_line = check_line;
       e.check_count = check_count;
       e.check_stripe = 1'b1;
+      e.check_pass = check_event_pass;
+      e.optional = 1'b0;
       expected_events.push_back(e);
     endfunction
 
@@ -973,6 +1003,12 @@ module pawnee_ras_tb;
         fault_reads.push_back(id);
       end
 
+      // Reads of the batch that unrequested beats will follow have a correctable codeword B on every lane, in this
+      // read and the next, so that the corrector still works through them when the drain comes
+      if (id >= unrequested_first && id <= unrequested_after)
+        for (int lane = 0; lane < 4; lane++)
+          plan(stripe, 2 * lane + 1, INJ_ERRORS, lane == 2 ? 4 : 1 + lane % 3, nth, nth + 1);
+
       // The next read in the slot of a lost codeword corrects the same line (see test_rebuild)
       if (follow_armed && reads[id].slot == follow_slot) begin
         plan(stripe, follow_line, INJ_ERRORS, 2, nth, nth);
@@ -1032,6 +1068,7 @@ module pawnee_ras_tb;
           count[line] = 0;
         end
       end
+      event_pass = nth;
       if (!reads[id].dropped) predict(id, state, count);
       else reads[id].channels_done = 4'h0;
       if (trace)
@@ -1043,6 +1080,109 @@ module pawnee_ras_tb;
       if (!reads[id].dropped) begin
         if (reads[id].start_ps < previous_start_ps + stripe_period_ps) reads[id].start_ps = previous_start_ps + stripe_period_ps;
         previous_start_ps = reads[id].start_ps;
+        plant_upsets(id, nth);
+      end
+
+      // The drain that the unrequested beats start may come before the outcome of a read of the batch, and then
+      // aborts it
+      if (id >= unrequested_first && id <= unrequested_after) begin
+        foreach (expected_events[k])
+          if (expected_events[k].stripe == stripe && expected_events[k].slot == reads[id].slot)
+            expected_events[k].optional = 1'b1;
+        if (!writes_optional.exists(stripe)) writes_optional[stripe] = '0;
+        writes_optional[stripe] |= writes_allowed[stripe];
+        writes_allowed[stripe] = '0;
+        if (id == unrequested_after) send_unrequested_stripe(unrequested_gap_ps);
+      end
+    endfunction
+
+    // CODEWORD BUFFER UPSETS
+    // One bit of a beat of a line that is to be written is inverted as the codeword buffer stores it. The beat has no
+    // planted error, so no patch touches it, and its value occurs only once in the read, so the upset lands there.
+    function automatic void plant_upsets(longint id, int nth);
+      logic [31:0] stripe;
+      codeword_t word;
+      codeword_t errors;
+      logic [31:0] value;
+      int slot;
+      int beat;
+      int entry;
+      bit unique_value;
+      stripe = reads[id].stripe;
+      slot = int'(reads[id].slot);
+      for (int line = 0; line < 8; line++) begin
+        if (!flag_of(upset_plan, plan_key(stripe, line, nth))) continue;
+        if (!reads[id].writes[line])
+          fail($sformatf("bench error: upset planted in line %0d of stripe %h, which is not written", line, stripe));
+        word = read_words[id * 8 + line];
+        errors = word ^ truth(stripe, line);
+        beat = -1;
+        for (int step = 0; step < 20 && beat < 0; step++) begin
+          value = word[32 * ((step + line) % 20) +: 32];
+          unique_value = value != '0 && errors[32 * ((step + line) % 20) +: 32] == '0;
+          for (int other = 0; other < 160; other++)
+            if (other != 20 * line + (step + line) % 20 && read_words[id * 8 + other / 20][32 * (other % 20) +: 32] == value)
+              unique_value = 1'b0;
+          for (int k = 0; k < codeword_upset::ENTRIES; k++)
+            if (codeword_upset::armed[k] && codeword_upset::match[k] == value) unique_value = 1'b0;
+          if (unique_value) beat = (step + line) % 20;
+        end
+        entry = -1;
+        for (int k = codeword_upset::ENTRIES - 1; k >= 0; k--) if (!codeword_upset::armed[k]) entry = k;
+        if (beat < 0 || entry < 0)
+          fail($sformatf("bench error: no upset could be planted in line %0d of stripe %h", line, stripe));
+        codeword_upset::match[entry] = word[32 * beat +: 32];
+        codeword_upset::flip[entry] = 32'd1 << below(32);
+        codeword_upset::armed[entry] = 1'b1;
+        upset_expire_ps[entry] = reads[id].start_ps + 150_000;
+        upsets_planted++;
+        if (trace) note($sformatf("cycle %0d upset in beat %0d of line %0d of stripe %h (slot %0d)", core_cycle, beat, line,
+                                  stripe, slot));
+
+        // The compare fails: no write, a COMPARE_MISMATCH event. Whether the drift rewrite that was not written is
+        // still logged and counted is not stated, so its DRIFT_REWRITE event may be absent.
+        reads[id].writes[line] = 1'b0;
+        writes_allowed[stripe][line] = 1'b0;
+        writes_expected--;
+        if (!reads[id].lost[line]) begin
+          counter_known[C_DRIFT] = 1'b0;
+          foreach (expected_events[k])
+            if (expected_events[k].kind == EV_DRIFT && expected_events[k].stripe == stripe &&
+                expected_events[k].slot == slot[2:0] && expected_events[k].line == line[2:0])
+              expected_events[k].optional = 1'b1;
+        end
+        add_event(EV_COMPARE, line, 0, stripe, slot, 1'b1, 1'b1);
+        expect_count(C_COMPARE);
+        expect_irq[4] = 1'b1;
+      end
+    endfunction
+
+    function automatic void expire_upsets();
+      for (int k = 0; k < codeword_upset::ENTRIES; k++)
+        if (codeword_upset::armed[k] && $time > upset_expire_ps[k]) codeword_upset::armed[k] = 1'b0;
+    endfunction
+
+    // A receive reset cuts every read whose beats on that channel are not all driven before its pin falls. No beat of
+    // a cut read may be accepted, so the read is never judged: none of its writes or events may come, and it is read
+    // again after the drain.
+    function automatic void cut_by_reset(int c);
+      logic [31:0] stripe;
+      int k;
+      for (longint id = channel_next[c]; id < reads_taken; id++) begin
+        if (!reads.exists(id) || reads[id].dropped) continue;
+        stripe = reads[id].stripe;
+        if (value_of(last_read_id, stripe, -1) == id) writes_allowed[stripe] = '0;
+        k = 0;
+        while (k < expected_events.size()) begin
+          if (expected_events[k].check_stripe && expected_events[k].stripe == stripe &&
+              expected_events[k].slot == reads[id].slot)
+            expected_events.delete(k);
+          else
+            k++;
+        end
+        cut_stripes.push_back(stripe);
+        cut_reads++;
+        if (trace) note($sformatf("cycle %0d read %0d of stripe %h cut by rx_rst_n%0d", core_cycle, id, stripe, c));
       end
     endfunction
 
@@ -1698,12 +1838,13 @@ module pawnee_ras_tb;
     endtask
 
     function automatic bit event_matches(event_t expected, logic [3:0] kind, logic [2:0] line, logic [4:0] count,
-                                         logic [31:0] stripe, logic [2:0] slot);
+                                         logic [31:0] stripe, logic [2:0] slot, logic [7:0] pass, bit with_pass);
       if (expected.kind != kind) return 1'b0;
       if (expected.check_stripe && expected.stripe != stripe) return 1'b0;
       if (expected.check_line && expected.line != line) return 1'b0;
       if (expected.check_count && expected.count != count) return 1'b0;
       if (expected.check_stripe && expected.slot != slot) return 1'b0;
+      if (with_pass && expected.check_pass && expected.pass != pass) return 1'b0;
       return 1'b1;
     endfunction
 
@@ -1719,6 +1860,7 @@ module pawnee_ras_tb;
       logic [63:0] again_second;
       int unread;
       int event_index;
+      int other_pass;
       bit found;
       logic [3:0] kind;
       logic [31:0] stripe;
@@ -1744,17 +1886,33 @@ module pawnee_ras_tb;
                                   first[23:21], first[20:16], stripe, second[27:20], second[19:17]));
         if (!seen_kinds.exists(int'(kind))) seen_kinds[int'(kind)] = 0;
         seen_kinds[int'(kind)]++;
+        // A required event is matched ahead of an optional one
         found = 1'b0;
-        for (int k = 0; k < expected_events.size(); k++) begin
-          if (event_matches(expected_events[k], kind, first[23:21], first[20:16], stripe, second[19:17])) begin
-            expected_events.delete(k);
-            found = 1'b1;
-            break;
+        for (int optional = 0; optional < 2 && !found; optional++) begin
+          for (int k = 0; k < expected_events.size(); k++) begin
+            if (expected_events[k].optional == optional[0] &&
+                event_matches(expected_events[k], kind, first[23:21], first[20:16], stripe, second[19:17], second[27:20],
+                              1'b1)) begin
+              expected_events.delete(k);
+              found = 1'b1;
+              break;
+            end
           end
         end
-        if (!found && !tolerated_kinds.exists(int'(kind)))
-          fail($sformatf("unexpected log event: kind %0d line %0d count %0d stripe %h slot %0d", kind, first[23:21],
-                         first[20:16], stripe, second[19:17]));
+        if (!found && !tolerated_kinds.exists(int'(kind))) begin
+          // An event that differs only in its pass field is named as such
+          other_pass = -1;
+          for (int k = 0; k < expected_events.size() && other_pass < 0; k++)
+            if (event_matches(expected_events[k], kind, first[23:21], first[20:16], stripe, second[19:17], second[27:20],
+                              1'b0))
+              other_pass = int'(expected_events[k].pass);
+          if (other_pass >= 0)
+            fail($sformatf("log event kind %0d line %0d stripe %h slot %0d carries pass %0d, but its stripe was read in pass %0d",
+                           kind, first[23:21], stripe, second[19:17], second[27:20], other_pass));
+          else
+            fail($sformatf("unexpected log event: kind %0d line %0d count %0d stripe %h slot %0d pass %0d", kind,
+                           first[23:21], first[20:16], stripe, second[19:17], second[27:20]));
+        end
       end
       // A second read of the oldest event must find it unchanged
       if (unread > 0) begin
@@ -1765,9 +1923,11 @@ module pawnee_ras_tb;
                          again_second));
       end
       apb_write(LOG_HEAD, (int'(head[4:0]) + unread) % 32);
-      if (expect_all && expected_events.size() > 0)
-        fail($sformatf("%0d expected log events missing, first: kind %0d line %0d stripe %h", expected_events.size(),
-                       expected_events[0].kind, expected_events[0].line, expected_events[0].stripe));
+      if (expect_all)
+        foreach (expected_events[k])
+          if (!expected_events[k].optional)
+            fail($sformatf("expected log event missing: kind %0d line %0d stripe %h slot %0d", expected_events[k].kind,
+                           expected_events[k].line, expected_events[k].stripe, expected_events[k].slot));
       foreach (minimum_kinds[kind_index])
         if (int_at(seen_kinds, kind_index, 0) < minimum_kinds[kind_index])
           fail($sformatf("fewer than %0d log events of kind %0d", minimum_kinds[kind_index], kind_index));

@@ -45,6 +45,18 @@
       "apb": begin
         watchdog_ps = 150_000_000;
       end
+      "compare": begin
+        rx_skew_beats = '{3, 1, 0, 2};
+        ready_low_percent = 10;
+        walk_strict = 1'b1;
+        watchdog_ps = 100_000_000;
+      end
+      "drains": begin
+        rx_skew_beats = '{0, 4, 2, 1};
+        latency_ps = 100_000;
+        strict_writes = 1'b0;
+        watchdog_ps = 100_000_000;
+      end
       default: ;
     endcase
   endfunction
@@ -60,6 +72,8 @@
       "recovery": test_recovery();
       "resets": test_resets();
       "apb": test_apb();
+      "compare": test_compare();
+      "drains": test_drains();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1110,4 +1124,177 @@
     if (expect_counter[C_REBUILDS] != 8) fail("bench error: map race stripes were not all planned as rebuilds");
     check_writes_done();
     check_counters();
+  endtask
+
+  // COMPARE: upsets in the codeword buffer of lines that are written, so that the compare before the write fails.
+  // Their COMPARE_MISMATCH events come beside the DRIFT_REWRITE, REBUILT and PARITY_MISMATCH events of the same and
+  // of the neighbouring stripes, and two upsets in one stripe give two mismatch events in a row.
+  task automatic compare_stripe(input logic [31:0] stripe, input int kind);
+    int nth;
+    int lane;
+    nth = int_of(stripe_reads, stripe, 0);
+    lane = int'(stripe[1:0]);
+    case (kind)
+      0: begin
+        plan(stripe, 2 * lane, INJ_ERRORS, 5, nth, nth);
+        upset_plan[plan_key(stripe, 2 * lane, nth)] = 1'b1;
+        plan(stripe, (2 * lane + 3) % 8, INJ_ERRORS, 4, nth, nth);
+      end
+      1: begin
+        plan(stripe, 2 * lane + 1, INJ_UNCORRECTABLE, nth + int'(stripe[3:2]), nth, nth);
+        upset_plan[plan_key(stripe, 2 * lane + 1, nth)] = 1'b1;
+        plan(stripe, (2 * lane + 4) % 8, INJ_ERRORS, 6, nth, nth);
+      end
+      2: begin
+        plan(stripe, 2 * lane, INJ_ERRORS, 4, nth, nth);
+        upset_plan[plan_key(stripe, 2 * lane, nth)] = 1'b1;
+        plan(stripe, (2 * lane + 5) % 8, INJ_ERRORS, 7, nth, nth);
+        upset_plan[plan_key(stripe, (2 * lane + 5) % 8, nth)] = 1'b1;
+      end
+      3: plan(stripe, (2 * lane + 2) % 8, INJ_ZEROS, 0, nth, nth);
+      default: ;
+    endcase
+  endtask
+
+  task automatic test_compare();
+    bring_up(16, 17, 256, regions(16, 17));
+    clear_expectations();
+    set_thresholds(4, 0);
+    check_event_pass = 1'b1;
+
+    // Ten stripes a phase, so that the events of a phase fit the log
+    for (int phase = 0; phase < 3; phase++) begin
+      clear_counters();
+      clear_expectations();
+      for (int k = 2; k < 7; k++)
+        for (int region = 16; region <= 17; region++)
+          compare_stripe(stripe_at(region, ahead(region, k)), (k + region + phase) % 4);
+      patrol(1'b1);
+      wait_reads(reads_taken + 12);
+      settle_and_check();
+    end
+    if (upsets_planted < 20) fail($sformatf("bench error: only %0d upsets planted", upsets_planted));
+
+    // Fresh regions of eight stripes, walked three times, so that events come from the second and third pass
+    clear_counters();
+    clear_expectations();
+    program_walk(18, 19, 8, regions(18, 19), '0);
+    for (int region = 18; region <= 19; region++)
+      for (int offset = 1; offset < 8; offset += 4)
+        for (int pass = 1; pass <= 2; pass++) begin
+          plan(stripe_at(region, offset), 2 * (offset % 4), INJ_ERRORS, 5, pass, pass);
+          upset_plan[plan_key(stripe_at(region, offset), 2 * (offset % 4), pass)] = 1'b1;
+          plan(stripe_at(region, offset), (2 * (offset % 4) + 3) % 8, INJ_ERRORS, 4 + pass, pass, pass);
+        end
+    patrol(1'b1);
+    wait_reads(reads_taken + 48);
+    settle_and_check();
+  endtask
+
+  // DRAINS: first rx_rst_n1 asserted in mid-traffic, with channel 1 the latest channel and the pin falling as it
+  // drives beat 39 or 38 of a clean stripe, or beat 21 or 6 of a stripe with a codeword at DRIFT. The stripe is cut
+  // by the reset, so it is never judged and is read again. A clean stripe would be judged at once if its last beats
+  // were taken. Then beats that no read asked for right behind the data of a batch of reads with a correctable
+  // codeword B on every lane: the drain that they start flushes the corrector a cycle after the last read's
+  // syndromes arrive and while it still works through the others, and the stripes read again must come out right.
+  task automatic test_drains();
+    logic [31:0] target;
+    logic [31:0] status;
+    longint id;
+    longint start;
+    int nth;
+    int busy;
+    int first_cut [4];
+    bring_up(21, 21, 4096, regions(21, 21));
+    clear_expectations();
+    set_thresholds(4, 0);
+    tolerated_kinds[EV_ABORT] = 1;
+    counter_known[C_CHECKED] = 1'b0;
+    counter_known[C_CORRECTED] = 1'b0;
+    counter_known[C_DRIFT] = 1'b0;
+    counter_known[C_ABORTS] = 1'b0;
+    counter_known[C_FRAMING] = 1'b0;
+    irq_known = 1'b0;
+    patrol(1'b1);
+    wait_reads(12);
+
+    // A shorter READ_TIMEOUT keeps each drain short. It still covers six reads queued at the media (350 ns), and it is
+    // written once the first read after the reset has come.
+    apb_write(READ_TIMEOUT, 32'd512);
+    read_timeout_cycles = 512;
+
+    // Receive resets
+    first_cut = '{39, 38, 21, 6};
+    for (int step = 0; step < 4; step++) begin
+      target = stripe_at(21, ahead(21, 3));
+      nth = int_of(stripe_reads, {32'd0, target}, 0);
+      if (nth != 0) fail($sformatf("bench error: stripe %h was read already", target));
+      if (step >= 2) plan(target, 4, INJ_ERRORS, 4);
+      start = core_cycle;
+      while (int_of(stripe_reads, {32'd0, target}, 0) == 0) begin
+        @(negedge core_clk);
+        if (core_cycle - start > 4000) fail($sformatf("stripe %h was never read", target));
+      end
+      id = last_read_id[target];
+      // The pin falls with the next beat that channel 1 drives
+      watch_ps = -1;
+      watch_channel = 1;
+      watch_beat = first_cut[step] - 1;
+      watch_read = id;
+      while (watch_ps < 0) begin
+        #(100);
+        if (core_cycle - start > 8000) fail($sformatf("beat %0d of stripe %h never came on channel 1", watch_beat, target));
+      end
+
+      // One RX_FAULT (receive reset) for each reset
+      add_event(EV_RX_FAULT, 0, 3, '0, 0, 1'b0, 1'b1);
+      expected_events[expected_events.size() - 1].check_stripe = 1'b0;
+      if (trace) note($sformatf("rx_rst_n1 falls with beat %0d of stripe %h", first_cut[step], target));
+      lane_reset_n[1] = 1'b0;
+      repeat (8) @(posedge rx_clock[1]);
+      #(300);
+      lane_reset_n[1] = 1'b1;
+      while (int_of(stripe_reads, {32'd0, target}, 0) < 2) begin
+        @(negedge core_clk);
+        if (core_cycle - start > 12000) fail($sformatf("stripe %h, cut by the receive reset, was not read again", target));
+      end
+      wait_reads(reads_taken + 2);
+      drain_log(1'b1);
+    end
+    watch_read = -1;
+    patrol(1'b0);
+    wait_idle();
+    foreach (cut_stripes[k])
+      if (int_of(stripe_reads, {32'd0, cut_stripes[k]}, 0) < 2)
+        fail($sformatf("stripe %h, cut by a receive reset, was never read again", cut_stripes[k]));
+    if (cut_reads < 4) fail($sformatf("bench error: only %0d reads cut by the receive resets", cut_reads));
+
+    // Unrequested beats behind the last read. READ_STRIPEs are held at the port while the slots fill, so that the
+    // last read is known: the walk stops, and the busy slots are read in turn.
+    for (int step = 0; step < 2; step++) begin
+      reads_refused = 1'b1;
+      patrol(1'b1);
+      wait_core_cycles(150);
+      patrol(1'b0);
+      wait_core_cycles(40);
+      apb_read(STATUS, status);
+      busy = int'(status[5:3]);
+      if (busy == 0) fail("bench error: no slot busy with READ_STRIPEs held at the port");
+      unrequested_first = reads_taken;
+      unrequested_after = reads_taken + busy - 1;
+      unrequested_gap_ps = 600 * step;
+      add_event(EV_RX_FAULT, 0, 4, '0, 0, 1'b0, 1'b1);
+      expected_events[expected_events.size() - 1].check_stripe = 1'b0;
+      reads_refused = 1'b0;
+      wait_reads(unrequested_after + 2);
+      wait_core_cycles(100);
+      wait_idle();
+      drain_log(1'b1);
+    end
+    unrequested_first = -1;
+    unrequested_after = -1;
+
+    check_writes_done();
+    check_counters();
+    check_irq();
   endtask

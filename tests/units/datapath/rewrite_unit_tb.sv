@@ -17,6 +17,7 @@ module rewrite_unit_tb;
   logic         job_to_spare = 1'b0;
   logic [26:0]  job_spare = '0;
   logic [1:0]   job_kind = '0;
+  logic [7:0]   job_pass = '0;
   logic         rd_req_valid;
   logic [1:0]   rd_req_lane;
   logic [2:0]   rd_req_slot;
@@ -44,6 +45,7 @@ module rewrite_unit_tb;
   logic [2:0]   ev_line;
   logic [31:0]  ev_stripe;
   logic [2:0]   ev_slot;
+  logic [7:0]   ev_pass;
 
   rewrite_unit dut (.*);
 
@@ -110,6 +112,7 @@ module rewrite_unit_tb;
     logic [26:0]  spare;
     logic [1:0]   kind;
     logic [1:0]   code;
+    logic [7:0]   pass;
   } job_t;
   job_t jobs [$];
   job_t results [$];
@@ -203,7 +206,8 @@ module rewrite_unit_tb;
       events++;
       if (jobs.size() == 0 || jobs[0].code != 2'd2) begin
         fail("unexpected compare-mismatch event");
-      end else if (ev_kind != 4'd8 || ev_line != jobs[0].line || ev_stripe != jobs[0].stripe || ev_slot != jobs[0].slot) begin
+      end else if (ev_kind != 4'd8 || ev_line != jobs[0].line || ev_stripe != jobs[0].stripe || ev_slot != jobs[0].slot
+                   || ev_pass != jobs[0].pass) begin
         fail("compare-mismatch event fields");
       end
     end
@@ -219,6 +223,7 @@ module rewrite_unit_tb;
     j.spare = spare;
     j.kind = 2'(kind);
     j.code = 2'(code);
+    j.pass = 8'(stripe ^ (stripe >> 8));
     jobs.push_back(j);
     job_valid <= #1 1'b1;
     job_slot <= #1 j.slot;
@@ -227,6 +232,7 @@ module rewrite_unit_tb;
     job_to_spare <= #1 to_spare;
     job_spare <= #1 spare;
     job_kind <= #1 j.kind;
+    job_pass <= #1 j.pass;
     @(posedge clk);
     while (!job_ready) @(posedge clk);
     job_valid <= #1 1'b0;

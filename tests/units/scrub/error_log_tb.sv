@@ -29,6 +29,7 @@ module error_log_tb;
   logic [2:0]  rw_ev_line = '0;
   logic [31:0] rw_ev_stripe = '0;
   logic [2:0]  rw_ev_slot = '0;
+  logic [7:0]  rw_ev_pass = '0;
   logic        log_req_valid = 1'b0;
   logic        log_req_ready;
   logic        log_req_write = 1'b0;
@@ -81,7 +82,7 @@ module error_log_tb;
     end
     if (rw_ev_valid & rw_ev_ready) begin
       rw_q.push_back('{ {rw_ev_kind, rw_ev_line, 5'd0, rw_ev_stripe[31:16]},
-                        {8'd0, rw_ev_slot, 1'b0, rw_ev_stripe[15:0]} });
+                        {rw_ev_pass, rw_ev_slot, 1'b0, rw_ev_stripe[15:0]} });
       taken++;
       rw_sent++;
     end
@@ -98,6 +99,7 @@ module error_log_tb;
     rw_ev_line   <= 3'(rw_sent);
     rw_ev_stripe <= rw_stripe(rw_sent);
     rw_ev_slot   <= 3'(rw_sent % 6);
+    rw_ev_pass   <= 8'(255 - rw_sent);
   end
 
   task automatic wait_cycles(input int n);

@@ -101,6 +101,7 @@ module scrub_controller_tb;
   logic         job_to_spare;
   logic [26:0]  job_spare;
   logic [1:0]   job_kind;
+  logic [7:0]   job_pass;
   logic         pkt_valid = 1'b0;
   logic         pkt_header = 1'b0;
   logic         pkt_last = 1'b0;
