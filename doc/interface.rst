@@ -480,7 +480,11 @@ Event e uses entries 2e and 2e+1.
      - RX_FAULT (count = cause: 1 buffer overflow, 2 first-beat mismatch, 3 receive reset, 4 beat not expected)
 
 When 32 events are unread, a new event is not stored. It increments EVENTS_DROPPED and sets LOG_DROPPED. Every event
-also increments its counter.
+also increments its counter. Every event carries the pass in which its stripe was read, COMPARE_MISMATCH included.
+
+COMPARE_MISMATCH events come from the rewrite unit and every other event from the scrub controller. When one of each
+is waiting, the order in which the two are stored is not specified, and when only one place is left, either may be
+the one dropped. Software must not infer the order of a COMPARE_MISMATCH event against the events around it.
 
 Receive faults and recovery
 ---------------------------

@@ -173,6 +173,12 @@ codeword with its true value. When exactly one codeword is lost, the rebuild uni
 patches to that line's codeword buffer, which then holds the true codeword. The rewrite unit reads it out like any
 other line. The outcomes follow the table in the interface note.
 
+No bound is given for the time a rebuild takes, because none holds at the ports. The rebuild unit starts on a stripe
+only once the verdicts of all its codewords are in, and those can wait in the corrector's queue behind up to 47 other
+codewords at about 91 cycles each. Its residue patches then wait behind receive writes at the codeword buffer, and
+the rebuilt line's WRITE_LINE waits for cmd_ready, which the scheduler may hold low for any time. The 300 ns slot time
+below is that of a clean stripe.
+
 We removed the plan's miscorrection outcome (second review, case 2). A nonzero residue with nothing lost can come from a
 miscorrected codeword, but also from a die that returns all zeros (a valid codeword) or from stale parity, and in
 those cases the rule would have overwritten a good line. A nonzero residue with nothing lost is therefore a parity

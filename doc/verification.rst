@@ -3,8 +3,9 @@ Pawnee-RAS verification
 
 The top-level testbench ``pawnee_ras_tb`` (``tb/pawnee_ras_tb.sv`` with its runs in ``tb/pawnee_ras_tb_tests.svh``)
 checks the block at its ports only, from the Pawnee-RAS interface note. It does not look inside ``dut`` and uses no
-DPI, no parameter override and no file writes. It is built by Verilator (``--binary --timing``) and runs once for each
-plusargs entry of the bench in ``design.json``. A run passes when its last line is ``BENCH PASS``.
+DPI, no parameter override and no file writes. One run plants upsets in the codeword buffers through the SRAM model,
+as described below. The bench is built by Verilator (``--binary --timing``) and runs once for each plusargs entry of
+the bench in ``design.json``. A run passes when its last line is ``BENCH PASS``.
 
 Testbench
 ---------
@@ -26,7 +27,16 @@ The bench plays every neighbour of the block and checks each port against the in
 - Faults planted per line and read: 1 to 8 bit errors, an uncorrectable pattern (9 or 12 errors or dense garbage, each
   one checked uncorrectable by the reference model), all zeros, another valid codeword with or without errors on top,
   and per read a missing beat on one channel, a read that is never answered, a read returned as all ones, or one
-  channel 24 beats ahead of the others. The media can also send a stripe's beats that no read asked for.
+  channel 24 beats ahead of the others. The media can also send a stripe's beats that no read asked for, also right
+  behind the data of a chosen read.
+- Codeword buffer upsets. The model of the 256 x 32 SRAM in ``tb/models`` reads a table of eight entries in the
+  package ``codeword_upset``, which only the bench writes. While an entry is armed, a write of its match word is stored
+  with one bit inverted. The bench arms an entry when it takes the READ_STRIPE of a stripe with a planned upset, on a
+  line that the outcome writes. The match word is a beat of that line with no planted error, so that no patch touches
+  it, and its value occurs only once in the read. The entry is disarmed 150 ns after the read's data starts. Nothing
+  is armed in the other runs, and the package is left out under ``SYNTHESIS``.
+- Receive resets. A reset pin falls with a beat that the bench drives, and the bench notes every read whose beats on
+  that channel were not all driven before it.
 - Scheduler. cmd_ready is driven per run: always high, random stalls, held low on a chosen beat of a WRITE_LINE, or
   low for READ_STRIPEs until the run releases one. Every beat is decoded and its reserved fields checked.
 - Host write path. Requests on the hold port in any cycle, answered or not according to the rules below. A write
@@ -84,10 +94,17 @@ Checks
    * - APB
      - Reset values, field widths, strobes, PSLVERR on unmapped offsets and during a core reset, writes to read-only
        registers ignored, IRQ_TEST, counters cleared by a write
+   * - Command, upsets
+     - A line with an upset in its codeword buffer is not written, and its COMPARE_MISMATCH event (line, stripe, slot),
+       COMPARE_MISMATCHES and IRQ_STATUS COMPARE_MISMATCH must come
+   * - Receive reset
+     - A read cut by a receive reset is never judged: none of its writes or events may come, except ABORT. In the
+       drains run it must also be read again, and each reset gives exactly one RX_FAULT with cause 3
    * - Registers after a run
      - Counters, IRQ_STATUS, ras_irq, LOG_TAIL and every log event (kind, line, count, stripe, slot) against the
-       predicted ones, and the oldest event read a second time must be unchanged. A counter or event kind that a run
-       cannot predict exactly is left out of that run only
+       predicted ones, and the oldest event read a second time must be unchanged. In the compare run the pass field
+       must also be the pass in which the stripe was read. A counter or event kind that a run cannot predict exactly is
+       left out of that run only
 
 Runs
 ----
@@ -149,6 +166,21 @@ Runs
        at 120, so that slots are free when the next stripe is taken), and a map entry rewritten by APB while the engine
        sets a lost bit in it, at eight different delays (neither update may be lost)
      - APB against the engine on one SRAM entry
+   * - compare
+     - Three phases of ten stripes with upsets: a drifted line beside a second drifted line, a rebuilt line beside a
+       drifted one, two drifted lines of one stripe both upset, and parity mismatches between them, so that the
+       COMPARE_MISMATCH events meet the DRIFT_REWRITE, REBUILT and PARITY_MISMATCH events of the same and of the
+       neighbouring stripes at the log. Then two fresh regions of eight stripes walked three times, with upsets in the
+       second and third pass, and the pass field of every event checked
+     - COMPARE_MISMATCH path, pass field of the log
+   * - drains
+     - rx_rst_n1 alone, with channel 1 the latest channel, falling as it drives beat 39 or 38 of a clean stripe (which
+       would be judged at once if its last beats were taken) or beat 21 or 6 of a stripe with a line at DRIFT. Then
+       batches of reads with a correctable codeword B on every lane, the last of them followed at once by beats that
+       no read asked for, so that the drain flushes the corrector while it still holds codewords of the batch and one
+       cycle after the last read's syndromes arrive. Each stripe read again must come out right. READ_TIMEOUT is 512
+       here
+     - Reset rules of a receive reset, corrector flush
 
 ``make bench`` builds the bench as signoff does, under ``build/bench/``, and runs every entry. ``make bench-one
 TEST=name [SEED=n]`` builds and runs one. ``+trace`` prints every command beat, hold answer, reset, APB cycle and log
@@ -211,6 +243,21 @@ leaving it set) is not seen at the top, because of the idle cycle between packet
 Results
 -------
 
+The compare and drains runs were added on the RTL of bd41e51, which was unchanged since af38c7e. The drains run and
+the nine earlier runs passed on seeds 1 to 4. The last phase of the compare run failed on every seed, because a
+COMPARE_MISMATCH event of a stripe read in the second pass carried pass 0 in its log entry, where the DRIFT_REWRITE
+events of the same stripe carried pass 1::
+
+    BENCH FAIL log event kind 8 line 2 stripe 12000001 slot 0 carries pass 0, but its stripe was read in pass 1
+
+The error log wrote a zero there because the rewrite unit had no pass to give. f0fea27 sends each rewrite job's pass
+from the scrub controller with the job, and the log stores it. The error log's unit bench had expected the zero and
+now expects the pass. With that change all eleven runs pass on seeds 1 to 4. Measured one at a time on seed 1 the new
+runs take 1.5 to 2.4 s (compare) and 1.1 to 1.4 s (drains), with the machine shared. The sign-off figures with both
+runs are in the release record (runs/release_1_0.rst).
+
+Before these runs the same draw caught 26 of 30 and 17 of 20, and coverage was 98.0% of lines and 96.4% of branches.
+
 On the committed RTL and bench of b09e721 all nine runs pass on seeds 1 to 4. The signoff bench check builds in about
 45 s and runs the nine entries in 21.6 s together (rtl_simulation_s), well inside the 40 s limit. Measured one at a time
 on seed 1 the runs take: workload 0.8 s, correct 4.9 s, rebuild 1.9 s, zeros 1.0 s, retire 1.7 s, hostwrite 5.4 s,
@@ -249,19 +296,27 @@ asked for (the unexpected-beat fault), a wrapping range with a disabled region (
 rewritten during the walk (the walk's restart at FIRST), lanes 2 and 3 correcting together at every place of the
 corrector's queue (one place of its ordering), rebuild patches meeting corrector patches at one lane (a lane's ready
 taken from the other half of the strip), a walk over disabled regions (the park condition), and a lost codeword followed
-in its slot by a correctable one (a stale verdict). These survive on b09e721:
+in its slot by a correctable one (a stale verdict). The verdict mutant of rebuild_unit.sv:185 that survived on
+b09e721 is caught by the hostwrite run in the current draw. Three survivors were then taken up with the compare and
+drains runs, and one by a statement in the specification. These seven survived the draw of bd41e51, with both new runs (the pass field left unchecked in that draw):
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Change at the ports, and why no short test reaches it
-   * - rebuild_unit.sv:349, in_flight resets to 2
-     - The count only paces the rebuild unit's residue reads against its patches. Rebuilt lines, events and counters
-       stay right, and no check bounds how long a rebuild takes
+     - Change at the ports, and why no test reaches it
+   * - rebuild_unit.sv:349, bit 1 of in_flight's next value inverted
+     - The inversion acts in every cycle, so the count reads its true value and that value plus 2 in alternate cycles,
+       and a rebuild sends its residue reads in every other cycle only. Rebuilt lines, events and counters stay right.
+       The specification gives no bound on rebuild time, and now says why none holds, so the mutant stays
    * - reset_sync.sv:11, u_rx_reset1.stage2 not reset
-     - Channel 1 enters reset one rx_clk edge later. The beat in that cycle is dropped by the drain that the receive
-       reset starts in any case
+     - Channel 1's logic enters reset one rx_clk edge late, and may write one more beat at that edge. That beat and the
+       reset state reach the core side of the buffer through equal two-flop synchronizers in the same core cycle, so
+       the deskew never takes it. The drain then starts one rx_clk period later, which the specification does not fix.
+       The drains run passes with the mutant applied by hand. Equivalent at the ports
+   * - pawnee_ras.sv:375, accumulator 23's registered patch ready held at 1
+     - Matters only when that patch queue is full as a corrector patch for lane 2 or 3 comes, which no run has reached.
+       Not yet answered
    * - sram_accumulator.sv:12, read enable of u_acc01 stuck at 1
      - The register file reads in every cycle, and the design uses its data only in the cycle after a read. The rule
        that sets such mutants aside did not finish on this design
@@ -269,30 +324,45 @@ in its slot by a correctable one (a stale verdict). These survive on b09e721:
      - The held request is stable from its toggle to the acknowledge, so the copy differs only if an APB reset lands
        while the core still runs an access. The interface leaves that access abandoned, with no outcome to check
    * - error_log.sv:115, arbiter always prefers the rewrite input
-     - The rewrite unit posts only COMPARE_MISMATCH, which needs a fault inside the block
+     - Changes only which of a scrub controller event and a COMPARE_MISMATCH that wait together is stored first (or
+       which is dropped when one place is left), and only right after a COMPARE_MISMATCH was stored. The interface note
+       leaves that order free, so the compare run matches events in any order. Equivalent at the ports, since the
+       interface note says so
    * - bch_corrector.sv:74, a codeword offered in the flush cycle is taken
-     - Needs a drain to flush the corrector in the very cycle a syndrome result arrives. The drains of the recovery and
-       resets runs have not met it
-   * - rebuild_unit.sv:185, verdict of slot 4 line 7 taken from every verdict
-     - A later verdict would overwrite line 7's count before the slot's outcome. Line 7 is the last codeword of a stripe
-       to reach the corrector, and the outcome is taken before the next stripe's verdict, even with outcomes held
-       behind a stalled port
+     - Equivalent. The taken codeword only writes its syndrome store entry, because the flush clears the push of that
+       cycle, the queue and the decoder, and the entry is written again before it is next queued. The drains run's
+       receive resets and unrequested beats meet a syndrome result one cycle before the flush at best, because both
+       stop the receive words a cycle or more before their flush. The run passes with the mutant applied by hand
+
+Each new check was seen to fail on a fault planted by hand in a scratch copy of the RTL:
+
+- The written line despite a failed compare (rewrite_unit.sv, packet_start without the mismatch term): the compare run
+  fails with a WRITE_LINE that is not the line's true codeword.
+- A corrector flush that leaves its queue (bch_corrector.sv, write_slot, read_slot and waiting not cleared by flush):
+  the drains run fails with a PARITY_MISMATCH event of a stripe read again after the drain.
+- Channel 1's reset reaching its logic nine rx_clk edges late: the drains run fails with a stripe cut by the receive
+  reset that is not read again. A reset one, three or five edges late passes, because the drain still aborts the
+  stripe before the engine judges it.
 
 Coverage
 --------
 
-On b09e721 the nine runs cover 98.0% of the lines and 96.4% of the branches, with no exclusion. The largest areas left
-are:
+With the compare and drains runs the eleven runs covered 99.3% of the lines and 97.6% of the branches, with no
+exclusion, on a scratch bench that left the pass field unchecked before f0fea27. The figures on the released RTL are
+in the release record. On b09e721 the nine runs covered 98.0% and 96.4%, and the COMPARE_MISMATCH path (the
+rewrite unit's event state, the error log's rewrite input, the scrub controller's mismatch result) was the largest gap.
+The areas left are:
 
-- The COMPARE_MISMATCH path: the rewrite unit's event state, the error log's rewrite input and the scrub controller's
-  handling of a mismatch result. A mismatch needs a fault inside the block.
 - Back-pressure and retirement corners of the scrub controller's outcome handler: an event or a write job not taken at
-  once, a map write that finds the retirement no longer possible, and the default state.
+  once, a map grant that waits, a map write that finds the retirement no longer possible, a retirement copy whose
+  compare fails, and the default state. The compare run plants no upset in a retirement copy, because the interface
+  note does not say whether such a copy still takes a spare index.
+- The rewrite unit's COMPARE_MISMATCH event waiting for the log, which would need a second mismatch while the first
+  still waits.
 - Receive recovery: a first-beat mismatch (each channel counts its own beats, so no planted fault makes the marks
   disagree), the flush handshake waiting for a late acknowledge, and the 16-bit timeout counters saturating.
 - The carry into the upper half of a counter, which needs 65,536 events.
-- An abort that reaches the rebuild unit while it works on a slot. The run of the commit before covered it, so it
-  depends on timing.
+- An abort that reaches the rebuild unit while a residue read is in flight.
 
 Limits
 ------
@@ -315,8 +385,18 @@ Limits
 - The interface note does not say which outcomes STRIPES_CHECKED and CODEWORDS_CORRECTED count. The bench counts every
   reported outcome except a framing error, and the corrected codewords of clean, corrected and rebuilt stripes. Runs
   with other outcomes leave those counters out.
-- The bench does not plant a COMPARE_MISMATCH, which needs a fault inside the block.
+- A COMPARE_MISMATCH needs a fault inside the block. The compare run plants it in the SRAM model, so a fault in the
+  codeword buffer's own logic or in the readout path is not planted.
+- The interface note leaves free the order of a COMPARE_MISMATCH event against a scrub controller event that waits
+  with it, so the bench matches the events of the log in any order.
+- The interface note does not say whether a drift rewrite whose compare fails is still logged as DRIFT_REWRITE and
+  counted in DRIFT_REWRITES. The engine logs and counts it. The compare run allows that event to be absent and leaves
+  DRIFT_REWRITES out.
+- The interface note names no counter and no interrupt bit for RX_FAULT. The engine counts each receive fault in
+  FRAMING_ERRORS and sets IRQ_STATUS FRAMING_ERROR, so the drains and recovery runs leave both out.
+- Only the compare run checks the pass field of the log, where each stripe is read once a pass.
+- No drain from the ports flushes the corrector in the cycle in which a syndrome result arrives (see the mutants).
 - After a missing beat the line it falls in may be rebuilt and written, because the engine cannot tell the loss from
   an uncorrectable codeword. The bench then checks only that the written data is the line's true codeword.
 - Signoff runs each entry on seed 1 only. Other seeds are run by hand with ``make bench-one TEST=name SEED=n``.
-- Gate-level runs (the gatesim check) were not run for this note.
+- Gate-level runs (the gatesim check) were not run for this note, nor for the compare and drains runs.
