@@ -1,3 +1,4 @@
+set flow_dir [file dirname [info script]]
 source $::env(FLOW_BUILD)/platform.tcl
 source $PLATFORM_DIR/liberty_suppressions.tcl
 
@@ -26,15 +27,18 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 
+source $flow_dir/fences.tcl
 set block [ord::get_db_block]
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 
 # PARASITICS
-# The route stage's extraction of these same wires is read. Extracting here
-# would drop the detailed router's patches from the database that this stage
-# writes, and the GDS streamed from it then missed M2 patches and opened four
-# nets (signoff lvs).
+# The route stage's extraction of these same wires is read. Extraction rewrites
+# every wire in the session and drops the detailed router's patches, so it runs
+# here only after the database is written. On the third routed layout it
+# changed all 85,809 wires and removed the patches of 56,626 nets, and the
+# detailed router then counted 1.3 million violations on wires that no edit
+# had touched.
 read_spef -corner slow $build/5_2_route.spef
 read_spef -corner fast $build/5_2_route.spef
 
@@ -65,36 +69,75 @@ proc failures {} {
   return $found
 }
 
+# WIRES AND CONNECTIONS
+# A net is routed again only when its pins or their cells changed. The encoded
+# wire of every other net is compared before and after routing.
+proc connections {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    dict set pins [$net getName] [lsort [concat $names [lmap bterm [$net getBTerms] {$bterm getName}]]]
+  }
+  return $pins
+}
+
+proc wire_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set data {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+      lappend data [$wire getOpcode $index] [$wire getData $index]
+    }
+    dict set signatures [$net getName] $data
+  }
+  return $signatures
+}
+
 set failing [failures]
 set out [open $reports/eco.txt w]
 puts $out "before: [expr {[llength $failing] ? [join $failing {, }] : {nothing fails}}]"
 close $out
-if {![llength $failing]} {
+
+# REQUESTED EDITS
+# ECO_RESIZE holds pairs of instance and master. ECO_BUFFER holds nets, whose
+# driver gets a buffer, or load pins, which get one buffer ahead of them.
+set resizes [expr {[info exists ::env(ECO_RESIZE)] ? $::env(ECO_RESIZE) : {}}]
+set buffers [expr {[info exists ::env(ECO_BUFFER)] ? $::env(ECO_BUFFER) : {}}]
+if {![llength $failing] && ![llength $resizes] && ![llength $buffers]} {
   puts "eco: nothing to fix"
   write_db $build/5_3_eco.odb
   exit
 }
 
 # EDITS
-# The detailed router could not take an incremental ECO on this block. On the
-# first routed layout its first pass dropped the wires of about 14,000 nets
-# that no edit had touched, and it then stopped on signal 11. So this round
-# changes no wire and no place: it only swaps cells on failing setup paths to a
-# faster threshold voltage, whose layout, pins and obstructions are the same.
-# Slew, capacitance and hold are repaired before detailed routing, with margins;
-# what is left of hold and slew is mended by swaps below.
+# Threshold voltage swaps come first, because ASAP7's L, R and SL cells of one
+# function and size share their layout, so a swap needs no new wire. Cells are
+# resized or added only for what the swaps leave failing, and for the
+# requested edits.
 # The swaps drop the extracted parasitics of the nets that they touch, so the
 # unchanged wires are read again afterwards.
 set db [ord::get_db]
+remove_fillers
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+set pins_before [connections $block]
+set wires_before [wire_signatures $block]
+
 # A cell swap marks its nets for the global router, which crashes (signal 11)
-# unless its incremental mode is open. The mode is never closed, so nothing is
-# routed again.
+# unless its incremental mode is open.
 global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin 5
+if {[llength $failing]} {
+  repair_timing -setup -sequence vt_swap -setup_margin 5
+}
 
 # HOLD
 # A hold miss left after routing is mended in the same way: cells on its data
@@ -194,32 +237,184 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "eco: slew round $round, $pins pins over the limit, [dict size $chosen] drivers to a faster threshold voltage"
 }
 
+# RESIZE AND BUFFER
+# What the swaps leave failing is repaired by sizing and buffering. Nets that
+# these repairs create have no parasitics until the result is extracted.
+if {[llength $failing] && [llength [failures]]} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 5
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 1
+}
+
+foreach {name master} $resizes {
+  replace_cell $name $master
+}
+set count 0
+foreach target $buffers {
+  incr count
+  set options [list -buffer_cell BUFx2_ASAP7_75t_R -buffer_name eco_buffer$count -net_name eco_net$count]
+  if {[llength [get_pins -quiet $target]]} {
+    insert_buffer {*}$options -load_pins [get_pins $target]
+  } else {
+    insert_buffer {*}$options -net [get_nets $target]
+  }
+}
+
+# WHAT CHANGED
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {}
+}
 set swaps 0
+set resized 0
+set added 0
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {![dict exists $before $name]} {
-    error "eco: $name was added, but this round changes no wire"
+    incr added
+    lappend moved $inst
+    continue
   }
-  set old [dict get $before $name]
-  if {$master ne $old} {
-    if {[regsub {_ASAP7_75t_(L|R|SL)$} $master {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} $old {}]} {
-      error "eco: $name changed from $old to $master, which is not a threshold voltage swap"
-    }
+  set old [lindex [dict get $before $name] 0]
+  if {[footprint $master] ne [footprint $old]} {
+    incr resized
+    lappend moved $inst
+  } elseif {$master ne $old} {
     incr swaps
   }
 }
-if {[dict size $before] != [llength [$block getInsts]]} {
-  error "eco: cells were removed, but this round changes no wire"
+set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
+set edits "$swaps threshold voltage swaps, $resized resized, $added added, $removed removed"
+puts "eco: $edits"
+
+# PLACEMENT
+# Cells that kept their footprint are locked, so that the detailed placer
+# moves only new and resized cells.
+set touched {}
+if {$resized || $added || $removed} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  join_fences
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  # REROUTE
+  # The nets whose pins changed, or whose cells were added, resized or moved,
+  # lose their wires. Every other net keeps its wire, and the detailed router
+  # reads it as initial routing, which its first passes leave alone.
+  set pins_after [connections $block]
+  dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {$inst ni $moved && [lrange [dict get $before $name] 1 2] eq [list [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+  # The detailed router can stop with DRT-1231 on a pin whose net kept its
+  # wire, far from any edit. Such a net loses its wire too, and the route
+  # starts again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {![llength $pins] || $attempt == 4} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
+      puts "eco: attempt $attempt releases [$net getName]"
+      dict set touched [$net getName] 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+
+  # OPENS AND VIOLATIONS
+  # Only nets without wires stop the stage. The router's own count can hold
+  # markers on shapes that it never writes to the database: 12 of them, all
+  # between a rerouted net and kept wires, stayed after 60 iterations of a
+  # one-buffer ECO whose database then passed signoff's routing check.
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  set violations 0
+  if {[file exists $reports/eco_drc.rpt]} {
+    set violations [regexp -all -line {^violation type} [read [open $reports/eco_drc.rpt]]]
+  }
+  set wires_after [wire_signatures $block]
+  set changed {}
+  dict for {name data} $wires_before {
+    if {![dict exists $touched $name] && (![dict exists $wires_after $name] || [dict get $wires_after $name] ne $data)} {
+      lappend changed $name
+    }
+  }
+  set summary [open $reports/eco_route.txt w]
+  puts $summary "nets routed again [dict size $touched]"
+  puts $summary "other nets whose wires changed [llength $changed] [lrange $changed 0 9]"
+  puts $summary "router violations $violations"
+  puts $summary "unrouted nets $unrouted"
+  close $summary
+  puts [read [open $reports/eco_route.txt]]
+  if {$unrouted} {
+    error "eco: $unrouted nets have no wires"
+  }
 }
-puts "eco: $swaps cells swapped to another threshold voltage"
 write_db $build/5_3_eco.odb
 
 # RESULT
-read_spef -corner slow $build/5_2_route.spef
-read_spef -corner fast $build/5_2_route.spef
+# New wires are extracted only once the database is written, because
+# extraction rewrites every wire and drops the router's patches.
+set spef $build/5_2_route.spef
+if {[dict size $touched]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+  set spef $build/5_3_eco.spef
+  write_spef $spef
+}
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 set failing [failures]
 set out [open $reports/eco.txt a]
-puts $out "after $swaps threshold voltage swaps: [expr {[llength $failing] ? [join $failing {, }] : {nothing fails}}]"
+puts $out "after $edits: [expr {[llength $failing] ? [join $failing {, }] : {nothing fails}}]"
 close $out
 puts [read [open $reports/eco.txt]]

@@ -25,6 +25,9 @@ threads, 18 GB). The wires of an untouched net such as ``_00001_`` are whole in 
 only its vias as not visited, while the database holds the M2 and M3 paths that join them. The segments are lost
 inside the router's first pass when nets already have wires, so releasing more nets does not cure it.
 
+Later measurement showed otherwise: the extraction earlier in the same session had rewritten every wire and dropped
+the router's patches (record "ECO stage with resized and new cells").
+
 Routing every net again from the updated guides did run without a connectivity error (31,199 violations after the
 first pass, against 31,622 in the full route), but it costs as much as the detailed route itself, about 70 minutes
 on 14 threads. That try was stopped unfinished when the flow needed the cores.
@@ -60,3 +63,4 @@ Not done
 
 - No ECO round can add a buffer on a routed layout here. A slew or capacitance miss found after routing, or a hold miss
   that threshold voltages cannot cover, stays open until the stages before detailed routing cover it.
+- The stage now resizes and adds cells and routes them incrementally (record "ECO stage with resized and new cells").
