@@ -237,13 +237,66 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "eco: slew round $round, $pins pins over the limit, [dict size $chosen] drivers to a faster threshold voltage"
 }
 
-# RESIZE AND BUFFER
-# What the swaps leave failing is repaired by sizing and buffering. Nets that
-# these repairs create have no parasitics until the result is extracted.
-if {[llength $failing] && [llength [failures]]} {
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 1
+# LOAD SPLIT
+# A net whose pins stay over the slew limit at its fastest driver has the half
+# of its loads furthest from the driver moved behind a new buffer of their own.
+# repair_design cannot do it here: it builds the parasitics of the nets that it
+# changes from global routes, which a routed database read back lacks, and on
+# the fourth layout it stopped with RSZ-0074. The 57 clock gate test enables of
+# one scan_en net, 55 um across, were still 10 ps over after the swaps.
+sta::with_output_to_variable report {
+  report_check_types -max_slew -violators
+}
+set slow_nets {}
+foreach line [split $report "\n"] {
+  if {[regexp {^\s*(\S+)\s.*VIOLATED} $line - name] && [llength [set pin [get_pins -quiet $name]]]} {
+    dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+set splits 0
+foreach name [dict keys $slow_nets] {
+  set net [$block findNet [string map {\\ ""} $name]]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2} {
+    continue
+  }
+  lassign [$driver getAvgXY] - dx dy
+  set ranked [lsort -integer -index 0 [lmap iterm $loads {
+    lassign [$iterm getAvgXY] - x y
+    list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm
+  }]]
+  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+  set pins [lmap item $far {
+    set iterm [lindex $item 1]
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }]
+  incr splits
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -buffer_name eco_split$splits -net_name eco_split_net$splits \
+    -load_pins $pins
+  puts "eco: $name split, [llength $far] of [llength $loads] loads behind eco_split$splits"
+}
+
+# SETUP AND HOLD
+# A setup or hold miss that the swaps leave is repaired on placement estimates,
+# for the reason above. Nets that these repairs create have no parasitics until
+# the result is extracted.
+set remaining [failures]
+if {[lsearch -glob $remaining "* setup *"] >= 0 || [lsearch -glob $remaining "* hold *"] >= 0} {
+  estimate_parasitics -placement
+  if {[lsearch -glob $remaining "* setup *"] >= 0} {
+    repair_timing -setup -setup_margin 5
+  }
+  if {[lsearch -glob $remaining "* hold *"] >= 0} {
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 1
+  }
 }
 
 foreach {name master} $resizes {
