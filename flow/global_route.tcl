@@ -59,8 +59,11 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file $con
 # INCREMENTAL REPAIR
 # Repair with global-route parasitics, then legalize and route the changed nets again.
 # On the first routed layout the extracted slews were up to 48% above these
-# estimates and setup lost 52 ps, and the ECO stage can then only swap threshold
-# voltages, so slew, capacitance and setup are repaired here with margins.
+# estimates and setup lost 52 ps, and a repair after detailed routing costs an
+# incremental route, so slew, capacitance and setup are repaired here with
+# margins. A scan_en net of 57 clock gate test enables, 55 um across, passed
+# here and read 330 ps at its far pins once extracted, against the 320 ps limit,
+# so nets are also split at 32 loads.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
@@ -70,6 +73,7 @@ source $flow_dir/scan_inputs.tcl
 timing_summary $reports/grt_timing_before_repair.txt
 
 global_route -start_incremental
+set_max_fanout 32 [current_design]
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 30 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
