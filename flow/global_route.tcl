@@ -61,9 +61,7 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file $con
 # On the first routed layout the extracted slews were up to 48% above these
 # estimates and setup lost 52 ps, and a repair after detailed routing costs an
 # incremental route, so slew, capacitance and setup are repaired here with
-# margins. A scan_en net of 57 clock gate test enables, 55 um across, passed
-# here and read 330 ps at its far pins once extracted, against the 320 ps limit,
-# so nets are also split at 32 loads.
+# margins.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
@@ -73,7 +71,67 @@ source $flow_dir/scan_inputs.tcl
 timing_summary $reports/grt_timing_before_repair.txt
 
 global_route -start_incremental
-set_max_fanout 32 [current_design]
+
+# TEST ENABLE NETS
+# A scan_en net of 57 clock gate test enables, 55 um across, passed the slew
+# repair below and read 330 ps at its far pins once extracted, against the
+# 320 ps limit. Splitting every net at 32 loads instead buffered 843 nets and
+# left setup 24 ps short after routing. So each net that reaches more than 32
+# clock gate test enables has the half of its loads furthest from its driver
+# moved behind a new buffer at their centre.
+set test_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL"} {
+      dict set test_nets [$net getName] $net
+    }
+  }
+}
+set splits 0
+dict for {name net} $test_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= 32} {
+    continue
+  }
+  lassign [$driver getAvgXY] - dx dy
+  set ranked [lsort -integer -index 0 [lmap iterm $loads {
+    lassign [$iterm getAvgXY] - x y
+    list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y
+  }]]
+  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+  set x_sum 0
+  set y_sum 0
+  foreach item $far {
+    incr x_sum [lindex $item 2]
+    incr y_sum [lindex $item 3]
+  }
+  set pins [lmap item $far {
+    set iterm [lindex $item 1]
+    get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }]
+  incr splits
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -buffer_name test_enable_split$splits \
+    -net_name test_enable_net$splits -load_pins $pins
+  foreach iterm [[[lindex $far 0 1] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  $buffer setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "grt: %s split, %d of %d test enables behind test_enable_split%d" $name [llength $far] \
+    [llength $loads] $splits]
+}
+
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 30 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
