@@ -33,6 +33,70 @@ unset_case_analysis $scan_ports
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
 
+# TEST ENABLE NETS
+# A scan_en net of 57 clock gate test enables, 55 um across, passed this
+# stage's slew repair and read 330 ps at its far pins once extracted, against
+# the 320 ps limit. Splitting every net at 32 loads instead buffered 843 nets and
+# left setup 24 ps short after routing. So each net that reaches more than 32
+# clock gate test enables has the half of its loads furthest from its driver
+# moved behind a new buffer at their centre, before the nets are routed. Within
+# the incremental route below, insert_buffer stopped on signal 8.
+set test_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL"} {
+      dict set test_nets [$net getName] $net
+    }
+  }
+}
+set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set splits 0
+dict for {name net} $test_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= 32} {
+    continue
+  }
+  lassign [$driver getAvgXY] - dx dy
+  set ranked [lsort -integer -index 0 [lmap iterm $loads {
+    lassign [$iterm getAvgXY] - x y
+    list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y
+  }]]
+  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+  incr splits
+  set buffer [odb::dbInst_create $block $split_master test_enable_split$splits]
+  set split_net [odb::dbNet_create $block test_enable_net$splits]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $split_net
+  set x_sum 0
+  set y_sum 0
+  foreach item $far {
+    lassign $item - iterm x y
+    $iterm disconnect
+    $iterm connect $split_net
+    incr x_sum $x
+    incr y_sum $y
+  }
+  $buffer setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "grt: %s split, %d of %d test enables behind test_enable_split%d" $name [llength $far] \
+    [llength $loads] $splits]
+}
+if {$splits} {
+  global_connect
+  join_fences
+  detailed_placement
+  check_placement -verbose
+}
+
 # LAYERS
 # M8 and M9 carry only the grid. The clock trees were built for M5 and M6.
 # With the platform's 25% reserve on every layer, the channels at the SRAM pin
@@ -71,66 +135,6 @@ source $flow_dir/scan_inputs.tcl
 timing_summary $reports/grt_timing_before_repair.txt
 
 global_route -start_incremental
-
-# TEST ENABLE NETS
-# A scan_en net of 57 clock gate test enables, 55 um across, passed the slew
-# repair below and read 330 ps at its far pins once extracted, against the
-# 320 ps limit. Splitting every net at 32 loads instead buffered 843 nets and
-# left setup 24 ps short after routing. So each net that reaches more than 32
-# clock gate test enables has the half of its loads furthest from its driver
-# moved behind a new buffer at their centre.
-set test_nets {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm SE] getNet]
-    if {$net ne "NULL"} {
-      dict set test_nets [$net getName] $net
-    }
-  }
-}
-set splits 0
-dict for {name net} $test_nets {
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {$driver eq "" || [llength $loads] <= 32} {
-    continue
-  }
-  lassign [$driver getAvgXY] - dx dy
-  set ranked [lsort -integer -index 0 [lmap iterm $loads {
-    lassign [$iterm getAvgXY] - x y
-    list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y
-  }]]
-  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
-  set x_sum 0
-  set y_sum 0
-  foreach item $far {
-    incr x_sum [lindex $item 2]
-    incr y_sum [lindex $item 3]
-  }
-  set pins [lmap item $far {
-    set iterm [lindex $item 1]
-    get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  }]
-  incr splits
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -buffer_name test_enable_split$splits \
-    -net_name test_enable_net$splits -load_pins $pins
-  foreach iterm [[[lindex $far 0 1] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set buffer [$iterm getInst]
-    }
-  }
-  $buffer setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
-  $buffer setPlacementStatus PLACED
-  puts [format "grt: %s split, %d of %d test enables behind test_enable_split%d" $name [llength $far] \
-    [llength $loads] $splits]
-}
 
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 30 -repair_tns 100
