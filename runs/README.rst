@@ -169,3 +169,33 @@ standard-cell area without the SRAMs.
      - 0 (signoff drc); no open net
      - 13,640
      - third_route.rst
+   * - Fourth core tree (SLVT) at the clock tree stage, third placement
+     - 20609a9 (scratch), 1e7c118 (clone)
+     - clock tree and repair; global route in the clone
+     - +12.7 (stage), +32.2 (global route)
+     - 0
+     - +13.0 (fast), +35.1 (slow); global route +10.1 (fast)
+     - 0
+     - not routed (stopped in detailed routing)
+     - not measured
+     - fourth_tree.rst
+   * - ECO stage with one resized cell and one new buffer, on a copy of the third layout
+     - c73f42f
+     - ECO, fill and GDS in a scratch folder; signoff routing, lvs, drc
+     - +2.3
+     - 0
+     - +8.1 (fast)
+     - 0
+     - 0 (signoff drc); 12 router markers
+     - not measured
+     - eco_stage.rst
+   * - Release run, first global and detailed route (fanout unlimited)
+     - f0fea27 to b48f701
+     - ECO, dropped
+     - +3.2 (route stage)
+     - 0
+     - +5.5 (fast)
+     - 0
+     - 0 after routing; 68 after the ECO's split of one net
+     - not measured
+     - release_1_0.rst, eco_stage.rst

@@ -179,3 +179,28 @@ Not checked
   that the script now holds. The script has not run end to end in its final form, and the stage's message for a
   released net was reworded after the runs.
 - The four open nets of the second layout stay unexplained. Their database is gone.
+
+First use on a failing layout
+-----------------------------
+
+The release run's route stage left 14 clock gate test enables of one scan_en net (net11377, 57 loads, 55 um across,
+driven by a BUFx16f) 5 to 10 ps over the 320 ps slew limit on its own extraction::
+
+    clkgate_copy_734/SE                   320.00  330.16  -10.16 (VIOLATED)
+
+The driver went to LVT and then SLVT in two slew rounds, and the pins stayed over. The repair path then stopped in
+``repair_design``::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_scrub/_18786_/Y' and net 'u_scrub/_05257_'
+
+The resizer builds the parasitics of the nets that it changes from global routes, which a routed database read back
+does not have. b48f701 replaced that call by a split of the net's loads: the far half of them (29 of 57) went behind
+a new BUFx12 SLVT, and setup and hold repairs run on placement estimates only when a setup or hold miss is left.
+After the split nothing failed on the stage's timing, but the router rerouted 4 nets (two after DRT-1231 on flop
+test enables of kept nets), changed the wires of 10 neighbours, and ended its 64 iterations with 68 violations, 28 of
+them shorts between the new net and its neighbours on M2 to M4 in the crowded corrector area (x 265 to 275 um). That
+layout was dropped, and 7421be2 splits nets at 32 loads in the global route stage instead, before detailed routing.
+
+The incremental route of a new net in a crowded area is therefore not solved: on the third layout two edits in open
+areas routed clean, and here one new net did not. The stage only stops on unrouted nets, and leaves router
+violations to sign-off's drc and routing checks.
