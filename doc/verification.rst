@@ -298,7 +298,8 @@ corrector's queue (one place of its ordering), rebuild patches meeting corrector
 taken from the other half of the strip), a walk over disabled regions (the park condition), and a lost codeword followed
 in its slot by a correctable one (a stale verdict). The verdict mutant of rebuild_unit.sv:185 that survived on
 b09e721 is caught by the hostwrite run in the current draw. Three survivors were then taken up with the compare and
-drains runs, and one by a statement in the specification. These seven survived the draw of bd41e51, with both new runs (the pass field left unchecked in that draw):
+drains runs, and one by a statement in the specification. These seven survived the draw of bd41e51, with both new runs (the pass field left unchecked in that draw), and
+the same seven survive on the released RTL (error_log.sv:115 is line 118 there):
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +324,7 @@ drains runs, and one by a statement in the specification. These seven survived t
    * - apb_bridge.sv:203, held request copied in every other cycle
      - The held request is stable from its toggle to the acknowledge, so the copy differs only if an APB reset lands
        while the core still runs an access. The interface leaves that access abandoned, with no outcome to check
-   * - error_log.sv:115, arbiter always prefers the rewrite input
+   * - error_log.sv:118, arbiter always prefers the rewrite input
      - Changes only which of a scrub controller event and a COMPARE_MISMATCH that wait together is stored first (or
        which is dropped when one place is left), and only right after a COMPARE_MISMATCH was stored. The interface note
        leaves that order free, so the compare run matches events in any order. Equivalent at the ports, since the
