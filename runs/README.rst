@@ -199,3 +199,13 @@ standard-cell area without the SRAMs.
      - 0 after routing; 68 after the ECO's split of one net
      - not measured
      - release_1_0.rst, eco_stage.rst
+   * - Release 1.0, ``make signoff`` from an empty build in a clean clone (SLVT core tree, test enable split)
+     - cc45279 (clone from f0fea27)
+     - sign-off in both modes, own checks, release bars
+     - +14.0
+     - 0
+     - +6.2 (fast), +29.4 (slow); shift +1.4 (fast)
+     - 0
+     - 0 (signoff drc); no open net
+     - 13,666
+     - release_1_0.rst
