@@ -206,8 +206,16 @@ first to go if the budget grows. No path calls for an RTL change, so none was ma
 Release bars
 ------------
 
-``signoff run signoff/pawnee_ras.toml --release -j 6`` was started on the same layout after ``make signoff``, with a
-copy of the locked limits beside the clone. Its verdict was not in when this record was first committed.
+``signoff run signoff/pawnee_ras.toml --release -j 6`` ran on the same layout after ``make signoff``, with a copy of
+the locked limits beside the clone, in 39 min 32 s::
+
+    SIGNOFF PASS pawnee_ras: 31 passed; not applicable: frozen, antenna, levels
+
+It leaves nothing open. Beyond the plain run it compared the lock (2 of 2 items), the figures against runs/signoff.csv
+(record, 16 of 16) and planted all nine project faults (9 of 9): the three lock faults were caught by bench run
+hostwrite, and the reset, gray, slvt, util, clocks and scan faults each made their own check print its CHECK FAIL
+line. frozen has nothing to judge (the configuration freezes nothing), the kit has no antenna rules, and the block
+has no hardened macro for levels.
 
 CI
 --

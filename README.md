@@ -16,9 +16,11 @@ Release 1.0 is the layout of commit cc45279. One `make signoff` built it from an
 synthesis through the GDS, the hand-off views, the sign-off command, the own checks and the Gray crossing report. The
 clone was brought forward to cc45279 during the run, each time before the stage that the new commits changed
 (`runs/release_1_0.rst`). `signoff run signoff/pawnee_ras.toml` gives **SIGNOFF PASS** on it (29 checks passed;
-lock, frozen, antenna, levels and record not applicable), in both modes at SS, TT and FF. Every own check passes,
+frozen, antenna, levels and record not applicable, and lock too, because the clone had no copy of the locked limits
+beside it), in both modes at SS, TT and FF. Every own check passes,
 core_clk insertion among them (301.8 ps against 350 ps). Every figure below comes from that run unless its row names
-another. The release bars (`signoff run --release`) on the same layout are recorded in `runs/release_1_0.rst`.
+another. `signoff run --release` on the same layout, with the locked limits beside the clone, also gives **SIGNOFF PASS**
+(31 passed; frozen, antenna and levels not applicable) and leaves nothing open.
 
 The block is larger than the requirements' estimate of about 50,000 placed cells: 82,778 synthesized and 85,346
 placed standard cells. `doc/plan.rst` gives the planned size per unit against the synthesized one and the causes. The
@@ -54,7 +56,7 @@ block is neither padded nor cut to meet the estimate, so this is no open target.
 | Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 (86.7%), 17 of 20 (85%) | `signoff run`, same run |
 | Coverage | 90% of lines and branches | 99.3% of lines, 97.6% of branches | `signoff run`, same run |
 | Equivalence, RTL check, gate simulation | every item of `signoff run` | size, structure, equiv, crossings, rtl and gatesim (22 of 22) pass | same run |
-| Planted faults | each fails a check that passes without it | 4 of 4 in the plain run (3 lock faults, the reset fault), the five layout faults only with `--release` | `signoff run`, same run |
+| Planted faults | each fails a check that passes without it | 9 of 9 with `--release` (3 lock faults caught by bench run hostwrite; the reset, gray, slvt, util, clocks and scan faults each fail their check) | `signoff run`, same run |
 
 ## Open items
 
