@@ -135,8 +135,9 @@ runs one.
 Results
 -------
 
-The checks ran through ``make signoff`` on the third routed layout (``6_final.odb`` built at f5d6c86,
-runs/third_route.rst), with every timing figure on extracted wires.
+The checks ran through ``make signoff`` on the release 1.0 layout (``6_final.odb`` of cc45279,
+runs/release_1_0.rst), with every timing figure on sign-off's extraction. The planted faults ran through
+``signoff run --release``, which plants each in a copy of the project: every check printed its CHECK FAIL line.
 
 .. list-table::
    :header-rows: 1
@@ -144,23 +145,21 @@ runs/third_route.rst), with every timing figure on extracted wires.
    * - Check
      - Result
    * - Gray
-     - Pass at every corner. Worst launch to first synchronizer flop 117.9 ps (slow, lane 1 write pointer), widest
-       spread between bits 17.9 ps (slow, lane 3 read pointer)
+     - Pass at every corner. Worst launch to first synchronizer flop 144.9 ps (slow, lane 2 read pointer), widest
+       spread between bits 35.6 ps (slow, lane 2 read pointer). Every bit is in ``reports/gray_crossings.txt``
    * - SLVT
-     - Pass, 0.2% of 85,159 standard cells (LVT 46.9%, RVT 52.9%)
+     - Pass, 2.3% of 85,346 standard cells, most of them the core clock tree
    * - Utilization
-     - Pass, 62.0% of the core with taps and SRAMs, 56.1% of the area free of macros
+     - Pass, 62.1% of the core with taps and SRAMs, 56.2% of the area free of macros
    * - Clock trees
-     - FAIL on core_clk insertion: 354.0 ps against 350 ps, at a corrector register
-       (``u_corrector/g_entry[17].syndromes[29]``), on late arrivals with the SDC's 5% derate. Skew 68.2 ps passes.
-       The SRAM clock pins, which broke both targets on the second layout (419.2 ps), now lie inside the registers'
-       range. Each rx_clk passes with 3.4 to 6.1 ps of skew and at most 113.6 ps of insertion. apb_clk (report only)
-       has 279.7 ps of mean arrival, raised on purpose for shift
+     - Pass. core_clk 239.0 to 301.8 ps over 14,971 sinks, skew 62.7 ps, at the slow corner on late arrivals with
+       the SDC's 5% derate (latest ``u_corrector/order[47][5]``). The SRAM clock pins lie inside the registers'
+       range. Each rx_clk passes with 3.7 to 6.3 ps of skew and at most 115.6 ps of insertion. apb_clk (report only)
+       has 254.7 ps of mean arrival, raised on purpose for shift. On the third layout the check failed on core_clk
+       insertion, 354.0 ps at ``u_corrector/g_entry[17].syndromes[29]``
    * - Scan shift
-     - Pass: all 14 chains traced flop by flop to their scan outputs and shifted through, 0 wrong bits, every bit
-       out after exactly the chain's length. The planted-fault run was repeated on this database (``make
-       check-scan-fault``): with one rx0 flop bypassed in chain 10, the trace stopped after 98 flops at the
-       branch and the shift showed 642 wrong bits of 1,277, so the check failed as it must
+     - Pass: all 14 chains traced flop by flop to their scan outputs and shifted 1,869 cycles at 5 ns, 0 wrong bits,
+       every bit out after exactly the chain's length
    * - Four-state reset
      - Pass on the synthesis and the layout netlists: 0 changes to an unknown control value up to 2,440 ns, 76
        command beats, a host answer and ras_irq raised
