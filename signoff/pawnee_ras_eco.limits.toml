@@ -1,0 +1,1 @@
+include = "signoff/pawnee_ras.limits.toml"
