@@ -123,7 +123,8 @@
       "+test=resets",
       "+test=apb",
       "+test=compare",
-      "+test=drains"
+      "+test=drains",
+      "+test=backlog"
     ]
   },
   "spec": "doc/plan.rst",

@@ -4,8 +4,9 @@ Pawnee-RAS verification
 The top-level testbench ``pawnee_ras_tb`` (``tb/pawnee_ras_tb.sv`` with its runs in ``tb/pawnee_ras_tb_tests.svh``)
 checks the block at its ports only, from the Pawnee-RAS interface note. It does not look inside ``dut`` and uses no
 DPI, no parameter override and no file writes. One run plants upsets in the codeword buffers through the SRAM model,
-as described below. The bench is built by Verilator (``--binary --timing``) and runs once for each plusargs entry of
-the bench in ``design.json``. A run passes when its last line is ``BENCH PASS``.
+as described below. A separate build with a probe bound into the design shows that the backlog run reaches its
+internal state (reach probes, below). The bench is built by Verilator (``--binary --timing``) and runs once for each
+plusargs entry of the bench in ``design.json``. A run passes when its last line is ``BENCH PASS``.
 
 Testbench
 ---------
@@ -24,8 +25,9 @@ The bench plays every neighbour of the block and checks each port against the in
   within 200 ns), 40 beats a channel, with a skew of up to 4 beats between channels and optional gaps. Each lane is the
   latest channel in at least one run. Data changes between 200 and 500 ps after the rx_clk edge. A READ_STRIPE that
   names a spare gets the live data of its retired line.
-- Faults planted per line and read: 1 to 8 bit errors, an uncorrectable pattern (9 or 12 errors or dense garbage, each
-  one checked uncorrectable by the reference model), all zeros, another valid codeword with or without errors on top,
+- Faults planted per line and read: 1 to 8 bit errors (in the backlog run each in a beat of its own, so that every
+  error takes a patch), an uncorrectable pattern (9 or 12 errors or dense garbage, each one checked uncorrectable by
+  the reference model), all zeros, another valid codeword with or without errors on top,
   and per read a missing beat on one channel, a read that is never answered, a read returned as all ones, or one
   channel 24 beats ahead of the others. The media can also send a stripe's beats that no read asked for, also right
   behind the data of a chosen read.
@@ -181,6 +183,14 @@ Runs
        cycle after the last read's syndromes arrive. Each stripe read again must come out right. READ_TIMEOUT is 512
        here
      - Reset rules of a receive reset, corrector flush
+   * - backlog
+     - Two stripes in three with a codeword of 8 errors in 8 different beats, on lane 2 in the first and on lane 3 in
+       the second, at full media rate with a 60 ns round trip and DRIFT at 0, so that no WRITE_LINE holds a slot. The
+       corrector then hardly rests. Each corrected stripe's residue check takes every free cycle of both accumulators
+       for about 80 cycles, and it starts as the next codeword's patches reach accumulator 23, so that they are still
+       queued when the codeword after that comes. Only accumulator 23's ready then holds the corrector back. Every
+       stripe must come out corrected, with no event
+     - Accumulator 23's patch queue showing no room while a lane 2 or 3 patch waits
 
 ``make bench`` builds the bench as signoff does, under ``build/bench/``, and runs every entry. ``make bench-one
 TEST=name [SEED=n]`` builds and runs one. ``+trace`` prints every command beat, hold answer, reset, APB cycle and log
@@ -236,12 +246,76 @@ copy of one RTL file. The named run must fail:
      - hostwrite
      - host request of cycle 45159 answered go while the WRITE_LINE of stripe 0a000099 first offered in cycle 45160
        was under way
+   * - acc23_ready_held: accumulator 23's registered patch ready held at 1 (the mutant of pawnee_ras.sv:375)
+     - backlog
+     - PARITY_MISMATCH event of stripe 16000009 (slot 5), whose lane 2 codeword the bench predicts corrected
 
 The lock model's own fault for counterexample 2 (writing as one bit, with a commit and a write done of one cycle
 leaving it set) is not seen at the top, because of the idle cycle between packets.
 
+Reach probes
+------------
+
+A run can pass without ever reaching the state it was written for, and the bench cannot see that state at the ports.
+``make bench-reach`` therefore builds the bench again under ``build/bench/``, with a probe from
+``tests/cases/bench/reach/`` bound into the design, and runs the named run on seed 1 (``SEED=n`` for another). The run
+must pass, and the probe's ``REACH`` line must count at least one cycle. A missing line fails as well. No probe is part
+of the signoff bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Run
+     - Counts
+   * - acc23_held
+     - backlog
+     - Cycles in which the corrector offers a patch for lane 2 or 3 whose codeword buffer shows room while accumulator
+       23's registered ready is low, so that the ready alone holds the patch back. It also gives the deepest queue.
+
+The probe was seen to fail on a run that does not reach the state: ``make bench-reach BENCH_REACH=acc23_held:workload``
+ends with ``MISSED acc23_held in run workload: REACH acc23_held 0 cycles, queue at most 0 deep``.
+
 Results
 -------
+
+The backlog run was added on the RTL of release 1.0, which is unchanged since cc45279. All twelve runs pass on seeds 1
+to 4. The run simulates about 4 us (35 reads) and takes 0.1 to 0.2 s. Its probe counts 37 held cycles on seed 1 and 26
+to 49 on seeds 1 to 16, with the queue at most 9 of its 10 entries deep. With the mutant planted in a copy of the RTL
+the run fails on each of seeds 1 to 16, and the probe finds the queue written 13 or 14 deep, so that queued patches
+are overwritten before the accumulator applies them. The signoff bench check of the planted copy fails in this run
+alone.
+
+Most stimulus that we tried first never filled the queue. Random error positions give five to eight patches a codeword,
+which the queue absorbs. With a corrected stripe in every stripe the corrector falls behind the media and slots wait for
+verdicts, so that the stream was busy in about 46% of the cycles, against about 65% in the backlog run. With one
+corrected stripe in two the corrector rested for about 30 to 45 cycles after every second codeword. Drift rewrites at
+DRIFT 4 or 8 thinned the stream to 59% and spread the codewords out as well. In each case the free cycles drained the
+queue before the next codeword came. The run also needs its short round trip: with the same stripes at 100 or 140 ns
+the probe counted no cycle on any of seeds 1 to 8, because each slot is then held longer and the stream thins out.
+
+The figures below are from one ``signoff run --only bench,coverage,mutants -j 4``. The gatesim check, run alone on the
+synthesized and final netlists of release 1.0, passes all twelve runs from three random starts and from all ones (24 of
+24 items, 373 s).
+
+.. list-table:: Sign-off checks with the backlog run, on the RTL of release 1.0
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Wall time
+   * - bench
+     - 12 of 12 runs pass, 13.1 s of simulation together
+     - 48 s
+   * - mutants, all modules
+     - 27 of 30 caught (90%, bar 85%), one more set aside by rule. The release caught 26 of 30
+     - 333 s with ``-j 4``
+   * - mutants, control logic
+     - 17 of 20 caught (85%, bar 70%), as at the release
+     -
+   * - coverage
+     - lines 99.3% (1,908 of 1,922), branches 97.6% (872 of 893), as at the release
+     - 56 s
 
 The compare and drains runs were added on the RTL of bd41e51, which was unchanged since af38c7e. The drains run and
 the nine earlier runs passed on seeds 1 to 4. The last phase of the compare run failed on every seed, because a
@@ -298,14 +372,15 @@ corrector's queue (one place of its ordering), rebuild patches meeting corrector
 taken from the other half of the strip), a walk over disabled regions (the park condition), and a lost codeword followed
 in its slot by a correctable one (a stale verdict). The verdict mutant of rebuild_unit.sv:185 that survived on
 b09e721 is caught by the hostwrite run in the current draw. Three survivors were then taken up with the compare and
-drains runs, and one by a statement in the specification. These seven survived the draw of bd41e51, with both new runs (the pass field left unchecked in that draw), and
-the same seven survive on the released RTL (error_log.sv:115 is line 118 there):
+drains runs, and one by a statement in the specification. These seven survived the draw of bd41e51, with both new runs
+(the pass field left unchecked in that draw), and the same seven survived on the released RTL (error_log.sv:115 is line
+118 there). The backlog run, added after the release, catches the third, so six survive in the same draw:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Change at the ports, and why no test reaches it
+     - Change at the ports, and why no test reaches it (or the run that catches it)
    * - rebuild_unit.sv:349, bit 1 of in_flight's next value inverted
      - The inversion acts in every cycle, so the count reads its true value and that value plus 2 in alternate cycles,
        and a rebuild sends its residue reads in every other cycle only. Rebuilt lines, events and counters stay right.
@@ -316,8 +391,9 @@ the same seven survive on the released RTL (error_log.sv:115 is line 118 there):
        the deskew never takes it. The drain then starts one rx_clk period later, which the specification does not fix.
        The drains run passes with the mutant applied by hand. Equivalent at the ports
    * - pawnee_ras.sv:375, accumulator 23's registered patch ready held at 1
-     - Matters only when that patch queue is full as a corrector patch for lane 2 or 3 comes, which no run has reached.
-       Not yet answered
+     - Caught by the backlog run. The ready matters only when that patch queue has no room as a corrector patch for
+       lane 2 or 3 comes, which no earlier run reached. With the ready ignored the queue is overwritten, and a
+       corrected stripe ends as a PARITY_MISMATCH
    * - sram_accumulator.sv:12, read enable of u_acc01 stuck at 1
      - The register file reads in every cycle, and the design uses its data only in the cycle after a read. The rule
        that sets such mutants aside did not finish on this design
@@ -399,5 +475,8 @@ Limits
 - No drain from the ports flushes the corrector in the cycle in which a syndrome result arrives (see the mutants).
 - After a missing beat the line it falls in may be rebuilt and written, because the engine cannot tell the loss from
   an uncorrectable codeword. The bench then checks only that the written data is the line's true codeword.
+- The backlog run fills accumulator 23's queue only with its 60 ns round trip, at CHIEN_PAR = 8 and with the present
+  queue depth and residue check. A change to any of them can leave the run passing without reaching that state, so
+  ``make bench-reach`` must be run again after one.
 - Signoff runs each entry on seed 1 only. Other seeds are run by hand with ``make bench-one TEST=name SEED=n``.
 - Gate-level runs (the gatesim check) were not run for this note, nor for the compare and drains runs.

@@ -94,3 +94,27 @@ bench-faults:
 	    echo "MISSED $$fault in run $$run"; exit 1; \
 	  fi; \
 	done
+
+# Reach probes: the bench is built again with a probe from tests/cases/bench/reach/ bound into the design, which the
+# signoff bench never looks inside. The named run must pass and its probe must count at least one cycle.
+BENCH_REACH ?= acc23_held:backlog
+
+.PHONY: bench-reach
+
+bench-reach:
+	@for entry in $(BENCH_REACH); do \
+	  probe=$${entry%%:*}; run=$${entry##*:}; dir=$(BENCH_BUILD)/reach-$$probe; \
+	  $(MAKE) -s bench-build BENCH_BUILD=$$dir BENCH_FILES="$(BENCH_FILES) tests/cases/bench/reach/$$probe.sv" || exit 1; \
+	  $$dir/obj/bench +verilator+seed+1 +test=$$run $(if $(SEED),+seed=$(SEED)) $(BENCH_PERIOD) \
+	    > $$dir/run.$$run.log 2>&1; \
+	  line=$$(grep -m1 "^REACH $$probe " $$dir/run.$$run.log); \
+	  cycles=$$(echo "$$line" | sed -n "s/^REACH $$probe \([0-9][0-9]*\) cycles.*/\1/p"); \
+	  if ! grep -q '^BENCH PASS' $$dir/run.$$run.log; then \
+	    echo "run $$run failed with probe $$probe: $$(grep -m1 -e 'BENCH FAIL' -e '%Error' $$dir/run.$$run.log)"; exit 1; \
+	  elif [ -z "$$cycles" ]; then \
+	    echo "probe $$probe printed no count in run $$run"; exit 1; \
+	  elif [ "$$cycles" -eq 0 ]; then \
+	    echo "MISSED $$probe in run $$run: $$line"; exit 1; \
+	  fi; \
+	  echo "reached $$probe in run $$run: $$line"; \
+	done

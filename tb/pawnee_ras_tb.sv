@@ -81,6 +81,7 @@ module pawnee_ras_tb;
   localparam int INJ_UNCORRECTABLE = 2;  // param: pattern index (0-7 weight 9, 8-11 weight 12, 12-15 dense)
   localparam int INJ_ZEROS = 3;
   localparam int INJ_WRONG = 4;          // another codeword, with param bit errors on top
+  localparam int INJ_SPREAD = 5;         // param: bit errors, 1 to 8, each in a beat of its own
 
   localparam int FAULT_NONE = 0;
   localparam int FAULT_DROP_BEAT = 1;
@@ -572,6 +573,24 @@ module pawnee_ras_tb;
       return errors;
     endfunction
 
+    // One error in each of count different beats, so that the corrector sends a patch for every error
+    function automatic codeword_t spread_errors(int count);
+      codeword_t errors;
+      logic [19:0] used;
+      int beat;
+      errors = '0;
+      used = '0;
+      while (count > 0) begin
+        beat = below(20);
+        if (!used[beat]) begin
+          used[beat] = 1'b1;
+          errors[32 * beat + below(32)] = 1'b1;
+          count--;
+        end
+      end
+      return errors;
+    endfunction
+
     function automatic codeword_t other_codeword(codeword_t avoid);
       codeword_t candidate;
       candidate = pool[below(64)] ^ pool[below(64)];
@@ -1035,6 +1054,11 @@ module pawnee_ras_tb;
         case (kind)
           INJ_ERRORS: begin
             word = base ^ random_errors(plan_param[key]);
+            state[line] = LINE_CORRECTED;
+            count[line] = plan_param[key];
+          end
+          INJ_SPREAD: begin
+            word = base ^ spread_errors(plan_param[key]);
             state[line] = LINE_CORRECTED;
             count[line] = plan_param[key];
           end

@@ -57,6 +57,11 @@
         strict_writes = 1'b0;
         watchdog_ps = 100_000_000;
       end
+      "backlog": begin
+        latency_ps = 60_000;
+        walk_strict = 1'b1;
+        watchdog_ps = 40_000_000;
+      end
       default: ;
     endcase
   endfunction
@@ -74,6 +79,7 @@
       "apb": test_apb();
       "compare": test_compare();
       "drains": test_drains();
+      "backlog": test_backlog();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1297,4 +1303,25 @@
     check_writes_done();
     check_counters();
     check_irq();
+  endtask
+
+  // BACKLOG: two stripes in three carry a codeword with 8 errors in 8 different beats, on lane 2 in the first and on
+  // lane 3 in the second, with the media at full rate and DRIFT at 0 so that no WRITE_LINE holds a slot. The corrector
+  // then hardly rests, and the residue check of each corrected stripe takes every free cycle of both accumulators
+  // for about 80 cycles. It starts as the next codeword's patches reach accumulator 23, which keeps them in its queue
+  // until the codeword after that comes, so that only the queue's ready holds the corrector back.
+  task automatic test_backlog();
+    logic [31:0] stripe;
+    bring_up(22, 22, 256, regions(22, 22));
+    clear_expectations();
+    set_thresholds(0, 0);
+    for (int offset = 0; offset < 30; offset++) begin
+      stripe = stripe_at(22, offset);
+      if (offset % 3 == 0) plan(stripe, 4, INJ_SPREAD, 8);
+      if (offset % 3 == 1) plan(stripe, 6, INJ_SPREAD, 8);
+    end
+    patrol(1'b1);
+    wait_reads(34);
+    settle_and_check();
+    if (expect_counter[C_CORRECTED] != 20) fail("bench error: backlog stripes were not all planned as corrected");
   endtask
