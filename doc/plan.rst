@@ -433,8 +433,9 @@ Routing and ECO
 ---------------
 
 Timing, slew and capacitance are repaired at global route with margins of 30 ps, 30% and 30%, because the first routed
-layout read slews up to 48% above the global-route estimate and lost 52 ps of setup in detailed routing. The detailed
-router can't take an incremental change on this block (runs/eco_round.rst), so the ECO stage changes no wire and no
-place. It reads the route stage's extraction, and swaps cells on failing paths between threshold voltages of the same
-layout: to a faster one for setup, and to a slower one for hold where setup keeps 40 ps. A miss that needs a new cell
-goes back to the stages before detailed routing.
+layout read slews up to 48% above the global-route estimate and lost 52 ps of setup in detailed routing. The ECO stage
+reads the route stage's extraction, and swaps cells on failing paths between threshold voltages of the same layout: to
+a faster one for setup, and to a slower one for hold where setup keeps 40 ps. A swap needs no new wire. A miss that the
+swaps leave gets resized or new cells, which are placed with every other cell locked and routed incrementally: only the
+nets whose pins changed lose their wires, and extraction runs only after the database is written, because it rewrites
+every wire and drops the router's patches (runs/eco_stage.rst).

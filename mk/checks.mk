@@ -28,11 +28,12 @@ $(addprefix check-,$(CHECKS)): check-%:
 # GRAY CROSSING REPORT
 # The committed report is always taken from the final database, whose wires are extracted. It is copied even when
 # the check fails, so that the failing figures are kept.
-GRAY_REPORT := reports/gray_crossings.txt
+GRAY_REPORT ?= reports/gray_crossings.txt
+GRAY_DB ?= build/flow/6_final.odb
 
 .PHONY: gray-report
 gray-report:
-	@$(call checks_run,gray,$(CHECKS_BUILD)/gray.log,CHECK_DB=build/flow/6_final.odb) \
+	@$(call checks_run,gray,$(CHECKS_BUILD)/gray.log,CHECK_DB=$(GRAY_DB)) \
 	test -f $(CHECKS_BUILD)/gray_report.txt || { echo "the gray check wrote no report"; exit 1; }; \
 	mkdir -p $(dir $(GRAY_REPORT)) && cp $(CHECKS_BUILD)/gray_report.txt $(GRAY_REPORT) || exit 1; \
 	echo "report copied to $(GRAY_REPORT)"; \

@@ -37,7 +37,7 @@ def run(command, log, timeout, environment=None):
 # unknown result, so unknowns travel at least as far as in the RTL. Case statements are turned into multiplexer
 # trees for the same reason, and assertions are dropped.
 def elaborate(build, sources):
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / os.environ.get("CHECK_DESIGN", "design.json")).read_text())
     files = []
     for name in design["files"]:
         path = sources / Path(name).name if sources else ROOT / name
@@ -91,10 +91,10 @@ def layout_netlist(build):
 def prepare(design, build):
     if design == "rtl":
         sources = Path(os.environ["CHECK_RTL_DIR"]) if os.environ.get("CHECK_RTL_DIR") else None
-        print(f"rtl: design.json's RTL{f' from {sources}' if sources else ''}, elaborated by Yosys")
+        print(f"rtl: {os.environ.get('CHECK_DESIGN', 'design.json')}'s RTL{f' from {sources}' if sources else ''}, elaborated by Yosys")
         return elaborate(build, sources)
     if design == "synth":
-        source = ROOT / "build/flow/1_synth.v"
+        source = ROOT / os.environ.get("CHECK_SYNTH", "build/flow/1_synth.v")
         print(f"synth: {source}, cells from the kit's Verilog models")
         return netlist(build, source)
     return netlist(build, layout_netlist(build))
@@ -102,7 +102,7 @@ def prepare(design, build):
 
 # DESIGNS
 # The RTL, the synthesized netlist and the netlist of the chosen database run side by side. CHECK_RTL_DIR runs the
-# RTL alone, from another folder.
+# RTL alone, from another folder. CHECK_DESIGN and CHECK_SYNTH name another design.json and synthesized netlist.
 def main():
     designs = ["rtl"] if os.environ.get("CHECK_RTL_DIR") else ["rtl", "synth", "layout"]
     top = ROOT / "build/checks/reset_x" / os.environ.get("CHECK_NAME", "own")

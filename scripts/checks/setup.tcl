@@ -140,7 +140,7 @@ proc check_corner {corner database} {
 
 # PARASITICS
 # A routed database is extracted with the platform's rules, or takes sign-off's SPEF when one is newer than the
-# database. Otherwise the placement estimate is used, and every figure is marked as an estimate.
+# database. CHECK_SIGNOFF names the one sign-off run folder to take it from. Otherwise the placement estimate is used, and every figure is marked as an estimate.
 proc check_parasitics {block database corner name} {
   set unplaced 0
   foreach inst [$block getInsts] {
@@ -158,7 +158,11 @@ proc check_parasitics {block database corner name} {
   # Sign-off names its extractions by corner (SS, TT, FF).
   set spef ""
   set tag [dict get {slow SS typical TT fast FF} $corner]
-  foreach candidate [lsort [glob -nocomplain $::check_root/build/signoff/*/parasitics/*.spef]] {
+  set runs $::check_root/build/signoff/*
+  if {[info exists ::env(CHECK_SIGNOFF)] && $::env(CHECK_SIGNOFF) ne ""} {
+    set runs [file join [pwd] $::env(CHECK_SIGNOFF)]
+  }
+  foreach candidate [lsort [glob -nocomplain $runs/parasitics/*.spef]] {
     if {[file mtime $candidate] > [file mtime $database]} {
       set spef $candidate
       if {[file tail $candidate] eq "$tag.spef"} {
