@@ -34,12 +34,12 @@ set_output_delay {*}$scan -max 2000 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]
 
 # FUNCTIONAL CROSSINGS
-# In shift every scan flop takes its scan input, because scan_en = 1 selects SI inside the SDFH cell, and every clock
-# gate passes each edge through its test enable. A functional D input is therefore never captured while scan_en is
-# high, so the functional paths between the domains carry nothing here. The six trees are balanced apart, so these
-# paths keep the functional mode's 700 ps bound and have no hold check. Each exception ends on D pins only, so that
-# every shift path into SI and every path to a scan output keeps its setup and hold checks. The scan shift simulation
-# shifts every chain through with these paths untimed.
+# The six clocks are one here, so these are exceptions inside one clock. Each ends on the D pin of a scan flop whose
+# SE is buffered from scan_en, and with scan_en = 1 the SDFH cell takes SI alone, so no D input is captured while the
+# chains shift and these paths carry nothing. The scan check (make check-scan) resolves every exception below and
+# fails on any endpoint that is not such a flop on a traced chain. The six trees are balanced apart, so these paths
+# keep the functional mode's 700 ps bound and have no hold check. Every shift path into SI and every path to a scan
+# output keeps its setup and hold checks.
 proc data_pins {cells} {
     return [get_pins -of_objects $cells -filter "name == D"]
 }

@@ -60,11 +60,13 @@ Hand-off views
 
 Chip integration reads the abstract, a timing model for each sign-off corner, the constraints of both modes and the
 pin order of both long edges. These files are committed in ``views/``. ``make handoff`` rebuilds them from the final
-database through the views and pins stages (``flow/views.tcl`` and ``flow/pins.tcl``) into ``build/views`` and copies
-them over, and it renews the pin tables below. The views stage takes about ten minutes, in one OpenROAD session for
-each corner and each mode. Each file names its generator in its first line. The sign-off
+database through the views and pins stages (``flow/views.tcl``, ``flow/view_sdc.tcl`` and ``flow/pins.tcl``) into
+``build/views`` and copies them over, and it renews the pin tables below. The views stage takes about ten minutes, in
+one OpenROAD session for each corner and two for each mode. The second session of a mode reads the written SDC back
+on the routed netlist and its parasitics, and any warning stops the stage, so a name that matches nothing never
+reaches the hand-off set. Each file names its generator in its first line. The sign-off
 configuration holds every committed file equal to the one just built (Liberty within 1% or 0.5 ps), so a view that no
-longer matches the layout fails sign-off.
+longer matches the layout or the constraints fails sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -92,14 +94,15 @@ longer matches the layout fails sign-off.
      - As for SS
    * - ``pawnee_ras_func.sdc``
      - ``func``
-     - ``constraints/func.sdc`` read on the slow corner's extracted wires and written back by ``write_sdc``, so each
-       port budget names the reference pin that ``at_mean_arrival`` chose on the layout
+     - ``constraints/func.sdc`` itself, with each ``at_mean_arrival`` call replaced by the register clock pin that it
+       chose on the slow corner's extracted wires, and with every clock propagated. Its comments, including the
+       reason for each exception, are kept
      - The reference pins are chosen at SS alone. At TT and FF the same register clock pins serve, and they need
        not be the nearest to those corners' mean arrival
    * - ``pawnee_ras_shift.sdc``
      - ``shift``
      - As for ``func``, from ``constraints/shift.sdc``
-     - As for ``func``. The crossing exceptions are written out pin by pin, so the file is about 7.4 MB
+     - As for ``func``
    * - ``pins_south.txt``
      - south edge (PHY)
      - ``flow/pins.tcl``: every pin whose shape touches the south edge of the die, west to east, with its order,
@@ -131,8 +134,39 @@ Notes on the timing models:
   every corner with a 10% cell derate each way (``flow/libraries.tcl``). No path from an input or to an output
   passes through an SRAM (``find_timing_paths`` on the final database at SS, with the extracted wires), so no arc of
   the models rests on that view. Inside the block, every slack of an SRAM path is an estimate.
-- Both SDC files name register pins inside the block (the reference pins and the crossing exceptions), so they
-  apply to the block's netlist and its parasitics, not to the abstract.
+
+Notes on the SDC views:
+
+- Each view is the block's own constraint file in Tcl, as sign-off reads it. Loops over the four lanes and the shift
+  mode's ``data_pins`` procedure stay as they are, so the exceptions keep their cell queries instead of thousands of
+  pin names. Each view is a few kilobytes (the shift view of release 1.0, written out pin by pin, was 7.4 MB).
+- A view needs neither the sign-off helper that ``at_mean_arrival`` comes from nor a clock tree marked as built,
+  because the reference pins are written into it. It must still be read on the block's netlist with its parasitics,
+  not on the abstract, because it names objects inside the block.
+- The functional view sets BUFx4 as the driving cell of every input unless the environment variable ``VIEW_SDC`` is 1,
+  which is how the timing models are written.
+
+The views name these objects inside the block, and nothing else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Objects
+     - Named as
+     - Why
+   * - One register clock pin for each port clock (core_clk and apb_clk in ``func``, scan_clk in ``shift``)
+     - Full pin name, as ``-reference_pin``
+     - The budgets of the command, host-write hold and APB ports, and every shift budget, count from the mean clock
+       arrival at the port registers, which that pin stands for
+   * - Launch and capture registers of the crossings: the Gray pointers, the receive status and flush levels, the
+       elastic buffer words, the APB bridge's toggles and its held request and response, and the first synchronizer
+       stage behind each
+     - Instance name patterns under ``u_rx0`` to ``u_rx3`` and ``u_apb/u_bridge``, and in ``shift`` the D pins of
+       those cells
+     - Each crossing's 700 ps bound and the cut of its hold check
+   * - The SRAM macros
+     - Library cell patterns (``fakeram*``, ``fakeregfile*``)
+     - Their 10% delay derate, because they have typical views only
 
 Pin order
 ---------

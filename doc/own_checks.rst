@@ -26,7 +26,8 @@ a database that is older than the synthesized netlist.
 - Parasitics. A routed database is extracted with the platform's RC rules, unless ``signoff`` has left a SPEF under
   ``build/signoff/*/parasitics`` that is newer than the database. Before routing, the wires come from
   ``estimate_parasitics -placement`` and every figure is marked as an estimate. A database with unplaced cells fails.
-- The constraints are ``constraints/func.sdc``, with its 5% derates.
+- The constraints are ``constraints/func.sdc``, with its 5% derates. The scan check reads ``constraints/shift.sdc``
+  instead, for its exceptions.
 
 Checks
 ------
@@ -74,8 +75,15 @@ Checks
        chains as the clock tree stage stitches them again, leaf by leaf). An SDFH
        scan flop has only QN, so a chain may invert. The parity is taken from the netlist by following each chain
        from scan_in to scan_out through its flops, buffers, inverters and the scan output gate, and that walk must also pass the listed
-       number of flops
-     - Every bit of every chain out unchanged (or inverted by the chain's parity) after exactly the chain's length
+       number of flops.
+       The same session then reads ``constraints/shift.sdc`` on the database at the slow corner, records every path
+       exception as the timer resolves it, and finds the endpoints of each with ``find_timing_paths``. Each endpoint
+       must be the D pin of a flop on a chain that the walk followed to its scan output. Its SE net must come from
+       the scan_en port through buffers alone and be at 1 under the shift constraints, and the cell's next state in
+       its Liberty file must follow SI alone with SE at 1. Any other endpoint is listed by name with its SDC line, and
+       an exception without endpoints fails
+     - Every bit of every chain out unchanged (or inverted by the chain's parity) after exactly the chain's length.
+       Every endpoint of the shift exceptions proved
    * - Four-state reset (``make check-reset-x``, ``scripts/checks/reset_x.py``, bench ``tests/checks/reset_x_tb.v``)
      - Icarus with every reset asserted and every clock running, then released. The bench runs INIT, enables one
        region with a short READ_TIMEOUT and every interrupt, starts patrol and sends a host request. The media never
@@ -100,9 +108,10 @@ The scan and reset simulations use a few workarounds that an engineer would not 
 Planted faults
 --------------
 
-``make checks-faults`` plants one fault for each check in a copy of the database (or of the RTL) under
-``build/checks/faults`` and passes only if every check fails there with its own fail line. ``make check-NAME-fault``
-runs one.
+``make checks-faults`` plants one fault for each check, and a second one for the scan check, in a copy of the
+database (or of the RTL) under ``build/checks/faults``. It passes only if every check fails there with its own fail
+line, and the scan check must also name the flop of its second fault. ``make check-NAME-fault`` runs one
+(``check-scan-exception-fault`` for the second scan fault).
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +136,13 @@ runs one.
    * - Scan shift
      - Chain 10 cut before its 100th flop, whose scan input takes the data of the 99th flop's input, so the 99th drops
        out (``plant_scan_fault.tcl``)
-     - The walk of chain 10 branches after 98 flops, and 215 of 441 bits come out wrong: FAIL
+     - The walk of chain 10 branches after 98 flops, and 215 of 441 bits come out wrong: FAIL. Since the exception
+       part was added, the 535 exception endpoints on chain 10 are also reported as not proved
+   * - Scan shift, exceptions
+     - The first synchronizer flop of lane 0's write pointer bit 0 taken off chain 1. The next flop's scan input takes
+       its scan input net, so the chain stays whole without it (``plant_scan_exception_fault.tcl``)
+     - ``not proved: u_rx0/g_wr_sync[0].u_sync.stage1$_DFF_P_/D (shift.sdc:51, shift.sdc:52) on no chain traced to
+       its scan output``, and chain 1 traces 1,658 of 1,659 flops with 113 of 211 bits wrong: FAIL
    * - Four-state reset
      - A copy of the RTL without the reset of the APB bridge's PSLVERR register (``plant_reset_fault.py``)
      - apb_pslverr unknown from the first watched cycle to the first APB transfer, 149 core cycles: FAIL
@@ -159,7 +174,10 @@ runs/release_1_0.rst), with every timing figure on sign-off's extraction. The pl
        insertion, 354.0 ps at ``u_corrector/g_entry[17].syndromes[29]``
    * - Scan shift
      - Pass: all 14 chains traced flop by flop to their scan outputs and shifted 1,869 cycles at 5 ns, 0 wrong bits,
-       every bit out after exactly the chain's length
+       every bit out after exactly the chain's length. The exception part was added after the release and ran through
+       ``make check-scan`` on a copy of the same database: the 36 exception calls of the shift SDC (12 lines) have
+       2,471 endpoints on all 14 chains, each the D pin of an SDFHx1 flop with SE buffered from scan_en, 0 not proved.
+       Its planted fault ran through ``make check-scan-exception-fault``, not through ``signoff run --release``
    * - Four-state reset
      - Pass on the synthesis and the layout netlists: 0 changes to an unknown control value up to 2,440 ns, 76
        command beats, a host answer and ras_irq raised
@@ -179,6 +197,9 @@ Weaknesses
   the file. A tree that is only partly built would pass that test, and its figures would then judge it.
 - The shift simulation is zero-delay and checks function only. Shift timing is left to ``signoff`` in mode ``shift``.
   The kit's models are RVT, and the other flavours are taken to have the same function.
+- The proof of the shift exceptions is structural. It reads the cell's function from the Liberty file that the flow
+  loads, and only a next state made of D, SE and SI with NOT, AND, OR and XOR can be read. The scan enable walk takes
+  any cell whose name begins with BUF or HB as a buffer.
 - The reset simulation reads the RTL through Yosys, not directly. Its multiplexers are more pessimistic than the RTL's
   ``if``, so a failure there needs a look at the RTL before it is called a design fault. It covers one sequence, every
   reset together. Each reset alone is covered by the testbench, which is two-state.

@@ -429,6 +429,33 @@ its own: each scan input is taken 100 ps ahead of its core or APB tree's mean ar
 and each scan output must not change until 20 ps after the shift mode's mean arrival over all six trees, counted
 from its own tree's mean, at both corners. Hold repair then pads the chain ends that the shift budgets need.
 
+Constraints
+-----------
+
+Each mode has its own SDC, ``constraints/func.sdc`` and ``constraints/shift.sdc``. In ``func`` every crossing between
+the six clocks is bounded by set_max_delay -ignore_clock_latency with its hold check cut, and each bound has its
+reason beside it. No clock group and no full false path is used.
+
+In ``shift`` the six clock pins take one scan clock, so the same crossings become paths inside one clock. The shift
+SDC keeps their 700 ps bound and cuts their hold checks, because the six trees are balanced apart and would otherwise
+need hold buffers on paths that carry nothing in shift. A false path inside one clock needs a proof, and ours rests on
+three facts:
+
+- Every exception of the shift SDC ends on a D pin.
+- Each of those D pins belongs to an SDFH scan flop on one of the 14 chains. With SE at 1 the cell's next state
+  depends on SI alone (its Liberty function).
+- The SE pin of each such flop is driven from the scan_en port through buffers only, and the shift SDC holds scan_en
+  at 1.
+
+While the chains shift, no D input is therefore captured, and the timing of a path that ends on D cannot change what
+a chain holds. Paths into SI and to the scan outputs are not excepted and keep their setup and hold checks.
+
+The scan check (``make check-scan``) confirms the facts on the layout. It reads the shift SDC, lets the timer resolve
+the endpoints of every exception, and fails by name on any endpoint that is not such a flop on a chain traced to its
+scan output. On the release 1.0 layout the 36 exception calls have 2,471 endpoints, spread over all 14 chains, and
+every one is proved. The elastic buffer exception of each lane also reaches the buffer's own words, whose enable loop
+stays in the rx domain and is timed in ``func``. They are scan flops too, so the same proof covers them.
+
 Routing and ECO
 ---------------
 

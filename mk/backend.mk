@@ -29,7 +29,7 @@ $(eval $(call backend_stamp,route,$(BACKEND_BUILD)/5_1_grt.odb flow/detail_route
 $(eval $(call backend_stamp,eco,$(BACKEND_BUILD)/5_2_route.odb $(BACKEND_BUILD)/5_2_route.spef flow/eco.tcl flow/fences.tcl $(BACKEND_SDC)))
 $(eval $(call backend_stamp,final,$(BACKEND_BUILD)/5_3_eco.odb flow/finish.tcl flow/picture.py))
 $(eval $(call backend_stamp,views,$(BACKEND_BUILD)/6_final.odb $(BACKEND_BUILD)/6_final.gds flow/views.tcl \
-	constraints/func.sdc constraints/shift.sdc))
+	flow/view_sdc.tcl flow/view_sdc_read.tcl constraints/func.sdc constraints/shift.sdc))
 $(eval $(call backend_stamp,pins,$(BACKEND_BUILD)/6_final.odb flow/pins.tcl))
 
 # STAGES
@@ -61,8 +61,10 @@ $(BACKEND_BUILD)/6_final.gds: $(BACKEND_BUILD)/6_final.odb
 $(BACKEND_BUILD)/5_2_route.spef: $(BACKEND_BUILD)/5_2_route.odb
 
 # HAND-OFF VIEWS
-# One session for each corner (timing model and parasitics), then one for
-# each mode (constraints) on the slow corner's parasitics.
+# One session for each corner (timing model and parasitics). Each mode's
+# constraints are then written from its own SDC with the reference pins
+# chosen on the slow corner's parasitics, and read back in a fresh session,
+# which stops on any warning.
 BACKEND_CORNERS := slow typical fast
 BACKEND_MODES   := func shift
 
@@ -75,8 +77,10 @@ $(BACKEND_VIEWS)/pawnee_ras.lef: $(BACKEND_STAMPS)/views.sha
 		stage=views_$$corner; VIEW_DIR=$(BACKEND_VIEWS) VIEW_CORNER=$$corner $(FLOW_OPENROAD) flow/views.tcl 2>&1 \
 			| tee $(BACKEND_LOGS)/views_$$corner.log || exit 1; done
 	set -o pipefail; for mode in $(BACKEND_MODES); do \
-		stage=views_$$mode; VIEW_DIR=$(BACKEND_VIEWS) VIEW_CORNER=slow VIEW_MODE=$$mode $(FLOW_OPENROAD) flow/views.tcl 2>&1 \
-			| tee $(BACKEND_LOGS)/views_$$mode.log || exit 1; done
+		stage=views_$$mode; VIEW_DIR=$(BACKEND_VIEWS) VIEW_MODE=$$mode $(FLOW_OPENROAD) flow/view_sdc.tcl 2>&1 \
+			| tee $(BACKEND_LOGS)/views_$$mode.log || exit 1; \
+		stage=views_$${mode}_read; VIEW_DIR=$(BACKEND_VIEWS) VIEW_MODE=$$mode $(FLOW_OPENROAD) flow/view_sdc_read.tcl 2>&1 \
+			| tee $(BACKEND_LOGS)/views_$${mode}_read.log || exit 1; done
 	cp $(BACKEND_BUILD)/6_final.gds $(BACKEND_VIEWS)/pawnee_ras.gds
 
 $(BACKEND_VIEWS)/pins_south.txt: $(BACKEND_STAMPS)/pins.sha

@@ -19,7 +19,7 @@ CHECK_COMMAND_reset-x = python3 scripts/checks/reset_x.py
 checks_run = mkdir -p $(dir $(2)); $(3) $(CHECK_COMMAND_$(1)) > $(2) 2>&1; status=$$?; \
 	grep -v -e '^\[INFO' -e '^\[WARNING' -e '^ *[0-9]*[$(CHECKS_HASH)] ' $(2);
 
-.PHONY: checks checks-faults $(addprefix check-,$(CHECKS)) $(addsuffix -fault,$(addprefix check-,$(CHECKS)))
+.PHONY: checks checks-faults $(addprefix check-,$(CHECKS)) $(addsuffix -fault,$(addprefix check-,$(CHECK_FAULT_NAMES)))
 
 $(addprefix check-,$(CHECKS)): check-%:
 	@$(call checks_run,$*,$(CHECKS_BUILD)/$*.log,) \
@@ -47,11 +47,17 @@ checks:
 # PLANTED FAULTS
 # Each plant script writes a bad copy of the chosen database (or of the RTL), and the check must fail on it with
 # its own CHECK FAIL line. On a database without a clock tree the clock check fails for that reason.
+# The scan check has a second fault, a shift exception endpoint taken off its chain, and must name that flop.
+CHECK_FAULT_NAMES := $(CHECKS) scan-exception
+CHECK_OF_scan-exception := scan
+CHECK_SAYS_scan-exception := not proved: u_rx0/g_wr_sync[0].u_sync.stage1
+
 CHECK_PLANT_gray = $(CHECKS_OPENROAD) tests/checks/plant_gray_fault.tcl
 CHECK_PLANT_slvt = $(CHECKS_OPENROAD) tests/checks/plant_slvt_fault.tcl
 CHECK_PLANT_util = $(CHECKS_OPENROAD) tests/checks/plant_util_fault.tcl
 CHECK_PLANT_clocks = $(CHECKS_OPENROAD) tests/checks/plant_clock_fault.tcl
 CHECK_PLANT_scan = $(CHECKS_OPENROAD) tests/checks/plant_scan_fault.tcl
+CHECK_PLANT_scan-exception = $(CHECKS_OPENROAD) tests/checks/plant_scan_exception_fault.tcl
 CHECK_PLANT_reset-x = python3 tests/checks/plant_reset_fault.py
 
 CHECK_FAULT_gray = CHECK_DB=$(CHECKS_FAULTS)/gray.odb
@@ -59,21 +65,23 @@ CHECK_FAULT_slvt = CHECK_DB=$(CHECKS_FAULTS)/slvt.odb
 CHECK_FAULT_util = CHECK_DB=$(CHECKS_FAULTS)/util.odb
 CHECK_FAULT_clocks = CHECK_DB=$(CHECKS_FAULTS)/clocks.odb
 CHECK_FAULT_scan = CHECK_DB=$(CHECKS_FAULTS)/scan.odb
+CHECK_FAULT_scan-exception = CHECK_DB=$(CHECKS_FAULTS)/scan_exception.odb
 CHECK_FAULT_reset-x = CHECK_NAME=fault CHECK_RTL_DIR=$(CHECKS_FAULTS)/rtl
 
-$(addsuffix -fault,$(addprefix check-,$(CHECKS))): check-%-fault:
+$(addsuffix -fault,$(addprefix check-,$(CHECK_FAULT_NAMES))): check-%-fault:
 	@mkdir -p $(CHECKS_FAULTS)
 	@$(CHECK_PLANT_$*) > $(CHECKS_FAULTS)/$*-plant.log 2>&1; \
 	grep '^planted' $(CHECKS_FAULTS)/$*-plant.log || { tail -20 $(CHECKS_FAULTS)/$*-plant.log; \
 	  echo "the fault for $* was not planted"; exit 1; }
-	@$(call checks_run,$*,$(CHECKS_FAULTS)/$*.log,$(CHECK_FAULT_$*)) \
-	if test $$status -ne 0 && grep -qx 'CHECK FAIL $*' $(CHECKS_FAULTS)/$*.log; then \
-	  echo "check $* failed on its planted fault"; \
+	@$(call checks_run,$(or $(CHECK_OF_$*),$*),$(CHECKS_FAULTS)/$*.log,$(CHECK_FAULT_$*)) \
+	if test $$status -ne 0 && grep -qx 'CHECK FAIL $(or $(CHECK_OF_$*),$*)' $(CHECKS_FAULTS)/$*.log \
+	    && grep -qF '$(CHECK_SAYS_$*)' $(CHECKS_FAULTS)/$*.log; then \
+	  echo "check $(or $(CHECK_OF_$*),$*) failed on its planted fault $*"; \
 	else \
-	  echo "check $* passed a planted fault"; exit 1; \
+	  echo "check $(or $(CHECK_OF_$*),$*) passed the planted fault $*"; exit 1; \
 	fi
 
 checks-faults:
 	@missed=""; \
-	for check in $(CHECKS); do $(MAKE) --no-print-directory check-$$check-fault || missed="$$missed $$check"; done; \
-	echo "checks that did not fail on their fault:$${missed:- none}"; test -z "$$missed"
+	for fault in $(CHECK_FAULT_NAMES); do $(MAKE) --no-print-directory check-$$fault-fault || missed="$$missed $$fault"; done; \
+	echo "planted faults that no check caught:$${missed:- none}"; test -z "$$missed"

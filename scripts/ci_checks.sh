@@ -76,9 +76,11 @@ run_check rx_units 900 make test-rx
 run_check rx_latency 900 make rx-latency
 run_check control_units 900 make test-units-f
 run_check datapath_units 900 make test-units-g
+run_check bench_reach 900 make bench-reach
 
 # SIGN-OFF ON THE SOURCES
 run_check signoff_front 5400 make signoff-front
+run_check signoff_front_eco 1800 make signoff-front-eco
 
 # CHECKS OF THE PLACED DATABASE
 wait $flow_pid

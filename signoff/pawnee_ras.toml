@@ -194,3 +194,12 @@ command = "make check-scan"
 says = "CHECK FAIL scan"
 release = true
 needs = ["build/flow/6_final.odb"]
+
+# A first synchronizer flop of the write pointer, an endpoint of the shift exceptions, off its chain
+[[fault]]
+name = "scan_exception_endpoint_off_chain"
+build = "QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit tests/checks/plant_scan_exception_fault.tcl && mv build/checks/faults/scan_exception.odb build/flow/6_final.odb"
+command = "make check-scan"
+says = "not proved: u_rx0/g_wr_sync[0].u_sync.stage1"
+release = true
+needs = ["build/flow/6_final.odb"]

@@ -15,6 +15,7 @@ BUILD = ROOT / "build" / "checks" / "scan"
 CHAINS = 14
 MARGIN = 200
 PERIOD_NS = 5.0
+UNPROVED_SHOWN = 20
 
 
 def finish(passed):
@@ -42,22 +43,67 @@ def read_chains(path):
 
 
 def trace(environment):
-    """Write the netlist and follow each chain in the database, in openroad."""
+    """Write the netlist, follow each chain and resolve the shift exceptions in the database, in openroad."""
     command = ["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", str(ROOT / "scripts/checks/scan_trace.tcl")]
     result = subprocess.run(command, cwd=ROOT, env=environment, capture_output=True, text=True, timeout=1200)
     (BUILD / "trace.log").write_text(result.stdout + result.stderr)
     traced = {}
+    exceptions = {"cells": {}, "sites": [], "unproved": [], "done": None}
     done = False
+    patterns = {
+        "trace": r"trace (\d+) (\d+) (\d+) \{(.*)\}$",
+        "scan_cell": r"scan_cell (\S+) ([01]) \{(.*)\}$",
+        "exception": r"exception (\S+) (\d+) (\d+) (\d+) \{([\d ]*)\} \{(.+)\}$",
+        "unproved": r"unproved \{(.+)\} \{(.+)\} \{(.+)\}$",
+        "exceptions": r"exceptions done (\d+) (\d+)$",
+    }
     for line in result.stdout.splitlines():
-        if line.startswith("database:") or line.startswith("note:"):
+        if line.startswith(("database:", "note:", "error:")):
             print(line)
-        match = re.match(r"trace (\d+) (\d+) (\d+) \{(.*)\}$", line)
-        if match:
+        kind = line.split(" ", 1)[0]
+        if line == "trace done" or kind not in patterns:
+            done = done or line == "trace done"
+            continue
+        match = re.match(patterns[kind], line)
+        if not match:
+            fail(f"unread line from the chain trace: {line}")
+        if kind == "trace":
             traced[int(match.group(1))] = (int(match.group(2)), int(match.group(3)), match.group(4))
-        done = done or line == "trace done"
-    if result.returncode != 0 or not done:
-        fail(f"the chain trace in openroad did not finish, see {BUILD / 'trace.log'}")
-    return traced
+        elif kind == "scan_cell":
+            exceptions["cells"][match.group(1)] = (match.group(2) == "1", match.group(3))
+        elif kind == "exception":
+            command, calls, count, unproved, chains, site = match.groups()
+            exceptions["sites"].append((site, command, int(calls), int(count), int(unproved), chains.split()))
+        elif kind == "unproved":
+            exceptions["unproved"].append(match.groups())
+        else:
+            exceptions["done"] = (int(match.group(1)), int(match.group(2)))
+    if result.returncode != 0 or not done or exceptions["done"] is None:
+        fail(f"the chain trace or the reading of the shift exceptions in openroad did not finish, see {BUILD / 'trace.log'}")
+    return traced, exceptions
+
+
+def judge_exceptions(exceptions):
+    """Print one line per scan cell, exception line and unproved endpoint of the shift constraints; True if all pass."""
+    passed = bool(exceptions["sites"]) and bool(exceptions["cells"])
+    for cell, (follows, state) in exceptions["cells"].items():
+        passed = passed and follows
+        print(f"scan cell {cell}: next state {state}, with SE = 1 {'SI alone' if follows else 'not SI alone'}: "
+              f"{'pass' if follows else 'FAIL'}")
+    for site, command, calls, count, unproved, chains in exceptions["sites"]:
+        ok = count > 0 and unproved == 0
+        passed = passed and ok
+        print(f"shift exception {site} {command} ({calls} calls): {count} endpoints, {unproved} not proved, "
+              f"on chains {', '.join(chains) or 'none'}: {'pass' if ok else 'FAIL'}")
+    for pin, sites, reason in exceptions["unproved"][:UNPROVED_SHOWN]:
+        print(f"not proved: {pin} ({sites}) {reason}: FAIL")
+    if len(exceptions["unproved"]) > UNPROVED_SHOWN:
+        print(f"not proved: {len(exceptions['unproved']) - UNPROVED_SHOWN} more endpoints, see {BUILD / 'trace.log'}: FAIL")
+    passed = passed and not exceptions["unproved"]
+    calls, endpoints = exceptions["done"]
+    print(f"shift exceptions: {calls} calls, {endpoints} endpoints, each to be the D pin of a scan flop on a traced "
+          f"chain with SE buffered from scan_en: {'pass' if passed else 'FAIL'}")
+    return passed
 
 
 # TESTBENCH
@@ -129,7 +175,7 @@ def main():
         fail(f"{chain_file} lists chains {sorted(chains)}, not 0 to {CHAINS - 1}")
     print(f"chains: {chain_file}")
 
-    traced = trace(environment)
+    traced, exceptions = trace(environment)
     parity = {}
     structure_ok = True
     for k, (clock, length) in chains.items():
@@ -185,6 +231,7 @@ def main():
         print(f"chain {k:2d} {clock:8s} length {length:4d}, traced {flops_traced:4d} flops to {end}, "
               f"{'inverting' if parity[k] else 'not inverting'}: {compared} bits compared, {mismatched} wrong, "
               f"{detail}: {'pass' if ok else 'FAIL'}")
+    passed = judge_exceptions(exceptions) and passed
     finish(passed)
 
 
