@@ -82,6 +82,7 @@ module pawnee_ras_tb;
   localparam int INJ_ZEROS = 3;
   localparam int INJ_WRONG = 4;          // another codeword, with param bit errors on top
   localparam int INJ_SPREAD = 5;         // param: bit errors, 1 to 8, each in a beat of its own
+  localparam int INJ_EARLY_DEGREE = 6;   // param: pattern index, 8 errors (early_degree.hex)
 
   localparam int FAULT_NONE = 0;
   localparam int FAULT_DROP_BEAT = 1;
@@ -231,8 +232,10 @@ module pawnee_ras_tb;
   // MEDIA CONTENTS
   logic [643:0] pool_file [64];
   logic [643:0] pattern_file [16];
+  logic [643:0] early_file [8];
   codeword_t pool [64];
   codeword_t pattern [16];
+  codeword_t early_pattern [8];
   codeword_t live [longint];             // true contents of {stripe, line}
 
   // INJECTION PLAN, BY {stripe, line}
@@ -1061,6 +1064,11 @@ module pawnee_ras_tb;
             word = base ^ spread_errors(plan_param[key]);
             state[line] = LINE_CORRECTED;
             count[line] = plan_param[key];
+          end
+          INJ_EARLY_DEGREE: begin
+            word = base ^ early_pattern[plan_param[key]];
+            state[line] = LINE_CORRECTED;
+            count[line] = 8;
           end
           INJ_UNCORRECTABLE: begin
             word = base ^ pattern[plan_param[key]];
@@ -2146,6 +2154,7 @@ module pawnee_ras_tb;
 
     $readmemh("tests/cases/bench/codewords.hex", pool_file);
     $readmemh("tests/cases/bench/uncorrectable.hex", pattern_file);
+    $readmemh("tests/cases/bench/early_degree.hex", early_file);
     for (int k = 0; k < 64; k++) begin
       if (pool_file[k][643:640] != 4'h1) bench.fail("tests/cases/bench/codewords.hex is short or unreadable");
       pool[k] = pool_file[k][639:0];
@@ -2153,6 +2162,10 @@ module pawnee_ras_tb;
     for (int k = 0; k < 16; k++) begin
       if (pattern_file[k][643:640] != 4'h1) bench.fail("tests/cases/bench/uncorrectable.hex is short or unreadable");
       pattern[k] = pattern_file[k][639:0];
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (early_file[k][643:640] != 4'h1) bench.fail("tests/cases/bench/early_degree.hex is short or unreadable");
+      early_pattern[k] = early_file[k][639:0];
     end
 
     // Receive clocks in_range 1% of 1.25 ns, each with its own period and phase, so they drift apart slowly

@@ -235,6 +235,21 @@
     wait_reads(reads_taken + 30);
     settle_and_check();
     if (writes_seen < 30) fail($sformatf("only %0d drift rewrites in the whole run", writes_seen));
+
+    // Eight errors whose locator reaches degree 8 one iteration before the last, so that only the last discrepancy
+    // takes its top term. Random positions seldom give such a codeword, so fixed patterns are read, one on each line.
+    clear_counters();
+    clear_expectations();
+    set_thresholds(4, 0);
+    for (int k = 0; k < 8; k++) begin
+      stripe = stripe_at(1 + k % 2, ahead(1 + k % 2, 2 + k / 2));
+      nth = int_of(stripe_reads, stripe, 0);
+      plan(stripe, k, INJ_EARLY_DEGREE, k, nth, nth);
+    end
+    patrol(1'b1);
+    wait_reads(reads_taken + 16);
+    settle_and_check();
+    if (expect_counter[C_DRIFT] != 8) fail("bench error: the early degree patterns were not all planned as rewrites");
   endtask
 
   // REBUILD: uncorrectable codewords, a failed die on codeword A of one lane, stripes lost
