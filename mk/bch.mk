@@ -6,6 +6,7 @@ PYTHON ?= python3
 test-model:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider model
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/gen_cases.py --check
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tests/cases/bench/gen_bench_cases.py --check
 
 bch-cases:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/gen_cases.py
