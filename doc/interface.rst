@@ -287,7 +287,7 @@ Writes to read-only registers are ignored without an error. Registers are word a
      - w1c
      - 0
      - [0] PARITY_MISMATCH, [1] STRIPE_LOST, [2] FRAMING_ERROR, [3] RETIRE_OVERFLOW, [4] COMPARE_MISMATCH,
-       [5] TIMEOUT, [6] LOG_DROPPED
+       [5] TIMEOUT, [6] LOG_DROPPED, [7] REGION_PASS (from release 1.1)
    * - 0x00C
      - IRQ_ENABLE
      - rw
@@ -343,13 +343,14 @@ Writes to read-only registers are ignored without an error. Registers are word a
      - ro
      - 0
      - [4:0] next event to be written, [13:8] COUNT of unread events (0 to 32)
-   * - 0x040 to 0x074
+   * - 0x040 to 0x078
      - Counters
      - ro, write clears
      - 0
      - 32-bit, wrapping. 0x40 STRIPES_CHECKED, 0x44 CODEWORDS_CORRECTED, 0x48 DRIFT_REWRITES, 0x4C REBUILDS,
        0x50 PARITY_MISMATCHES, 0x54 STRIPES_LOST, 0x58 FRAMING_ERRORS, 0x5C RETIREMENTS, 0x60 RETIRE_OVERFLOWS,
-       0x64 COMPARE_MISMATCHES, 0x68 TIMEOUTS, 0x6C ABORTS, 0x70 OVERWRITE_RETRIES, 0x74 EVENTS_DROPPED
+       0x64 COMPARE_MISMATCHES, 0x68 TIMEOUTS, 0x6C ABORTS, 0x70 OVERWRITE_RETRIES, 0x74 EVENTS_DROPPED,
+       0x78 REGION_PASSES (from release 1.1)
    * - 0x080
      - MEM_ADDR
      - rw
@@ -432,6 +433,27 @@ retirement overflow (interrupt) and nothing is written.
 
 A stripe that a host write overwrote while the engine had it (a go that hit a patrol stripe) is discarded and read
 again once. If it is overwritten again, it is discarded for this pass (OVERWRITE_SKIP).
+
+Region passes
+-------------
+
+From release 1.1 the engine reports the end of each pass of a region. A pass ends when the walk writes back a cursor
+whose offset + 1 has reached REGION_SIZE, so that the offset returns to 0 and the pass count increments. That
+write-back increments REGION_PASSES and sets IRQ_STATUS REGION_PASS before the READ_STRIPE of the stripe taken is
+offered. Once that READ_STRIPE has been taken, REGION_PASSES therefore holds the wrap, and it can be ahead of the
+READ_STRIPEs taken by the wraps of at most six stripes, one in each slot. A stripe read again after a drain, a framing
+error or a host write is read from its slot and not taken by the walk, so it never counts.
+
+A cursor that software leaves at or above REGION_SIZE, by writing it or by lowering REGION_SIZE, wraps at its next
+write-back, and that wrap counts as a pass. A cursor written over APB and the cursors that INIT clears do not count. A
+core reset clears REGION_PASSES and REGION_PASS, and the cursors keep their pass counts.
+
+While it looks for an enabled region, the walk reads one cursor per core cycle. It takes one stripe at a time: after a
+write-back it reads no further cursor until that stripe has been looked up in the map and its READ_STRIPE handed to
+the command port, SETTLE cycles or more later.
+
+Release 1.0 has neither field. It reads IRQ_STATUS[7] and IRQ_ENABLE[7] as 0, ignores writes to them, and answers an
+access to 0x078 with PSLVERR.
 
 Error log
 ---------
@@ -522,6 +544,23 @@ Where requests meet
      - The APB access waits until the engine's write is done, so neither update is lost
    * - APB write and engine update of SPARE_NEXT, a counter or an IRQ_STATUS bit in the same cycle
      - SPARE_NEXT and counters take the APB value. An IRQ_STATUS bit that is set and cleared in one cycle stays set
+   * - Wrap and a write of REGION_PASSES, or a write of one to REGION_PASS, in the same cycle
+     - As for every counter and status bit. REGION_PASSES reads 0 afterwards, so the wrap is not counted, and
+       REGION_PASS stays set
+   * - Wrap and CTRL.INIT
+     - INIT starts only once the walk has written back the cursor that it read and has looked up the stripe, and the
+       walk reads no cursor from the request until INIT has finished. A cursor read before the request is written
+       back and counted, even though INIT_BUSY is already set, and its stripe is still read. Any other wrap comes
+       after INIT. INIT then clears the cursor, which is not a pass
+   * - Wrap of a region that software disables by writing its cursor
+     - The cursor write waits until the write-back is done, as for any APB access to a cursor. REGION_PASSES and
+       REGION_PASS keep the wrap, the stripe is still read, and the cursor holds the value that software wrote. A
+       cursor that is disabled before the walk reads it gives no wrap
+   * - Range of one region (FIRST = LAST)
+     - The walk takes the region's stripes one after another, and each pass of REGION_SIZE stripes counts once
+   * - Two wraps in consecutive cycles
+     - Cannot happen. The walk takes one stripe at a time (see Region passes), so two write-backs, of one region or
+       of two, are at least SETTLE + 10 core cycles apart. Each wrap is counted on its own
    * - Two updates of one accumulator entry in consecutive cycles
      - Both land (internal forwarding)
    * - Receive word, patch and readout at one codeword buffer

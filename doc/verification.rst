@@ -8,6 +8,15 @@ as described below. A separate build with a probe bound into the design shows th
 internal state (reach probes, below). The bench is built by Verilator (``--binary --timing``) and runs once for each
 plusargs entry of the bench in ``design.json``. A run passes when its last line is ``BENCH PASS``.
 
+Release 1.1 adds REGION_PASSES and IRQ_STATUS REGION_PASS as an ECO, so ``rtl/`` and ``tb/`` stay as released. The
+RTL change and the bench's new checks are the patches ``eco/region_pass_rtl.patch`` and
+``eco/region_pass_bench.patch``. ``make eco-src`` applies both to copies under ``build/eco/src`` and writes
+``build/eco/design.json``, which names the copies, for signoff to read. Signoff takes no more than twelve runs, so the
+patched bench keeps the twelve runs of release 1.0 and its apb run goes on with the region pass phase. That phase is
+register and APB work like the rest of the run and starts from its own power-up. No release 1.0 run is merged with
+another, so each keeps its settings and phases. The checks and the phase marked release 1.1 below exist only in the
+patched bench.
+
 Testbench
 ---------
 
@@ -26,7 +35,8 @@ The bench plays every neighbour of the block and checks each port against the in
   latest channel in at least one run. Data changes between 200 and 500 ps after the rx_clk edge. A READ_STRIPE that
   names a spare gets the live data of its retired line.
 - Faults planted per line and read: 1 to 8 bit errors (in the backlog run each in a beat of its own, so that every
-  error takes a patch), an uncorrectable pattern (9 or 12 errors or dense garbage, each one checked uncorrectable by
+  error takes a patch), one of eight fixed patterns of 8 errors (``tests/cases/bench/early_degree.hex``, see Mutants),
+  an uncorrectable pattern (9 or 12 errors or dense garbage, each one checked uncorrectable by
   the reference model), all zeros, another valid codeword with or without errors on top,
   and per read a missing beat on one channel, a read that is never answered, a read returned as all ones, or one
   channel 24 beats ahead of the others. The media can also send a stripe's beats that no read asked for, also right
@@ -107,6 +117,12 @@ Checks
        predicted ones, and the oldest event read a second time must be unchanged. In the compare run the pass field
        must also be the pass in which the stripe was read. A counter or event kind that a run cannot predict exactly is
        left out of that run only
+   * - Registers, region passes (release 1.1)
+     - In a strict walk every READ_STRIPE is the walk's own take, so one of a region's last offset is a wrap, which
+       REGION_PASSES and REGION_PASS must show. A run that is not strict leaves both out once it reads a last offset.
+       While the walk runs, REGION_PASSES must lie between the wraps of the READ_STRIPEs already taken and that figure
+       plus the wraps of the next six stripes of the walk. A stripe read again after a drain must not count. The
+       region pass phase also reads the cursors back, with their pass and offset
 
 Runs
 ----
@@ -126,7 +142,8 @@ Runs
      - Five codewords with each count from 1 to 8, drift rewrites at DRIFT = 4, then at 8 and at 0 (never), random
        cmd_ready stalls and receive gaps, counters and log. Codeword A at DRIFT with codeword B below it on every A line
        of every slot, two to four lanes correcting one half together, lanes 2 and 3 correcting together 48 times in a
-       row, and outcomes waiting behind WRITE_LINEs held 150 cycles at the port
+       row, and outcomes waiting behind WRITE_LINEs held 150 cycles at the port. Last, the eight fixed patterns of 8
+       errors whose locator reaches degree 8 an iteration early, one on each line at DRIFT = 4
      - O2 (written data)
    * - rebuild
      - Codewords with 9 and 12 errors and dense garbage rebuilt, some beside corrected and drifted lines, stripes with
@@ -166,8 +183,13 @@ Runs
        offsets, IRQ_TEST, PSLVERR during a core reset. A cursor rewritten while the engine walks its region (the new
        offset must come next), a walk over disabled regions only, REGION_RANGE rewritten during the walk (with SETTLE
        at 120, so that slots are free when the next stripe is taken), and a map entry rewritten by APB while the engine
-       sets a lost bit in it, at eight different delays (neither update may be lost)
-     - APB against the engine on one SRAM entry
+       sets a lost bit in it, at eight different delays (neither update may be lost). In the patched bench the region
+       pass phase follows (release 1.1): three regions of eight stripes with a disabled one among them, walked twice
+       with REGION_PASSES read during the walk, REGION_PASS against IRQ_ENABLE, byte strobes and ras_irq,
+       REGION_PASSES cleared by a write, a range of one region walked three times, two regions wrapping in successive
+       stripes of the walk, and a core reset after them. Then a cursor written above REGION_SIZE and one left above it
+       by lowering REGION_SIZE, a last offset read again after a framing error, and the region pass trials below
+     - APB against the engine on one SRAM entry, and the meeting cases of the region pass fields
    * - compare
      - Three phases of ten stripes with upsets: a drifted line beside a second drifted line, a rebuilt line beside a
        drifted one, two drifted lines of one stripe both upset, and parity mismatches between them, so that the
@@ -196,6 +218,29 @@ Runs
 TEST=name [SEED=n]`` builds and runs one. ``+trace`` prints every command beat, hold answer, reset, APB cycle and log
 event, and ``+stall=``, ``+gap=`` and ``+host=`` override a run's cmd_ready stalls, receive gaps and host request rate
 (in percent) for a diagnosis.
+
+Region pass trials
+------------------
+
+The interface note gives the outcome wherever a wrap meets an APB request, but the bench cannot see the cycle of a
+wrap. The region pass phase therefore moves the wrap against the request one core cycle at a time. The requests are a
+write of REGION_PASSES, a write of one to REGION_PASS, CTRL.INIT and a cursor write that disables the region.
+
+- In each trial every region from FIRST up to the one that wraps is disabled, and the cursor of that last region
+  stands on offset 63 of 64. PATROL_EN starts the walk, which reads one cursor per core cycle, so each region added
+  in front delays the wrap by one cycle. The request under test is the next APB write.
+- SETTLE is 256 during the trials. PATROL_EN is cleared while SETTLE still holds the stripe, so the walk takes no
+  other stripe and, having wrapped the last region of the range, stands at FIRST again. After a trial without a wrap,
+  FIRST is walked alone once to put it back there.
+- At the 941 ps core period apb_clk and core_clk return to one phase every 941 APB cycles. Each trial starts its
+  first write at that phase, so each APB write reaches the core in the same cycle of every trial.
+- For each request a search finds the distance from FIRST at which the outcome changes.
+
+A write of REGION_PASSES keeps the wrap only from the distance at which the wrap comes after it. The trial one step
+earlier then has the wrap and the write in one cycle, so REGION_PASS written with one must stay set there and be
+cleared one step earlier still. For CTRL.INIT and the cursor write that disables the region, every trial must show
+the wrap in REGION_PASSES and REGION_PASS exactly when its stripe is read, and the cursor as INIT or software left it.
+The steps just before each change have the request landing while the cursor is in the walk's pipeline.
 
 Lock model counterexamples
 --------------------------
@@ -279,6 +324,21 @@ ends with ``MISSED acc23_held in run workload: REACH acc23_held 0 cycles, queue 
 Results
 -------
 
+The eight fixed patterns at the end of the correct run were added on the RTL of release 1.0, after the backlog run.
+All twelve runs pass on seeds 1 to 4, and on seed 1 the correct run simulates 83 us instead of 78 us. With the mutant
+of bch_berlekamp.sv:126 written into a copy of the RTL (window entry 6 also loaded in the discrepancy cycle), the
+correct run fails on each of seeds 1 to 8. Seeds 1, 2 and 4 fail among the random codewords as before, and the other
+five on the first fixed pattern that the walk reaches::
+
+    BENCH FAIL unexpected log event: kind 2 line 0 count 0 stripe 0100001e slot 4 pass 2
+
+In a scratch copy of the bench that runs the phase alone, right after power-up, the mutant fails on the first pattern
+on each of seeds 1 to 8 as well.
+
+With the patterns, ``signoff run --only design,bench`` passes all twelve runs with 16.6 s of simulation together, and
+``--only coverage,mutants -j 4`` gives the figures of the table below again: 27 of 30 and 17 of 20 caught, lines 99.3%
+(1,908 of 1,922) and branches 97.6% (872 of 893). The mutants check took 383 s.
+
 The backlog run was added on the RTL of release 1.0, which is unchanged since cc45279. All twelve runs pass on seeds 1
 to 4. The run simulates about 4 us (35 reads) and takes 0.1 to 0.2 s. Its probe counts 37 held cycles on seed 1 and 26
 to 49 on seeds 1 to 16, with the queue at most 9 of its 10 entries deep. With the mutant planted in a copy of the RTL
@@ -316,6 +376,42 @@ synthesized and final netlists of release 1.0, passes all twelve runs from three
    * - coverage
      - lines 99.3% (1,908 of 1,922), branches 97.6% (872 of 893), as at the release
      - 56 s
+
+The release 1.1 bench was run through signoff with ``signoff/pawnee_ras_eco.toml``, which reads
+``build/eco/design.json``, on the copies that ``make eco-src`` patched. The design check passes with its twelve runs,
+and all twelve runs pass on seeds 1 to 4. The apb run now simulates 178 us instead of 30 us and takes about 5 s, and
+rtl_simulation_s is 17.5 s. The trials find the same steps on every seed, give or take one for the phase of apb_clk
+(one step later on seeds 2 to 4):
+
+.. list-table:: Region pass trials on seed 1
+   :header-rows: 1
+
+   * - Request after PATROL_EN
+     - Outcome changes at
+     - Seen
+   * - Write of REGION_PASSES
+     - distance 32
+     - Counter keeps the wrap from 32 on. At 31 the wrap and the write meet in one cycle and the counter reads 0
+   * - Write of one to REGION_PASS
+     - distance 31
+     - Bit stays set at 31, where the wrap meets the write, and is cleared at 30
+   * - CTRL.INIT
+     - distance 37
+     - Wrap counted and its stripe read up to 36, none from 37. At 34 to 36 the write-back came with INIT already
+       requested
+   * - Cursor write that disables the region
+     - distance 36
+     - Wrap counted and its stripe read up to 35, none from 36. At 33 to 35 the cursor write waited for the
+       write-back, and the cursor then held the value that software wrote
+
+The cycles in the last column were read from the engine's signals in a scratch build that printed them, since the
+bench cannot see them. On the patched copies the runs cover 99.3% of the lines (1,910 of 1,924) and 97.7% of the
+branches (874 of 895). The mutants check draws the same mutants as on release 1.0, none of them in the new logic, and
+gives the same verdicts, 27 of 30 and 17 of 20 caught (367 s with ``-j 4``). Before the backlog run and the fixed
+patterns the patched bench caught 26 of 30 and 16 of 20, with pawnee_ras.sv:375 and bch_berlekamp.sv:126 surviving. It
+reads and clears one more counter at each check, which shifts the random draws of every run, so that its random
+codewords met none that the second mutant breaks on seeds 1 to 8. The fixed patterns of the correct run now catch it on
+each of them.
 
 The compare and drains runs were added on the RTL of bd41e51, which was unchanged since af38c7e. The drains run and
 the nine earlier runs passed on seeds 1 to 4. The last phase of the compare run failed on every seed, because a
@@ -411,6 +507,21 @@ drains runs, and one by a statement in the specification. These seven survived t
        receive resets and unrequested beats meet a syndrome result one cycle before the flush at best, because both
        stop the receive words a cycle or more before their flush. The run passes with the mutant applied by hand
 
+The control mutant bch_berlekamp.sv:126 is caught in that draw, but only by chance. It loads window entry 6, which
+holds S(2r-5) in iteration r, in the discrepancy cycle as well, so that the entry takes S(2r-3) a cycle early and hands
+it on to entry 8 at the update. Entry 8 meets the locator's degree 8 term, which is nonzero before the last iteration
+only when the discrepancy of the sixth iteration is zero. The register length then stays 5 there and becomes 8 in the
+seventh. About one random pattern of 8 errors in a thousand does this (50 of 50,000 drawn with the reference model).
+With the mutant the decoder then finds fewer roots than the register length, and the codeword is rebuilt as
+uncorrectable. The correct run met such a codeword among its random ones on seeds 1, 2 and 4 of 1 to 8, and the
+release 1.1 bench, which draws differently, on none of them.
+
+The correct run therefore ends with eight fixed patterns of that kind, one on each line, at DRIFT = 4. Each codeword
+must be corrected, rewritten with its true contents and logged as DRIFT_REWRITE with count 8.
+``tests/cases/bench/gen_bench_cases.py`` draws the patterns with the reference model, keeps those whose register length
+is 5 after the sixth iteration and 8 after the seventh, and checks that each decodes to exactly its 8 errors
+(``--check`` compares the committed file).
+
 Each new check was seen to fail on a fault planted by hand in a scratch copy of the RTL:
 
 - The written line despite a failed compare (rewrite_unit.sv, packet_start without the mismatch term): the compare run
@@ -420,6 +531,33 @@ Each new check was seen to fail on a fault planted by hand in a scratch copy of 
 - Channel 1's reset reaching its logic nine rx_clk edges late: the drains run fails with a stripe cut by the receive
   reset that is not read again. A reset one, three or five edges late passes, because the drain still aborts the
   stripe before the engine judges it.
+
+The release 1.1 checks were seen to fail in the same way, each on a copy of the patched RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - Seen
+   * - A wrap wins over a write of its counter in the same cycle (apb_regs.sv)
+     - apb
+     - REGION_PASS cleared at distance 30, one step before REGION_PASSES keeps the wrap
+   * - A write of one clears an IRQ_STATUS bit that is set in the same cycle (apb_regs.sv)
+     - apb
+     - REGION_PASS cleared at distance 31, one step before REGION_PASSES keeps the wrap
+   * - REGION_PASSES and EVENTS_DROPPED swapped (apb_regs.sv)
+     - apb, retire
+     - REGION_PASSES reads 0 while the walk runs, expected 3 to 3. Counter at 074 reads 9, expected 0
+   * - The walk runs while INIT is requested or running (scrub_controller.sv)
+     - apb
+     - The scrub controller's assertion that a write-back never meets INIT's write fails
+   * - A cursor wraps only when offset + 1 equals REGION_SIZE (scrub_controller.sv)
+     - apb
+     - READ_STRIPE of stripe 3f000015, which is outside the programmed walk
+   * - A READ_STRIPE of a last offset read again after a framing error also counts (scrub_controller.sv)
+     - apb
+     - Register 078 reads 00000002, expected 00000001
 
 Coverage
 --------
@@ -479,4 +617,19 @@ Limits
   queue depth and residue check. A change to any of them can leave the run passing without reaching that state, so
   ``make bench-reach`` must be run again after one.
 - Signoff runs each entry on seed 1 only. Other seeds are run by hand with ``make bench-one TEST=name SEED=n``.
+- The region pass trials rest on two things that the bench cannot see: the walk reads one cursor per core cycle, as
+  the interface note now states, and an APB write started at one phase of apb_clk against core_clk reaches the core
+  in the same cycle of every trial. The same-cycle case is the step at which the counter drops the wrap and the bit
+  keeps it. If a step moved the wrap by more than a cycle, that check would fail on a correct design.
+- Outside the region pass phase REGION_PASSES and REGION_PASS are predicted only where the walk is strict. The
+  hostwrite, resets and drains runs, the apb run before that phase and the recovery run after its first phase leave both
+  out once they read a region's last offset.
+- Like the other counters, REGION_PASSES never carries into its upper half, which needs 65,536 wraps.
+- The interface note does not say whether the walk reads the stripe at a cursor offset at or above REGION_SIZE before
+  the cursor wraps. The engine reads it, as it does at any offset that it takes, and the region pass phase requires that
+  read. Elsewhere a READ_STRIPE at such an offset is outside the walk.
+- A stripe read again is checked not to count only after a framing error. Drains after a receive fault and reads again
+  after a host write leave REGION_PASSES out.
+- The unit benches under ``tests/units`` stay on the released RTL. The patches do not change them, and they are not run
+  on the patched copies.
 - Gate-level runs (the gatesim check) were not run for this note, nor for the compare and drains runs.
