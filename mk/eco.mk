@@ -57,7 +57,7 @@ eco-synth: $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/platform.tcl
 
 # STAGE INPUTS
 ECO_STAGE_INPUTS := $(BACKEND_BUILD)/6_final.odb $(BACKEND_BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v \
-	$(BACKEND_BUILD)/scan_chains_cts.txt flow/eco_region_pass.tcl flow/eco_cones.py flow/fences.tcl \
+	$(BACKEND_BUILD)/scan_chains_cts.txt flow/eco_region_pass.tcl flow/eco_cones.py flow/eco_dump.tcl flow/fences.tcl \
 	constraints/func.sdc constraints/shift.sdc
 $(eval $(call eco_stamp,stage,$(ECO_STAGE_INPUTS)))
 

@@ -79,13 +79,20 @@ These weaknesses stay:
 - The release run was not one uninterrupted `make` from a clone of the release commit. The clone was taken at
   f0fea27 and brought to cc45279 by four pulls, each before the stage that the new commits changed, and the first
   route, a second global route and one crashed global route were dropped on the way (`runs/release_1_0.rst`).
-- Seven mutants survive (26 of 30 and 17 of 20 caught), each with its reason in `doc/verification.rst`. Two are
+- Six mutants survive (27 of 30 and 17 of 20 caught), each with its reason in `doc/verification.rst`. Two are
   equivalent at the ports (reset_sync.sv:11, bch_corrector.sv:74), the log arbiter's order (error_log.sv:118) and
   an access cut by an APB reset (apb_bridge.sv:203) are left free by the interface note, the rebuild time
-  (rebuild_unit.sv:349) has no bound, the SRAM read enable (sram_accumulator.sv:12) only wastes reads, and
-  pawnee_ras.sv:375 is not answered yet.
+  (rebuild_unit.sv:349) has no bound, and the SRAM read enable (sram_accumulator.sv:12) only wastes reads.
+  pawnee_ras.sv:375 is now caught by the bench's backlog run.
   Five of the eight stripe lock faults are caught by the lock unit bench and not by the top-level bench.
-- The shift mode SDC of the hand-off set is 7.4 MB, because write_sdc writes its exceptions pin by pin.
+- The hand-off SDC of each mode is now written from the mode's own constraints (7.6 kB func, 4.2 kB shift, was
+  0.4 and 7.4 MB from write_sdc); the views of release 1.0 were renewed for it (`make handoff`).
+- Release 1.1 (region pass interrupt and counter as an ECO on release 1.0's routed database) is not done. Its
+  sources, patches, sign-off configuration and CI front end have landed and pass `lock`, `design` and `bench` on the
+  patched sources. The ECO stage (flow/eco_region_pass.tcl with flow/eco_cones.py) is written but has not run
+  through: its first run compared 18,600 endpoints, found 32 changed (irq, resp_err and 30 read data bits) and 36
+  new registers, added 880 cells, and then crashed (signal 6, malloc_consolidate) while applying the patch
+  (`runs/eco_region_pass.rst`). No ECO database, sign-off, frozen figures or before-and-after table exist yet.
 - The four open nets of the second layout were never explained; no later layout has had one.
 - CI: `.ci/run` on a clean clone of cc45279 with an empty HOME passed 12 of 12 checks in 642 s, on a machine that was
   also running the release bars, against the 20 minutes aimed for. CI places with the lean setting, so its
