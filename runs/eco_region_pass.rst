@@ -12,8 +12,8 @@ What the stage does
 - flow/eco_cones.py compares every data input of a register, clock gate and macro, and every output port, by
   signature over 57,344 states of the sources: six segments of 4,096 random states with different densities of ones,
   and one segment of 32,768 states that walks the request's word address register (u_apb.u_bridge.req_addr)
-  through all 1,024 values, 32 times each. Without that walk only 12 of the changed read data bits were found; with
-  8 contexts per address, 27; with 32, all 30 that changed.
+  through all 1,024 values, 32 times each. On a dump of the placed database, without that walk 12 read data bits
+  were found changed; with 8 contexts per address, 27; with 32, 30 (the run below).
 - For each changed endpoint and each new register the logic of the new netlist is copied, stopping at nets whose
   signature the database already has (or its complement, through a new inverter). Nets with fewer than 16 ones or
   zeros are never matched. The signoff equivalence check is the proof; the signatures only choose.
@@ -34,7 +34,9 @@ From the stage's log (build/eco/logs/5_3_eco.log)::
     Signal 6 received
 
 The changed endpoints are u_apb.irq, u_apb.u_bridge.resp_err and 30 of the 32 read data bits
-u_apb.u_bridge.resp_rdata (bits 0 and 23 unchanged in function at this point of the walk, not yet checked by proof).
+u_apb.u_bridge.resp_rdata. Bits 14 and 23 were not found changed. Counter 0x078 is read on all 32 bits, so this is
+most likely a miss of the signature comparison (a difference that none of the states reached), which the signoff
+equivalence check would report; it is a known weakness of the stage until that check has run.
 
 Open
 ----

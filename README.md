@@ -90,7 +90,7 @@ These weaknesses stay:
 - Release 1.1 (region pass interrupt and counter as an ECO on release 1.0's routed database) is not done. Its
   sources, patches, sign-off configuration and CI front end have landed and pass `lock`, `design` and `bench` on the
   patched sources. The ECO stage (flow/eco_region_pass.tcl with flow/eco_cones.py) is written but has not run
-  through: its first run compared 18,600 endpoints, found 32 changed (irq, resp_err and 30 read data bits) and 36
+  through: its first run compared 18,600 endpoints, found 32 changed (irq, resp_err and 30 of the 32 read data bits; bits 14 and 23 were likely missed) and 36
   new registers, added 880 cells, and then crashed (signal 6, malloc_consolidate) while applying the patch
   (`runs/eco_region_pass.rst`). No ECO database, sign-off, frozen figures or before-and-after table exist yet.
 - The four open nets of the second layout were never explained; no later layout has had one.
