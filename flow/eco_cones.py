@@ -446,6 +446,38 @@ def main():
             if new.value(net) != base.value(base_ports[name][1]):
                 changed.append((f"port {name}", None, net))
     say(f"endpoints compared: {compared}, changed: {len(changed)}")
+
+    # NEW STATE
+    # The signatures can miss a difference that none of their states reaches: in the first run two read data bits
+    # of counter 0x078 were found unchanged. A net whose logic reads a new register cannot be in the database, so
+    # it is never matched by signature, and an endpoint that reads one is copied even where its signature is
+    # unchanged. A copy of an unchanged function is harmless; the equivalence check of sign-off proves the result.
+    reads_new = set()
+    work = [net for name in added_registers for pin, net in new_cells[name][1].items()
+            if new_cells[name][2].get(pin) == "output" and net not in ("0", "1", "x", "z")]
+    while work:
+        net = work.pop()
+        if net in reads_new:
+            continue
+        reads_new.add(net)
+        for cell, _ in new.loads.get(net, []):
+            master, pins, directions = new_cells[cell]
+            if library.kind(master) != "comb":
+                continue
+            for pin, out in pins.items():
+                if directions.get(pin) == "output" and out not in reads_new:
+                    work.append(out)
+    found = {(name, pin) for name, pin, _ in changed}
+    widened = 0
+    for name in sorted(new_sequential & base_sequential):
+        master, pins, directions = new_cells[name]
+        for pin, net in pins.items():
+            if directions.get(pin) == "input" and net in reads_new and (name, pin) not in found:
+                changed.append((name, pin, net))
+                found.add((name, pin))
+                widened += 1
+                say(f"  reads a new register, same signature: {name}/{pin}")
+    say(f"nets that read a new register: {len(reads_new)}; endpoints added for it: {widened}")
     for name, pin, _ in changed:
         say(f"  changed endpoint {name}{'/' + pin if pin else ''}")
     if any(pin is None for _, pin, _ in changed):
@@ -537,11 +569,13 @@ def main():
             # A new register: its output net was made when it was created.
             return mapping[net]
         value = new.value(net)
+        if net in reads_new:
+            value = None
         if value in table:
             mapping[net] = candidates_near(table[value], where)
             matched["exact"] += 1
             return mapping[net]
-        if (MASK ^ value) in table:
+        if value is not None and (MASK ^ value) in table:
             other = candidates_near(table[MASK ^ value], where)
             cell = fresh("inv")
             out = fresh("net")

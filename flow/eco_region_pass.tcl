@@ -192,8 +192,8 @@ while {[gets $patch line] >= 0} {
       set old [$iterm getNet]
       $iterm disconnect
       $iterm connect [net_named $net]
-      if {$old ne "NULL"} {
-        lappend released $old
+      if {$old ne "NULL" && [$old getName] ne $net} {
+        lappend released [$old getName]
       }
     }
     scan {
@@ -238,12 +238,16 @@ if {[llength $scan_order]} {
 # SWEEP
 # Gates whose outputs drive nothing any more go, and then their drivers, until
 # every gate left drives something. Registers, macros and the clock tree stay.
+# Nets are queued by name and looked up again each time, since a net may be
+# queued more than once (several endpoints leave the same net) and a handle of
+# a destroyed net must never be used.
 set removed {}
-set queue $released
+set queue [lsort -unique $released]
 while {[llength $queue]} {
-  set net [lindex $queue 0]
+  set name [lindex $queue 0]
   set queue [lrange $queue 1 end]
-  if {[llength [$net getBTerms]]} {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]] || [$net getSigType] in {POWER GROUND CLOCK}} {
     continue
   }
   set driver ""
@@ -264,13 +268,13 @@ while {[llength $queue]} {
   }
   set inst [$driver getInst]
   set master [$inst getMaster]
-  if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|TAP|FILL)} [$master getName]]} {
+  if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|TAP|FILL|DECAP)} [$master getName]]} {
     continue
   }
   set busy 0
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
-      set other [$iterm getNet]
+    set other [$iterm getNet]
+    if {[$iterm isOutputSignal] && $other ne "NULL" && [$other getName] ne $name} {
       if {[llength [$other getITerms]] > 1 || [llength [$other getBTerms]]} {
         set busy 1
       }
@@ -281,37 +285,116 @@ while {[llength $queue]} {
   }
   set inputs {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs [$iterm getNet]
+    set input [$iterm getNet]
+    if {[$iterm isInputSignal] && $input ne "NULL" && [$input getSigType] ni {POWER GROUND}} {
+      lappend inputs [$input getName]
     }
   }
   lappend removed [$inst getName]
   odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-  lappend queue {*}$inputs
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+  foreach input [lsort -unique $inputs] {
+    if {$input ni $queue} {
+      lappend queue $input
+    }
+  }
 }
 puts "eco: [llength $removed] dead gates swept"
 set out [open $reports/eco_removed.txt w]
 puts $out [join [lsort $removed] "\n"]
 close $out
-set out [open $reports/eco_added.txt w]
-puts $out [join [lsort [lmap inst $added {$inst getName}]] "\n"]
-close $out
-
 # PLACEMENT
-set locked {}
+# Only cells that the start database did not have may move: every start cell is
+# locked while the new ones are legalized.
+proc legalize {before} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  join_fences
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+legalize $before
+
+# REPAIR OF THE NEW LOGIC
+# Slew, capacitance, setup and hold of what the change added, on placement
+# estimates (repair_design builds its nets from global routes otherwise, which
+# a routed database read back lacks: RSZ-0074 in release 1.0's ECO stage).
+# Every start cell and every net whose pins did not change is set dont-touch, so
+# the repairs can only size the new cells and buffer the new or touched nets.
+# The scan enable is left free meanwhile, so that the new scan hops are timed
+# for hold as well.
+set pins_now [connections $block]
+set guarded_insts {}
+set guarded_nets {}
 foreach inst [$block getInsts] {
-  if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend guarded_insts $inst
   }
 }
-join_fences
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_now $name] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend guarded_nets $net
+  }
 }
-check_placement -verbose
+set new_ends {}
+foreach item $endpoints {
+  lappend new_ends [get_pins $item]
+}
+foreach flop $scan_order {
+  lappend new_ends [get_pins "[$flop getName]/SI"]
+}
+lappend new_ends [get_pins "[$scan_before getName]/SI"]
+proc ends_slack {ends side} {
+  set worst 1e9
+  foreach pin $ends {
+    set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+puts [format "eco: new logic before repair: setup %.1f ps, hold %.1f ps" [ends_slack $new_ends max] [ends_slack $new_ends min]]
+repair_design -slew_margin 10 -cap_margin 10
+if {[ends_slack $new_ends max] < 10} {
+  repair_timing -setup -setup_margin 10 -skip_pin_swap
+}
+if {[ends_slack $new_ends min] < 15} {
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+}
+puts [format "eco: new logic after repair: setup %.1f ps, hold %.1f ps" [ends_slack $new_ends max] [ends_slack $new_ends min]]
+set_case_analysis 0 [get_ports scan_en]
+foreach inst $guarded_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $guarded_nets {
+  $net setDoNotTouch 0
+}
+set repairs {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && [$inst ni $added]} {
+    lappend repairs [$inst getName]
+  }
+}
+puts "eco: [llength $repairs] cells added by repair"
+legalize $before
 global_connect
 set moved 0
 foreach inst [$block getInsts] {
@@ -321,6 +404,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: start cells moved by legalization: $moved"
+set out [open $reports/eco_added.txt w]
+puts $out [join [lsort [concat [lmap inst $added {$inst getName}] $repairs]] "\n"]
+close $out
 
 # REROUTE
 set touched {}
@@ -412,7 +498,7 @@ read_spef -corner slow $build/5_3_eco.spef
 read_spef -corner fast $build/5_3_eco.spef
 set failing [failures]
 set out [open $reports/eco_region_pass.txt a]
-puts $out "cells added [llength $added], removed [llength $removed], start cells moved $moved, nets routed again [dict size $touched]"
+puts $out "cells added [expr {[llength $added] + [llength $repairs]}] ([llength $repairs] by repair), removed [llength $removed], start cells moved $moved, nets routed again [dict size $touched]"
 puts $out "after: [expr {[llength $failing] ? [join $failing {, }] : {nothing fails}}]"
 close $out
 # Worst paths into the endpoints that the change touched: moved endpoint pins and the new registers.
