@@ -145,7 +145,7 @@ puts $script "flatten"
 puts $script "write_json $build/cones/new.json"
 close $script
 exec env TMPDIR=/tmp yosys -q -s $build/cones/flatten.ys >@ stdout 2>@ stderr
-exec python3 $flow_dir/eco_cones.py --base $build/cones/base.txt --new $build/cones/new.json --liberty {*}$libs \
+exec env PYTHONHASHSEED=0 python3 $flow_dir/eco_cones.py --base $build/cones/base.txt --new $build/cones/new.json --liberty {*}$libs \
   --chains $base/scan_chains_cts.txt --patch $build/cones/patch.txt --chains-out $build/scan_chains_cts.txt \
   --report $reports/eco_cones.txt --enumerate u_apb.u_bridge.req_addr >@ stdout 2>@ stderr
 
@@ -331,24 +331,38 @@ legalize $before
 # Slew, capacitance, setup and hold of what the change added, on placement
 # estimates (repair_design builds its nets from global routes otherwise, which
 # a routed database read back lacks: RSZ-0074 in release 1.0's ECO stage).
-# Every start cell and every net whose pins did not change is set dont-touch, so
-# the repairs can only size the new cells and buffer the new or touched nets.
+# Every net whose pins did not change is set dont-touch, and so is every start
+# cell but the loads of changed nets, so the repairs can only size the new cells
+# and buffer the new or changed nets. A start cell that loads a changed net must
+# stay free, since the resizer cannot put a buffer ahead of a dont-touch load
+# (RSZ-3006); where it resized one, the start master is put back below unless
+# the change is only of threshold voltage (same layout, same wires).
 # The scan enable is left free meanwhile, so that the new scan hops are timed
 # for hold as well.
 set pins_now [connections $block]
 set guarded_insts {}
 set guarded_nets {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend guarded_insts $inst
-  }
-}
+set free_insts {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_now $name] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend guarded_nets $net
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_now $name]} {
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend guarded_nets $net
+    }
+  } else {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        dict set free_insts [[$iterm getInst] getName] 1
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && ![dict exists $free_insts $name] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend guarded_insts $inst
   }
 }
 set new_ends {}
@@ -372,6 +386,8 @@ proc ends_slack {ends side} {
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 puts [format "eco: new logic before repair: setup %.1f ps, hold %.1f ps" [ends_slack $new_ends max] [ends_slack $new_ends min]]
+report_checks -path_delay max -corner slow -to $new_ends -format full_clock_expanded -fields {slew cap fanout} \
+  > $reports/eco_new_logic_placed.txt
 repair_design -slew_margin 10 -cap_margin 10
 if {[ends_slack $new_ends max] < 10} {
   repair_timing -setup -setup_margin 10 -skip_pin_swap
@@ -381,6 +397,30 @@ if {[ends_slack $new_ends min] < 15} {
 }
 puts [format "eco: new logic after repair: setup %.1f ps, hold %.1f ps" [ends_slack $new_ends max] [ends_slack $new_ends min]]
 set_case_analysis 0 [get_ports scan_en]
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {}
+}
+set resized 0
+set vt_swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  set start [lindex [dict get $before $name] 0]
+  set master [[$inst getMaster] getName]
+  if {$master eq $start} {
+    continue
+  }
+  if {[footprint $master] eq [footprint $start]} {
+    incr vt_swapped
+  } else {
+    $inst swapMaster [$db findMaster $start]
+    incr resized
+  }
+}
+puts "eco: start cells given another threshold voltage by repair: $vt_swapped; resized and put back: $resized"
+puts [format "eco: new logic with the start sizes back: setup %.1f ps, hold %.1f ps" [ends_slack $new_ends max] [ends_slack $new_ends min]]
 foreach inst $guarded_insts {
   $inst setDoNotTouch 0
 }
@@ -389,7 +429,7 @@ foreach net $guarded_nets {
 }
 set repairs {}
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]] && [$inst ni $added]} {
+  if {![dict exists $before [$inst getName]] && $inst ni $added} {
     lappend repairs [$inst getName]
   }
 }
