@@ -325,6 +325,88 @@ proc legalize {before} {
   }
   check_placement -verbose
 }
+
+# SPREAD
+# The patch puts each new cell at the mean place of what it connects. In the
+# first routed trial that packed the new cells into two 10 um squares of the
+# APB (93% and 75% of their area filled, against 56% around them), and the
+# detailed router stalled there at about 1,600 violations. So before
+# legalization each new cell whose 5 um bin is full moves to the centre of the
+# nearest bin with room. A bin's room is 68% of its area in the core, less the
+# start cells and macros in it; a bin that touches a receive fence has none.
+proc spread {cells fill} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set size [expr {5 * $dbu}]
+  set core [$block getCoreArea]
+  set nx [expr {int(ceil(double([$core xMax]) / $size))}]
+  set ny [expr {int(ceil(double([$core yMax]) / $size))}]
+  set room [dict create]
+  for {set i 0} {$i < $nx} {incr i} {
+    for {set j 0} {$j < $ny} {incr j} {
+      set w [expr {min(($i + 1) * $size, [$core xMax]) - max($i * $size, [$core xMin])}]
+      set h [expr {min(($j + 1) * $size, [$core yMax]) - max($j * $size, [$core yMin])}]
+      dict set room $i,$j [expr {$w > 0 && $h > 0 ? $fill * $w * $h : 0.0}]
+    }
+  }
+  set moving [dict create]
+  foreach inst $cells {
+    dict set moving [$inst getName] 1
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $moving [$inst getName]] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set i [expr {[$box xMin] / $size}]} {$i <= ([$box xMax] - 1) / $size && $i < $nx} {incr i} {
+      for {set j [expr {[$box yMin] / $size}]} {$j <= ([$box yMax] - 1) / $size && $j < $ny} {incr j} {
+        set w [expr {min(($i + 1) * $size, [$box xMax]) - max($i * $size, [$box xMin])}]
+        set h [expr {min(($j + 1) * $size, [$box yMax]) - max($j * $size, [$box yMin])}]
+        dict set room $i,$j [expr {[dict get $room $i,$j] - double($w) * $h}]
+      }
+    }
+  }
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      for {set i [expr {[$box xMin] / $size}]} {$i <= [$box xMax] / $size && $i < $nx} {incr i} {
+        for {set j [expr {[$box yMin] / $size}]} {$j <= [$box yMax] / $size && $j < $ny} {incr j} {
+          dict set room $i,$j -1e30
+        }
+      }
+    }
+  }
+  set moved 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells] {
+    set box [$inst getBBox]
+    set area [expr {double([$box getDX]) * [$box getDY]}]
+    set ci [expr {min($nx - 1, max(0, ([$box xMin] + [$box xMax]) / 2 / $size))}]
+    set cj [expr {min($ny - 1, max(0, ([$box yMin] + [$box yMax]) / 2 / $size))}]
+    set found ""
+    for {set d 0} {$d < $nx + $ny && $found eq ""} {incr d} {
+      for {set dj [expr {-$d}]} {$dj <= $d && $found eq ""} {incr dj} {
+        set di [expr {$d - abs($dj)}]
+        foreach i [lsort -unique [list [expr {$ci - $di}] [expr {$ci + $di}]]] {
+          set j [expr {$cj + $dj}]
+          if {$i >= 0 && $i < $nx && $j >= 0 && $j < $ny && [dict get $room $i,$j] >= $area} {
+            set found [list $i $j]
+            break
+          }
+        }
+      }
+    }
+    if {$found eq ""} {
+      error "eco: no room for [$inst getName]"
+    }
+    lassign $found i j
+    dict set room $i,$j [expr {[dict get $room $i,$j] - $area}]
+    if {$i != $ci || $j != $cj} {
+      $inst setLocation [expr {$i * $size + $size / 2 - [$box getDX] / 2}] [expr {$j * $size + $size / 2 - [$box getDY] / 2}]
+      incr moved
+    }
+  }
+  return $moved
+}
+puts "eco: new cells moved to a bin with room: [spread $added 0.68]"
 legalize $before
 
 # REPAIR OF THE NEW LOGIC
@@ -416,11 +498,26 @@ foreach inst [$block getInsts] {
     incr vt_swapped
   } else {
     $inst swapMaster [$db findMaster $start]
+    $inst setDoNotTouch 1
+    lappend guarded_insts $inst
     incr resized
   }
 }
 puts "eco: start cells given another threshold voltage by repair: $vt_swapped; resized and put back: $resized"
 puts [format "eco: new logic with the start sizes back: setup %.1f ps, hold %.1f ps" [ends_slack $new_ends max] [ends_slack $new_ends min]]
+# Those cells are now dont-touch too, and setup is repaired once more without them.
+if {$resized && [ends_slack $new_ends max] < 10} {
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -setup -setup_margin 10 -skip_pin_swap
+  set_case_analysis 0 [get_ports scan_en]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [footprint [[$inst getMaster] getName]] ne [footprint [lindex [dict get $before $name] 0]]} {
+      error "eco: start cell $name was resized by the second setup repair"
+    }
+  }
+  puts [format "eco: new logic after the second setup repair: setup %.1f ps, hold %.1f ps" [ends_slack $new_ends max] [ends_slack $new_ends min]]
+}
 foreach inst $guarded_insts {
   $inst setDoNotTouch 0
 }
@@ -448,6 +545,10 @@ set out [open $reports/eco_added.txt w]
 puts $out [join [lsort [concat [lmap inst $added {$inst getName}] $repairs]] "\n"]
 close $out
 
+# The patched and placed database, before any wire changes, for trials of the
+# route on its own.
+write_db $build/5_3_eco_placed.odb
+
 # REROUTE
 set touched {}
 set pins_after [connections $block]
@@ -468,25 +569,77 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 # The detailed router can stop with DRT-1231 on a pin whose net kept its
 # wire, far from any edit. Such a net loses its wire too, and the route
 # starts again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
+proc route_once {round} {
+  upvar touched touched
+  set block [ord::get_db_block]
+  set reports $::env(FLOW_BUILD)/reports
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {![llength $pins] || $attempt == 4} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
+      puts "eco: round $round, attempt $attempt releases [$net getName]"
+      dict set touched [$net getName] 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  file copy -force $reports/eco_drc.rpt $reports/eco_drc_round$round.rpt
+  set markers [read [open $reports/eco_drc.rpt]]
+  return $markers
+}
+
+# ROUNDS
+# The router keeps the wires of nets that it was not given, and in the first
+# routed trials it stalled (iterations of no time at all, 1,174 violations for
+# 60 of them) on markers between the new wires and kept ones. So after each
+# route every signal net that a marker names loses its wire as well and is
+# routed again, for at most four rounds.
+for {set round 1} {1} {incr round} {
+  set markers [route_once $round]
+  set violations [regexp -all -line {^violation type} $markers]
+  set named {}
+  foreach {line sources} [regexp -all -inline -line {srcs: (.*)$} $markers] {
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[regexp {^net:(.+)$} $source - name] && $name ni {VDD VSS}} {
+        dict set named $name 1
+      }
+    }
+  }
+  set kept 0
+  foreach name [dict keys $named] {
+    if {![dict exists $touched $name] && ![dict exists $touched [string map {\\ ""} $name]]} {
+      incr kept
+    }
+  }
+  puts "eco: round $round ended with $violations router violations, naming [dict size $named] nets, $kept of them kept until now"
+  if {$violations == 0 || $round == 4} {
     break
   }
-  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
-  if {![llength $pins] || $attempt == 4} {
-    error $message
-  }
-  foreach {line pin} $pins {
-    set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
-    puts "eco: attempt $attempt releases [$net getName]"
+  global_route -start_incremental
+  foreach name [dict keys $named] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: marker names net $name, which is not in the database"
+    }
     dict set touched [$net getName] 1
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  global_route -end_incremental
 }
 
 # OPENS AND VIOLATIONS

@@ -1,5 +1,8 @@
-Release 1.1 ECO stage: first run
-================================
+Release 1.1 ECO stage
+=====================
+
+First run
+---------
 
 Run on the release 1.0 database rebuilt by ``make final views pins`` in a fresh build folder (same sources as
 release 1.0's frozen design), with the patched synthesis from ``make eco-synth`` (83,141 cells after flattening).
@@ -47,3 +50,101 @@ Open
   multiplexer of the new synthesis shares few intermediate nets with release 1.0's. A patch built from the old
   read data net and the new decode would be smaller.
 - No hold repair of the new scan hops, no slew repair of new nets, no route, fill, views or sign-off has run.
+
+Second session: crash, missed bits and repeatability
+----------------------------------------------------
+
+Run on a fresh build folder on a replaced machine. ``make final views pins`` rebuilt release 1.0 from its frozen
+sources; all eight hand-off views came out byte-equal to the committed ones, and ``signoff run signoff/pawnee_ras.toml``
+on that build (6 cores, beside the ECO trials) gave SIGNOFF PASS, 31 passed, with setup +14.0 ps and hold +1.4 ps, the
+release's figures. ``signoff run signoff/pawnee_ras_eco.toml --only lock,design,bench,coverage,mutants`` passed all
+five on the patched sources (the same six surviving mutants as release 1.0).
+
+- Crash. The sweep of dead gates queued nets as database handles. Two swept gates that share an input net queue it
+  twice; the first visit destroys it and the second used the freed handle (signal 6). The sweep now queues net names
+  and looks each one up again. A trial on the scan stage's database ran through the patch and swept 648 gates; on
+  release 1.0's final database the stage sweeps 632.
+- Bits 14 and 23. A net whose logic reads a new register cannot exist in the database, so flow/eco_cones.py now never
+  matches such a net by signature, and copies every endpoint that reads one even when its signature is unchanged.
+  315 nets read a new register, and exactly two endpoints were added by the rule: resp_rdata[14] and resp_rdata[23].
+  The first run's miss is therefore confirmed as a miss of the signatures, now closed by structure.
+- Repeatability. The first trials on the tree stage's database gave different patches from run to run, because Python
+  randomizes its string hashes. The stage pins PYTHONHASHSEED=0; two trials then gave the same database dump.
+
+Figures of the patch on release 1.0's final database: 18,600 endpoints compared, 34 changed (irq, resp_err, 32 read
+data bits), 36 new registers, 793 copied cells, 83 inverters, 912 cells added, 632 swept, 34 endpoint pins moved;
+chain 0 grows from 1,665 to 1,701 flops (after u_apb/cfg_read_timeout[2]).
+
+Repair of the new logic
+-----------------------
+
+After legalization the new logic is repaired on placement estimates, with every start cell that does not load a
+changed net, and every net whose pins did not change, set dont-touch. A dont-touch load makes repair_design stop
+(RSZ-3006: no buffer ahead of a dont-touch load), which is why the loads stay free. The resizer still resized five
+start cells; the stage puts their masters back, sets them dont-touch and repairs setup once more. Worst slack into the
+new endpoints and the new scan inputs (placement estimates, both corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before repair
+     - After repair
+     - Start sizes back
+     - Second setup repair
+     - Repair cells
+   * - A (mean places)
+     - -301.2 / -1.5
+     - +41.5 / +15.2
+     - +23.7 / +15.2
+     - (not in the stage yet)
+     - 12
+   * - B (spread)
+     - -391.0 / -0.6
+     - +21.7 / +22.3
+     - -6.4 / +22.3
+     - (not in the stage yet)
+     - 14
+   * - C (spread, rounds)
+     - -391.0 / -0.6
+     - +21.7 / +22.3
+     - -6.4 / +22.3
+     - +31.8 / +22.3
+     - 15
+
+(setup / hold in ps). The worst path before repair starts at u_apb/u_bridge.req_addr[3], whose output the copied read
+multiplexer loads directly: fanout 79, slew 698 ps. No start cell moved in legalization in any run.
+
+Detailed routing: three attempts, none clean
+--------------------------------------------
+
+Every attempt ran the stage's route on release 1.0's final database with 14 threads. Each first stopped once with
+``[ERROR DRT-1231] Pin u_scrub/st_stripe\[4\]\[7\]$_DFFE_PP_/SE does not have access point``, on the scan enable
+net that the new registers join; the stage released it and the route went on. The router's counts after each
+iteration::
+
+    A (new cells at the mean place of their pins; 1,726 nets routed again)
+      6771 2958 2662 2232 2022 1820 1811 ... 1626 1616 1615 1615 1615   stopped by hand at 18 iterations
+    B (new cells spread to 68% per 5 um bin; 1,728 nets)
+      5140 1970 1777 1243 1174, then 1174 for 60 iterations of 0 s each
+    C (as B, then every signal net named by a marker loses its wire and is routed again)
+      round 1: 5471 2155 1977 1336 1291 1289, then 1289 for 58 iterations of 0 s
+               the markers name 741 nets, 343 of them not yet routed again in this stage
+      round 2: all 741 released: 5271 1878 1703 1391 1335 ... 1289, the same 741 nets; stopped by hand
+
+What was found:
+
+- Run A packed the new cells. Cell area in 10 um squares of the APB corner rose from 56% to 93% (x 10 to 20 um,
+  y 30 to 40 um) and to 75% above it; 1,732 of the 2,232 markers of a three-iteration trial lay in x 10 to 20 um.
+  Run B's spread moved 728 of the 912 new cells and left no 10 um square above 72%.
+- Run B still stalled. Its markers: 646 between two nets that are not new (of them, nets whose pins the change
+  touched), 361 between a new and an older net, 81 between new nets, 67 with VDD or VSS. The stage's comparison of
+  encoded wires found 842 nets whose wires changed without being released. The iterations after the fifth took no
+  time at all, so the router no longer worked on any marker.
+- Run C shows that the stall is not caused by wires the router was not given: with every named net released, the same
+  1,289 markers on the same nets came back. Round 2's markers lie in x 0 to 30 um (992 of 1,197), as end-of-line
+  keep-out and shorts on M2 to M6.
+
+The cause inside the router is not known. The stage keeps the spread and the rounds, since each removed a measured
+part of the problem (packing; kept wires), and stops when the router ends with violations, as it must. No ECO database
+has been written, so release 1.1 has no sign-off, frozen figures, own checks or views yet.
