@@ -209,3 +209,13 @@ standard-cell area without the SRAMs.
      - 0 (signoff drc); no open net
      - 13,666
      - release_1_0.rst
+   * - Release 1.1 ECO stage on release 1.0's final database, three incremental routes and a full reroute trial
+     - 402ba96 to e9b1f3c
+     - patch, repair and legalization; detailed route not clean
+     - +31.8 (new logic, placement estimate)
+     - not timed
+     - +22.3 (new logic, placement estimate)
+     - none in the full reroute trial's global route
+     - 1,615, 1,174 and 1,289 router violations (incremental); see the record for the full reroute
+     - not measured
+     - eco_region_pass.rst

@@ -145,6 +145,36 @@ What was found:
   1,289 markers on the same nets came back. Round 2's markers lie in x 0 to 30 um (992 of 1,197), as end-of-line
   keep-out and shorts on M2 to M6.
 
-The cause inside the router is not known. The stage keeps the spread and the rounds, since each removed a measured
-part of the problem (packing; kept wires), and stops when the router ends with violations, as it must. No ECO database
-has been written, so release 1.1 has no sign-off, frozen figures, own checks or views yet.
+Fourth attempt: the global router, and a full reroute
+----------------------------------------------------
+
+A scratch session read run C's placed database, released the wires of the 1,728 nets whose pins changed (801 of them
+had wires) and ran a plain global route. It routed only those 1,728 nets and reported 1.66% of the layers' capacity
+used, where release 1.0's route stage used 28.7%: this global router does not count the wires that are kept. The
+stage's incremental global route printed no usage and wrote no congestion report, so it could not be read directly;
+we take it to see the kept wires no better. If so, the guides of the rerouted nets ran through tracks that kept wires
+fill, which would explain the stalls of A, B and C, and why releasing the marker nets (C) did not help: their new
+guides are just as blind. This is an inference, not yet shown by a run.
+
+A second scratch session released every signal wire (85,362 nets) of the same placed database and ran the route
+stage's global route (its layer adjustments, 100 congestion iterations) and the detailed router, on 14 threads. The
+global route had no overflow and used 29.12% of the capacity. The detailed router's counts, against release 1.0's route
+stage on the same layers::
+
+    full reroute of the ECO   36117 7516 5633 1200 782 714 698 657 652 526 ...
+    release 1.0 route stage   34550 5698 4203  141  38  10  10   4   4   4 ... 0 (19th iteration)
+
+FULL_REROUTE_END
+
+So the APB corner is also harder to route with the new cells than before them, with every wire free. A full
+reroute would also give up the incremental route that the change is meant to have, and retime every net of a layout
+whose shift hold margin is +1.4 ps; the stage keeps the incremental route.
+
+Next steps, from these findings: give the incremental global route the kept wires' usage (a region adjustment of the
+layers over the changed area, or guides for the released nets from a global route of all nets), make the patch
+smaller (the copied read multiplexer is 793 cells, where a patch that reuses release 1.0's read data nets would need
+about a third), and place the new logic where the wires are fewer.
+
+The stage keeps the spread and the rounds, since each removed a measured part of the problem (packing, kept wires),
+and it stops when the router ends with violations, as it must. No ECO database has been written, so release 1.1 has
+no sign-off, frozen figures, own checks or views yet.

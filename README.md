@@ -87,12 +87,19 @@ These weaknesses stay:
   Five of the eight stripe lock faults are caught by the lock unit bench and not by the top-level bench.
 - The hand-off SDC of each mode is now written from the mode's own constraints (7.6 kB func, 4.2 kB shift, was
   0.4 and 7.4 MB from write_sdc); the views of release 1.0 were renewed for it (`make handoff`).
-- Release 1.1 (region pass interrupt and counter as an ECO on release 1.0's routed database) is not done. Its
-  sources, patches, sign-off configuration and CI front end have landed and pass `lock`, `design` and `bench` on the
-  patched sources. The ECO stage (flow/eco_region_pass.tcl with flow/eco_cones.py) is written but has not run
-  through: its first run compared 18,600 endpoints, found 32 changed (irq, resp_err and 30 of the 32 read data bits; bits 14 and 23 were likely missed) and 36
-  new registers, added 880 cells, and then crashed (signal 6, malloc_consolidate) while applying the patch
-  (`runs/eco_region_pass.rst`). No ECO database, sign-off, frozen figures or before-and-after table exist yet.
+- Release 1.1 (region pass interrupt and counter as an ECO on release 1.0's routed database) is not done, and has
+  no sign-off verdict. Its sources, patches, sign-off configuration and CI front end have landed; on the patched
+  sources `signoff run signoff/pawnee_ras_eco.toml --only lock,design,bench,coverage,mutants` passes all five. The
+  ECO stage (flow/eco_region_pass.tcl with flow/eco_cones.py) now patches release 1.0's final database without the
+  first run's crash: 34 changed endpoints (irq, resp_err and all 32 read data bits; bits 14 and 23 are found by the
+  rule that a net reading a new register is never matched by signature), 36 new registers on scan chain 0 (1,665 to
+  1,701 flops), 912 cells added, 632 swept, no start cell moved, the new logic repaired to +31.8 ps setup and +22.3 ps
+  hold on placement estimates. Its detailed route does not end clean: three incremental attempts stalled at 1,615,
+  1,174 and 1,289 router violations around the APB corner, and a trial that routed every signal net again from a
+  full global route (no overflow) was still at hundreds of violations when this was written
+  (`runs/eco_region_pass.rst`). So there is no ECO database, and no
+  frozen figures, ECO sign-off, own checks, Gray or receive latency report, before-and-after table or release 1.1
+  views yet. `make signoff` therefore fails at the ECO stage.
 - The four open nets of the second layout were never explained; no later layout has had one.
 - CI: `.ci/run` on a clean clone of cc45279 with an empty HOME passed 12 of 12 checks in 642 s, on a machine that was
   also running the release bars, against the 20 minutes aimed for. CI places with the lean setting, so its
