@@ -161,10 +161,11 @@ stage's global route (its layer adjustments, 100 congestion iterations) and the 
 global route had no overflow and used 29.12% of the capacity. The detailed router's counts, against release 1.0's route
 stage on the same layers::
 
-    full reroute of the ECO   36117 7516 5633 1200 782 714 698 657 652 526 ...
+    full reroute of the ECO   36117 7516 5633 1200 782 714 698 657 652 526
     release 1.0 route stage   34550 5698 4203  141  38  10  10   4   4   4 ... 0 (19th iteration)
 
-FULL_REROUTE_END
+The later iterations took several minutes each (the tenth about seven). The trial was still running, at 526
+violations after ten iterations, when this record was written; its end is not recorded here.
 
 So the APB corner is also harder to route with the new cells than before them, with every wire free. A full
 reroute would also give up the incremental route that the change is meant to have, and retime every net of a layout
