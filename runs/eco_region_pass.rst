@@ -151,10 +151,12 @@ Fourth attempt: the global router, and a full reroute
 A scratch session read run C's placed database, released the wires of the 1,728 nets whose pins changed (801 of them
 had wires) and ran a plain global route. It routed only those 1,728 nets and reported 1.66% of the layers' capacity
 used, where release 1.0's route stage used 28.7%: this global router does not count the wires that are kept. The
-stage's incremental global route printed no usage and wrote no congestion report, so it could not be read directly;
-we take it to see the kept wires no better. If so, the guides of the rerouted nets ran through tracks that kept wires
-fill, which would explain the stalls of A, B and C, and why releasing the marker nets (C) did not help: their new
-guides are just as blind. This is an inference, not yet shown by a run.
+stage's incremental global route does less still. A third scratch session read the same placed database, opened the
+incremental mode, released the same 801 wires and closed it, as the stage does: the global router printed nothing and
+wrote no congestion report, the 801 released nets kept the guides of release 1.0's global route (13,795 guides), and
+the 927 new nets had no guide at all. So in A, B and C the detailed router worked without guides for every new net,
+and with stale ones for the touched old nets, which fits the stalls, and why releasing the marker nets (C) did not
+help: they too were routed along their release 1.0 guides.
 
 A second scratch session released every signal wire (85,362 nets) of the same placed database and ran the route
 stage's global route (its layer adjustments, 100 congestion iterations) and the detailed router, on 14 threads. The
@@ -171,8 +173,9 @@ So the APB corner is also harder to route with the new cells than before them, w
 reroute would also give up the incremental route that the change is meant to have, and retime every net of a layout
 whose shift hold margin is +1.4 ps; the stage keeps the incremental route.
 
-Next steps, from these findings: give the incremental global route the kept wires' usage (a region adjustment of the
-layers over the changed area, or guides for the released nets from a global route of all nets), make the patch
+Next steps, from these findings: give the rerouted nets guides that know the kept wires, for example from a global
+route of all nets in a session of its own, copied onto the released nets of the stage's database (whose other wires
+stay), in place of the stage's incremental global route; make the patch
 smaller (the copied read multiplexer is 793 cells, where a patch that reuses release 1.0's read data nets would need
 about a third), and place the new logic where the wires are fewer.
 
