@@ -166,8 +166,8 @@ stage on the same layers::
     full reroute of the ECO   36117 7516 5633 1200 782 714 698 657 652 526
     release 1.0 route stage   34550 5698 4203  141  38  10  10   4   4   4 ... 0 (19th iteration)
 
-The later iterations took several minutes each (the tenth about seven). The trial was still running, at 526
-violations after ten iterations, when this record was written; its end is not recorded here.
+The later iterations took several minutes each (the tenth about seven), and the trial was stopped by hand after
+ten iterations, at 526 violations, to free the cores.
 
 So the APB corner is also harder to route with the new cells than before them, with every wire free. A full
 reroute would also give up the incremental route that the change is meant to have, and retime every net of a layout
