@@ -101,8 +101,8 @@ These weaknesses stay:
   frozen figures, ECO sign-off, own checks, Gray or receive latency report, before-and-after table or release 1.1
   views yet. `make signoff` therefore fails at the ECO stage.
 - The four open nets of the second layout were never explained; no later layout has had one.
-- CI: `.ci/run` on a clean clone of cc45279 with an empty HOME passed 12 of 12 checks in 642 s, on a machine that was
-  also running the release bars, against the 20 minutes aimed for. CI places with the lean setting, so its
+- CI: `.ci/run` on a clean clone of 61aaaab with an empty HOME passed 14 of 14 checks in 884 s, on a machine that
+  was also running routing trials, against the 20 minutes aimed for. CI places with the lean setting, so its
   placement is not the one that `make place-all` gives, and CI judges no slack.
 
 ## Hand-off set
