@@ -21,7 +21,7 @@ beside it), in both modes at SS, TT and FF. Every own check passes,
 core_clk insertion among them (301.8 ps against 350 ps). Every figure below comes from that run unless its row names
 another. `signoff run --release` on the same layout, with the locked limits beside the clone, also gives **SIGNOFF PASS**
 (31 passed; frozen, antenna and levels not applicable) and leaves nothing open. Rebuilt from the frozen sources on a
-replaced machine (build of 402ba96, whose changes are all in the release 1.1 stage), the eight hand-off views came out
+replaced machine (build started at a82a2e0), the eight hand-off views came out
 byte-equal to the committed ones, and `signoff run signoff/pawnee_ras.toml` gave SIGNOFF PASS again (31 passed), with
 setup +14.0 ps and hold +1.4 ps (`runs/eco_region_pass.rst`).
 
