@@ -173,6 +173,17 @@ So the APB corner is also harder to route with the new cells than before them, w
 reroute would also give up the incremental route that the change is meant to have, and retime every net of a layout
 whose shift hold margin is +1.4 ps; the stage keeps the incremental route.
 
+A fifth trial tried that: a scratch session released every wire of the placed database, routed all 86,289 nets
+globally with the route stage's settings (46 s) and wrote the 27,596 guides of the 1,728 touched nets; a second session
+read the placed database with its kept wires, took the touched nets' wires and guides off, created those guides
+instead, and ran the detailed router on 14 threads. It stopped at the same place as A, B and C, 50% into its first
+pass with 2,039 violations::
+
+    [ERROR DRT-1231] Pin u_scrub/st_stripe\[4\]\[7\]$_DFFE_PP_/SE does not have access point
+
+and stopped there again on each of two more tries in the same session, which released nothing. The stage's own retry
+goes on after it releases that pin's net, so this trial shows no routed result yet.
+
 Next steps, from these findings: give the rerouted nets guides that know the kept wires, for example from a global
 route of all nets in a session of its own, copied onto the released nets of the stage's database (whose other wires
 stay), in place of the stage's incremental global route; make the patch
