@@ -181,8 +181,13 @@ pass with 2,039 violations::
 
     [ERROR DRT-1231] Pin u_scrub/st_stripe\[4\]\[7\]$_DFFE_PP_/SE does not have access point
 
-and stopped there again on each of two more tries in the same session, which released nothing. The stage's own retry
-goes on after it releases that pin's net, so this trial shows no routed result yet.
+and stopped there again on each of two more tries in the same session, which released nothing. Run again with the
+stage's retry (that pin's net, net8947, had a wire again after the failed pass; it was released), the router went on::
+
+    guides from a global route of all nets   8893 4468 3956 3265 2982   stopped by hand after five iterations
+
+which is no better than A, B or C at the same point. So blind or missing guides are not the whole cause either; the
+change's wires do not fit the APB corner as placed.
 
 Next steps, from these findings: give the rerouted nets guides that know the kept wires, for example from a global
 route of all nets in a session of its own, copied onto the released nets of the stage's database (whose other wires
