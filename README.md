@@ -99,7 +99,7 @@ These weaknesses stay:
   1,701 flops), 912 cells added, 632 swept, no start cell moved, the new logic repaired to +31.8 ps setup and +22.3 ps
   hold on placement estimates. Its detailed route does not end clean: three incremental attempts stalled at 1,615,
   1,174 and 1,289 router violations around the APB corner. The stage's incremental global route gave the 927 new
-  nets no guide at all; guides from a full global route did not help either. A trial that routed every signal net again from a full global
+  nets no guide at all. A trial that routed every signal net again from a full global
   route (no overflow) was at 526 violations after ten iterations when it was stopped, and a trial with guides from a
   global route of all nets was at 2,982 after five iterations when it was stopped (`runs/eco_region_pass.rst`). So there is no ECO database, and no
   frozen figures, ECO sign-off, own checks, Gray or receive latency report, before-and-after table or release 1.1
