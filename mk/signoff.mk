@@ -1,7 +1,7 @@
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/pawnee_ras.toml
 
-.PHONY: lock signoff-front signoff-front-eco signoff-early signoff
+.PHONY: lock signoff-front signoff-early signoff
 
 lock:
 	signoff lock
@@ -9,32 +9,18 @@ lock:
 signoff-front:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/front
 
-# The ECO configuration on the patched sources, for CI
-signoff-front-eco: eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out build/signoff/front_eco
-
 signoff-early: build/flow/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb --out build/signoff/early
 
-# Every stage through the GDS and the hand-off views of both releases, then for each the command, our own checks and
-# the Gray crossing report on the command's extraction: release 1.0 on build/flow, release 1.1 (the ECO) on build/eco.
-# The checks run even when the command fails, and the target fails if any of them did. The command's figures go to
-# runs/signoff.csv, under each configuration's name.
+# Every stage through the GDS and the hand-off views, then the command, our own checks and the Gray crossing report
+# on the command's extraction. The checks run even when the command fails, and the target fails if any of them did.
+# The command's figures go to runs/signoff.csv.
 SIGNOFF_CORES := 12
-ECO_CONFIG := signoff/pawnee_ras_eco.toml
-ECO_CHECK_ENV := CHECK_DB=build/eco/6_final.odb CHECK_SIGNOFF=build/signoff/eco CHECK_CHAINS=build/eco/scan_chains_cts.txt \
-	CHECK_DESIGN=build/eco/design.json CHECK_SYNTH=build/eco/1_synth.v CHECK_NAME=eco
 
-signoff: final views pins eco-all
+signoff: final views pins
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/full; status=$$?; \
 	CHECK_SIGNOFF=build/signoff/full $(MAKE) --no-print-directory checks || status=1; \
 	CHECK_SIGNOFF=build/signoff/full $(MAKE) --no-print-directory gray-report || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/eco || status=1; \
-	$(ECO_CHECK_ENV) $(MAKE) --no-print-directory checks CHECKS_BUILD=build/checks/eco || status=1; \
-	$(ECO_CHECK_ENV) $(MAKE) --no-print-directory gray-report CHECKS_BUILD=build/checks/eco \
-		GRAY_DB=build/eco/6_final.odb GRAY_REPORT=reports/gray_crossings_eco.txt || status=1; \
-	$(MAKE) --no-print-directory rx-latency RX_RTL="$(addprefix $(ECO_BUILD)/src/,$(RX_RTL))" RX_BUILD=build/eco/rx \
-		RX_REPORT=reports/rx_latency_eco.txt || status=1; \
 	exit $$status
 
 # CROSSING BOUNDS

@@ -40,7 +40,7 @@ module apb_regs (
   input  logic [2:0]  status_slots_busy,
   input  logic        status_idle,
   input  logic        packet_busy,
-  input  logic [12:0] cnt_pulse,
+  input  logic [13:0] cnt_pulse,
   input  logic        log_dropped,
 
   // error log pointers
@@ -94,7 +94,7 @@ module apb_regs (
   localparam logic [9:0] RA_MEM_RDATA_LO = 10'h024;
   localparam logic [9:0] RA_MEM_RDATA_HI = 10'h025;
 
-  localparam int COUNTERS = 14;
+  localparam int COUNTERS = 15;
 
   // ======================================================================
   // CROSSING
@@ -175,7 +175,7 @@ module apb_regs (
   logic        cfg_clk;
   logic        cfg_write;
   logic        irq_test;
-  logic [6:0]  irq_enable;
+  logic [7:0]  irq_enable;
   logic [9:0]  mem_addr;
   logic [31:0] mem_wdata_lo;
   logic [31:0] mem_wdata_hi;
@@ -203,7 +203,7 @@ module apb_regs (
     if (!rst_n) begin
       cfg_patrol_en        <= 1'b0;
       irq_test             <= 1'b0;
-      irq_enable           <= 7'd0;
+      irq_enable           <= 8'd0;
       cfg_settle           <= 16'd8;
       cfg_read_timeout     <= 16'd1024;
       cfg_drift_threshold  <= 4'd4;
@@ -225,7 +225,7 @@ module apb_regs (
           end
         end
         RA_IRQ_ENABLE: begin
-          irq_enable <= 7'(merge({25'd0, irq_enable}, req_wdata, byte_mask));
+          irq_enable <= 8'(merge({24'd0, irq_enable}, req_wdata, byte_mask));
         end
         RA_SETTLE: begin
           cfg_settle <= (settle_merged < 16'd8) ? 16'd8 : settle_merged;
@@ -278,23 +278,23 @@ module apb_regs (
   // ======================================================================
   // ENGINE-UPDATED REGISTERS
   // ======================================================================
-  logic [6:0]  irq_status;
-  logic [6:0]  irq_set;
+  logic [7:0]  irq_status;
+  logic [7:0]  irq_set;
   logic [15:0] count_low  [COUNTERS];
   logic [15:0] count_high [COUNTERS];
   logic [COUNTERS-1:0] low_ones;   // the low half is all ones
   logic [COUNTERS-1:0] count_up;
 
-  assign irq_set  = {log_dropped, cnt_pulse[10], cnt_pulse[9], cnt_pulse[8], cnt_pulse[6],
+  assign irq_set  = {cnt_pulse[13], log_dropped, cnt_pulse[10], cnt_pulse[9], cnt_pulse[8], cnt_pulse[6],
                      cnt_pulse[5], cnt_pulse[4]};
-  assign count_up = {log_dropped, cnt_pulse};
+  assign count_up = {cnt_pulse[13], log_dropped, cnt_pulse[12:0]};
 
   // An APB write wins over an engine update in the same cycle, except that a set IRQ_STATUS bit stays set
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_init       <= 1'b0;
       cfg_spare_next <= 27'd0;
-      irq_status     <= 7'd0;
+      irq_status     <= 8'd0;
       irq            <= 1'b0;
       for (int c = 0; c < COUNTERS; c++) begin
         count_low[c]  <= 16'd0;
@@ -312,7 +312,7 @@ module apb_regs (
       end
 
       if (wr & (word == RA_IRQ_STATUS)) begin
-        irq_status <= (irq_status & ~7'(req_wdata & byte_mask)) | irq_set;
+        irq_status <= (irq_status & ~8'(req_wdata & byte_mask)) | irq_set;
       end else begin
         irq_status <= irq_status | irq_set;
       end
@@ -406,8 +406,8 @@ module apb_regs (
       RA_CTRL:         read_data = {29'd0, irq_test, init_busy, cfg_patrol_en};
       RA_STATUS:       read_data = {25'd0, status_idle & !packet_busy, status_slots_busy, log_full,
                                     status_draining, init_busy};
-      RA_IRQ_STATUS:   read_data = {25'd0, irq_status};
-      RA_IRQ_ENABLE:   read_data = {25'd0, irq_enable};
+      RA_IRQ_STATUS:   read_data = {24'd0, irq_status};
+      RA_IRQ_ENABLE:   read_data = {24'd0, irq_enable};
       RA_SETTLE:       read_data = {16'd0, cfg_settle};
       RA_READ_TIMEOUT: read_data = {16'd0, cfg_read_timeout};
       RA_THRESHOLDS:   read_data = {20'd0, cfg_retire_threshold, 4'd0, cfg_drift_threshold};

@@ -814,7 +814,7 @@ module pawnee_ras #(
   logic [31:0]  sc_ev_stripe;
   logic [7:0]   sc_ev_pass;
   logic [2:0]   sc_ev_slot;
-  logic [12:0]  cnt_pulse;
+  logic [13:0]  cnt_pulse;
   logic         status_draining;
   logic [2:0]   status_slots_busy;
   logic         status_idle;

@@ -111,7 +111,7 @@ module scrub_controller
   output logic [2:0]   ev_slot,
 
   // counters and status
-  output logic [12:0]  cnt_pulse,
+  output logic [13:0]  cnt_pulse,
   output logic         status_draining,
   output logic [2:0]   status_slots_busy,
   output logic         status_idle
@@ -140,6 +140,7 @@ module scrub_controller
   localparam int CN_TIMEOUT   = 10;
   localparam int CN_ABORT     = 11;
   localparam int CN_OVERWRITE = 12;
+  localparam int CN_REGION_PASS = 13;
 
   // FRONT END STATES
   localparam logic [1:0] FE_IDLE   = 2'd0;
@@ -457,6 +458,10 @@ module scrub_controller
       cur_wdata = mem_req_wdata[33:0];
     end
   end
+
+  // INIT's write wins at the cursor memory, so a write-back in the same cycle would be lost after its wrap was
+  // counted. INIT starts only while the walk is out of FE_SCAN, and the walk starts only while INIT is idle.
+  assert property (@(posedge clk) disable iff (!rst_n) !(walk_write & init_run));
 
   sram_cursor u_cursor (
     .clk   (clk),
@@ -1435,7 +1440,10 @@ module scrub_controller
       status_slots_busy <= 3'd0;
       status_idle       <= 1'b0;
     end else begin
-      cnt_pulse <= oc_cnt;
+      cnt_pulse <= {1'b0, oc_cnt};
+      if (walk_write & wb_wrap) begin
+        cnt_pulse[CN_REGION_PASS] <= 1'b1;
+      end
       if (drain_start & fault_timeout_q) begin
         cnt_pulse[CN_TIMEOUT] <= 1'b1;
       end

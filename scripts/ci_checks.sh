@@ -80,7 +80,6 @@ run_check bench_reach 900 make bench-reach
 
 # SIGN-OFF ON THE SOURCES
 run_check signoff_front 5400 make signoff-front
-run_check signoff_front_eco 1800 make signoff-front-eco
 
 # CHECKS OF THE PLACED DATABASE
 wait $flow_pid

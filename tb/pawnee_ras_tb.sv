@@ -46,7 +46,8 @@ module pawnee_ras_tb;
   localparam int C_ABORTS = 11;
   localparam int C_OVERWRITES = 12;
   localparam int C_DROPPED = 13;
-  localparam int COUNTER_COUNT = 14;
+  localparam int C_PASSES = 14;
+  localparam int COUNTER_COUNT = 15;
 
   localparam int EV_DRIFT = 1;
   localparam int EV_REBUILT = 2;
@@ -276,7 +277,7 @@ module pawnee_ras_tb;
   int region_size = 256;
   bit region_enabled [256];
   bit region_rebuild [256];
-  logic [6:0] irq_enable_model = '0;
+  logic [7:0] irq_enable_model = '0;
 
   // Retirement map as the engine should hold it
   logic [7:0] map_lost [longint];
@@ -343,7 +344,7 @@ module pawnee_ras_tb;
   // Expected counters and events
   longint expect_counter [COUNTER_COUNT];
   bit counter_known [COUNTER_COUNT];
-  logic [6:0] expect_irq = '0;
+  logic [7:0] expect_irq = '0;
   bit irq_known = 1'b1;
 
   typedef struct packed {
@@ -908,7 +909,8 @@ module pawnee_ras_tb;
     function automatic bit stripe_in_walk(logic [31:0] stripe);
       int region;
       region = int'(stripe[31:24]);
-      return in_range(region, region_first, region_last) && region_enabled[region] && int'(stripe[23:0]) < region_size;
+      return in_range(region, region_first, region_last) && region_enabled[region] &&
+             (int'(stripe[23:0]) < region_size || int'(stripe[23:0]) == int_at(walk_next_offset, region, -1));
     endfunction
 
     function automatic int next_enabled_region(int region);
@@ -927,7 +929,7 @@ module pawnee_ras_tb;
       region = int'(stripe[31:24]);
       offset = int'(stripe[23:0]);
       if (!walk_strict) begin
-        if (offset >= int_at(walk_next_offset, region, 0)) walk_next_offset[region] = (offset + 1) % region_size;
+        if (offset >= int_at(walk_next_offset, region, 0)) walk_next_offset[region] = offset + 1 >= region_size ? 0 : offset + 1;
         return;
       end
       if (walk_previous_region >= 0 && region != next_enabled_region(walk_previous_region))
@@ -936,7 +938,24 @@ module pawnee_ras_tb;
       if (offset != int_at(walk_next_offset, region, offset))
         fail($sformatf("walk: region %0d read at offset %0d, expected %0d", region, offset, int_at(walk_next_offset, region, 0)));
       walk_previous_region = region;
-      walk_next_offset[region] = (offset + 1) % region_size;
+      walk_next_offset[region] = offset + 1 >= region_size ? 0 : offset + 1;
+    endfunction
+
+    // In a strict walk every READ_STRIPE is the walk's own take, so a read of a region's last offset is a wrap of its
+    // cursor. Elsewhere it may be a read again, and REGION_PASSES and REGION_PASS are then left out.
+    int passes_of_region [int];
+
+    function automatic void count_pass(logic [31:0] stripe);
+      int region;
+      region = int'(stripe[31:24]);
+      if (int'(stripe[23:0]) + 1 < region_size) return;
+      if (!walk_strict) begin
+        counter_known[C_PASSES] = 1'b0;
+        return;
+      end
+      expect_count(C_PASSES);
+      expect_irq[7] = 1'b1;
+      passes_of_region[region] = int_at(passes_of_region, region, 0) + 1;
     endfunction
 
     function automatic void take_read(logic [127:0] header);
@@ -973,6 +992,7 @@ module pawnee_ras_tb;
         fail($sformatf("READ_STRIPE of %h names a spare, but no line of it was retired", stripe));
       end
       follow_walk(stripe);
+      count_pass(stripe);
 
       if (!stripe_reads.exists(stripe)) stripe_reads[stripe] = 0;
       nth = stripe_reads[stripe];
@@ -1967,14 +1987,16 @@ module pawnee_ras_tb;
 
     task automatic check_irq();
       logic [31:0] value;
+      logic [7:0] known;
+      known = counter_known[C_PASSES] ? 8'hFF : 8'h7F;
       apb_read(IRQ_STATUS, value);
-      if (irq_known && value[6:0] != expect_irq)
-        fail($sformatf("IRQ_STATUS %h, expected %h", value[6:0], expect_irq));
+      if (irq_known && (value[7:0] & known) != (expect_irq & known))
+        fail($sformatf("IRQ_STATUS %h, expected %h", value[7:0], expect_irq));
       repeat (4) @(negedge apb_clk);
-      if (ras_irq != |(value[6:0] & irq_enable_model)) fail($sformatf("ras_irq %0d with IRQ_STATUS %h", ras_irq, value));
+      if (ras_irq != |(value[7:0] & irq_enable_model)) fail($sformatf("ras_irq %0d with IRQ_STATUS %h", ras_irq, value));
       apb_write(IRQ_STATUS, value);
       apb_read(IRQ_STATUS, value);
-      if (value[6:0] != 0) fail($sformatf("IRQ_STATUS %h after writing ones to clear it", value));
+      if (value[7:0] != 0) fail($sformatf("IRQ_STATUS %h after writing ones to clear it", value));
       repeat (12) @(negedge apb_clk);
       if (ras_irq) fail("ras_irq still high after IRQ_STATUS was cleared");
       expect_irq = '0;

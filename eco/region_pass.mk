@@ -1,3 +1,8 @@
+# NOT PART OF THE BUILD. This file ran as mk/eco.mk at commit f5b9838, where rtl/ and tb/ were release 1.0's
+# sources and eco/region_pass_rtl.patch and eco/region_pass_bench.patch applied to them. The patches are now part of
+# rtl/ and tb/, and the layout is a new run, so the Makefile no longer includes this file. To run the ECO stage, check
+# out f5b9838.
+#
 # RELEASE 1.1: REGION PASS ECO
 #
 # Release 1.0 stays as its frozen sources build it in build/flow. The patched
