@@ -55,8 +55,9 @@ Checks
      - Cells, taps and macros over the core area, as ``signoff`` defines its ``utilisation_pct``, and the cells and taps
        over the core area that the macros leave free. Decap and fill count in neither. The part of a macro outside
        the core is not counted
-     - The starting 54% at the floorplan. The tree and timing repair add cells, so the figure is reported only, and
-       the check fails only if it cannot measure
+     - The starting utilization, taken the same way from the floorplan database of the same build, within 2.5
+       points of the specification's 54%, and the floorplan's core equal to the checked database's. The final
+       figures are reported only, because the tree and timing repair add cells
    * - Clock trees (``make check-clocks``)
      - At the slow corner with propagated clocks, the late arrival of the rising edge at every register and SRAM clock
        pin of each clock, counted from the clock port. Insertion is the latest of these arrivals. Skew is the latest
@@ -126,8 +127,8 @@ line, and the scan check must also name the flop of its second fault. ``make che
      - Every LVT and RVT cell swapped for its SLVT twin (``plant_slvt_fault.tcl``)
      - 100% SLVT: FAIL
    * - Utilization
-     - The database cut short after its first megabyte (``plant_util_fault.tcl``)
-     - read_db stops with ORD-0054: FAIL
+     - A copy of the floorplan database with every fifth standard cell removed (``plant_util_fault.tcl``)
+     - Starting utilization below 54% by more than 2.5 points, "missed": FAIL
    * - Clock trees
      - 10 buffers before the clock pin of one rx_clk0 register (``plant_clock_fault.tcl``). On a database without a
        tree the check fails with "no clock tree" instead

@@ -340,7 +340,7 @@ Floorplan
 
 The outline is a 5:1 strip with its long edges north (scheduler) and south (PHY). Its area is the first synthesis's
 cell area plus the 3,833 um2 of the ten SRAMs, at 54% utilization. The run records give the numbers, and they are
-frozen at RTL freeze.
+frozen at RTL freeze. A later netlist in the frozen outline must start within 2.5 points of 54% at the floorplan.
 
 A 42 um SRAM leaves only about 16 um of height beside it in a 58 um strip. So no 42 um SRAM shares an x range with
 another or with an rx fence. Each fence is 35.2 x 21.6 um, because a synthesized rx_channel is 418 um2 (3,168

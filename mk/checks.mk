@@ -51,6 +51,7 @@ checks:
 CHECK_FAULT_NAMES := $(CHECKS) scan-exception
 CHECK_OF_scan-exception := scan
 CHECK_SAYS_scan-exception := not proved: u_rx0/g_wr_sync[0].u_sync.stage1
+CHECK_SAYS_util := points: missed
 
 CHECK_PLANT_gray = $(CHECKS_OPENROAD) tests/checks/plant_gray_fault.tcl
 CHECK_PLANT_slvt = $(CHECKS_OPENROAD) tests/checks/plant_slvt_fault.tcl
@@ -62,7 +63,7 @@ CHECK_PLANT_reset-x = python3 tests/checks/plant_reset_fault.py
 
 CHECK_FAULT_gray = CHECK_DB=$(CHECKS_FAULTS)/gray.odb
 CHECK_FAULT_slvt = CHECK_DB=$(CHECKS_FAULTS)/slvt.odb
-CHECK_FAULT_util = CHECK_DB=$(CHECKS_FAULTS)/util.odb
+CHECK_FAULT_util = CHECK_FLOORPLAN_DB=$(CHECKS_FAULTS)/util_floorplan.odb
 CHECK_FAULT_clocks = CHECK_DB=$(CHECKS_FAULTS)/clocks.odb
 CHECK_FAULT_scan = CHECK_DB=$(CHECKS_FAULTS)/scan.odb
 CHECK_FAULT_scan-exception = CHECK_DB=$(CHECKS_FAULTS)/scan_exception.odb

@@ -171,12 +171,12 @@ release = true
 needs = ["build/flow/6_final.odb"]
 
 [[fault]]
-name = "util_truncated_database"
-build = "QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit tests/checks/plant_util_fault.tcl && mv build/checks/faults/util.odb build/flow/6_final.odb"
+name = "util_floorplan_short_of_cells"
+build = "QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit tests/checks/plant_util_fault.tcl && mv build/checks/faults/util_floorplan.odb build/flow/2_1_floorplan.odb"
 command = "make check-util"
-says = "CHECK FAIL util"
+says = "points: missed"
 release = true
-needs = ["build/flow/6_final.odb"]
+needs = ["build/flow/6_final.odb", "build/flow/2_1_floorplan.odb"]
 
 # The clock check fails on a clean copy while core_clk insertion is over 350 ps, so this entry then fails too.
 [[fault]]
