@@ -11,8 +11,9 @@ Assumptions on the neighbours
 The engine's correctness rests on these rules. The testbench models each neighbour by them.
 
 - The scheduler serves commands in the order it takes them, reads and writes alike.
-- The scheduler returns every READ_STRIPE it has taken, in issue order, with 40 beats on each channel, and starts its
-  data within READ_TIMEOUT. It never discards a read. A read that it cannot serve is returned with all-ones beats.
+- The scheduler returns every READ_STRIPE it has taken, in issue order, with 40 beats on each channel, and delivers all
+  of its data within READ_TIMEOUT. It never discards a read. A read that it cannot serve is returned with all-ones
+  beats.
 - The read round trip through the scheduler and the media is at most 200 ns. Six slots then sustain one stripe every
   50 ns.
 - For a READ_STRIPE that names a retired line and a spare, the media returns the spare's data in the line's place. A
@@ -23,7 +24,8 @@ The engine's correctness rests on these rules. The testbench models each neighbo
   within those 6 cycles, with the new parity computed before the request. It retries a write that was answered hold
   or not answered at all.
 - Software keeps REGION_SIZE at 8 or more, runs INIT once after power-up before it sets PATROL_EN, and changes
-  SPARE_NEXT, REGION_RANGE and REGION_SIZE only while PATROL_EN is clear.
+  SPARE_NEXT, REGION_RANGE and REGION_SIZE only while PATROL_EN is clear. The READ_TIMEOUT that it sets covers the
+  round trip and six stripes' beats (about 530 cycles at the 200 ns round trip).
 
 Clocks and resets
 -----------------

@@ -196,11 +196,11 @@ Data beat k carries c[128k+127 : 128k] of the line.
      - Stripe address
 
 The scheduler must serve commands in the order it takes them. It returns every READ_STRIPE it has taken, in that order,
-with exactly 40 beats on each channel, and starts returning it within READ_TIMEOUT. It never discards one. A read that it
-cannot serve is returned with all-ones beats, which no codeword of this code can produce (the reference model checks
-this), so the engine sees every codeword uncorrectable and retries. For a READ_STRIPE with spare valid set, the media
-returns the spare's contents in place of the retired line. A WRITE_LINE with spare valid set writes the spare named in
-its header and not the line's own location.
+with exactly 40 beats on each channel, and delivers all of them within READ_TIMEOUT core cycles of taking it. It never
+discards one. A read that it cannot serve is returned with all-ones beats, which no codeword of this code can produce
+(the reference model checks this), so the engine sees every codeword uncorrectable and retries. For a READ_STRIPE with
+spare valid set, the media returns the spare's contents in place of the retired line. A WRITE_LINE with spare valid set
+writes the spare named in its header and not the line's own location.
 
 Receive port
 ------------
@@ -312,7 +312,8 @@ Writes to read-only registers are ignored without an error. Registers are word a
      - FAILED_DIE
      - rw
      - 0
-     - [7:0] one bit per line position. Codewords of a marked line are treated as lost
+     - [7:0] one bit per line position. Codewords of a marked line are treated as lost and rebuilt on every read.
+       Their loss is not recorded in the map
    * - 0x020
      - REGION_RANGE
      - rw
@@ -384,7 +385,7 @@ Writes to read-only registers are ignored without an error. Registers are word a
 
 A cursor is {enable[33], rebuild[32], pass[31:24], offset[23:0]}. A map entry, in way 0 or way 1 of set stripe[7:0], is
 {valid[63], tag[62:39] = stripe[31:8], lost[38:31], retired[30], retired_line[29:27], spare[26:0]}. Bit L of lost is
-set once line L of the stripe has been lost.
+set when a loss of line L is recorded.
 
 Patrol, outcomes and writes
 ---------------------------
@@ -423,13 +424,13 @@ parity is checked again after the corrections. The outcome is then:
      - None. The receive path is drained and resynchronized, and the stripe is read once more
      - FRAMING_ERROR once, interrupt
 
-Before any line is written its 560 data and metadata bits are encoded again and the result is compared with the
-parity it carries. A mismatch is logged (COMPARE_MISMATCH, interrupt) and nothing is written. A line is retired when
-its corrected error count reaches RETIRE, or when it is lost a second time. Retirement writes the line's good data to
-spare SPARE_NEXT, then records the line and the spare in the stripe's map entry and increments SPARE_NEXT. From then on
-the READ_STRIPE of that stripe names the retired line and its spare, and writes of the line go to the spare. A
-retirement that finds no map way free in its set, a second retired line in one stripe, or no spare left is logged as a
-retirement overflow (interrupt) and nothing is written.
+Before any line is written its 560 data and metadata bits are encoded again and the result is compared with the parity
+it carries. A mismatch is logged (COMPARE_MISMATCH, interrupt) and nothing is written. A line is retired when its
+corrected error count reaches RETIRE, or when it is lost a second time (a line marked in FAILED_DIE excepted).
+Retirement writes the line's good data to spare SPARE_NEXT, then records the line and the spare in the stripe's map
+entry and increments SPARE_NEXT. From then on the READ_STRIPE of that stripe names the retired line and its spare, and
+writes of the line go to the spare. A retirement that finds no map way free in its set, a second retired line in one
+stripe, or no spare left is logged as a retirement overflow (interrupt) and nothing is written.
 
 A stripe that a host write overwrote while the engine had it (a go that hit a patrol stripe) is discarded and read
 again once. If it is overwritten again, it is discarded for this pass (OVERWRITE_SKIP).
@@ -511,14 +512,14 @@ the one dropped. Software must not infer the order of a COMPARE_MISMATCH event a
 Receive faults and recovery
 ---------------------------
 
-A read whose data has not started READ_TIMEOUT cycles after its READ_STRIPE was taken is a timeout. A timeout, a receive
-reset, an elastic buffer overflow, a disagreement of the first-beat marks, a beat that no read expects and a framing
-error each start a drain. Every stripe that has been read or is waiting to be read, and whose writes have not begun,
-is aborted and logged. No read is issued, and every received beat is dropped, until READ_TIMEOUT has passed since the
-last READ_STRIPE was taken. The four receive paths are then cleared together and the aborted stripes are read again.
+A timeout is READ_TIMEOUT core cycles without an aligned word while a taken read's data is still to come. A timeout, a
+receive reset, an elastic buffer overflow, a disagreement of the first-beat marks, a beat that no read expects and a
+framing error each start a drain. Every stripe that has been read or is waiting to be read, and whose writes have not
+begun, is aborted and logged. No read is issued, and every received beat is dropped, until READ_TIMEOUT has passed since
+the last READ_STRIPE was taken. The four receive paths are then cleared together and the aborted stripes are read again.
 A stripe read again after a framing error that fails the same way is aborted for this pass. A lost beat is not seen by
-the first-beat marks, because each channel counts its own beats. The stripe with the gap may then be rebuilt and
-written with its true data, and the stripes after it fail as framing errors, which resynchronizes the channels.
+the first-beat marks, because each channel counts its own beats. The stripe with the gap may then be rebuilt and written
+with its true data, and the stripes after it fail as framing errors, which resynchronizes the channels.
 
 Where requests meet
 -------------------
@@ -536,7 +537,7 @@ Where requests meet
        retried held writes cannot starve a rebuild
    * - Two WRITE_LINEs of one stripe in the command port at once
      - hold lasts until the last beat of the later one is taken
-   * - Host request in the cycle after a commit, up to the cycle the last beat is taken
+   * - Host request in the cycle after a commit, up to the cycle after the last beat is taken
      - hold
    * - Host request and the free of the entry in the same cycle
      - The request still sees the entry. The answer is as for the entry's state
