@@ -237,7 +237,7 @@ below), and it must be made again as after a hold. The answers are:
    * - Read by a patrol, no write of it under way
      - go
      - The engine drops its own writes of the stripe that it has not started, discards the stripe's outcome and reads
-       the stripe again once
+       the stripe again once. Lost bits already recorded at the stripe's verdict stay
    * - Under rebuild (its region's rebuild bit is set)
      - hold
      -
@@ -307,7 +307,9 @@ Writes to read-only registers are ignored without an error. Registers are word a
      - THRESHOLDS
      - rw
      - 0x0704
-     - [3:0] DRIFT, [11:8] RETIRE. A corrected error count at or above the threshold triggers. 0 means never
+     - [3:0] DRIFT, [11:8] RETIRE. A corrected error count at or above the threshold triggers. 0 means never.
+       Applied when the engine settles a stripe, which can come long after its data while earlier writes wait for
+       cmd_ready
    * - 0x01C
      - FAILED_DIE
      - rw
@@ -351,7 +353,8 @@ Writes to read-only registers are ignored without an error. Registers are word a
      - 32-bit, wrapping. 0x40 STRIPES_CHECKED, 0x44 CODEWORDS_CORRECTED, 0x48 DRIFT_REWRITES, 0x4C REBUILDS,
        0x50 PARITY_MISMATCHES, 0x54 STRIPES_LOST, 0x58 FRAMING_ERRORS, 0x5C RETIREMENTS, 0x60 RETIRE_OVERFLOWS,
        0x64 COMPARE_MISMATCHES, 0x68 TIMEOUTS, 0x6C ABORTS, 0x70 OVERWRITE_RETRIES, 0x74 EVENTS_DROPPED,
-       0x78 REGION_PASSES (from release 1.1)
+       0x78 REGION_PASSES (from release 1.1). OVERWRITE_RETRIES counts every overwrite that discards a stripe: the
+       first, which reads it again, and the second, which logs OVERWRITE_SKIP
    * - 0x080
      - MEM_ADDR
      - rw
@@ -391,8 +394,10 @@ Patrol, outcomes and writes
 ---------------------------
 
 Software programs the cursors, REGION_RANGE and REGION_SIZE, runs INIT once after power-up, and sets PATROL_EN. The
-engine then walks the enabled regions in turn. It takes the next offset of a region, writes offset + 1 back at once,
-and reads the stripe. A stripe is clean when all eight codewords have zero syndromes and the XOR of the eight is zero.
+engine then walks the enabled regions in turn. After a core reset the walk starts at FIRST. When PATROL_EN is set again
+it goes on from where it stopped, or from FIRST if that region is outside the range. The walk takes the next offset of
+a region, writes offset + 1 back at once, and reads the stripe. A stripe is clean when no line is marked in FAILED_DIE,
+all eight codewords have zero syndromes and their XOR is zero.
 Otherwise every codeword with nonzero syndromes is decoded, unless its line is marked in FAILED_DIE, and the stripe
 parity is checked again after the corrections. The outcome is then:
 
@@ -422,15 +427,22 @@ parity is checked again after the corrections. The outcome is then:
    * - Both codewords of one channel uncorrectable
      - Framing error
      - None. The receive path is drained and resynchronized, and the stripe is read once more
-     - FRAMING_ERROR once, interrupt
+     - FRAMING_ERROR, interrupt
 
-Before any line is written its 560 data and metadata bits are encoded again and the result is compared with the parity
-it carries. A mismatch is logged (COMPARE_MISMATCH, interrupt) and nothing is written. A line is retired when its
-corrected error count reaches RETIRE, or when it is lost a second time (a line marked in FAILED_DIE excepted).
-Retirement writes the line's good data to spare SPARE_NEXT, then records the line and the spare in the stripe's map
-entry and increments SPARE_NEXT. From then on the READ_STRIPE of that stripe names the retired line and its spare, and
-writes of the line go to the spare. A retirement that finds no map way free in its set, a second retired line in one
-stripe, or no spare left is logged as a retirement overflow (interrupt) and nothing is written.
+Before any line is written its 560 data and metadata bits are encoded again and the result is compared with the
+parity it carries. A mismatch is logged (COMPARE_MISMATCH, interrupt) and nothing is written.
+
+A line is retired when its corrected error count reaches RETIRE, or when it is lost a second time (a line marked in
+FAILED_DIE excepted). When several lines of a stripe are due in one check, the line lost a second time, or else the
+lowest line, is retired. The others count as second retired lines. A line lost again in a lost stripe is not retired
+and adds no event to STRIPE_LOST.
+
+A line due for retirement is first written as the table gives (drift rewrite or rebuilt line) and then copied to spare
+SPARE_NEXT. The line and the spare are then recorded in the stripe's map entry, and SPARE_NEXT is incremented. From
+then on the READ_STRIPE of that stripe names the retired line and its spare, and writes of the line go to the spare. A
+retirement that finds no map way free in its set, a second retired line in one stripe, or no spare left is logged as a
+retirement overflow (interrupt) and nothing is written. When stripes in flight want more ways of a set than are left,
+which of them gets a way is free.
 
 A stripe that a host write overwrote while the engine had it (a go that hit a patrol stripe) is discarded and read
 again once. If it is overwritten again, it is discarded for this pass (OVERWRITE_SKIP).
@@ -502,8 +514,12 @@ Event e uses entries 2e and 2e+1.
    * - 12
      - RX_FAULT (count = cause: 1 buffer overflow, 2 first-beat mismatch, 3 receive reset, 4 beat not expected)
 
+A line, count or slot field that the table does not name for a kind carries no meaning.
+
 When 32 events are unread, a new event is not stored. It increments EVENTS_DROPPED and sets LOG_DROPPED. Every event
-also increments its counter. Every event carries the pass in which its stripe was read, COMPARE_MISMATCH included.
+also increments its counter. RX_FAULT counts in FRAMING_ERRORS and sets IRQ_STATUS FRAMING_ERROR. A receive fault that
+comes while a drain is already running is neither logged nor counted, and the drain lasts until every receive reset
+has been released. Every event carries the pass in which its stripe was read, COMPARE_MISMATCH included.
 
 COMPARE_MISMATCH events come from the rewrite unit and every other event from the scrub controller. When one of each
 is waiting, the order in which the two are stored is not specified, and when only one place is left, either may be
@@ -515,11 +531,14 @@ Receive faults and recovery
 A timeout is READ_TIMEOUT core cycles without an aligned word while a taken read's data is still to come. A timeout, a
 receive reset, an elastic buffer overflow, a disagreement of the first-beat marks, a beat that no read expects and a
 framing error each start a drain. Every stripe that has been read or is waiting to be read, and whose writes have not
-begun, is aborted and logged. No read is issued, and every received beat is dropped, until READ_TIMEOUT has passed since
-the last READ_STRIPE was taken. The four receive paths are then cleared together and the aborted stripes are read again.
-A stripe read again after a framing error that fails the same way is aborted for this pass. A lost beat is not seen by
-the first-beat marks, because each channel counts its own beats. The stripe with the gap may then be rebuilt and written
-with its true data, and the stripes after it fail as framing errors, which resynchronizes the channels.
+begun, is aborted and logged. The stripe whose framing error starts a drain is logged as FRAMING_ERROR only, not as
+ABORT. No read is issued, and every received beat is dropped, until READ_TIMEOUT has passed since the last READ_STRIPE
+was taken. The four receive paths are then cleared together and the aborted stripes are read again.
+
+A stripe read again after a framing error that fails the same way is logged, counted and drained in the same way, and
+then given up for this pass. A lost beat is not seen by the first-beat marks, because each channel counts its own beats.
+The stripe with the gap may then be rebuilt and written with its true data, and the stripes after it fail as framing
+errors, which resynchronizes the channels.
 
 Where requests meet
 -------------------
@@ -589,14 +608,16 @@ Each reset asserts asynchronously and releases synchronously in its own domain.
        does not retry the stripes it had in flight. The cursors and the map keep their contents, and the log's head and
        tail restart at zero
    * - apb_rst_n
-     - Clears the APB slave. An access in progress is abandoned, but the core finishes it, and the next access waits
-       until it has. The core keeps running and its registers keep their values
+     - Clears the APB slave, and an access in progress gets no completion. An access whose access phase has been
+       seen at two apb_clk edges is finished by the core, and the next access waits until it has. One cut off earlier
+       is dropped. The core keeps running and its registers keep their values
    * - rx_rst_nN
      - Clears channel N's receive path. Its beats are dropped until the next resynchronization, which the engine starts
        at once (a drain, as for any receive fault)
 
 No port accepts a transfer while the logic behind it is in reset. Each reset is released through a two-flop
-synchronizer, so the logic leaves reset two cycles of its clock after the pin. The hold port answers requests from the
-third core cycle after core_rst_n is released (a request in the first two gets no answer and is repeated). The APB
-slave accepts a transfer whose setup phase is in the first apb_clk cycle after apb_rst_n is released, and completes it
-with PSLVERR while the core is still in reset.
+synchronizer, so the logic leaves reset two cycles of its clock after the pin. Counting the cycle in which core_rst_n
+rises as the first, requests at the hold port in the first two cycles get no answer. From the third (the fourth, when
+the release meets the synchronizer's clock edge) they are answered. The APB slave accepts a transfer whose setup phase
+is in the first apb_clk cycle after apb_rst_n is released, and completes it with PSLVERR while the core is still in
+reset.
