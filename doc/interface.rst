@@ -374,7 +374,8 @@ Writes to read-only registers are ignored without an error. Registers are word a
      - MEM_CMD
      - wo
      -
-     - 1 reads the entry into MEM_RDATA, 2 writes MEM_WDATA to it. The transfer completes when the access is done
+     - Bits 1:0 of a write with byte strobe 0 set give the command: 1 reads the entry into MEM_RDATA, 2 writes
+       MEM_WDATA to it, and 0 or 3 do nothing. Bits 31:2 are ignored. The transfer completes when the access is done
    * - 0x090
      - MEM_RDATA_LO
      - ro
@@ -441,7 +442,9 @@ A line due for retirement is first written as the table gives (drift rewrite or 
 SPARE_NEXT. The line and the spare are then recorded in the stripe's map entry, and SPARE_NEXT is incremented. From
 then on the READ_STRIPE of that stripe names the retired line and its spare, and writes of the line go to the spare. A
 retirement that finds no map way free in its set, a second retired line in one stripe, or no spare left is logged as a
-retirement overflow (interrupt) and nothing is written. When stripes in flight want more ways of a set than are left,
+retirement overflow (interrupt) and nothing is written. A loss that finds no map way free in its set is not recorded
+and is logged as RETIRE_OVERFLOW for the lowest lost line, or for the line due for retirement when the stripe has one.
+When stripes in flight want more ways of a set than are left,
 which of them gets a way is free.
 
 A stripe that a host write overwrote while the engine had it (a go that hit a patrol stripe) is discarded and read
