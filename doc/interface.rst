@@ -435,8 +435,8 @@ parity it carries. A mismatch is logged (COMPARE_MISMATCH, interrupt) and nothin
 
 A line is retired when its corrected error count reaches RETIRE, or when it is lost a second time (a line marked in
 FAILED_DIE excepted). When several lines of a stripe are due in one check, the line lost a second time, or else the
-lowest line, is retired. The others count as second retired lines. A line lost again in a lost stripe is not retired
-and adds no event to STRIPE_LOST.
+lowest line, is retired. The others count as second retired lines. A stripe that is lost or has a parity mismatch
+retires no line, and a line lost again in a lost stripe adds no event to STRIPE_LOST.
 
 A line due for retirement is first written as the table gives (drift rewrite or rebuilt line) and then copied to spare
 SPARE_NEXT. The line and the spare are then recorded in the stripe's map entry, and SPARE_NEXT is incremented. From
