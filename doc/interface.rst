@@ -569,7 +569,7 @@ Where requests meet
 Resets
 ------
 
-Each reset asserts asynchronously and releases synchronously in its own domain.
+Each reset pin is taken asynchronously and acts in its own domain at edges of that domain's clock.
 
 .. list-table::
    :header-rows: 1
@@ -594,8 +594,10 @@ Each reset asserts asynchronously and releases synchronously in its own domain.
      - Clears channel N's receive path. Its beats are dropped until the next resynchronization, which the engine starts
        at once (a drain, as for any receive fault)
 
-No port accepts a transfer while the logic behind it is in reset. Each reset is released through a two-flop
-synchronizer, so the logic leaves reset two cycles of its clock after the pin. The hold port answers requests from the
-third core cycle after core_rst_n is released (a request in the first two gets no answer and is repeated). The APB
-slave accepts a transfer whose setup phase is in the first apb_clk cycle after apb_rst_n is released, and completes it
-with PSLVERR while the core is still in reset.
+No port accepts a transfer while the logic behind it is in reset. core_rst_n, por_n and apb_rst_n reach their logic
+through a reset synchronizer and a second two-flop synchronizer, so that logic enters reset two cycles of its clock
+after the pin falls and leaves it four cycles after the pin rises. A receive channel's logic enters reset as rx_rst_nN
+falls and leaves it two rx_clkN cycles after the pin rises. The hold port answers every request made up to the cycle in
+which core_rst_n falls. It answers none made later until the fifth core cycle after core_rst_n is released (a request
+in the first four gets no answer and is repeated). The APB slave accepts a transfer whose setup phase is in the first
+apb_clk cycle after apb_rst_n is released, and completes it with PSLVERR while the core is still in reset.

@@ -276,9 +276,17 @@ arrival over all of them, which the core tree sets. The short APB tree would the
 early for their hold budget, so BUFx4 cells at the APB root raise its mean arrival to within 20 ps of the core tree's.
 apb_clk has no insertion target, and its functional budgets count from its own mean arrival.
 
-Each domain has its own active-low reset with asynchronous assertion and synchronized release. The core domain's
-reset is core_rst_n and por_n together. Functional flops use the synchronized reset synchronously, so that they can
-become scan flops. Each elastic buffer is reset whenever either of its domains is. The WRITE_LINE packet buffer holds a
+Each domain has its own active-low reset. A reset synchronizer (``reset_sync``) clears its output as soon as the pin
+falls and releases it on the second clock edge. The core domain's reset is core_rst_n and por_n together. Functional
+flops use the reset synchronously, so that they can become scan flops. In the core and APB domains a decision must
+stay whole across a reset (a WRITE_LINE commit at the port, the rewrite packet and the packet count, an APB launch
+and its held request, the read answer that the APB side takes), so the synchronizer's output first passes a second
+two-flop synchronizer (``sync_bit``). Every functional flop of those domains takes that retimed reset, so all of them
+see the assertion at the same edge. Straight from the synchronizer, a fall within the 700 ps that the constraints
+allow from the pin would reach some flops of a decision before an edge and others after it. One flop would be
+enough to retime the fall, but it would sample an asynchronous signal and drive the whole domain in the same cycle,
+with no time for metastability to settle. The receive channels use the synchronizer's output directly, because
+their reset clears the whole receive path and the core drops the channel's beats until the next resynchronization. Each elastic buffer is reset whenever either of its domains is. The WRITE_LINE packet buffer holds a
 whole packet before its header is offered. core_rst_n reaches the buffer and its beat count only at a packet boundary,
 so that a started packet always ends with its checked data. por_n reaches them at once (second review, case 5),
 because at power-up random flops could otherwise look like a packet in progress.

@@ -81,9 +81,10 @@ Checks
    * - Command, walk
      - In the runs without retries the regions are visited in turn and each region's offsets follow one another
    * - Hold port
-     - A request in cycle n is answered in cycle n+2 and no answer comes without a request. Around a core reset the
-       port is silent from the cycle before the reset, through the first two cycles from the one in which the pin
-       rises, and through the cycle in which the last beat of the packet under way is taken. Every later request is
+     - A request in cycle n is answered in cycle n+2 and no answer comes without a request. Around a core reset every
+       request up to the cycle in which the pin falls is answered, and the port is then silent through the first four
+       cycles from the one in which the pin rises, and through the cycle in which the last beat of the packet under way
+       is taken. Every later request is
        answered, except one in the cycle after that last beat, which may go either way
    * - Hold port, answer
      - hold is required for a request compared in the cycle a WRITE_LINE's header first shows, or driven up to the
@@ -493,9 +494,12 @@ drains runs, and one by a statement in the specification. These seven survived t
    * - sram_accumulator.sv:12, read enable of u_acc01 stuck at 1
      - The register file reads in every cycle, and the design uses its data only in the cycle after a read. The rule
        that sets such mutants aside did not finish on this design
-   * - apb_bridge.sv:203, held request copied in every other cycle
-     - The held request is stable from its toggle to the acknowledge, so the copy differs only if an APB reset lands
-       while the core still runs an access. The interface leaves that access abandoned, with no outcome to check
+   * - apb_bridge.sv:207, held request copied in every other cycle
+     - Only a launch loads the held request, and a launch waits for the acknowledge of the access before it. The APB
+       reset stays out of launch and reaches every APB flop at the same edge, so the toggle and all 49 held bits move
+       together even when it falls in the launch cycle (the reset race check, launch case). The request is therefore
+       stable from its toggle to the acknowledge, and the extra copies load the values that req_* already hold.
+       Equivalent at the ports
    * - error_log.sv:118, arbiter always prefers the rewrite input
      - Changes only which of a scrub controller event and a COMPARE_MISMATCH that wait together is stored first (or
        which is dropped when one place is left), and only right after a COMPARE_MISMATCH was stored. The interface note
@@ -587,8 +591,8 @@ Limits
   last data beat. A go counts as possibly overwriting a stripe if it was compared after the READ_STRIPE six reads
   before the stripe's last one showed, because the lock holds six entries. This rests on reads being offered in the
   order in which they are allocated, which the interface note does not state.
-- The interface note says that the hold port answers from the third core cycle after core_rst_n is released. The bench
-  changes its pins between clock edges and counts the cycle in which the pin rises as the first, so a request two
+- The interface note says that the hold port answers from the fifth core cycle after core_rst_n is released. The bench
+  changes its pins between clock edges and counts the cycle in which the pin rises as the first, so a request four
   cycles later must be answered. The note does not say whether a request in the cycle after the last beat of a
   packet that outlived a core reset is answered, so that request may go either way.
 - With every region of the range disabled the bench requires STATUS to show IDLE. The interface note defines IDLE as no

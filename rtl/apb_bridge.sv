@@ -91,14 +91,15 @@ module apb_bridge (
   // The registered inputs show the access phase once more after PREADY, so a transfer starts only
   // after its setup phase has been seen. The reset sets setup_seen, because the setup phase of a
   // transfer in the first cycle after the reset falls inside the reset synchronizer's release and
-  // the master starts from IDLE after a reset.
+  // the master starts from IDLE after a reset. launch takes no reset term: the port registers
+  // already end a transfer at the reset, and a transfer launched at that edge is finished by the core.
   logic start;
   logic launch;
   logic bridge_idle;
 
   assign bridge_idle = (ack_sync == req_toggle);
   assign start       = in_psel & in_penable & setup_seen & !waiting;
-  assign launch      = apb_rst_n & start & core_up & bridge_idle;
+  assign launch      = start & core_up & bridge_idle;
 
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
@@ -173,15 +174,18 @@ module apb_bridge (
   );
 
   // While the core is in reset the acknowledge follows the request and the response reads as an
-  // error, so a request made around the reset completes with PSLVERR and never runs later.
+  // error, so a request made around the reset completes with PSLVERR and never runs later. The
+  // response changes only with the acknowledge, because the APB side may still be taking the last one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_seen   <= req_sync;
       ack_toggle <= req_sync;
       busy       <= 1'b0;
       req_valid  <= 1'b0;
-      resp_err   <= 1'b1;
-      resp_rdata <= 32'd0;
+      if (ack_toggle != req_sync) begin
+        resp_err   <= 1'b1;
+        resp_rdata <= 32'd0;
+      end
     end else begin
       req_valid <= 1'b0;
       if (!busy & (req_sync != req_seen)) begin

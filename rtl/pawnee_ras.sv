@@ -58,9 +58,15 @@ module pawnee_ras #(
 );
 
   // RESETS
+  // Each synchronizer clears its output as soon as its pin falls, so a second synchronizer brings that fall onto a
+  // clock edge and every flop of the domain takes the reset at the same edge. One flop there would sample the
+  // asynchronous fall itself, and its whole domain would read it while it could still be metastable.
   logic core_arst_n;
+  logic core_rst_async_n;
   logic core_rst_sync_n;
+  logic por_rst_async_n;
   logic por_rst_sync_n;
+  logic apb_rst_async_n;
   logic apb_rst_sync_n;
   logic [3:0] rx_clk;
   logic [3:0] rx_arst_n;
@@ -73,19 +79,37 @@ module pawnee_ras #(
   reset_sync u_core_reset (
     .clk(core_clk),
     .arst_n(core_arst_n),
-    .rst_n(core_rst_sync_n)
+    .rst_n(core_rst_async_n)
+  );
+
+  sync_bit u_core_reset_retime (
+    .clk(core_clk),
+    .d(core_rst_async_n),
+    .q(core_rst_sync_n)
   );
 
   reset_sync u_por_reset (
     .clk(core_clk),
     .arst_n(por_n),
-    .rst_n(por_rst_sync_n)
+    .rst_n(por_rst_async_n)
+  );
+
+  sync_bit u_por_reset_retime (
+    .clk(core_clk),
+    .d(por_rst_async_n),
+    .q(por_rst_sync_n)
   );
 
   reset_sync u_apb_reset (
     .clk(apb_clk),
     .arst_n(apb_rst_n),
-    .rst_n(apb_rst_sync_n)
+    .rst_n(apb_rst_async_n)
+  );
+
+  sync_bit u_apb_reset_retime (
+    .clk(apb_clk),
+    .d(apb_rst_async_n),
+    .q(apb_rst_sync_n)
   );
 
   // Scan chains are stitched in layout; the pins stand here so that the RTL and the block's views agree.

@@ -78,7 +78,7 @@ reason = "every register is a 32-bit word, so the two low bits of the byte addre
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "por_n", "apb_rst_n", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3"]
-reason = "asynchronous reset inputs, each asserted at once and released through its domain's reset synchronizer"
+reason = "asynchronous reset inputs, each caught at once and released by its domain's reset synchronizer. The core and APB domains take that output through a second synchronizer (u_core_reset_retime, u_por_reset_retime, u_apb_reset_retime), so that their flops see assertion and release at one edge"
 
 # RECEIVE CROSSINGS
 [[crossing]]

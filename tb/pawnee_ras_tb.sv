@@ -429,6 +429,10 @@ module pawnee_ras_tb;
   bit reset_window_packet = 1'b0;        // a WRITE_LINE was under way when the core reset came
   longint reset_packet_end = -1;
   bit reset_is_por = 1'b0;
+  // The core logic takes core_rst_n and por_n through a reset synchronizer and a second synchronizer, so it sees
+  // each pin change two cycles after the falling edge that applies it. The rules below count from that view.
+  localparam int CORE_RESET_LAG = 2;
+  logic [1:0] reset_pins_applied [CORE_RESET_LAG + 2] = '{default: 2'b11};
 
   // HOST WRITE PATH
   bit request_issued [4];
@@ -1415,10 +1419,16 @@ module pawnee_ras_tb;
 
     // RESETS ON THE CORE CLOCK
     function automatic logic [1:0] apply_resets();
-      if ((core_reset_want == 0 || por_want == 0) && core_rst_n && por_n) begin
+      logic [1:0] seen;
+      logic [1:0] seen_before;
+      for (int k = CORE_RESET_LAG + 1; k > 0; k--) reset_pins_applied[k] = reset_pins_applied[k - 1];
+      reset_pins_applied[0] = {por_want[0], core_reset_want[0]};
+      seen = reset_pins_applied[CORE_RESET_LAG];
+      seen_before = reset_pins_applied[CORE_RESET_LAG + 1];
+      if (seen != 2'b11 && seen_before == 2'b11) begin
         reset_assert_cycle = core_cycle;
         reset_release_cycle = -1;
-        reset_is_por = por_want == 0;
+        reset_is_por = !seen[1];
         patrol_on = 1'b0;
         if (reads_forbidden_from > core_cycle + 1) reads_forbidden_from = core_cycle + 1;
         if (trace) note($sformatf("cycle %0d %s asserted", core_cycle, reset_is_por ? "por_n" : "core_rst_n"));
@@ -1432,18 +1442,19 @@ module pawnee_ras_tb;
           packet_beat = 0;
         end
       end
-      if (core_reset_want == 1 && por_want == 1 && !(core_rst_n && por_n)) begin
+      if (seen == 2'b11 && seen_before != 2'b11) begin
         reset_release_cycle = core_cycle;
         earliest_read_cycle = core_cycle + 1024;
         if (trace) note($sformatf("cycle %0d core resets released", core_cycle));
       end
-      return {por_want[0], core_reset_want[0]};
+      return reset_pins_applied[0];
     endfunction
 
-    // A request in cycle n around a core reset: 0 must be answered, 1 must not be, 2 either. The port is silent from
-    // the cycle before the reset until the synchronized release, two cycles after the cycle in which the pin rises,
-    // and up to the cycle in which the last beat of the packet under way is taken. The interface note does not say
-    // whether a request in the cycle after that last beat is answered, so it may go either way.
+    // A request in cycle n around a core reset: 0 must be answered, 1 must not be, 2 either. Counted from the cycles
+    // in which the core logic sees the pins, the port is silent from the cycle before the reset until the synchronized
+    // release two cycles after the pin rises, and up to the cycle in which the last beat of the packet under way is
+    // taken. The interface note does not say whether a request in the cycle after that last beat is answered, so it
+    // may go either way.
     function automatic int reset_answer_rule(longint request);
       if (reset_assert_cycle < 0 || request < reset_assert_cycle - 1) return 0;
       if (reset_release_cycle < 0 || request < reset_release_cycle + 2) return 1;

@@ -82,9 +82,9 @@ These weaknesses stay:
 - The release run was not one uninterrupted `make` from a clone of the release commit. The clone was taken at
   f0fea27 and brought to cc45279 by four pulls, each before the stage that the new commits changed, and the first
   route, a second global route and one crashed global route were dropped on the way (`runs/release_1_0.rst`).
-- Six mutants survive (27 of 30 and 17 of 20 caught), each with its reason in `doc/verification.rst`. Two are
-  equivalent at the ports (reset_sync.sv:11, bch_corrector.sv:74), the log arbiter's order (error_log.sv:118) and
-  an access cut by an APB reset (apb_bridge.sv:203) are left free by the interface note, the rebuild time
+- Six mutants survive (27 of 30 and 17 of 20 caught), each with its reason in `doc/verification.rst`. Three are
+  equivalent at the ports (reset_sync.sv:11, bch_corrector.sv:74, apb_bridge.sv:207), the log arbiter's order
+  (error_log.sv:118) is left free by the interface note, the rebuild time
   (rebuild_unit.sv:349) has no bound, and the SRAM read enable (sram_accumulator.sv:12) only wastes reads.
   pawnee_ras.sv:375 is now caught by the bench's backlog run.
   Five of the eight stripe lock faults are caught by the lock unit bench and not by the top-level bench.
