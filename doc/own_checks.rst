@@ -2,13 +2,14 @@ Pawnee-RAS own checks
 =====================
 
 The ``signoff`` command judges timing, layout, crossings and the testbench, but it does not measure every target of
-the Pawnee-RAS specification. Six short checks of our own cover the rest: the per-bus Gray crossing report, the SLVT
-share, utilization, clock skew and insertion, a scan shift through every chain, and a four-state reset simulation.
+the Pawnee-RAS specification. Seven short checks of our own cover the rest: the per-bus Gray crossing report, the
+SLVT share, utilization, clock skew and insertion, a scan shift through every chain, a four-state reset simulation and
+a simulation of reset races.
 None of them repeats a check that ``signoff`` makes.
 
 Each check prints one line per item with its figure and its limit, and ends with ``CHECK PASS name`` or
 ``CHECK FAIL name`` (exit code 1). A missing file, a missing section, a line that cannot be read or a crash fails
-the check. ``make check-NAME`` runs one check and passes only on its own pass line, ``make checks`` runs all six, and
+the check. ``make check-NAME`` runs one check and passes only on its own pass line, ``make checks`` runs all seven, and
 every log stays in ``build/checks``.
 
 Database and corners
@@ -93,6 +94,24 @@ Checks
        cycle. It runs on the RTL, on the synthesized netlist ``build/flow/1_synth.v`` and on the netlist of the chosen
        database, side by side
      - No control output unknown (X or Z) at any time in that window
+   * - Reset races (``make check-reset-race``, ``scripts/checks/reset_race.py``, bench ``tests/checks/reset_race_tb.sv``)
+     - Yosys takes the command port, the rewrite unit, the stripe lock, the packet count and the APB bridge, with the
+       reset synchronizers and clock gates, out of pawnee_ras and cuts every other unit off, so that the nets it
+       drove become inputs of the bench. Every flop, clock gate and reset synchronizer is turned into ports of the
+       logic, and Icarus evaluates the logic three times: with every source as it is, and for each of core_clk and
+       apb_clk with the reset synchronizer outputs and the other clock's flops as they were 700 ps earlier, the
+       SDC's bound on those paths. At an edge a flop whose two next values differ takes each bit from one of them at
+       random, and so does a clock gate's latch. Three cases, each first with the pin falling more than 700 ps before
+       the next edge, where nothing can split, and then with it falling anywhere in the window:
+
+       - commit, 60 trials: core_rst_n falls in the cycle in which a WRITE_LINE header waits in an empty port with
+         its commit due. The pins must carry the packet whole or not at all, the hold port must answer after the
+         release and after a later clean reset, and a second line must then be written whole.
+       - launch, 60 trials: apb_rst_n falls less than 900 ps before the edge that launches a read after a write.
+         The core must run the write once and the read exactly or not at all, and the next access must complete.
+       - response, 150 trials: core_rst_n falls while the APB side takes the answer ffffffff of a read. The read
+         must complete with that value, or with PSLVERR and zero.
+     - No error in any trial, and each case passes with the pin away from the edge
 
 The scan and reset simulations use a few workarounds that an engineer would not expect.
 
@@ -146,6 +165,13 @@ line, and the scan check must also name the flop of its second fault. ``make che
    * - Four-state reset
      - A copy of the RTL without the reset of the APB bridge's PSLVERR register (``plant_reset_fault.py``)
      - apb_pslverr unknown from the first watched cycle to the first APB transfer, 149 core cycles: FAIL
+   * - Reset races
+     - A copy of the RTL in which each domain's reset is taken from its reset synchronizer, past the retiming
+       synchronizer, apb_rst_n is back in the bridge's launch and the bridge's response is cleared in every core
+       reset cycle (``plant_race_fault.py``). The check must fail in all three cases
+     - commit 132 errors in 60 trials ("command 30000000 where a WRITE_LINE header was due", "the hold port left 37
+       of 38 requests unanswered"), launch 21 in 60 ("the core ran write 0 addr 00c data 62d005c5 strobes f for the
+       abandoned read"), response 103 in 150 ("the read completed with PSLVERR 0 and data fb72eef6"): FAIL
 
 Results
 -------
@@ -181,6 +207,9 @@ runs/release_1_0.rst), with every timing figure on sign-off's extraction. The pl
    * - Four-state reset
      - Pass on the synthesis and the layout netlists: 0 changes to an unknown control value up to 2,440 ns, 76
        command beats, a host answer and ras_irq raised
+   * - Reset races
+     - Added after the release and run on the RTL only (``make check-reset-race``, 61 s): 0 errors in 60, 60 and 150
+       trials, with 81, 316 and 380 flop updates split by a late reset or crossing. The clean runs pass
 
 Weaknesses
 ----------
@@ -203,5 +232,9 @@ Weaknesses
 - The reset simulation reads the RTL through Yosys, not directly. Its multiplexers are more pessimistic than the RTL's
   ``if``, so a failure there needs a look at the RTL before it is called a design fault. It covers one sequence, every
   reset together. Each reset alone is covered by the testbench, which is two-state.
+- The reset race simulation lets each path from a reset synchronizer or another clock arrive before or after an
+  edge, bit by bit, but a flop always settles at once: metastability that lasts into the next cycle is not modelled.
+  It covers only the units that it takes out of pawnee_ras and three sequences, with a fixed seed. It reads the RTL
+  through ``read_slang --keep-hierarchy``, which Yosys marks experimental.
 - The SLVT share counts cells, as the specification states, not area or leakage.
 - Utilization is reported against the floorplan's 54% and never judged.

@@ -4,7 +4,7 @@
 CHECKS_BUILD := build/checks
 CHECKS_FAULTS := $(CHECKS_BUILD)/faults
 CHECKS_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit
-CHECKS := gray slvt util clocks scan reset-x
+CHECKS := gray slvt util clocks scan reset-x reset-race
 CHECKS_HASH := \#
 
 CHECK_COMMAND_gray = CHECK_BUILD=$(CHECKS_BUILD) $(CHECKS_OPENROAD) scripts/checks/gray.tcl
@@ -13,6 +13,7 @@ CHECK_COMMAND_util = $(CHECKS_OPENROAD) scripts/checks/util.tcl
 CHECK_COMMAND_clocks = $(CHECKS_OPENROAD) scripts/checks/clocks.tcl
 CHECK_COMMAND_scan = python3 scripts/checks/scan.py
 CHECK_COMMAND_reset-x = python3 scripts/checks/reset_x.py
+CHECK_COMMAND_reset-race = python3 scripts/checks/reset_race.py
 
 # $(call checks_run,NAME,LOG,ENVIRONMENT) runs one check into LOG, shows it without the tools' info lines and
 # leaves the exit code in status.
@@ -48,9 +49,11 @@ checks:
 # Each plant script writes a bad copy of the chosen database (or of the RTL), and the check must fail on it with
 # its own CHECK FAIL line. On a database without a clock tree the clock check fails for that reason.
 # The scan check has a second fault, a shift exception endpoint taken off its chain, and must name that flop.
+# The reset race check must fail in each of its three cases.
 CHECK_FAULT_NAMES := $(CHECKS) scan-exception
 CHECK_OF_scan-exception := scan
 CHECK_SAYS_scan-exception := not proved: u_rx0/g_wr_sync[0].u_sync.stage1
+CHECK_SAYS_reset-race := cases failed: commit launch response
 
 CHECK_PLANT_gray = $(CHECKS_OPENROAD) tests/checks/plant_gray_fault.tcl
 CHECK_PLANT_slvt = $(CHECKS_OPENROAD) tests/checks/plant_slvt_fault.tcl
@@ -59,6 +62,7 @@ CHECK_PLANT_clocks = $(CHECKS_OPENROAD) tests/checks/plant_clock_fault.tcl
 CHECK_PLANT_scan = $(CHECKS_OPENROAD) tests/checks/plant_scan_fault.tcl
 CHECK_PLANT_scan-exception = $(CHECKS_OPENROAD) tests/checks/plant_scan_exception_fault.tcl
 CHECK_PLANT_reset-x = python3 tests/checks/plant_reset_fault.py
+CHECK_PLANT_reset-race = python3 tests/checks/plant_race_fault.py
 
 CHECK_FAULT_gray = CHECK_DB=$(CHECKS_FAULTS)/gray.odb
 CHECK_FAULT_slvt = CHECK_DB=$(CHECKS_FAULTS)/slvt.odb
@@ -67,6 +71,7 @@ CHECK_FAULT_clocks = CHECK_DB=$(CHECKS_FAULTS)/clocks.odb
 CHECK_FAULT_scan = CHECK_DB=$(CHECKS_FAULTS)/scan.odb
 CHECK_FAULT_scan-exception = CHECK_DB=$(CHECKS_FAULTS)/scan_exception.odb
 CHECK_FAULT_reset-x = CHECK_NAME=fault CHECK_RTL_DIR=$(CHECKS_FAULTS)/rtl
+CHECK_FAULT_reset-race = RACE_BUILD=$(CHECKS_FAULTS)/reset_race RACE_RTL_DIR=$(CHECKS_FAULTS)/reset_race_rtl
 
 $(addsuffix -fault,$(addprefix check-,$(CHECK_FAULT_NAMES))): check-%-fault:
 	@mkdir -p $(CHECKS_FAULTS)

@@ -77,6 +77,7 @@ run_check rx_latency 900 make rx-latency
 run_check control_units 900 make test-units-f
 run_check datapath_units 900 make test-units-g
 run_check bench_reach 900 make bench-reach
+run_check reset_race 600 make check-reset-race
 
 # SIGN-OFF ON THE SOURCES
 run_check signoff_front 5400 make signoff-front

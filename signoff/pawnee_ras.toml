@@ -146,13 +146,19 @@ patch = "tests/cases/faults/lock_writing_does_not_hold.patch"
 fails = "bench:run/test=hostwrite"
 
 # Own checks, each with its plant script. The damaged copy of the database replaces 6_final.odb, which the
-# checks choose, and the reset fault replaces the APB bridge's RTL.
-# The reset check runs on the RTL alone here, so that it needs no layout.
+# checks choose, and the reset faults replace RTL files.
+# The reset checks run on the RTL alone here, so that they need no layout.
 [[fault]]
 name = "reset_x_pslverr_unreset"
 build = "python3 tests/checks/plant_reset_fault.py && cp build/checks/faults/rtl/apb_bridge.sv rtl/apb_bridge.sv"
 command = "CHECK_RTL_DIR=rtl make check-reset-x"
 says = "CHECK FAIL reset-x"
+
+[[fault]]
+name = "reset_race_unretimed"
+build = "python3 tests/checks/plant_race_fault.py && cp build/checks/faults/reset_race_rtl/pawnee_ras.sv build/checks/faults/reset_race_rtl/apb_bridge.sv rtl/"
+command = "make check-reset-race"
+says = "cases failed: commit launch response"
 
 [[fault]]
 name = "gray_pointer_delay"

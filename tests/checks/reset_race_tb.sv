@@ -355,7 +355,8 @@ module reset_race_tb;
   endtask
 
   // CASE LAUNCH
-  // A write is finished, then apb_rst_n falls in the cycle that launches a read of other fields. The core must see
+  // A write is finished, then apb_rst_n falls less than 900 ps before the edge that launches a read of other
+  // fields. The core must see
   // the write once and then the read exactly or nothing, and the next access must complete.
   task automatic case_launch(input int trial);
     logic [31:0] rdata;
@@ -377,7 +378,7 @@ module reset_race_tb;
         abandon = 1'b1;
         begin
           int wait_ps;
-          wait_ps = ($random(seed) & 32'hFFFF) % (2 * APB_HALF - DRIVE - 2);
+          wait_ps = 2 * APB_HALF - DRIVE - 900 + ($random(seed) & 32'hFFFF) % 890;
           if (clean) wait_ps = 0;
           #wait_ps;
         end

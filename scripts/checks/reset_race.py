@@ -95,7 +95,7 @@ def extract(build, sources, name):
     code, _ = run(["yosys", "-q", "-s", str(script)], build / "extract.log", 600)
     if code != 0:
         fail(f"Yosys could not extract the cluster, see {build / 'extract.log'}", name)
-    return top, json.loads((build / "cluster.json").read_text())["modules"][top]
+    return json.loads((build / "cluster.json").read_text())["modules"][top]
 
 
 # EVERSION
@@ -191,7 +191,7 @@ def plain(port):
 
 
 # WRAPPER
-def wrapper(top, module, original_ports, flops, gates, synchronizers):
+def wrapper(module, original_ports, flops, gates, synchronizers):
     domains = sorted(set(CLOCKS.values()))
     out = ["`timescale 1ps/1ps", "", "module race_model ("]
     model_ports = []
@@ -299,7 +299,7 @@ def wrapper(top, module, original_ports, flops, gates, synchronizers):
 
 
 def codeword_file(build):
-    rng = random.Random(22)
+    rng = random.Random(SEED)
     words = bch.beats(bch.encode(rng.getrandbits(bch.K)))
     path = build / "codeword.hex"
     path.write_text("\n".join(f"{word:08x}" for word in words) + "\n")
@@ -307,14 +307,14 @@ def codeword_file(build):
 
 
 def main():
-    name = os.environ.get("RACE_NAME", "reset-race")
+    name = "reset-race"
     sources = Path(os.environ.get("RACE_RTL_DIR", ROOT / "rtl"))
     if not sources.is_absolute():
         sources = ROOT / sources
-    build = ROOT / os.environ.get("RACE_BUILD", f"build/reset_race/{name}")
+    build = ROOT / os.environ.get("RACE_BUILD", "build/checks/reset_race")
     build.mkdir(parents=True, exist_ok=True)
 
-    top, module = extract(build, sources, name)
+    module = extract(build, sources, name)
     for index, port in enumerate([port for port in module["ports"] if port.startswith("$")]):
         module["ports"][f"unnamed{index}"] = module["ports"].pop(port)
     original_ports = list(module["ports"])
@@ -330,23 +330,22 @@ def main():
     code, _ = run(["yosys", "-q", "-s", str(script)], build / "logic.log", 300)
     if code != 0:
         fail(f"Yosys could not write the logic, see {build / 'logic.log'}", name)
-    (build / "race_model.v").write_text(wrapper(top, module, original_ports, flops, gates, synchronizers))
+    (build / "race_model.v").write_text(wrapper(module, original_ports, flops, gates, synchronizers))
 
     binary = build / "reset_race.vvp"
     code, _ = run(["iverilog", "-g2012", "-o", str(binary), "-s", "reset_race_tb",
                    str(build / "race_logic.v"), str(build / "race_model.v"), str(sources / "reset_sync.sv"),
-                   str(ROOT / "tests/reset_race/reset_race_tb.sv")], build / "compile.log", 600)
+                   str(ROOT / "tests/checks/reset_race_tb.sv")], build / "compile.log", 600)
     if code != 0:
         fail(f"Icarus could not build the model, see {build / 'compile.log'}", name)
 
     # Each case runs first with every reset pin falling more than LATE_PS before the next edge, where nothing can
     # split, so that a fault of the testbench shows as such, and then with the pins falling anywhere in the cycle.
-    passed = True
+    failed = []
     codeword = codeword_file(build)
     cases = os.environ.get("RACE_CASES", "commit launch response").split()
-    scale = float(os.environ.get("RACE_SCALE", "1"))
     for case in cases:
-        for mode, trials in (("clean", CLEAN_TRIALS[case]), ("race", int(TRIALS[case] * scale))):
+        for mode, trials in (("clean", CLEAN_TRIALS[case]), ("race", TRIALS[case])):
             command = ["vvp", "-n", str(binary), f"+case={case}", f"+trials={trials}", f"+codeword={codeword}",
                        f"+seed={SEED}"] + (["+clean"] if mode == "clean" else [])
             code, output = run(command, build / f"{case}_{mode}.log", 900)
@@ -355,11 +354,12 @@ def main():
                 if line.startswith(("RACE", "ERROR")):
                     print(f"{mode}: {line}")
             if code != 0 or f"RACE PASS {case}" not in lines:
-                passed = False
+                failed.append(case if mode == "race" else f"{case} (clean)")
                 if mode == "clean":
                     print(f"error: the {case} case fails with no reset near a clock edge, so its testbench is wrong")
                     break
-    finish(passed, name)
+    print(f"cases failed: {' '.join(failed) if failed else 'none'}")
+    finish(not failed, name)
 
 
 if __name__ == "__main__":
