@@ -111,7 +111,10 @@ Checks
          The core must run the write once and the read exactly or not at all, and the next access must complete.
        - response, 150 trials: core_rst_n falls while the APB side takes the answer ffffffff of a read. The read
          must complete with that value, or with PSLVERR and zero.
-     - No error in any trial, and each case passes with the pin away from the edge
+
+       Before the simulation the check also follows the logic back from every flop of those units and lists each
+       one that reads a reset synchronizer's output through logic rather than straight into its D pin.
+     - No error in any trial, each case passes with the pin away from the edge, and no flop is listed
 
 The scan and reset simulations use a few workarounds that an engineer would not expect.
 
@@ -169,7 +172,7 @@ line, and the scan check must also name the flop of its second fault. ``make che
      - A copy of the RTL in which each domain's reset is taken from its reset synchronizer, past the retiming
        synchronizer, apb_rst_n is back in the bridge's launch and the bridge's response is cleared in every core
        reset cycle (``plant_race_fault.py``). The check must fail in all three cases
-     - commit 132 errors in 60 trials ("command 30000000 where a WRITE_LINE header was due", "the hold port left 37
+     - 66 flops listed (the packet count, the rewrite queue, ack_toggle and others), commit 132 errors in 60 trials ("command 30000000 where a WRITE_LINE header was due", "the hold port left 37
        of 38 requests unanswered"), launch 21 in 60 ("the core ran write 0 addr 00c data 62d005c5 strobes f for the
        abandoned read"), response 103 in 150 ("the read completed with PSLVERR 0 and data fb72eef6"): FAIL
 
@@ -209,7 +212,8 @@ runs/release_1_0.rst), with every timing figure on sign-off's extraction. The pl
        command beats, a host answer and ras_irq raised
    * - Reset races
      - Added after the release and run on the RTL only (``make check-reset-race``, 61 s): 0 errors in 60, 60 and 150
-       trials, with 81, 316 and 380 flop updates split by a late reset or crossing. The clean runs pass
+       trials, with 81, 316 and 380 flop updates split by a late reset or crossing. The clean runs pass, and no flop
+       reads a reset synchronizer's output through logic
 
 Weaknesses
 ----------
@@ -234,7 +238,8 @@ Weaknesses
   reset together. Each reset alone is covered by the testbench, which is two-state.
 - The reset race simulation lets each path from a reset synchronizer or another clock arrive before or after an
   edge, bit by bit, but a flop always settles at once: metastability that lasts into the next cycle is not modelled.
-  It covers only the units that it takes out of pawnee_ras and three sequences, with a fixed seed. It reads the RTL
+  It covers only the units that it takes out of pawnee_ras and three sequences, with a fixed seed, and its search
+  for flops that read a reset synchronizer's output covers those units alone. It reads the RTL
   through ``read_slang --keep-hierarchy``, which Yosys marks experimental.
 - The SLVT share counts cells, as the specification states, not area or leakage.
 - Utilization is reported against the floorplan's 54% and never judged.

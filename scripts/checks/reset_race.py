@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Reset race simulation: the deciding flops of the command port, the rewrite packet, the packet count and the APB
-bridge, each flop taking an asynchronous input either before or after the clock edge at which it changes."""
+bridge, each flop taking an asynchronous input either before or after the clock edge at which it changes, and a
+structural search for flops that read a reset synchronizer's output through logic."""
 import json
 import os
 import random
@@ -96,6 +97,53 @@ def extract(build, sources, name):
     if code != 0:
         fail(f"Yosys could not extract the cluster, see {build / 'extract.log'}", name)
     return json.loads((build / "cluster.json").read_text())["modules"][top]
+
+
+# RESET NETS
+# After the retiming, a reset synchronizer's output may reach a flop only straight into the D pin of the first flop
+# of another synchronizer. Every flop that reads it through logic is listed.
+def reset_readers(module):
+    drivers = {}
+    for cell_name, cell in module["cells"].items():
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                for bit in bits:
+                    if isinstance(bit, int):
+                        drivers[bit] = cell_name
+    sources = set()
+    for cell in module["cells"].values():
+        if cell["type"].startswith("reset_sync"):
+            sources.update(bit for bit in cell["connections"]["rst_n"] if isinstance(bit, int))
+    reaches = {}
+
+    def reads_reset(bit):
+        pending = [bit]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if not isinstance(current, int) or current in seen:
+                continue
+            seen.add(current)
+            if current in sources or reaches.get(current):
+                return True
+            cell = module["cells"].get(drivers.get(current))
+            if cell is None or not cell["type"].startswith("$") or cell["type"] in ("$dff", "$scopeinfo"):
+                continue
+            for port, bits in cell["connections"].items():
+                if cell["port_directions"].get(port) == "input":
+                    pending.extend(bits)
+        return False
+
+    readers = []
+    for cell_name, cell in module["cells"].items():
+        if cell["type"] != "$dff":
+            continue
+        data = cell["connections"]["D"]
+        if all(bit in sources for bit in data):
+            continue
+        if any(reads_reset(bit) for bit in data):
+            readers.append(cell_name)
+    return readers
 
 
 # EVERSION
@@ -321,6 +369,10 @@ def main():
     missing = [port for port in DRIVEN + WATCHED if port not in original_ports]
     if missing:
         fail(f"the cluster has no port {', '.join(missing)}", name)
+    readers = reset_readers(module)
+    print(f"reset nets: {len(readers)} flops read a reset synchronizer's output through logic")
+    for reader in readers[:10]:
+        print(f"  {reader}")
     flops, gates, synchronizers = evert(module, name)
     print(f"cluster: {len(flops)} flops ({sum(flop['width'] for flop in flops)} bits), {len(gates)} clock gates, "
           f"{len(synchronizers)} reset synchronizers: {', '.join(item['name'] for item in synchronizers)}")
@@ -359,7 +411,7 @@ def main():
                     print(f"error: the {case} case fails with no reset near a clock edge, so its testbench is wrong")
                     break
     print(f"cases failed: {' '.join(failed) if failed else 'none'}")
-    finish(not failed, name)
+    finish(not failed and not readers, name)
 
 
 if __name__ == "__main__":
