@@ -599,5 +599,6 @@ through a reset synchronizer and a second two-flop synchronizer, so that logic e
 after the pin falls and leaves it four cycles after the pin rises. A receive channel's logic enters reset as rx_rst_nN
 falls and leaves it two rx_clkN cycles after the pin rises. The hold port answers every request made up to the cycle in
 which core_rst_n falls. It answers none made later until the fifth core cycle after core_rst_n is released (a request
-in the first four gets no answer and is repeated). The APB slave accepts a transfer whose setup phase is in the first
+in the first four gets no answer and is repeated). These counts are for a pin that changes away from a clock edge, and
+a change close to an edge can take one cycle more. The APB slave accepts a transfer whose setup phase is in the first
 apb_clk cycle after apb_rst_n is released, and completes it with PSLVERR while the core is still in reset.
