@@ -592,7 +592,7 @@ Where requests meet
 Resets
 ------
 
-Each reset asserts asynchronously and releases synchronously in its own domain.
+Each reset pin is taken asynchronously and acts in its own domain at edges of that domain's clock.
 
 .. list-table::
    :header-rows: 1
@@ -612,15 +612,18 @@ Each reset asserts asynchronously and releases synchronously in its own domain.
        tail restart at zero
    * - apb_rst_n
      - Clears the APB slave, and an access in progress gets no completion. An access whose access phase has been
-       seen at two apb_clk edges is finished by the core, and the next access waits until it has. One cut off earlier
+       seen at two apb_clk edges before the reset reaches the slave is finished by the core, and the next access
+       waits until it has. One cut off earlier
        is dropped. The core keeps running and its registers keep their values
    * - rx_rst_nN
      - Clears channel N's receive path. Its beats are dropped until the next resynchronization, which the engine starts
        at once (a drain, as for any receive fault)
 
-No port accepts a transfer while the logic behind it is in reset. Each reset is released through a two-flop
-synchronizer, so the logic leaves reset two cycles of its clock after the pin. Counting the cycle in which core_rst_n
-rises as the first, requests at the hold port in the first two cycles get no answer. From the third (the fourth, when
-the release meets the synchronizer's clock edge) they are answered. The APB slave accepts a transfer whose setup phase
-is in the first apb_clk cycle after apb_rst_n is released, and completes it with PSLVERR while the core is still in
-reset.
+No port accepts a transfer while the logic behind it is in reset. core_rst_n, por_n and apb_rst_n reach their logic
+through a reset synchronizer and a second two-flop synchronizer, so that logic enters reset two cycles of its clock
+after the pin falls and leaves it four cycles after the pin rises. A receive channel's logic enters reset as rx_rst_nN
+falls and leaves it two rx_clkN cycles after the pin rises. The hold port answers every request made up to the cycle in
+which core_rst_n falls. It answers none made later until the fifth core cycle after core_rst_n is released (a request
+in the first four gets no answer and is repeated). These counts are for a pin that changes away from a clock edge, and
+a change close to an edge can take one cycle more. The APB slave accepts a transfer whose setup phase is in the first
+apb_clk cycle after apb_rst_n is released, and completes it with PSLVERR while the core is still in reset.

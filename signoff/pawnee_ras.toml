@@ -78,7 +78,7 @@ reason = "every register is a 32-bit word, so the two low bits of the byte addre
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "por_n", "apb_rst_n", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3"]
-reason = "asynchronous reset inputs, each asserted at once and released through its domain's reset synchronizer"
+reason = "asynchronous reset inputs, each caught at once and released by its domain's reset synchronizer. The core and APB domains take that output through a second synchronizer (u_core_reset_retime, u_por_reset_retime, u_apb_reset_retime), so that their flops see assertion and release at one edge"
 
 # RECEIVE CROSSINGS
 [[crossing]]
@@ -146,13 +146,19 @@ patch = "tests/cases/faults/lock_writing_does_not_hold.patch"
 fails = "bench:run/test=hostwrite"
 
 # Own checks, each with its plant script. The damaged copy of the database replaces 6_final.odb, which the
-# checks choose, and the reset fault replaces the APB bridge's RTL.
-# The reset check runs on the RTL alone here, so that it needs no layout.
+# checks choose, and the reset faults replace RTL files.
+# The reset checks run on the RTL alone here, so that they need no layout.
 [[fault]]
 name = "reset_x_pslverr_unreset"
 build = "python3 tests/checks/plant_reset_fault.py && cp build/checks/faults/rtl/apb_bridge.sv rtl/apb_bridge.sv"
 command = "CHECK_RTL_DIR=rtl make check-reset-x"
 says = "CHECK FAIL reset-x"
+
+[[fault]]
+name = "reset_race_unretimed"
+build = "python3 tests/checks/plant_race_fault.py && cp build/checks/faults/reset_race_rtl/pawnee_ras.sv build/checks/faults/reset_race_rtl/apb_bridge.sv rtl/"
+command = "make check-reset-race"
+says = "cases failed: commit launch response"
 
 [[fault]]
 name = "gray_pointer_delay"
