@@ -327,7 +327,7 @@ Writes to read-only registers are ignored without an error. Registers are word a
      - SPARE_NEXT
      - rw
      - 0
-     - [26:0] next spare index. The engine increments it at each retirement copy
+     - [26:0] next spare index. The engine increments it at each retirement that it records in the map
    * - 0x02C
      - SPARE_LIMIT
      - rw
@@ -428,8 +428,9 @@ parity it carries. A mismatch is logged (COMPARE_MISMATCH, interrupt) and nothin
 its corrected error count reaches RETIRE, or when it is lost a second time. Retirement writes the line's good data to
 spare SPARE_NEXT, then records the line and the spare in the stripe's map entry and increments SPARE_NEXT. From then on
 the READ_STRIPE of that stripe names the retired line and its spare, and writes of the line go to the spare. A
-retirement that finds no map way free in its set, a second retired line in one stripe, or no spare left is logged as a
-retirement overflow (interrupt) and nothing is written.
+retirement whose copy is not written (dropped after a go, or stopped by a compare mismatch) takes no spare and leaves
+no map entry or retired line behind. A retirement that finds no map way free in its set, a second retired line in one
+stripe, or no spare left is logged as a retirement overflow (interrupt) and nothing is written.
 
 A stripe that a host write overwrote while the engine had it (a go that hit a patrol stripe) is discarded and read
 again once. If it is overwritten again, it is discarded for this pass (OVERWRITE_SKIP).

@@ -1008,12 +1008,13 @@ module scrub_controller
     end
   end
 
-  // SPARE_NEXT is read again only at a later outcome, so its increment is registered
+  // SPARE_NEXT moves only once the copy has been written and recorded in the map, so a copy that a host write
+  // drops takes no spare. It is read again only at a later outcome, so its increment is registered.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spare_next_inc <= 1'b0;
     end else begin
-      spare_next_inc <= (oc_state == OC_COPY) & job_ready;
+      spare_next_inc <= (oc_state == OC_RMAPWR) & oc_retire_ok;
     end
   end
 
@@ -1071,7 +1072,8 @@ module scrub_controller
         end
         OC_MAPWAIT: begin
           if (mp_rd2) begin
-            oc_map_write <= map_room & ((lost_bits != 8'd0) | (oc_retire & !ovf_retire));
+            // A retirement is recorded only after its copy has been written (OC_RMAPWR)
+            oc_map_write <= map_room & (lost_bits != 8'd0);
             oc_map_way   <= map_hit ? map_hit1 & !map_hit0 : !way0_free;
             oc_map_hit   <= map_hit;
             oc_overflow  <= ovf_lost | ovf_retire;
