@@ -430,7 +430,10 @@ spare SPARE_NEXT, then records the line and the spare in the stripe's map entry 
 the READ_STRIPE of that stripe names the retired line and its spare, and writes of the line go to the spare. A
 retirement whose copy is not written (dropped after a go, or stopped by a compare mismatch) takes no spare and leaves
 no map entry or retired line behind. A retirement that finds no map way free in its set, a second retired line in one
-stripe, or no spare left is logged as a retirement overflow (interrupt) and nothing is written.
+stripe, or no spare left is logged as a retirement overflow (interrupt) and no copy is written. The stripe's other
+writes, such as a drift rewrite of that line, are made as usual. A check retires at most one line. When it finds more
+lines due, it retires the line lost a second time, or else the lowest line due, and logs every other line due as a
+retirement overflow, each with its own event and count.
 
 A stripe that a host write overwrote while the engine had it (a go that hit a patrol stripe) is discarded and read
 again once. If it is overwritten again, it is discarded for this pass (OVERWRITE_SKIP).

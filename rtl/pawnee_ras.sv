@@ -613,6 +613,7 @@ module pawnee_ras #(
   logic [7:0]  outcome_write_mask;
   logic        outcome_retire_valid;
   logic [2:0]  outcome_retire_line;
+  logic [7:0]  outcome_overflow_lines;
   logic [5:0]  abort_mask;
   logic [47:0] slot_lost_mask;
 
@@ -656,6 +657,7 @@ module pawnee_ras #(
     .outcome_write_mask(outcome_write_mask),
     .outcome_retire_valid(outcome_retire_valid),
     .outcome_retire_line(outcome_retire_line),
+    .outcome_overflow_lines(outcome_overflow_lines),
     .outcome_ready(outcome_ready),
     .abort_mask(abort_mask),
     .slot_started(slot_started),
@@ -878,6 +880,7 @@ module pawnee_ras #(
     .outcome_write_mask(outcome_write_mask),
     .outcome_retire_valid(outcome_retire_valid),
     .outcome_retire_line(outcome_retire_line),
+    .outcome_overflow_lines(outcome_overflow_lines),
     .job_valid(job_valid),
     .job_ready(job_ready),
     .job_slot(job_slot),

@@ -53,6 +53,7 @@ module rebuild_unit (
   output logic [7:0]  outcome_write_mask,
   output logic        outcome_retire_valid,
   output logic [2:0]  outcome_retire_line,
+  output logic [7:0]  outcome_overflow_lines,
   input  logic        outcome_ready,
 
   // CONTROL
@@ -279,6 +280,9 @@ module rebuild_unit (
   logic [7:0] retire_due;
   logic       retire_due_any;
   logic [2:0] retire_due_line;
+  logic [7:0] retire_due_rest;
+  logic       retire_due_below;
+  logic       retire_twice;
   logic [7:0] lost_onehot;
 
   always_comb begin
@@ -291,10 +295,13 @@ module rebuild_unit (
     retire_due = '0;
     retire_due_any = 1'b0;
     retire_due_line = '0;
+    retire_due_below = 1'b0;
     for (int l = 0; l < 8; l++) begin
       lost_count = lost_count + {3'd0, lost[l]};
       drift[l] = engine_corrected[l] && (drift_threshold != 4'd0) && (engine_counts[4 * l +: 4] >= drift_threshold);
       retire_due[l] = engine_corrected[l] && (retire_threshold != 4'd0) && (engine_counts[4 * l +: 4] >= retire_threshold);
+      retire_due_rest[l] = retire_due[l] && retire_due_below;
+      retire_due_below = retire_due_below || retire_due[l];
     end
     for (int l = 7; l >= 0; l--) begin
       if (lost[l]) begin
@@ -312,6 +319,7 @@ module rebuild_unit (
       end
     end
     lost_onehot = 8'd1 << lost_line;
+    retire_twice = |(engine_uncorrectable & engine_lost_mask);
   end
 
   // RESIDUE READS
@@ -470,7 +478,9 @@ module rebuild_unit (
 
   // OUTCOME FIELDS
   // Set when the slot is decided. A residue check that finds a nonzero word turns a corrected stripe
-  // into a parity mismatch, with no writes and no retirement.
+  // into a parity mismatch, with no writes and no retirement. A stripe retires one line, the line lost a
+  // second time or else the lowest line due, and reports the other lines due as retirement overflows. The
+  // overflow lines count only with outcome_retire_valid, so the outcome kind stays off their path.
   logic check_failed;
 
   assign check_failed = (engine_state == ENGINE_CHECK) && answer_valid && (answer_beat == 5'd19)
@@ -486,6 +496,7 @@ module rebuild_unit (
       outcome_write_mask <= '0;
       outcome_retire_valid <= 1'b0;
       outcome_retire_line <= retire_due_line;
+      outcome_overflow_lines <= retire_twice ? retire_due : retire_due_rest;
       if (framing) begin
         outcome_kind <= pawnee_pkg::OUTCOME_FRAMING;
       end else if (lost_count > 4'd1) begin
@@ -493,7 +504,8 @@ module rebuild_unit (
       end else if (lost_count == 4'd1) begin
         outcome_kind <= pawnee_pkg::OUTCOME_REBUILT;
         outcome_write_mask <= drift | lost_onehot;
-        if (engine_uncorrectable[lost_line] && engine_lost_mask[lost_line]) begin
+        // With one line lost, any uncorrectable line lost before is that line, so no line select is needed
+        if (retire_twice) begin
           outcome_retire_valid <= 1'b1;
           outcome_retire_line <= lost_line;
         end else begin

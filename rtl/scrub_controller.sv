@@ -70,6 +70,7 @@ module scrub_controller
   input  logic [7:0]   outcome_write_mask,
   input  logic         outcome_retire_valid,
   input  logic [2:0]   outcome_retire_line,
+  input  logic [7:0]   outcome_overflow_lines,
 
   // rewrite unit
   output logic         job_valid,
@@ -168,6 +169,7 @@ module scrub_controller
   localparam logic [3:0] OC_RMAPRD  = 4'd9;
   localparam logic [3:0] OC_RMAPWT  = 4'd10;
   localparam logic [3:0] OC_RMAPWR  = 4'd11;
+  localparam logic [3:0] OC_OVERFLOW = 4'd12;
 
   // SLOT TABLE
   logic [2:0]  st_state   [6];
@@ -883,6 +885,7 @@ module scrub_controller
   logic [7:0]  oc_write_mask;
   logic        oc_retire;
   logic [2:0]  oc_retire_line;
+  logic [7:0]  oc_overflow_lines;   // other lines due in the check, each a retirement overflow
   logic [2:0]  oc_line;
   logic        oc_line_sent;
   logic        oc_overflow;
@@ -934,6 +937,25 @@ module scrub_controller
       if (lost_bits[l]) begin
         first_lost = 3'(l);
       end
+    end
+  end
+
+  // Overflow lines, logged lowest first
+  logic [2:0]  overflow_first;
+  logic [7:0]  overflow_rest;
+  logic        overflow_below;
+
+  always_comb begin
+    overflow_first = 3'd0;
+    for (int l = 7; l >= 0; l--) begin
+      if (oc_overflow_lines[l]) begin
+        overflow_first = 3'(l);
+      end
+    end
+    overflow_below = 1'b0;
+    for (int l = 0; l < 8; l++) begin
+      overflow_rest[l] = oc_overflow_lines[l] & overflow_below;
+      overflow_below   = overflow_below | oc_overflow_lines[l];
     end
   end
 
@@ -994,7 +1016,7 @@ module scrub_controller
       oc_cnt[CN_CORRECTED] = line_corrected;
       oc_cnt[CN_DRIFT]     = line_write & !line_rebuilt;
     end
-    if ((oc_state == OC_MAPWR) & oc_overflow) begin
+    if (((oc_state == OC_MAPWR) & oc_overflow) | (oc_state == OC_OVERFLOW)) begin
       oc_cnt[CN_OVERFLOW] = 1'b1;
     end
     if ((oc_state == OC_RMAPWR) & oc_retire_ok) begin
@@ -1087,11 +1109,20 @@ module scrub_controller
             oc_ev_kind  <= EV_RETIRE_OVERFLOW;
             oc_ev_line  <= oc_retire ? oc_retire_line : first_lost;
             oc_ev_count <= 5'd0;
-            oc_after    <= OC_LINE;
+            oc_after    <= (oc_overflow_lines != 8'd0) ? OC_OVERFLOW : OC_LINE;
             oc_state    <= OC_EVENT;
+          end else if (oc_overflow_lines != 8'd0) begin
+            oc_state <= OC_OVERFLOW;
           end else begin
             oc_state <= OC_LINE;
           end
+        end
+        OC_OVERFLOW: begin
+          oc_ev_kind  <= EV_RETIRE_OVERFLOW;
+          oc_ev_line  <= overflow_first;
+          oc_ev_count <= 5'd0;
+          oc_after    <= (overflow_rest != 8'd0) ? OC_OVERFLOW : OC_LINE;
+          oc_state    <= OC_EVENT;
         end
         OC_LINE: begin
           if (job_sent) begin
@@ -1166,6 +1197,12 @@ module scrub_controller
       oc_retire      <= outcome_retire_valid & (outcome_kind != OUTCOME_FRAMING);
       oc_retire_line <= outcome_retire_line;
       oc_stripe      <= st_stripe[outcome_slot];
+    end
+    if (oc_accept) begin
+      oc_overflow_lines <= (outcome_retire_valid & (outcome_kind != OUTCOME_FRAMING)) ? outcome_overflow_lines
+                                                                                     : 8'd0;
+    end else if (oc_state == OC_OVERFLOW) begin
+      oc_overflow_lines <= overflow_rest;
     end
   end
 

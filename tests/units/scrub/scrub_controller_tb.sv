@@ -92,6 +92,7 @@ module scrub_controller_tb;
   logic [7:0]   outcome_write_mask = 8'd0;
   logic         outcome_retire_valid = 1'b0;
   logic [2:0]   outcome_retire_line = 3'd0;
+  logic [7:0]   outcome_overflow_lines = 8'd0;
 
   logic         job_valid;
   logic         job_ready;
