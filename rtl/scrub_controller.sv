@@ -1387,6 +1387,15 @@ module scrub_controller
           end
         end
 
+        // A stripe read again from its slot after a go is not looked up again, so the slot takes each map entry
+        // that its own outcome writes. Its READ_STRIPE then names a retirement recorded after the lookup.
+        if (((oc_state == OC_MAPWR) | (oc_state == OC_RMAPWR)) & oc_map_write & (oc_slot == 3'(s))) begin
+          st_lost[s]    <= oc_map_entry[38:31];
+          st_retired[s] <= oc_map_entry[30];
+          st_rline[s]   <= oc_map_entry[29:27];
+          st_spare[s]   <= oc_map_entry[26:0];
+        end
+
         // write phase over: free, or read again after a host write overwrote the stripe
         if (write_end[s] & !lock_overwritten[s]) begin
           st_state[s]  <= ST_FREE;
