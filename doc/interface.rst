@@ -330,7 +330,7 @@ Writes to read-only registers are ignored without an error. Registers are word a
      - SPARE_NEXT
      - rw
      - 0
-     - [26:0] next spare index. The engine increments it at each retirement copy
+     - [26:0] next spare index. The engine increments it at each retirement that it records in the map
    * - 0x02C
      - SPARE_LIMIT
      - rw
@@ -434,18 +434,20 @@ Before any line is written its 560 data and metadata bits are encoded again and 
 parity it carries. A mismatch is logged (COMPARE_MISMATCH, interrupt) and nothing is written.
 
 A line is retired when its corrected error count reaches RETIRE, or when it is lost a second time (a line marked in
-FAILED_DIE excepted). When several lines of a stripe are due in one check, the line lost a second time, or else the
-lowest line, is retired. The others count as second retired lines. A stripe that is lost or has a parity mismatch
-retires no line, and a line lost again in a lost stripe adds no event to STRIPE_LOST.
+FAILED_DIE excepted). A check retires at most one line. When several lines of a stripe are due in one check, the line
+lost a second time, or else the lowest line due, is retired, and every other line due is logged as a retirement
+overflow, each with its own event and count. A stripe that is lost or has a parity mismatch retires no line, and a
+line lost again in a lost stripe adds no event to STRIPE_LOST.
 
 A line due for retirement is first written as the table gives (drift rewrite or rebuilt line) and then copied to spare
 SPARE_NEXT. The line and the spare are then recorded in the stripe's map entry, and SPARE_NEXT is incremented. From
 then on the READ_STRIPE of that stripe names the retired line and its spare, and writes of the line go to the spare. A
-retirement that finds no map way free in its set, a second retired line in one stripe, or no spare left is logged as a
-retirement overflow (interrupt) and nothing is written. A loss that finds no map way free in its set is not recorded
-and is logged as RETIRE_OVERFLOW for the lowest lost line, or for the line due for retirement when the stripe has one.
-When stripes in flight want more ways of a set than are left,
-which of them gets a way is free.
+retirement whose copy is not written (dropped after a go, or stopped by a compare mismatch) takes no spare and leaves
+no map entry or retired line behind. A retirement that finds no map way free in its set, a second retired line in one
+stripe, or no spare left is logged as a retirement overflow (interrupt) and no copy is written. The stripe's other
+writes, such as a drift rewrite of that line, are made as usual. A loss that finds no map way free in its set is not
+recorded and is logged as RETIRE_OVERFLOW for the lowest lost line, or for the line due for retirement when the stripe
+has one. When stripes in flight want more ways of a set than are left, which of them gets a way is free.
 
 A stripe that a host write overwrote while the engine had it (a go that hit a patrol stripe) is discarded and read
 again once. If it is overwritten again, it is discarded for this pass (OVERWRITE_SKIP).

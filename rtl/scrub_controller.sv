@@ -70,6 +70,7 @@ module scrub_controller
   input  logic [7:0]   outcome_write_mask,
   input  logic         outcome_retire_valid,
   input  logic [2:0]   outcome_retire_line,
+  input  logic [7:0]   outcome_overflow_lines,
 
   // rewrite unit
   output logic         job_valid,
@@ -168,6 +169,7 @@ module scrub_controller
   localparam logic [3:0] OC_RMAPRD  = 4'd9;
   localparam logic [3:0] OC_RMAPWT  = 4'd10;
   localparam logic [3:0] OC_RMAPWR  = 4'd11;
+  localparam logic [3:0] OC_OVERFLOW = 4'd12;
 
   // SLOT TABLE
   logic [2:0]  st_state   [6];
@@ -883,6 +885,7 @@ module scrub_controller
   logic [7:0]  oc_write_mask;
   logic        oc_retire;
   logic [2:0]  oc_retire_line;
+  logic [7:0]  oc_overflow_lines;   // other lines due in the check, each a retirement overflow
   logic [2:0]  oc_line;
   logic        oc_line_sent;
   logic        oc_overflow;
@@ -934,6 +937,25 @@ module scrub_controller
       if (lost_bits[l]) begin
         first_lost = 3'(l);
       end
+    end
+  end
+
+  // Overflow lines, logged lowest first
+  logic [2:0]  overflow_first;
+  logic [7:0]  overflow_rest;
+  logic        overflow_below;
+
+  always_comb begin
+    overflow_first = 3'd0;
+    for (int l = 7; l >= 0; l--) begin
+      if (oc_overflow_lines[l]) begin
+        overflow_first = 3'(l);
+      end
+    end
+    overflow_below = 1'b0;
+    for (int l = 0; l < 8; l++) begin
+      overflow_rest[l] = oc_overflow_lines[l] & overflow_below;
+      overflow_below   = overflow_below | oc_overflow_lines[l];
     end
   end
 
@@ -994,7 +1016,7 @@ module scrub_controller
       oc_cnt[CN_CORRECTED] = line_corrected;
       oc_cnt[CN_DRIFT]     = line_write & !line_rebuilt;
     end
-    if ((oc_state == OC_MAPWR) & oc_overflow) begin
+    if (((oc_state == OC_MAPWR) & oc_overflow) | (oc_state == OC_OVERFLOW)) begin
       oc_cnt[CN_OVERFLOW] = 1'b1;
     end
     if ((oc_state == OC_RMAPWR) & oc_retire_ok) begin
@@ -1008,12 +1030,13 @@ module scrub_controller
     end
   end
 
-  // SPARE_NEXT is read again only at a later outcome, so its increment is registered
+  // SPARE_NEXT moves only once the copy has been written and recorded in the map, so a copy that a host write
+  // drops takes no spare. It is read again only at a later outcome, so its increment is registered.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spare_next_inc <= 1'b0;
     end else begin
-      spare_next_inc <= (oc_state == OC_COPY) & job_ready;
+      spare_next_inc <= (oc_state == OC_RMAPWR) & oc_retire_ok;
     end
   end
 
@@ -1071,7 +1094,8 @@ module scrub_controller
         end
         OC_MAPWAIT: begin
           if (mp_rd2) begin
-            oc_map_write <= map_room & ((lost_bits != 8'd0) | (oc_retire & !ovf_retire));
+            // A retirement is recorded only after its copy has been written (OC_RMAPWR)
+            oc_map_write <= map_room & (lost_bits != 8'd0);
             oc_map_way   <= map_hit ? map_hit1 & !map_hit0 : !way0_free;
             oc_map_hit   <= map_hit;
             oc_overflow  <= ovf_lost | ovf_retire;
@@ -1085,11 +1109,20 @@ module scrub_controller
             oc_ev_kind  <= EV_RETIRE_OVERFLOW;
             oc_ev_line  <= oc_retire ? oc_retire_line : first_lost;
             oc_ev_count <= 5'd0;
-            oc_after    <= OC_LINE;
+            oc_after    <= (oc_overflow_lines != 8'd0) ? OC_OVERFLOW : OC_LINE;
             oc_state    <= OC_EVENT;
+          end else if (oc_overflow_lines != 8'd0) begin
+            oc_state <= OC_OVERFLOW;
           end else begin
             oc_state <= OC_LINE;
           end
+        end
+        OC_OVERFLOW: begin
+          oc_ev_kind  <= EV_RETIRE_OVERFLOW;
+          oc_ev_line  <= overflow_first;
+          oc_ev_count <= 5'd0;
+          oc_after    <= (overflow_rest != 8'd0) ? OC_OVERFLOW : OC_LINE;
+          oc_state    <= OC_EVENT;
         end
         OC_LINE: begin
           if (job_sent) begin
@@ -1164,6 +1197,12 @@ module scrub_controller
       oc_retire      <= outcome_retire_valid & (outcome_kind != OUTCOME_FRAMING);
       oc_retire_line <= outcome_retire_line;
       oc_stripe      <= st_stripe[outcome_slot];
+    end
+    if (oc_accept) begin
+      oc_overflow_lines <= (outcome_retire_valid & (outcome_kind != OUTCOME_FRAMING)) ? outcome_overflow_lines
+                                                                                     : 8'd0;
+    end else if (oc_state == OC_OVERFLOW) begin
+      oc_overflow_lines <= overflow_rest;
     end
   end
 
@@ -1346,6 +1385,15 @@ module scrub_controller
             st_retry[s]  <= 1'b1;
             lock_free[s] <= 1'b1;
           end
+        end
+
+        // A stripe read again from its slot after a go is not looked up again, so the slot takes each map entry
+        // that its own outcome writes. Its READ_STRIPE then names a retirement recorded after the lookup.
+        if (((oc_state == OC_MAPWR) | (oc_state == OC_RMAPWR)) & oc_map_write & (oc_slot == 3'(s))) begin
+          st_lost[s]    <= oc_map_entry[38:31];
+          st_retired[s] <= oc_map_entry[30];
+          st_rline[s]   <= oc_map_entry[29:27];
+          st_spare[s]   <= oc_map_entry[26:0];
         end
 
         // write phase over: free, or read again after a host write overwrote the stripe
