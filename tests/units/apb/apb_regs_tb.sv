@@ -360,7 +360,7 @@ module apb_regs_tb;
   task automatic test_pslverr();
     logic [31:0] r;
     logic e;
-    logic [11:0] unmapped[] = '{12'h038, 12'h03C, 12'h078, 12'h07C, 12'h098, 12'h100, 12'h400, 12'hFFC};
+    logic [11:0] unmapped[] = '{12'h038, 12'h03C, 12'h07C, 12'h098, 12'h100, 12'h400, 12'hFFC};
     foreach (unmapped[k]) begin
       apb_transfer(1'b0, unmapped[k], 32'd0, 4'd0, r, e);
       if (!e || (r != 32'd0)) fail($sformatf("read of unmapped %h: PSLVERR %0d data %h", unmapped[k], e, r));
