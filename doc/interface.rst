@@ -250,6 +250,21 @@ write that changes the parity line must compute the new parity before its reques
 parity line together, both within those 6 cycles. A held write is retried later. The engine lets a held write proceed
 in bounded time, because every stripe it holds finishes or is aborted.
 
+A stripe under rebuild is answered hold for at most H core cycles after the latest channel's beat 39 of its read, where
+
+  H = 20 + Q x 120 + (N + 2) x T_s + C
+
+- Q is the number of codewords that the corrector takes from that beat until the stripe's own last verdict, its own
+  included (at most 47). It is 0 when no line of the stripe or of a stripe ahead of it has errors.
+- N is the number of other stripes whose holds or writes end between that beat and the end of the stripe's own hold
+  (at most 10).
+- T_s is 100 cycles times the most lines that one of these stripes writes (at least one), 100 for stripes that are
+  only rebuilt and 900 at most (eight lines and a retirement copy).
+- C is the number of cycles in which cmd_ready is low in that time.
+
+For stripes that are only rebuilt, with nothing else to correct and cmd_ready always high, H = 20 + (N + 2) x 100,
+which is 720 cycles when all six slots are in use (N = 5). The largest value is 16,460 cycles plus C.
+
 Because the engine offers a stripe's READ_STRIPE at least SETTLE cycles (8 or more) after it starts to track the stripe,
 a host write that was answered go before the stripe was tracked reaches the scheduler ahead of the read. The engine
 offers its READ_STRIPEs in the order in which it starts to track the stripes.

@@ -173,11 +173,36 @@ codeword with its true value. When exactly one codeword is lost, the rebuild uni
 patches to that line's codeword buffer, which then holds the true codeword. The rewrite unit reads it out like any
 other line. The outcomes follow the table in the interface note.
 
-No bound is given for the time a rebuild takes, because none holds at the ports. The rebuild unit starts on a stripe
-only once the verdicts of all its codewords are in, and those can wait in the corrector's queue behind up to 47 other
-codewords at about 91 cycles each. Its residue patches then wait behind receive writes at the codeword buffer, and
-the rebuilt line's WRITE_LINE waits for cmd_ready, which the scheduler may hold low for any time. The 300 ns slot time
-below is that of a clean stripe.
+The rebuild unit settles one slot at a time. It picks the ready slots in round-robin order, starting after the slot
+it served last, so every other slot is taken at most once before a ready slot. The rewrite unit then takes the
+outcomes' line writes in the order the outcomes come, and the slot's lock entry is freed once its last WRITE_LINE has
+been taken. A stripe under rebuild is therefore held, after the latest channel's beat 39 of its read, for at most
+
+  H = T_rx + Q x T_cw + (N + 2) x T_s + C
+
+core cycles, where at CHIEN_PAR = 8:
+
+- T_rx = 20 covers the receive latency (9 cycles) and the last beat's syndrome, residue fold and slot state.
+- Q is the number of codewords that the corrector takes from that beat until the stripe's own last verdict, its own
+  included. The store holds 48 and the lost line is never sent, so Q is at most 47.
+- T_cw = 120 is one codeword in the corrector (114 cycles at most on the unit bench) and the landing of its patches
+  behind receive writes.
+- N is the number of other stripes whose slots are freed between that beat and the stripe's own release. The pick
+  takes each other slot at most once before this one, and a slot can be freed once more from its write phase, so N is
+  at most 10.
+- T_s = max(T_rb, L x T_line) is the longest time that one stripe's outcome keeps the rebuild unit or the rewrite
+  unit. T_rb = 100 is one rebuild: 3 cycles of pick and decision, 20 residue words of read, answer and patch at 4
+  cycles each, the marker's landing, and the accumulator and buffer cycles that receive traffic takes. A residue check
+  is shorter. T_line = 100 is one WRITE_LINE: 20 buffer reads in the cycles that receive writes (40 in every 53) and
+  patches leave, the parity compare and six beats. L is the most lines that one of these stripes writes, 1 for a
+  rebuilt stripe with no drift and 9 at most (eight lines and a retirement copy).
+- C is the number of cycles in which cmd_ready is low in that time.
+
+The two units take outcomes in one order, so each of the N + 1 outcomes costs one T_s, and one more T_s covers the
+stripe's own write behind the unit that is slower. With nothing in the corrector and every stripe rebuilt without
+drift, H = 20 + (N + 2) x 100 + C, and with six slots in use (N = 5) that is 720 + C cycles, about 680 ns. The
+largest value at the shipped configuration (Q = 47, N = 10, L = 9) is 20 + 5,640 + 10,800 = 16,460 cycles + C, about
+15.5 us. The 300 ns slot time below is that of a clean stripe.
 
 We removed the plan's miscorrection outcome (second review, case 2). A nonzero residue with nothing lost can come from a
 miscorrected codeword, but also from a die that returns all zeros (a valid codeword) or from stale parity, and in
