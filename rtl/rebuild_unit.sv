@@ -220,7 +220,11 @@ module rebuild_unit (
   // A line is settled when its syndrome result is in and, if it went to the corrector, its verdict is in
   // and a correctable line's markers have left both queues.
   logic [5:0] slot_ready;
+  logic [5:0] ready_after;
+  logic [5:0] pick_after;
   logic [2:0] pick_slot;
+  logic [2:0] pick_wrap;
+  logic       pick_taken;
 
   always_comb begin
     for (int s = 0; s < 6; s++) begin
@@ -230,11 +234,35 @@ module rebuild_unit (
       settled = syn_seen[s] & (~sent | (verdict_seen[s] & (uncorrectable[s] | (cw_landed[s] & acc_landed[s]))));
       slot_ready[s] = active[s] && !reported[s] && !slot_clear[s] && fly_done[s] && (&settled);
     end
+  end
+
+  // SLOT PICK
+  // Round robin from the slot after the last one served, so that every ready slot is taken within
+  // five others. pick_after is a registered mask of the slots above the last one served.
+  assign ready_after = slot_ready & pick_after;
+  assign pick_taken = (engine_state == ENGINE_IDLE) && (|slot_ready);
+
+  always_comb begin
     pick_slot = 3'd0;
+    pick_wrap = 3'd0;
     for (int s = 5; s >= 0; s--) begin
-      if (slot_ready[s]) begin
+      if (ready_after[s]) begin
         pick_slot = 3'(s);
       end
+      if (slot_ready[s]) begin
+        pick_wrap = 3'(s);
+      end
+    end
+    if (ready_after == 6'd0) begin
+      pick_slot = pick_wrap;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_after <= 6'h3F;
+    end else if (pick_taken) begin
+      pick_after <= 6'h3E << pick_slot;
     end
   end
 
