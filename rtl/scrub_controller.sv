@@ -760,7 +760,9 @@ module scrub_controller
 
   assign head_accepted = ({1'b0, q_cnt} > {2'b0, reads_in_port});
   assign timeout       = head_accepted & !drain_busy & (progress_cnt >= cfg_read_timeout);
-  assign accept_quiet  = (since_accept >= cfg_read_timeout) & (reads_in_port == 2'd0);
+  // A read taken at the last edge has left the port but not yet cleared since_accept, so read_accepted
+  // stands in for it in that cycle.
+  assign accept_quiet  = (since_accept >= cfg_read_timeout) & (reads_in_port == 2'd0) & !read_accepted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
