@@ -1427,6 +1427,7 @@ module scrub_controller
   // COUNTERS AND STATUS
   // ======================================================================
   logic [2:0] busy_count;
+  logic       framing_owed;
 
   always_comb begin
     busy_count = 3'd0;
@@ -1438,6 +1439,7 @@ module scrub_controller
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cnt_pulse         <= '0;
+      framing_owed      <= 1'b0;
       status_draining   <= 1'b0;
       status_slots_busy <= 3'd0;
       status_idle       <= 1'b0;
@@ -1449,7 +1451,10 @@ module scrub_controller
       if (drain_start & fault_timeout_q) begin
         cnt_pulse[CN_TIMEOUT] <= 1'b1;
       end
-      if (drain_start & fault_rx_q) begin
+      // A framing outcome and a receive fault's drain can count in the same cycle. The second count is
+      // sent in the next cycle, which neither source can use, because both need a cycle without a drain.
+      framing_owed <= oc_cnt[CN_FRAMING] & drain_start & fault_rx_q;
+      if ((drain_start & fault_rx_q) | framing_owed) begin
         cnt_pulse[CN_FRAMING] <= 1'b1;
       end
       if (abort_take) begin
