@@ -306,6 +306,7 @@ module pawnee_ras_tb;
     logic [2:0] outcome;
     logic [7:0] writes;
     logic [7:0] lost;
+    logic unjudged;                      // taken during a drain, so its data is dropped
   } read_t;
 
   read_t reads [longint];
@@ -385,6 +386,13 @@ module pawnee_ras_tb;
   longint unrequested_first = -1;
   longint unrequested_after = -1;
   longint unrequested_gap_ps = 0;
+
+  // A drain that the bench starts with a receive reset, while the port holds a READ_STRIPE. Reads taken before the
+  // drain ends are never judged, and the first READ_STRIPE offered after them ends it.
+  bit drain_open = 1'b0;
+  longint drain_start_cycle = -1;
+  logic [31:0] drained_stripes [$];
+  int drained_reads_before [$];
 
   // Walk order
   bit walk_strict = 1'b0;
@@ -1120,9 +1128,17 @@ module pawnee_ras_tb;
           count[line] = 0;
         end
       end
+      // A read taken before the bench's drain has ended is dropped by the engine, and its stripe is read again
+      if (drain_open && !reads[id].dropped) begin
+        reads[id].unjudged = 1'b1;
+        writes_allowed[stripe] = '0;
+        drained_stripes.push_back(stripe);
+        drained_reads_before.push_back(nth + 1);
+      end
       event_pass = nth;
-      if (!reads[id].dropped) predict(id, state, count);
-      else reads[id].channels_done = 4'h0;
+      if (reads[id].dropped) reads[id].channels_done = 4'h0;
+      else if (!reads[id].unjudged) predict(id, state, count);
+
       if (trace)
         note($sformatf("cycle %0d read %0d of stripe %h (slot %0d): outcome %0d, writes %b", core_cycle, id, stripe,
                        reads[id].slot, reads[id].outcome, reads[id].writes));
@@ -1314,6 +1330,15 @@ module pawnee_ras_tb;
         if (core_cycle >= reads_forbidden_from)
           fail($sformatf("READ_STRIPE of %h offered in cycle %0d, while PATROL_EN is clear and the engine had gone idle",
                          stripe, core_cycle));
+        // The first READ_STRIPE offered once the bench's drain has started ends that drain, and must come READ_TIMEOUT
+        // or more after the last READ_STRIPE taken, which may be one that the port held through the drain
+        if (drain_open && core_cycle > drain_start_cycle) begin
+          if (core_cycle < last_read_taken_cycle + read_timeout_cycles)
+            fail($sformatf("READ_STRIPE of %h offered in cycle %0d, %0d cycles after the READ_STRIPE taken in cycle %0d during a drain: no read may be issued until READ_TIMEOUT (%0d) has passed since the last one was taken",
+                           stripe, core_cycle, core_cycle - last_read_taken_cycle, last_read_taken_cycle,
+                           read_timeout_cycles));
+          drain_open = 1'b0;
+        end
         read_visible_cycle[stripe] = core_cycle;
         read_done_cycle[stripe] = -1;
         recent_reads[recent_index] = stripe;

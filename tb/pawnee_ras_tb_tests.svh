@@ -1228,6 +1228,7 @@
     longint start;
     int nth;
     int busy;
+    int lane;
     int first_cut [4];
     bring_up(21, 21, 4096, regions(21, 21));
     clear_expectations();
@@ -1317,6 +1318,63 @@
     end
     unrequested_first = -1;
     unrequested_after = -1;
+
+    // A READ_STRIPE held at the port through a drain. rx_rst_n of one lane pulses a few cycles after it shows, and
+    // cmd_ready stays low for READ_TIMEOUT + 300 cycles or more, so that the read is taken just as the drain's wait
+    // would end. The drain must last READ_TIMEOUT beyond that read and drop its data, and every stripe must be
+    // checked and written with its own data.
+    apb_write(READ_TIMEOUT, 32'd400);
+    read_timeout_cycles = 400;
+    set_thresholds(1, 0);
+    for (int k = 0; k < 24; k++) begin
+      target = stripe_at(21, ahead(21, k));
+      nth = int_of(stripe_reads, {32'd0, target}, 0);
+      plan(target, below(8), INJ_ERRORS, 1 + below(8), nth, nth + 3);
+    end
+    patrol(1'b1);
+    wait_reads(reads_taken + 6);
+    reads_refused = 1'b1;
+    start = core_cycle;
+    while (!(cmd_valid && cmd_data[127:124] == 4'h1 && previous_stalled)) begin
+      @(negedge core_clk);
+      if (core_cycle - start > 2000) fail("bench error: no READ_STRIPE held at the port");
+    end
+    wait_core_cycles(2 + below(6));
+
+    // Every stripe in flight may be aborted by the drain, after its events or before them
+    for (longint read = reads_taken - 8; read < reads_taken; read++) begin
+      target = read_stripe_of[read];
+      foreach (expected_events[k]) if (expected_events[k].stripe == target) expected_events[k].optional = 1'b1;
+      if (!writes_optional.exists(target)) writes_optional[target] = '0;
+      writes_optional[target] |= mask_of(writes_allowed, target);
+      writes_allowed[target] = '0;
+    end
+    add_event(EV_RX_FAULT, 0, 3, '0, 0, 1'b0, 1'b1);
+    expected_events[expected_events.size() - 1].check_stripe = 1'b0;
+    drained_stripes.delete();
+    drained_reads_before.delete();
+    drain_open = 1'b1;
+    drain_start_cycle = core_cycle;
+    lane = below(4);
+    lane_reset_n[lane] = 1'b0;
+    repeat (3) @(posedge rx_clock[lane]);
+    #(300);
+    lane_reset_n[lane] = 1'b1;
+    wait_core_cycles(read_timeout_cycles + 300 + below(100));
+    reads_refused = 1'b0;
+    start = core_cycle;
+    while (drain_open) begin
+      @(negedge core_clk);
+      if (core_cycle - start > 4000) fail("no READ_STRIPE offered within 4000 cycles of the held one");
+    end
+    if (drained_stripes.size() == 0) fail("bench error: the READ_STRIPE held through the drain was not taken in it");
+    wait_reads(reads_taken + 12);
+    patrol(1'b0);
+    wait_idle();
+    foreach (drained_stripes[k])
+      if (int_of(stripe_reads, {32'd0, drained_stripes[k]}, 0) <= drained_reads_before[k])
+        fail($sformatf("stripe %h, taken while a drain waited, was not read again", drained_stripes[k]));
+    drain_log(1'b1);
 
     check_writes_done();
     check_counters();
