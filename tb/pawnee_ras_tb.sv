@@ -387,6 +387,16 @@ module pawnee_ras_tb;
   longint unrequested_after = -1;
   longint unrequested_gap_ps = 0;
 
+  // Hold bound of rebuild stripes that are only rebuilt, with nothing in the corrector and cmd_ready high:
+  // H = 20 + (N + 2) x 100 core cycles after the latest channel's beat 39, where N counts the other stripes whose
+  // holds or writes end in that time (at most 10)
+  bit release_check = 1'b0;
+  logic [31:0] release_watch [$];
+  longint release_cycle [longint];       // stripe -> cycle its last write was taken
+  longint last_hold_compare [longint];   // stripe -> compare cycle of its latest hold answer
+  longint releases_seen = 0;
+  longint release_margin = NEVER;        // least H minus hold over the stripes checked
+
   // A drain that the bench starts with a receive reset, while the port holds a READ_STRIPE. Reads taken before the
   // drain ends are never judged, and the first READ_STRIPE offered after them ends it.
   bit drain_open = 1'b0;
@@ -1139,6 +1149,12 @@ module pawnee_ras_tb;
       if (reads[id].dropped) reads[id].channels_done = 4'h0;
       else if (!reads[id].unjudged) predict(id, state, count);
 
+      // A held host write for every rebuild stripe, retried until it is let go
+      if (release_check && region_rebuild[stripe[31:24]]) begin
+        release_watch.push_back(stripe);
+        host_queue.push_back(stripe);
+      end
+
       if (trace)
         note($sformatf("cycle %0d read %0d of stripe %h (slot %0d): outcome %0d, writes %b", core_cycle, id, stripe,
                        reads[id].slot, reads[id].outcome, reads[id].writes));
@@ -1535,6 +1551,12 @@ module pawnee_ras_tb;
         if (!packet_window(stripe, compare) && !region_rebuild[stripe[31:24]])
           fail($sformatf("host request of cycle %0d (stripe %h) answered hold with no write of it under way", request,
                          stripe));
+        if (release_check && region_rebuild[stripe[31:24]] && value_of(read_done_cycle, stripe, -1) >= 0) begin
+          last_hold_compare[stripe] = compare;
+          if (compare - read_done_cycle[stripe] > hold_bound(10))
+            fail($sformatf("host request of cycle %0d for rebuild stripe %h answered hold %0d cycles after its last beat, beyond H = %0d with N at its largest (10)",
+                           request, stripe, compare - read_done_cycle[stripe], hold_bound(10)));
+        end
         if (!request_repeated[index]) host_queue.push_back(stripe);
         return;
       end
@@ -1566,6 +1588,64 @@ module pawnee_ras_tb;
       host_due.push_back(core_cycle + (host_delay_fixed ? host_delay_max : below(host_delay_max + 1)));
       host_due_stripe.push_back(stripe);
       host_due_line.push_back(host_line_of(stripe));
+    endfunction
+
+    function automatic longint hold_bound(longint others);
+      return 20 + (others + 2) * 100;
+    endfunction
+
+    // Other stripes of the check whose last write was taken after cycle first and up to cycle last
+    function automatic longint releases_between(logic [31:0] stripe, longint first, longint last);
+      longint count;
+      count = 0;
+      foreach (release_cycle[other])
+        if (other != {32'd0, stripe} && release_cycle[other] > first && release_cycle[other] <= last) count++;
+      return count;
+    endfunction
+
+    // A rebuild stripe whose writes are all taken is released. Until then it may not wait longer than H allows with
+    // N at its largest.
+    function automatic void check_release();
+      logic [31:0] stripe;
+      longint done;
+      int k;
+      k = 0;
+      while (k < release_watch.size()) begin
+        stripe = release_watch[k];
+        done = value_of(read_done_cycle, stripe, -1);
+        if (done >= 0 && mask_of(writes_allowed, stripe) == 0) begin
+          release_cycle[{32'd0, stripe}] = value_of(packet_last_cycle, stripe, done) > done ? packet_last_cycle[stripe] : done;
+          releases_seen++;
+          release_watch.delete(k);
+          continue;
+        end
+        if (done >= 0 && core_cycle - done > hold_bound(10))
+          fail($sformatf("rebuild stripe %h still waits for its writes (lines %b) %0d cycles after its last beat, beyond H = %0d with N at its largest (10)",
+                         stripe, writes_allowed[stripe], core_cycle - done, hold_bound(10)));
+        k++;
+      end
+    endfunction
+
+    // Each stripe's hold, from its last beat to its last write or its latest hold answer, against H with its own N
+    function automatic void check_hold_bounds();
+      logic [31:0] stripe;
+      longint done;
+      longint finish;
+      longint others;
+      foreach (release_cycle[key]) begin
+        stripe = key[31:0];
+        done = value_of(read_done_cycle, stripe, -1);
+        finish = release_cycle[key];
+        if (value_of(last_hold_compare, stripe, -1) > finish) finish = last_hold_compare[stripe];
+        others = releases_between(stripe, done, finish);
+        if (others > 10) others = 10;
+        if (finish - done > hold_bound(others)) begin
+          fail($sformatf("rebuild stripe %h held %0d cycles after its last beat, beyond H = 20 + (N + 2) x 100 = %0d with N = %0d stripes released meanwhile",
+                         stripe, finish - done, hold_bound(others), others));
+          return;
+        end
+        if (hold_bound(others) - (finish - done) < release_margin) release_margin = hold_bound(others) - (finish - done);
+      end
     endfunction
 
     // The data line that host writes change in a stripe. It moves with the offset, so that every lane corrects.
@@ -2140,6 +2220,7 @@ module pawnee_ras_tb;
       if (checks_on) begin
         bench.check_reset_outputs();
         bench.check_host_answer();
+        if (release_check) bench.check_release();
         ready_pin = bench.command_port();
         bench.enqueue_host_writes();
         request_pins = bench.issue_host_request();

@@ -259,9 +259,12 @@
   task automatic test_rebuild();
     int first_offset;
     logic [31:0] stripe;
+    logic [31:0] value;
     int lane;
     int line;
     int other;
+    longint first_id;
+    longint start;
     bring_up(3, 4, 256, regions(3, 4));
     clear_expectations();
     set_thresholds(4, 0);
@@ -344,6 +347,45 @@
     settle_and_check();
     follow_on = 1'b0;
     if (follow_count != 3) fail($sformatf("bench error: %0d of 3 lost codewords were followed in their slot", follow_count));
+
+    // A rebuild region with a failed die, so that every stripe is rebuilt and the slots' outcomes come faster than
+    // the rebuild unit settles them. cmd_ready is high throughout, and each stripe gets a held host write from its
+    // READ_STRIPE on. Each must be settled, and its write let go, within the hold bound H.
+    clear_counters();
+    clear_expectations();
+    counter_known[C_DROPPED] = 1'b0;
+    plan_kind.delete();
+    plan_param.delete();
+    program_walk(151, 151, 4096, regions(151, 151), regions(151, 151));
+    set_failed_die(8'h02);
+    ready_low_percent = 0;
+    release_check = 1'b1;
+    first_id = reads_taken;
+    patrol(1'b1);
+    wait_reads(first_id + 64);
+    patrol(1'b0);
+    wait_idle();
+    start = core_cycle;
+    while (host_queue.size() > 0) begin
+      @(negedge core_clk);
+      if (core_cycle - start > 2000) fail("held host writes of rebuild stripes still waiting 2000 cycles after the engine went idle");
+    end
+    wait_core_cycles(10);
+    release_check = 1'b0;
+    check_hold_bounds();
+    for (longint id = first_id; id < reads_taken; id++)
+      if (value_of(go_request_cycle, read_stripe_of[id], -1) < read_taken_cycle[id])
+        fail($sformatf("the held write of rebuild stripe %h was never let go", read_stripe_of[id]));
+    if (releases_seen < 64) fail($sformatf("bench error: only %0d rebuild stripes settled", releases_seen));
+    $display("rebuild: %0d stripes released, %0d cycles or more inside their hold bound", releases_seen, release_margin);
+    check_writes_done();
+    check_counters();
+
+    // The log filled with REBUILT events, which the earlier phases check, so it is emptied unread
+    apb_read(LOG_TAIL, value);
+    apb_write(LOG_HEAD, {27'd0, value[4:0]});
+    apb_write(IRQ_STATUS, 32'hFF);
+    set_failed_die(8'h00);
   endtask
 
   // ZEROS: a die that returns zeros, miscorrections and stale parity give a parity mismatch and no write
