@@ -287,6 +287,9 @@ module pawnee_ras_tb;
   logic [26:0] spare_of [longint];
   int retire_pending [longint];          // line of an expected retirement copy
   bit retire_optional_write [longint];
+  logic [7:0] retire_choices [longint];  // lines due together in one check, any of which may be the one retired
+  int due_count [longint];               // {stripe, line} -> corrected count of a line due for retirement
+  logic [2:0] due_slot [longint];
 
   // READ RECORDS
   typedef struct packed {
@@ -784,6 +787,7 @@ module pawnee_ras_tb;
       int retire_line;
       int retire_count;
       int candidates;
+      logic [7:0] due;
       logic [7:0] lost_before;
       stripe = reads[id].stripe;
       slot = int'(reads[id].slot);
@@ -859,26 +863,31 @@ module pawnee_ras_tb;
         end
       endcase
 
-      // Retirement: a count at RETIRE, or a line lost while its lost bit is already set
+      // Retirement: a count at RETIRE, or a line lost while its lost bit is already set. Of two or more lines due in
+      // one check one is retired and the others overflow, and the interface note leaves free which one is retired,
+      // so the lowest stands in until the copy names its line.
       candidates = 0;
       retire_line = -1;
       retire_count = 0;
+      due = '0;
       lost_before = mask_of(map_lost, stripe);
       if (outcome <= OUT_REBUILT) begin
-        for (int line = 0; line < 8; line++) begin
+        for (int line = 7; line >= 0; line--) begin
           if (state[line] == LINE_CORRECTED && retire_threshold != 0 && count[line] >= retire_threshold) begin
             candidates++;
+            due[line] = 1'b1;
             retire_line = line;
             retire_count = count[line];
           end
           if (lost_mask[line] && lost_before[line]) begin
             candidates++;
+            due[line] = 1'b1;
             retire_line = line;
             retire_count = 0;
           end
         end
       end
-      if (candidates > 1) fail("test plan error: two retirement candidates in one stripe");
+      if (candidates > 1 && drift_threshold != 0) fail("test plan error: two lines due for retirement with DRIFT set");
       if (outcome == OUT_REBUILT || outcome == OUT_LOST) begin
         allocate_entry(stripe);
         map_lost[stripe] |= lost_mask;
@@ -886,9 +895,12 @@ module pawnee_ras_tb;
       if (retire_line >= 0) begin
         if (retired_line_of.exists(stripe) || spare_next_model + retire_pending.num() == spare_limit_model ||
             !set_has_room(stripe)) begin
-          expect_count(C_OVERFLOWS);
-          expect_irq[3] = 1'b1;
-          add_event(EV_OVERFLOW, retire_line, 0, stripe, slot, 1'b1, 1'b0);
+          for (int line = 0; line < 8; line++) begin
+            if (!due[line]) continue;
+            expect_count(C_OVERFLOWS);
+            expect_irq[3] = 1'b1;
+            add_event(EV_OVERFLOW, line, 0, stripe, slot, 1'b1, 1'b0);
+          end
         end else begin
           allocate_entry(stripe);
           retire_pending[stripe] = retire_line;
@@ -896,6 +908,19 @@ module pawnee_ras_tb;
           writes[retire_line] = 1'b0;
           expect_count(C_RETIREMENTS);
           add_event(EV_RETIRED, retire_line, retire_count, stripe, slot, 1'b1, retire_count > 0);
+          retire_choices.delete(stripe);
+          if (candidates > 1) begin
+            retire_choices[stripe] = due;
+            due_slot[stripe] = slot[2:0];
+            for (int line = 0; line < 8; line++) begin
+              if (!due[line]) continue;
+              due_count[line_key(stripe, line)] = lost_mask[line] ? 0 : count[line];
+              if (line == retire_line) continue;
+              expect_count(C_OVERFLOWS);
+              expect_irq[3] = 1'b1;
+              add_event(EV_OVERFLOW, line, 0, stripe, slot, 1'b1, 1'b0);
+            end
+          end
         end
       end
 
@@ -1270,6 +1295,38 @@ module pawnee_ras_tb;
       end
     endfunction
 
+    // The copy names the line retired out of those due together. The line that stood in for it becomes an overflow
+    // instead, and its own write, if its outcome has one, is required again.
+    function automatic void choose_retired_line(logic [31:0] stripe, int line);
+      int previous;
+      logic [2:0] slot;
+      logic [7:0] allowed;
+      previous = int_of(retire_pending, stripe, -1);
+      if (previous == line || previous < 0) return;
+      slot = due_slot[stripe];
+      foreach (expected_events[k]) begin
+        if (expected_events[k].stripe != stripe || expected_events[k].slot != slot) continue;
+        if (expected_events[k].kind == EV_RETIRED && expected_events[k].line == previous[2:0]) begin
+          expected_events[k].line = line[2:0];
+          expected_events[k].count = 5'(int_of(due_count, line_key(stripe, line), 0));
+          expected_events[k].check_count = int_of(due_count, line_key(stripe, line), 0) > 0;
+        end else if (expected_events[k].kind == EV_OVERFLOW && expected_events[k].line == line[2:0]) begin
+          expected_events[k].line = previous[2:0];
+        end
+      end
+      if (flag_of(retire_optional_write, stripe)) begin
+        writes_allowed[stripe][previous] = 1'b1;
+        writes_expected++;
+      end
+      allowed = mask_of(writes_allowed, stripe);
+      retire_optional_write[stripe] = allowed[line];
+      if (allowed[line]) begin
+        writes_allowed[stripe][line] = 1'b0;
+        writes_expected--;
+      end
+      retire_pending[stripe] = line;
+    endfunction
+
     // SCHEDULER: WRITE_LINE
     function automatic void finish_write(logic [127:0] header, codeword_t data);
       logic [31:0] stripe;
@@ -1288,6 +1345,7 @@ module pawnee_ras_tb;
           if (retired_line_of.exists(stripe))
             fail($sformatf("retirement copy of stripe %h line %0d, but line %0d is already retired", stripe, line,
                            retired_line_of[stripe]));
+          if (retire_choices.exists(stripe) && retire_choices[stripe][line]) choose_retired_line(stripe, line);
           if (int_of(retire_pending, stripe, -1) != line)
             fail($sformatf("unexpected retirement copy of stripe %h line %0d", stripe, line));
           if (header[90:64] != spare_next_model)
@@ -1297,6 +1355,7 @@ module pawnee_ras_tb;
           spare_of[stripe] = header[90:64];
           spare_next_model++;
           retire_pending.delete(stripe);
+          retire_choices.delete(stripe);
           spare_copies_seen++;
           order_counter++;
           return;

@@ -437,10 +437,13 @@
     logic [31:0] full_set;
     logic [31:0] last_spare;
     logic [31:0] no_spare;
+    logic [31:0] stripe;
     logic [63:0] entry;
     logic [31:0] value;
     bit found;
     int pass_reads;
+    int line;
+    int other;
     bring_up(6, 8, 16, regions(6, 8));
     clear_expectations();
     set_thresholds(0, 5);
@@ -505,6 +508,48 @@
     apb_read(STATUS, value);
     if (value[2]) fail("LOG_FULL still set after the log was read");
     check_irq();
+
+    // Two lines at RETIRE in one check, in six stripes, and a line lost a second time beside a line at RETIRE, in
+    // two more. One line of each is retired and the other is a retirement overflow, with its event, count and
+    // interrupt. RETIRE_OVERFLOW is the only interrupt enabled.
+    run_init();
+    program_walk(252, 252, 64, regions(252, 252), '0);
+    walk_strict = 1'b1;
+    set_thresholds(0, 1);
+    set_spares(700, 1700);
+    apb_write(IRQ_ENABLE, 32'h08);
+    irq_enable_model = 8'h08;
+    clear_counters();
+    clear_expectations();
+    for (int k = 0; k < 8; k++) begin
+      stripe = stripe_at(252, 2 + k + k / 6 * 2);
+      line = below(8);
+      other = (line + 1 + below(7)) % 8;
+      if (k >= 6) begin
+        memory_write(MEMORY_WAY0, int'(stripe[7:0]), {1'b1, stripe[31:8], 8'(1 << line), 1'b0, 3'd0, 27'd0});
+        allocate_entry(stripe);
+        map_lost[stripe] = 8'(1 << line);
+        plan(stripe, line, INJ_UNCORRECTABLE, below(16));
+      end else begin
+        plan(stripe, line, INJ_ERRORS, 1 + below(8));
+      end
+      plan(stripe, other, INJ_ERRORS, 1 + below(8));
+    end
+    patrol(1'b1);
+    wait_reads(reads_taken + 14);
+    patrol(1'b0);
+    wait_idle();
+    if (expect_counter[C_OVERFLOWS] != 8) fail("bench error: the stripes with two lines due were not all planned as overflows");
+    apb_read(COUNTERS + 4 * C_OVERFLOWS, value);
+    if (longint'(value) != expect_counter[C_OVERFLOWS])
+      fail($sformatf("RETIRE_OVERFLOWS reads %0d after %0d stripes with two lines due for retirement in one check, expected %0d: the second line must be logged as a retirement overflow",
+                     value, expect_counter[C_OVERFLOWS], expect_counter[C_OVERFLOWS]));
+    apb_read(IRQ_STATUS, value);
+    repeat (4) @(negedge apb_clk);
+    if (!value[3] || !ras_irq)
+      fail($sformatf("IRQ_STATUS %h and ras_irq %0d after retirement overflows, with RETIRE_OVERFLOW enabled", value, ras_irq));
+    settle_and_check();
+    expect_register(SPARE_NEXT, 32'd708);
   endtask
 
   // HOSTWRITE: the hold port against patrol reads, rewrites, rebuilds and allocation
