@@ -1349,8 +1349,8 @@ module pawnee_ras_tb;
           if (int_of(retire_pending, stripe, -1) != line)
             fail($sformatf("unexpected retirement copy of stripe %h line %0d", stripe, line));
           if (header[90:64] != spare_next_model)
-            fail($sformatf("retirement copy of stripe %h to spare %0d, expected SPARE_NEXT %0d", stripe, header[90:64],
-                           spare_next_model));
+            fail($sformatf("retirement copy of stripe %h to spare %0d, expected SPARE_NEXT %0d, which only the copies written advance",
+                           stripe, header[90:64], spare_next_model));
           retired_line_of[stripe] = line;
           spare_of[stripe] = header[90:64];
           spare_next_model++;

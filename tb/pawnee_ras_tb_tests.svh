@@ -600,6 +600,10 @@
 
   task automatic test_hostwrite();
     logic [31:0] value;
+    logic [31:0] dropped;
+    logic [63:0] entry;
+    bit found;
+    longint start;
     int hold_phase_reads;
     int host_before;
     longint back_to_back_before;
@@ -677,6 +681,75 @@
     if (hold_count == 0 || go_count == 0) fail("the hold port answered only one way");
     if (writes_seen < 20) fail($sformatf("only %0d rewrites in the whole run", writes_seen));
     $display("host writes %0d, certain overwrites %0d", host_writes_done, certain_overwrites);
+
+    // A retirement copy that a host write drops. The next READ_STRIPE is held at the port, so the copy waits behind
+    // it, and 400 cycles after the stripe's data a host request for it is answered go, which discards the outcome.
+    // The dropped copy must take no spare and leave no map entry. The first stripe is retired again by its read
+    // again and the second is read again clean.
+    run_init();
+    program_walk(251, 251, 64, regions(251, 251), '0);
+    set_thresholds(0, 1);
+    set_spares(530, 630);
+    clear_counters();
+    clear_expectations();
+    host_percent = 0;
+    host_pick_walk = 1'b0;
+    counter_known[C_CHECKED] = 1'b0;
+    counter_known[C_CORRECTED] = 1'b0;
+    counter_known[C_RETIREMENTS] = 1'b0;
+    counter_known[C_OVERWRITES] = 1'b0;
+    for (int step = 0; step < 2; step++) begin
+      dropped = stripe_at(251, ahead(251, 0));
+      plan(dropped, 4, INJ_ERRORS, 1 + below(8), 0, 1 - step);
+      refuse_except = dropped;
+      refuse_except_valid = 1'b1;
+      reads_refused = 1'b1;
+      patrol(1'b1);
+      start = core_cycle;
+      while (int_of(stripe_reads, {32'd0, dropped}, 0) == 0 || value_of(read_done_cycle, dropped, -1) < 0) begin
+        @(negedge core_clk);
+        if (core_cycle - start > 4000) fail($sformatf("bench error: stripe %h was never read", dropped));
+      end
+      while (core_cycle < read_done_cycle[dropped] + 400) @(negedge core_clk);
+      if (int_of(retire_pending, dropped, -1) != 4) fail($sformatf("bench error: no retirement copy due for stripe %h", dropped));
+      host_queue.push_back(dropped);
+      while (value_of(go_request_cycle, dropped, -1) < read_done_cycle[dropped]) begin
+        @(negedge core_clk);
+        if (core_cycle - start > 8000) fail($sformatf("bench error: no host request for stripe %h was answered", dropped));
+      end
+
+      // The go discards the outcome, so its copy is never written, and the stripe is read again once
+      retire_pending.delete(dropped);
+      foreach (expected_events[k])
+        if (expected_events[k].kind == EV_RETIRED && expected_events[k].stripe == dropped) expected_events[k].optional = 1'b1;
+      reads_refused = 1'b0;
+      refuse_except_valid = 1'b0;
+      while (int_of(stripe_reads, {32'd0, dropped}, 0) < 2) begin
+        @(negedge core_clk);
+        if (core_cycle - start > 12000) fail($sformatf("stripe %h, overwritten before its retirement copy, was not read again", dropped));
+      end
+      patrol(1'b0);
+      wait_idle();
+      check_writes_done();
+      apb_read(SPARE_NEXT, value);
+      if (value != 32'(spare_next_model))
+        fail($sformatf("SPARE_NEXT reads %0d after the retirement copy of stripe %h was dropped, expected %0d: only a copy that is written takes a spare",
+                       value, dropped, spare_next_model));
+      find_map_entry(dropped, entry, found);
+      if (step == 0 && (!found || !entry[30] || entry[29:27] != 3'd4 || entry[26:0] != 27'd530))
+        fail($sformatf("map entry of stripe %h is %h (found %0d), expected line 4 retired to spare 530, the first spare written",
+                       dropped, entry, found));
+      if (step == 1 && found)
+        fail($sformatf("stripe %h has map entry %h after its only retirement was discarded: a dropped retirement must leave no entry",
+                       dropped, entry));
+    end
+    expect_register(SPARE_NEXT, 32'd531);
+    drain_log(1'b1);
+    apb_read(COUNTERS + 4 * C_RETIREMENTS, value);
+    if (longint'(value) != longint'(int_at(seen_kinds, EV_RETIRED, 0)))
+      fail($sformatf("RETIREMENTS reads %0d with %0d RETIRED events logged", value, int_at(seen_kinds, EV_RETIRED, 0)));
+    check_counters();
+    check_irq();
   endtask
 
   // Every go that hit a stripe being read must be followed by a read of it
