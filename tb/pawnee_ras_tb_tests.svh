@@ -1,5 +1,9 @@
   // Runs of the Pawnee-RAS testbench, included into module pawnee_ras_tb.
 
+  // Window of receive reset delays after a framing error's last beat, at CHIEN_PAR 8
+  localparam int FRAMING_MEET_FIRST = 170;
+  localparam int FRAMING_MEET_LAST = 175;
+
   // RUN SETTINGS
   function automatic void configure_test();
     case (test_name)
@@ -763,7 +767,16 @@
   // RECOVERY: a single region at full rate, then a dropped beat, a dropped read and unserved reads
   task automatic test_recovery();
     logic [31:0] value;
+    logic [31:0] target;
+    logic [31:0] tail;
+    logic [31:0] framing;
+    logic [31:0] aborts;
+    longint start;
     int highest;
+    int nth;
+    int lane;
+    int reset_lane;
+    int delay;
     bring_up(12, 12, 512, regions(12, 12));
     clear_expectations();
     patrol(1'b1);
@@ -859,6 +872,55 @@
     apb_read(IRQ_STATUS, value);
     if (!value[5] || !value[2]) fail($sformatf("IRQ_STATUS %h lacks TIMEOUT or FRAMING_ERROR", value));
     check_irq();
+
+    // A framing error and a receive reset whose drains start together. The receive reset falls a chosen number of
+    // cycles after the last beat of a stripe whose lane holds two uncorrectable codewords, one cycle later every two
+    // trials and on two lanes of different phase each time, so that some trial meets the cycle in which the framing
+    // outcome is counted. Each FRAMING_ERROR and RX_FAULT must move FRAMING_ERRORS by one, so two that meet move it
+    // by two. The other stripes are clean, so the only other events are the drain's ABORTs.
+    program_walk(23, 23, 4096, regions(23, 23), '0);
+    apb_write(READ_TIMEOUT, 32'd400);
+    read_timeout_cycles = 400;
+    patrol(1'b1);
+    wait_reads(reads_taken + 2);
+    for (int trial = 0; trial < 2 * (FRAMING_MEET_LAST - FRAMING_MEET_FIRST + 1); trial++) begin
+      delay = FRAMING_MEET_FIRST + trial / 2;
+      target = stripe_at(23, ahead(23, 1));
+      nth = int_of(stripe_reads, {32'd0, target}, 0);
+      lane = below(4);
+      plan(target, 2 * lane, INJ_UNCORRECTABLE, below(16), nth, nth);
+      plan(target, 2 * lane + 1, INJ_UNCORRECTABLE, below(16), nth, nth);
+      apb_write(COUNTERS + 4 * C_FRAMING, 32'd0);
+      apb_write(COUNTERS + 4 * C_ABORTS, 32'd0);
+      start = core_cycle;
+      while (int_of(stripe_reads, {32'd0, target}, 0) == nth || value_of(read_done_cycle, target, -1) < 0) begin
+        @(negedge core_clk);
+        if (core_cycle - start > 4000) fail($sformatf("bench error: stripe %h was never read", target));
+      end
+      while (core_cycle < read_done_cycle[target] + delay) @(negedge core_clk);
+      reset_lane = (delay + 2 * (trial % 2)) % 4;
+      lane_reset_n[reset_lane] = 1'b0;
+      repeat (4) @(posedge rx_clock[reset_lane]);
+      #(300);
+      lane_reset_n[reset_lane] = 1'b1;
+      while (int_of(stripe_reads, {32'd0, target}, 0) < nth + 2) begin
+        @(negedge core_clk);
+        if (core_cycle - start > 8000) fail($sformatf("stripe %h, a framing error, was not read again", target));
+      end
+      wait_reads(reads_taken + 3);
+      apb_read(LOG_TAIL, tail);
+      apb_read(COUNTERS + 4 * C_FRAMING, framing);
+      apb_read(COUNTERS + 4 * C_ABORTS, aborts);
+      if (trace) note($sformatf("framing trial at %0d cycles: %0d events, FRAMING_ERRORS %0d, ABORTS %0d", delay,
+                                tail[13:8], framing, aborts));
+      if (framing + aborts != 32'(tail[13:8]) || framing == 0 || framing > 2)
+        fail($sformatf("FRAMING_ERRORS moved by %0d and ABORTS by %0d while %0d events were logged, with a receive reset %0d cycles after the last beat of framing error %h: its RX_FAULT and any FRAMING_ERROR must each increment FRAMING_ERRORS",
+                       framing, aborts, tail[13:8], delay, target));
+      apb_write(LOG_HEAD, {27'd0, tail[4:0]});
+      expected_events.delete();
+    end
+    patrol(1'b0);
+    wait_idle();
   endtask
 
   // A stripe may be read again only if its earlier read lies between six reads before a fault and the quiet gap
