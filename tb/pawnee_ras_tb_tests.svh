@@ -696,6 +696,7 @@
     set_spares(530, 630);
     clear_counters();
     clear_expectations();
+    apb_write(IRQ_STATUS, 32'hFF);
     host_percent = 0;
     host_pick_walk = 1'b0;
     counter_known[C_CHECKED] = 1'b0;
