@@ -149,8 +149,12 @@ Runs
      - Codewords with 9 and 12 errors and dense garbage rebuilt, some beside corrected and drifted lines, stripes with
        two and three lost codewords. Then a failed die on codeword A of a lane of each side, returning garbage or
        zeros, with drift rewrites of codeword B of the same lane in most stripes. Then lost codewords in a quiet stretch,
-       each followed in its slot by a correctable codeword on the same line
-     - O2, failed-die bypass
+       each followed in its slot by a correctable codeword on the same line. Last, 64 stripes of a rebuild region with
+       FAILED_DIE = 1 << 1 and cmd_ready always high, so that outcomes come faster than the rebuild unit settles them,
+       with a held host write on each stripe from its READ_STRIPE on. Each stripe must stay held no longer than the
+       hold bound H of the interface note (Host-write hold port), taken with Q = 0, T_s = 100 and C = 0 and with N
+       counted from the other stripes released in that time, and each held write must then be answered go
+     - O2, failed-die bypass, hold bound
    * - zeros
      - A die returning zeros, alone and beside a corrected line at DRIFT, another valid codeword with 3 or 6 errors on
        top (a miscorrection), stale parity. Each is a parity mismatch with no write
@@ -158,20 +162,29 @@ Runs
    * - retire
      - Retirement at RETIRE with a spare copy, later reads that name the spare, a die failure beside a retired line
        rebuilt, a line lost twice, overflow for a second retirement in a stripe, a full set and no spare left, map
-       entries read back, SPARE_NEXT. Then 36 parity mismatches without reading the log: 32 kept, 4 dropped
-     - Second review case 4, full log, third retirement in a set
+       entries read back, SPARE_NEXT. Then 36 parity mismatches without reading the log: 32 kept, 4 dropped. Last,
+       two lines at RETIRE in one check in six stripes, and a line lost a second time beside a line at RETIRE in two
+       more, with RETIRE_OVERFLOW the only interrupt enabled. One line of each is retired, and the other must give a
+       RETIRE_OVERFLOW event, RETIRE_OVERFLOWS and ras_irq
+     - Second review case 4, full log, third retirement in a set, two lines due in one check
    * - hostwrite
      - SETTLE floor with strobes. Host requests every few cycles against reads, rewrites (cmd_ready held low on a
        random beat of a WRITE_LINE), rebuild-region stripes and stripes about to be taken, with writes enqueued up to
        6 cycles late. Every rewritten line carries drift errors, so a stale rewrite would show. Then the lock models'
-       counterexamples, below
-     - O3, L1, SETTLE floor, second review cases 3 and 6, lock model counterexamples 1 and 2
+       counterexamples, below. Last, retirement copies dropped by a go: the next READ_STRIPE is held at the port, so
+       the copy waits, and a request 400 cycles after the stripe's data is answered go. The dropped copy must take no
+       spare and leave no map entry, a read again with the line still at RETIRE must retire it to the first spare
+       (530), and a clean read again must leave SPARE_NEXT and the map as they were
+     - O3, L1, SETTLE floor, second review cases 3 and 6, lock model counterexamples 1 and 2, a go against a retirement
    * - recovery
      - One region at full rate with every offset read exactly once. Then a missing beat on one channel, one channel 24
        beats ahead (RX_FAULT cause 1), a read never answered (TIMEOUT), a read returned as all ones (framing error, read
        once more), one returned as all ones twice (given up), and beats that no read asked for (RX_FAULT cause 4). No
-       offset is skipped and only the line with the missing beat may be written
-     - O4, L2, L3, second review case 1
+       offset is skipped and only the line with the missing beat may be written. Last, twelve trials in which a
+       receive reset falls 170 to 175 core cycles after the last beat of a framing error, two a cycle on lanes of
+       different phase, so that some trial meets the cycle in which the framing outcome is counted. In each trial
+       FRAMING_ERRORS and ABORTS together must move by the number of events logged
+     - O4, L2, L3, second review case 1, a framing error meeting a receive reset
    * - resets
      - core_rst_n alone with reads outstanding and APB accesses in it, host requests in every cycle from the release,
        core_rst_n while a READ_STRIPE waits with cmd_ready low, core_rst_n while a WRITE_LINE waits with cmd_ready low,
@@ -203,8 +216,11 @@ Runs
        batches of reads with a correctable codeword B on every lane, the last of them followed at once by beats that
        no read asked for, so that the drain flushes the corrector while it still holds codewords of the batch and one
        cycle after the last read's syndromes arrive. Each stripe read again must come out right. READ_TIMEOUT is 512
-       here
-     - Reset rules of a receive reset, corrector flush
+       here. Last, a READ_STRIPE held at the port with cmd_ready low while a receive reset starts a drain, and taken
+       READ_TIMEOUT + 300 cycles or more later (READ_TIMEOUT 400, DRIFT 1, a corrected line in every stripe). The next
+       READ_STRIPE must come READ_TIMEOUT or more after it, its data must be dropped and its stripe read again, and
+       every stripe must be written with its own data
+     - Reset rules of a receive reset, corrector flush, a read taken as a drain's wait ends
    * - backlog
      - Two stripes in three with a codeword of 8 errors in 8 different beats, on lane 2 in the first and on lane 3 in
        the second, at full media rate with a 60 ns round trip and DRIFT at 0, so that no WRITE_LINE holds a slot. The
@@ -323,6 +339,33 @@ ends with ``MISSED acc23_held in run workload: REACH acc23_held 0 cycles, queue 
 
 Results
 -------
+
+The last phases of the rebuild, retire, hostwrite, recovery and drains runs were added on the RTL of 1443b90. Each
+fails there on seed 1, and passes on a copy of the RTL with the repair of its own fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seen on 1443b90
+   * - rebuild
+     - ``rebuild stripe 97000005 still waits for its writes (lines 00000010) 1221 cycles after its last beat, beyond
+       H = 1220 with N at its largest (10)``
+   * - retire
+     - ``RETIRE_OVERFLOWS reads 0 after 8 stripes with two lines due for retirement in one check, expected 8``
+   * - hostwrite
+     - ``retirement copy of stripe fb000000 to spare 531, expected SPARE_NEXT 530, which only the copies written
+       advance``
+   * - recovery
+     - ``FRAMING_ERRORS moved by 1 and ABORTS by 4 while 6 events were logged, with a receive reset 172 cycles after
+       the last beat of framing error 17000035``
+   * - drains
+     - ``READ_STRIPE of 150000f3 offered in cycle 27398, 20 cycles after the READ_STRIPE taken in cycle 27378 during a
+       drain``
+
+With the repairs the twelve runs simulate 664 us, against 617 us before. ``make bench`` gave 35.9 to 43.2 s for the
+runs together before the phases and 41.3 s after, on a machine shared with a layout run, so the figures move by
+several seconds from one build to the next. Gate-level runs and the signoff checks were not run with the phases.
 
 The eight fixed patterns at the end of the correct run were added on the RTL of release 1.0, after the backlog run.
 All twelve runs pass on seeds 1 to 4, and on seed 1 the correct run simulates 83 us instead of 78 us. With the mutant
@@ -468,9 +511,10 @@ corrector's queue (one place of its ordering), rebuild patches meeting corrector
 taken from the other half of the strip), a walk over disabled regions (the park condition), and a lost codeword followed
 in its slot by a correctable one (a stale verdict). The verdict mutant of rebuild_unit.sv:185 that survived on
 b09e721 is caught by the hostwrite run in the current draw. Three survivors were then taken up with the compare and
-drains runs, and one by a statement in the specification. These seven survived the draw of bd41e51, with both new runs
-(the pass field left unchecked in that draw), and the same seven survived on the released RTL (error_log.sv:115 is line
-118 there). The backlog run, added after the release, catches the third, so six survive in the same draw:
+drains runs. These seven survived the draw of bd41e51, with both new runs (the pass field left unchecked in that draw),
+and the same seven survived on the released RTL (error_log.sv:115 is line 118 there). The backlog run, added after the
+release, catches the third, and the hold bound phase of the rebuild run catches the first when it is applied by hand
+(below). The signoff mutants check has not been run with that phase:
 
 .. list-table::
    :header-rows: 1
@@ -478,9 +522,9 @@ drains runs, and one by a statement in the specification. These seven survived t
    * - Mutant
      - Change at the ports, and why no test reaches it (or the run that catches it)
    * - rebuild_unit.sv:349, bit 1 of in_flight's next value inverted
-     - The inversion acts in every cycle, so the count reads its true value and that value plus 2 in alternate cycles,
-       and a rebuild sends its residue reads in every other cycle only. Rebuilt lines, events and counters stay right.
-       The specification gives no bound on rebuild time, and now says why none holds, so the mutant stays
+     - Caught by the rebuild run. The inversion acts in every cycle, so the count reads its true value and that value
+       plus 2 in alternate cycles, and a rebuild sends its residue reads in every other cycle only. The first stripe
+       of the hold bound phase is then held 246 to 273 cycles, against H = 220 with N = 0
    * - reset_sync.sv:11, u_rx_reset1.stage2 not reset
      - Channel 1's logic enters reset one rx_clk edge late, and may write one more beat at that edge. That beat and the
        reset state reach the core side of the buffer through equal two-flop synchronizers in the same core cycle, so
@@ -531,6 +575,13 @@ Each new check was seen to fail on a fault planted by hand in a scratch copy of 
 - Channel 1's reset reaching its logic nine rx_clk edges late: the drains run fails with a stripe cut by the receive
   reset that is not read again. A reset one, three or five edges late passes, because the drain still aborts the
   stripe before the engine judges it.
+- The mutant of rebuild_unit.sv:349, written into a copy of the rebuild unit with the round-robin slot pick: the
+  rebuild run fails on seeds 1 to 5 with the first stripe of the hold bound phase held beyond H (``rebuild stripe
+  97000000 held 270 cycles after its last beat, beyond H = 20 + (N + 2) x 100 = 220 with N = 0``). Without the
+  mutant the same copy passes on seeds 1 to 7, every stripe 18 cycles or more inside its own H.
+- A dropped retirement copy that leaves its map entry: with the two steps of the hostwrite run's last phase in the
+  other order, the RTL of 1443b90 fails with ``stripe fb000000 has map entry fd80000000000000 after its only
+  retirement was discarded``.
 
 The release 1.1 checks were seen to fail in the same way, each on a copy of the patched RTL:
 
@@ -608,7 +659,20 @@ Limits
   counted in DRIFT_REWRITES. The engine logs and counts it. The compare run allows that event to be absent and leaves
   DRIFT_REWRITES out.
 - The interface note names no counter and no interrupt bit for RX_FAULT. The engine counts each receive fault in
-  FRAMING_ERRORS and sets IRQ_STATUS FRAMING_ERROR, so the drains and recovery runs leave both out.
+  FRAMING_ERRORS and sets IRQ_STATUS FRAMING_ERROR. The recovery run's framing trials require that count, and
+  otherwise the drains and recovery runs leave both out.
+- The framing trials meet the cycle in which a framing outcome is counted only at CHIEN_PAR = 8, the value that the
+  bench builds, where it lay 170 to 174 cycles after the last beat on seeds 1 to 8. The bench cannot see whether a
+  trial met it, so a change of the corrector's latency can leave the trials passing without meeting it. At
+  CHIEN_PAR = 32 the cycle lies near 54 cycles and is not tried.
+- The hold bound is checked only for stripes that are only rebuilt, with nothing in the corrector and cmd_ready high
+  (Q = 0, T_s = 100, C = 0). A stripe's hold is taken to end at its last WRITE_LINE or at its latest hold answer,
+  whichever is later. Held requests are retried at random, every few cycles, so a hold that outlasts the last write
+  by less than that may go unseen.
+- READ_STRIPEs that wait behind a WRITE_LINE held across a drain are not driven. The bench cannot tell a READ_STRIPE
+  that waited in the port through the drain from one issued during it.
+- The interface note does not say which of two lines due in one check is retired, nor whether a discarded outcome
+  logs its RETIRED event or counts in STRIPES_CHECKED. The bench accepts either line and either way.
 - Only the compare run checks the pass field of the log, where each stripe is read once a pass.
 - No drain from the ports flushes the corrector in the cycle in which a syndrome result arrives (see the mutants).
 - After a missing beat the line it falls in may be rebuilt and written, because the engine cannot tell the loss from
