@@ -665,8 +665,8 @@ Limits
   bench builds, where it lay 170 to 174 cycles after the last beat on seeds 1 to 8. The bench cannot see whether a
   trial met it, so a change of the corrector's latency can leave the trials passing without meeting it. At
   CHIEN_PAR = 32 the cycle lies near 54 cycles and is not tried.
-- The hold bound is checked only for stripes that are only rebuilt, with nothing in the corrector and cmd_ready high
-  (Q = 0, T_s = 100, C = 0). A stripe's hold is taken to end at its last WRITE_LINE or at its latest hold answer,
+- The hold bound is checked only for stripes that are only rebuilt, with nothing in the corrector and cmd_ready high.
+  A stripe's hold is taken to end at its last WRITE_LINE or at its latest hold answer,
   whichever is later. Held requests are retried at random, every few cycles, so a hold that outlasts the last write
   by less than that may go unseen.
 - READ_STRIPEs that wait behind a WRITE_LINE held across a drain are not driven. The bench cannot tell a READ_STRIPE

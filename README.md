@@ -84,9 +84,10 @@ These weaknesses stay:
   route, a second global route and one crashed global route were dropped on the way (`runs/release_1_0.rst`).
 - Six mutants survive (27 of 30 and 17 of 20 caught), each with its reason in `doc/verification.rst`. Two are
   equivalent at the ports (reset_sync.sv:11, bch_corrector.sv:74), the log arbiter's order (error_log.sv:118) and
-  an access cut by an APB reset (apb_bridge.sv:203) are left free by the interface note, the rebuild time
-  (rebuild_unit.sv:349) has no bound, and the SRAM read enable (sram_accumulator.sv:12) only wastes reads.
-  pawnee_ras.sv:375 is now caught by the bench's backlog run.
+  an access cut by an APB reset (apb_bridge.sv:203) are left free by the interface note, and the SRAM read enable
+  (sram_accumulator.sv:12) only wastes reads. pawnee_ras.sv:375 is now caught by the bench's backlog run, and the
+  rebuild time (rebuild_unit.sv:349) by the rebuild run's hold bound, which was seen by hand and not yet in a
+  mutants draw.
   Five of the eight stripe lock faults are caught by the lock unit bench and not by the top-level bench.
 - The hand-off SDC of each mode is now written from the mode's own constraints (7.6 kB func, 4.2 kB shift, was
   0.4 and 7.4 MB from write_sdc); the views of release 1.0 were renewed for it (`make handoff`).
