@@ -578,7 +578,7 @@ Each new check was seen to fail on a fault planted by hand in a scratch copy of 
 - The mutant of rebuild_unit.sv:349, written into a copy of the rebuild unit with the round-robin slot pick: the
   rebuild run fails on seeds 1 to 5 with the first stripe of the hold bound phase held beyond H (``rebuild stripe
   97000000 held 270 cycles after its last beat, beyond H = 20 + (N + 2) x 100 = 220 with N = 0``). Without the
-  mutant the same copy passes on seeds 1 to 7, every stripe 18 cycles or more inside its own H.
+  mutant the same copy passes on seeds 1 to 5, every stripe 18 cycles or more inside its own H.
 - A dropped retirement copy that leaves its map entry: with the two steps of the hostwrite run's last phase in the
   other order, the RTL of 1443b90 fails with ``stripe fb000000 has map entry fd80000000000000 after its only
   retirement was discarded``.
