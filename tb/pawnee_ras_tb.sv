@@ -287,6 +287,9 @@ module pawnee_ras_tb;
   logic [26:0] spare_of [longint];
   int retire_pending [longint];          // line of an expected retirement copy
   bit retire_optional_write [longint];
+  logic [7:0] retire_choices [longint];  // lines due together in one check, any of which may be the one retired
+  int due_count [longint];               // {stripe, line} -> corrected count of a line due for retirement
+  logic [2:0] due_slot [longint];
 
   // READ RECORDS
   typedef struct packed {
@@ -306,6 +309,7 @@ module pawnee_ras_tb;
     logic [2:0] outcome;
     logic [7:0] writes;
     logic [7:0] lost;
+    logic unjudged;                      // taken during a drain, so its data is dropped
   } read_t;
 
   read_t reads [longint];
@@ -385,6 +389,23 @@ module pawnee_ras_tb;
   longint unrequested_first = -1;
   longint unrequested_after = -1;
   longint unrequested_gap_ps = 0;
+
+  // Hold bound of rebuild stripes that are only rebuilt, with nothing in the corrector and cmd_ready high:
+  // H = 20 + (N + 2) x 100 core cycles after the latest channel's beat 39, where N counts the other stripes whose
+  // holds or writes end in that time (at most 10)
+  bit release_check = 1'b0;
+  logic [31:0] release_watch [$];
+  longint release_cycle [longint];       // stripe -> cycle its last write was taken
+  longint last_hold_compare [longint];   // stripe -> compare cycle of its latest hold answer
+  longint releases_seen = 0;
+  longint release_margin = NEVER;        // least H minus hold over the stripes checked
+
+  // A drain that the bench starts with a receive reset, while the port holds a READ_STRIPE. Reads taken before the
+  // drain ends are never judged, and the first READ_STRIPE offered after them ends it.
+  bit drain_open = 1'b0;
+  longint drain_start_cycle = -1;
+  logic [31:0] drained_stripes [$];
+  int drained_reads_before [$];
 
   // Walk order
   bit walk_strict = 1'b0;
@@ -770,6 +791,7 @@ module pawnee_ras_tb;
       int retire_line;
       int retire_count;
       int candidates;
+      logic [7:0] due;
       logic [7:0] lost_before;
       stripe = reads[id].stripe;
       slot = int'(reads[id].slot);
@@ -845,26 +867,31 @@ module pawnee_ras_tb;
         end
       endcase
 
-      // Retirement: a count at RETIRE, or a line lost while its lost bit is already set
+      // Retirement: a count at RETIRE, or a line lost while its lost bit is already set. Of two or more lines due in
+      // one check one is retired and the others overflow, and the interface note leaves free which one is retired,
+      // so the lowest stands in until the copy names its line.
       candidates = 0;
       retire_line = -1;
       retire_count = 0;
+      due = '0;
       lost_before = mask_of(map_lost, stripe);
       if (outcome <= OUT_REBUILT) begin
-        for (int line = 0; line < 8; line++) begin
+        for (int line = 7; line >= 0; line--) begin
           if (state[line] == LINE_CORRECTED && retire_threshold != 0 && count[line] >= retire_threshold) begin
             candidates++;
+            due[line] = 1'b1;
             retire_line = line;
             retire_count = count[line];
           end
           if (lost_mask[line] && lost_before[line]) begin
             candidates++;
+            due[line] = 1'b1;
             retire_line = line;
             retire_count = 0;
           end
         end
       end
-      if (candidates > 1) fail("test plan error: two retirement candidates in one stripe");
+      if (candidates > 1 && drift_threshold != 0) fail("test plan error: two lines due for retirement with DRIFT set");
       if (outcome == OUT_REBUILT || outcome == OUT_LOST) begin
         allocate_entry(stripe);
         map_lost[stripe] |= lost_mask;
@@ -872,9 +899,12 @@ module pawnee_ras_tb;
       if (retire_line >= 0) begin
         if (retired_line_of.exists(stripe) || spare_next_model + retire_pending.num() == spare_limit_model ||
             !set_has_room(stripe)) begin
-          expect_count(C_OVERFLOWS);
-          expect_irq[3] = 1'b1;
-          add_event(EV_OVERFLOW, retire_line, 0, stripe, slot, 1'b1, 1'b0);
+          for (int line = 0; line < 8; line++) begin
+            if (!due[line]) continue;
+            expect_count(C_OVERFLOWS);
+            expect_irq[3] = 1'b1;
+            add_event(EV_OVERFLOW, line, 0, stripe, slot, 1'b1, 1'b0);
+          end
         end else begin
           allocate_entry(stripe);
           retire_pending[stripe] = retire_line;
@@ -882,6 +912,19 @@ module pawnee_ras_tb;
           writes[retire_line] = 1'b0;
           expect_count(C_RETIREMENTS);
           add_event(EV_RETIRED, retire_line, retire_count, stripe, slot, 1'b1, retire_count > 0);
+          retire_choices.delete(stripe);
+          if (candidates > 1) begin
+            retire_choices[stripe] = due;
+            due_slot[stripe] = slot[2:0];
+            for (int line = 0; line < 8; line++) begin
+              if (!due[line]) continue;
+              due_count[line_key(stripe, line)] = lost_mask[line] ? 0 : count[line];
+              if (line == retire_line) continue;
+              expect_count(C_OVERFLOWS);
+              expect_irq[3] = 1'b1;
+              add_event(EV_OVERFLOW, line, 0, stripe, slot, 1'b1, 1'b0);
+            end
+          end
         end
       end
 
@@ -1124,9 +1167,23 @@ module pawnee_ras_tb;
           count[line] = 0;
         end
       end
+      // A read taken before the bench's drain has ended is dropped by the engine, and its stripe is read again
+      if (drain_open && !reads[id].dropped) begin
+        reads[id].unjudged = 1'b1;
+        writes_allowed[stripe] = '0;
+        drained_stripes.push_back(stripe);
+        drained_reads_before.push_back(nth + 1);
+      end
       event_pass = nth;
-      if (!reads[id].dropped) predict(id, state, count);
-      else reads[id].channels_done = 4'h0;
+      if (reads[id].dropped) reads[id].channels_done = 4'h0;
+      else if (!reads[id].unjudged) predict(id, state, count);
+
+      // A held host write for every rebuild stripe, retried until it is let go
+      if (release_check && region_rebuild[stripe[31:24]]) begin
+        release_watch.push_back(stripe);
+        host_queue.push_back(stripe);
+      end
+
       if (trace)
         note($sformatf("cycle %0d read %0d of stripe %h (slot %0d): outcome %0d, writes %b", core_cycle, id, stripe,
                        reads[id].slot, reads[id].outcome, reads[id].writes));
@@ -1242,6 +1299,38 @@ module pawnee_ras_tb;
       end
     endfunction
 
+    // The copy names the line retired out of those due together. The line that stood in for it becomes an overflow
+    // instead, and its own write, if its outcome has one, is required again.
+    function automatic void choose_retired_line(logic [31:0] stripe, int line);
+      int previous;
+      logic [2:0] slot;
+      logic [7:0] allowed;
+      previous = int_of(retire_pending, stripe, -1);
+      if (previous == line || previous < 0) return;
+      slot = due_slot[stripe];
+      foreach (expected_events[k]) begin
+        if (expected_events[k].stripe != stripe || expected_events[k].slot != slot) continue;
+        if (expected_events[k].kind == EV_RETIRED && expected_events[k].line == previous[2:0]) begin
+          expected_events[k].line = line[2:0];
+          expected_events[k].count = 5'(int_of(due_count, line_key(stripe, line), 0));
+          expected_events[k].check_count = int_of(due_count, line_key(stripe, line), 0) > 0;
+        end else if (expected_events[k].kind == EV_OVERFLOW && expected_events[k].line == line[2:0]) begin
+          expected_events[k].line = previous[2:0];
+        end
+      end
+      if (flag_of(retire_optional_write, stripe)) begin
+        writes_allowed[stripe][previous] = 1'b1;
+        writes_expected++;
+      end
+      allowed = mask_of(writes_allowed, stripe);
+      retire_optional_write[stripe] = allowed[line];
+      if (allowed[line]) begin
+        writes_allowed[stripe][line] = 1'b0;
+        writes_expected--;
+      end
+      retire_pending[stripe] = line;
+    endfunction
+
     // SCHEDULER: WRITE_LINE
     function automatic void finish_write(logic [127:0] header, codeword_t data);
       logic [31:0] stripe;
@@ -1260,15 +1349,17 @@ module pawnee_ras_tb;
           if (retired_line_of.exists(stripe))
             fail($sformatf("retirement copy of stripe %h line %0d, but line %0d is already retired", stripe, line,
                            retired_line_of[stripe]));
+          if (retire_choices.exists(stripe) && retire_choices[stripe][line]) choose_retired_line(stripe, line);
           if (int_of(retire_pending, stripe, -1) != line)
             fail($sformatf("unexpected retirement copy of stripe %h line %0d", stripe, line));
           if (header[90:64] != spare_next_model)
-            fail($sformatf("retirement copy of stripe %h to spare %0d, expected SPARE_NEXT %0d", stripe, header[90:64],
-                           spare_next_model));
+            fail($sformatf("retirement copy of stripe %h to spare %0d, expected SPARE_NEXT %0d, which only the copies written advance",
+                           stripe, header[90:64], spare_next_model));
           retired_line_of[stripe] = line;
           spare_of[stripe] = header[90:64];
           spare_next_model++;
           retire_pending.delete(stripe);
+          retire_choices.delete(stripe);
           spare_copies_seen++;
           order_counter++;
           return;
@@ -1318,6 +1409,15 @@ module pawnee_ras_tb;
         if (core_cycle >= reads_forbidden_from)
           fail($sformatf("READ_STRIPE of %h offered in cycle %0d, while PATROL_EN is clear and the engine had gone idle",
                          stripe, core_cycle));
+        // The first READ_STRIPE offered once the bench's drain has started ends that drain, and must come READ_TIMEOUT
+        // or more after the last READ_STRIPE taken, which may be one that the port held through the drain
+        if (drain_open && core_cycle > drain_start_cycle) begin
+          if (core_cycle < last_read_taken_cycle + read_timeout_cycles)
+            fail($sformatf("READ_STRIPE of %h offered in cycle %0d, %0d cycles after the READ_STRIPE taken in cycle %0d during a drain: no read may be issued until READ_TIMEOUT (%0d) has passed since the last one was taken",
+                           stripe, core_cycle, core_cycle - last_read_taken_cycle, last_read_taken_cycle,
+                           read_timeout_cycles));
+          drain_open = 1'b0;
+        end
         read_visible_cycle[stripe] = core_cycle;
         read_done_cycle[stripe] = -1;
         recent_reads[recent_index] = stripe;
@@ -1521,6 +1621,12 @@ module pawnee_ras_tb;
         if (!packet_window(stripe, compare) && !region_rebuild[stripe[31:24]])
           fail($sformatf("host request of cycle %0d (stripe %h) answered hold with no write of it under way", request,
                          stripe));
+        if (release_check && region_rebuild[stripe[31:24]] && value_of(read_done_cycle, stripe, -1) >= 0) begin
+          last_hold_compare[stripe] = compare;
+          if (compare - read_done_cycle[stripe] > hold_bound(10))
+            fail($sformatf("host request of cycle %0d for rebuild stripe %h answered hold %0d cycles after its last beat, beyond H = %0d with N at its largest (10)",
+                           request, stripe, compare - read_done_cycle[stripe], hold_bound(10)));
+        end
         if (!request_repeated[index]) host_queue.push_back(stripe);
         return;
       end
@@ -1552,6 +1658,64 @@ module pawnee_ras_tb;
       host_due.push_back(core_cycle + (host_delay_fixed ? host_delay_max : below(host_delay_max + 1)));
       host_due_stripe.push_back(stripe);
       host_due_line.push_back(host_line_of(stripe));
+    endfunction
+
+    function automatic longint hold_bound(longint others);
+      return 20 + (others + 2) * 100;
+    endfunction
+
+    // Other stripes of the check whose last write was taken after cycle first and up to cycle last
+    function automatic longint releases_between(logic [31:0] stripe, longint first, longint last);
+      longint count;
+      count = 0;
+      foreach (release_cycle[other])
+        if (other != {32'd0, stripe} && release_cycle[other] > first && release_cycle[other] <= last) count++;
+      return count;
+    endfunction
+
+    // A rebuild stripe whose writes are all taken is released. Until then it may not wait longer than H allows with
+    // N at its largest.
+    function automatic void check_release();
+      logic [31:0] stripe;
+      longint done;
+      int k;
+      k = 0;
+      while (k < release_watch.size()) begin
+        stripe = release_watch[k];
+        done = value_of(read_done_cycle, stripe, -1);
+        if (done >= 0 && mask_of(writes_allowed, stripe) == 0) begin
+          release_cycle[{32'd0, stripe}] = value_of(packet_last_cycle, stripe, done) > done ? packet_last_cycle[stripe] : done;
+          releases_seen++;
+          release_watch.delete(k);
+          continue;
+        end
+        if (done >= 0 && core_cycle - done > hold_bound(10))
+          fail($sformatf("rebuild stripe %h still waits for its writes (lines %b) %0d cycles after its last beat, beyond H = %0d with N at its largest (10)",
+                         stripe, writes_allowed[stripe], core_cycle - done, hold_bound(10)));
+        k++;
+      end
+    endfunction
+
+    // Each stripe's hold, from its last beat to its last write or its latest hold answer, against H with its own N
+    function automatic void check_hold_bounds();
+      logic [31:0] stripe;
+      longint done;
+      longint finish;
+      longint others;
+      foreach (release_cycle[key]) begin
+        stripe = key[31:0];
+        done = value_of(read_done_cycle, stripe, -1);
+        finish = release_cycle[key];
+        if (value_of(last_hold_compare, stripe, -1) > finish) finish = last_hold_compare[stripe];
+        others = releases_between(stripe, done, finish);
+        if (others > 10) others = 10;
+        if (finish - done > hold_bound(others)) begin
+          fail($sformatf("rebuild stripe %h held %0d cycles after its last beat, beyond H = 20 + (N + 2) x 100 = %0d with N = %0d stripes released meanwhile",
+                         stripe, finish - done, hold_bound(others), others));
+          return;
+        end
+        if (hold_bound(others) - (finish - done) < release_margin) release_margin = hold_bound(others) - (finish - done);
+      end
     endfunction
 
     // The data line that host writes change in a stripe. It moves with the offset, so that every lane corrects.
@@ -2126,6 +2290,7 @@ module pawnee_ras_tb;
       if (checks_on) begin
         bench.check_reset_outputs();
         bench.check_host_answer();
+        if (release_check) bench.check_release();
         ready_pin = bench.command_port();
         bench.enqueue_host_writes();
         request_pins = bench.issue_host_request();

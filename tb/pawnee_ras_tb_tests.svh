@@ -1,5 +1,9 @@
   // Runs of the Pawnee-RAS testbench, included into module pawnee_ras_tb.
 
+  // Window of receive reset delays after a framing error's last beat, at CHIEN_PAR 8
+  localparam int FRAMING_MEET_FIRST = 170;
+  localparam int FRAMING_MEET_LAST = 175;
+
   // RUN SETTINGS
   function automatic void configure_test();
     case (test_name)
@@ -259,9 +263,12 @@
   task automatic test_rebuild();
     int first_offset;
     logic [31:0] stripe;
+    logic [31:0] value;
     int lane;
     int line;
     int other;
+    longint first_id;
+    longint start;
     bring_up(3, 4, 256, regions(3, 4));
     clear_expectations();
     set_thresholds(4, 0);
@@ -344,6 +351,45 @@
     settle_and_check();
     follow_on = 1'b0;
     if (follow_count != 3) fail($sformatf("bench error: %0d of 3 lost codewords were followed in their slot", follow_count));
+
+    // A rebuild region with a failed die, so that every stripe is rebuilt and the slots' outcomes come faster than
+    // the rebuild unit settles them. cmd_ready is high throughout, and each stripe gets a held host write from its
+    // READ_STRIPE on. Each must be settled, and its write let go, within the hold bound H.
+    clear_counters();
+    clear_expectations();
+    counter_known[C_DROPPED] = 1'b0;
+    plan_kind.delete();
+    plan_param.delete();
+    program_walk(151, 151, 4096, regions(151, 151), regions(151, 151));
+    set_failed_die(8'h02);
+    ready_low_percent = 0;
+    release_check = 1'b1;
+    first_id = reads_taken;
+    patrol(1'b1);
+    wait_reads(first_id + 64);
+    patrol(1'b0);
+    wait_idle();
+    start = core_cycle;
+    while (host_queue.size() > 0) begin
+      @(negedge core_clk);
+      if (core_cycle - start > 2000) fail("held host writes of rebuild stripes still waiting 2000 cycles after the engine went idle");
+    end
+    wait_core_cycles(10);
+    release_check = 1'b0;
+    check_hold_bounds();
+    for (longint id = first_id; id < reads_taken; id++)
+      if (value_of(go_request_cycle, read_stripe_of[id], -1) < read_taken_cycle[id])
+        fail($sformatf("the held write of rebuild stripe %h was never let go", read_stripe_of[id]));
+    if (releases_seen < 64) fail($sformatf("bench error: only %0d rebuild stripes settled", releases_seen));
+    $display("rebuild: %0d stripes released, %0d cycles or more inside their hold bound", releases_seen, release_margin);
+    check_writes_done();
+    check_counters();
+
+    // The log filled with REBUILT events, which the earlier phases check, so it is emptied unread
+    apb_read(LOG_TAIL, value);
+    apb_write(LOG_HEAD, {27'd0, value[4:0]});
+    apb_write(IRQ_STATUS, 32'hFF);
+    set_failed_die(8'h00);
   endtask
 
   // ZEROS: a die that returns zeros, miscorrections and stale parity give a parity mismatch and no write
@@ -395,10 +441,13 @@
     logic [31:0] full_set;
     logic [31:0] last_spare;
     logic [31:0] no_spare;
+    logic [31:0] stripe;
     logic [63:0] entry;
     logic [31:0] value;
     bit found;
     int pass_reads;
+    int line;
+    int other;
     bring_up(6, 8, 16, regions(6, 8));
     clear_expectations();
     set_thresholds(0, 5);
@@ -463,6 +512,48 @@
     apb_read(STATUS, value);
     if (value[2]) fail("LOG_FULL still set after the log was read");
     check_irq();
+
+    // Two lines at RETIRE in one check, in six stripes, and a line lost a second time beside a line at RETIRE, in
+    // two more. One line of each is retired and the other is a retirement overflow, with its event, count and
+    // interrupt. RETIRE_OVERFLOW is the only interrupt enabled.
+    run_init();
+    program_walk(252, 252, 64, regions(252, 252), '0);
+    walk_strict = 1'b1;
+    set_thresholds(0, 1);
+    set_spares(700, 1700);
+    apb_write(IRQ_ENABLE, 32'h08);
+    irq_enable_model = 8'h08;
+    clear_counters();
+    clear_expectations();
+    for (int k = 0; k < 8; k++) begin
+      stripe = stripe_at(252, 2 + k + k / 6 * 2);
+      line = below(8);
+      other = (line + 1 + below(7)) % 8;
+      if (k >= 6) begin
+        memory_write(MEMORY_WAY0, int'(stripe[7:0]), {1'b1, stripe[31:8], 8'(1 << line), 1'b0, 3'd0, 27'd0});
+        allocate_entry(stripe);
+        map_lost[stripe] = 8'(1 << line);
+        plan(stripe, line, INJ_UNCORRECTABLE, below(16));
+      end else begin
+        plan(stripe, line, INJ_ERRORS, 1 + below(8));
+      end
+      plan(stripe, other, INJ_ERRORS, 1 + below(8));
+    end
+    patrol(1'b1);
+    wait_reads(reads_taken + 14);
+    patrol(1'b0);
+    wait_idle();
+    if (expect_counter[C_OVERFLOWS] != 8) fail("bench error: the stripes with two lines due were not all planned as overflows");
+    apb_read(COUNTERS + 4 * C_OVERFLOWS, value);
+    if (longint'(value) != expect_counter[C_OVERFLOWS])
+      fail($sformatf("RETIRE_OVERFLOWS reads %0d after %0d stripes with two lines due for retirement in one check, expected %0d: the second line must be logged as a retirement overflow",
+                     value, expect_counter[C_OVERFLOWS], expect_counter[C_OVERFLOWS]));
+    apb_read(IRQ_STATUS, value);
+    repeat (4) @(negedge apb_clk);
+    if (!value[3] || !ras_irq)
+      fail($sformatf("IRQ_STATUS %h and ras_irq %0d after retirement overflows, with RETIRE_OVERFLOW enabled", value, ras_irq));
+    settle_and_check();
+    expect_register(SPARE_NEXT, 32'd708);
   endtask
 
   // HOSTWRITE: the hold port against patrol reads, rewrites, rebuilds and allocation
@@ -513,6 +604,10 @@
 
   task automatic test_hostwrite();
     logic [31:0] value;
+    logic [31:0] dropped;
+    logic [63:0] entry;
+    bit found;
+    longint start;
     int hold_phase_reads;
     int host_before;
     longint back_to_back_before;
@@ -590,6 +685,76 @@
     if (hold_count == 0 || go_count == 0) fail("the hold port answered only one way");
     if (writes_seen < 20) fail($sformatf("only %0d rewrites in the whole run", writes_seen));
     $display("host writes %0d, certain overwrites %0d", host_writes_done, certain_overwrites);
+
+    // A retirement copy that a host write drops. The next READ_STRIPE is held at the port, so the copy waits behind
+    // it, and 400 cycles after the stripe's data a host request for it is answered go, which discards the outcome.
+    // The dropped copy must take no spare and leave no map entry. The first stripe is retired again by its read
+    // again and the second is read again clean.
+    run_init();
+    program_walk(251, 251, 64, regions(251, 251), '0);
+    set_thresholds(0, 1);
+    set_spares(530, 630);
+    clear_counters();
+    clear_expectations();
+    apb_write(IRQ_STATUS, 32'hFF);
+    host_percent = 0;
+    host_pick_walk = 1'b0;
+    counter_known[C_CHECKED] = 1'b0;
+    counter_known[C_CORRECTED] = 1'b0;
+    counter_known[C_RETIREMENTS] = 1'b0;
+    counter_known[C_OVERWRITES] = 1'b0;
+    for (int step = 0; step < 2; step++) begin
+      dropped = stripe_at(251, ahead(251, 0));
+      plan(dropped, 4, INJ_ERRORS, 1 + below(8), 0, 1 - step);
+      refuse_except = dropped;
+      refuse_except_valid = 1'b1;
+      reads_refused = 1'b1;
+      patrol(1'b1);
+      start = core_cycle;
+      while (int_of(stripe_reads, {32'd0, dropped}, 0) == 0 || value_of(read_done_cycle, dropped, -1) < 0) begin
+        @(negedge core_clk);
+        if (core_cycle - start > 4000) fail($sformatf("bench error: stripe %h was never read", dropped));
+      end
+      while (core_cycle < read_done_cycle[dropped] + 400) @(negedge core_clk);
+      if (int_of(retire_pending, dropped, -1) != 4) fail($sformatf("bench error: no retirement copy due for stripe %h", dropped));
+      host_queue.push_back(dropped);
+      while (value_of(go_request_cycle, dropped, -1) < read_done_cycle[dropped]) begin
+        @(negedge core_clk);
+        if (core_cycle - start > 8000) fail($sformatf("bench error: no host request for stripe %h was answered", dropped));
+      end
+
+      // The go discards the outcome, so its copy is never written, and the stripe is read again once
+      retire_pending.delete(dropped);
+      foreach (expected_events[k])
+        if (expected_events[k].kind == EV_RETIRED && expected_events[k].stripe == dropped) expected_events[k].optional = 1'b1;
+      reads_refused = 1'b0;
+      refuse_except_valid = 1'b0;
+      while (int_of(stripe_reads, {32'd0, dropped}, 0) < 2) begin
+        @(negedge core_clk);
+        if (core_cycle - start > 12000) fail($sformatf("stripe %h, overwritten before its retirement copy, was not read again", dropped));
+      end
+      patrol(1'b0);
+      wait_idle();
+      check_writes_done();
+      apb_read(SPARE_NEXT, value);
+      if (value != 32'(spare_next_model))
+        fail($sformatf("SPARE_NEXT reads %0d after the retirement copy of stripe %h was dropped, expected %0d: only a copy that is written takes a spare",
+                       value, dropped, spare_next_model));
+      find_map_entry(dropped, entry, found);
+      if (step == 0 && (!found || !entry[30] || entry[29:27] != 3'd4 || entry[26:0] != 27'd530))
+        fail($sformatf("map entry of stripe %h is %h (found %0d), expected line 4 retired to spare 530, the first spare written",
+                       dropped, entry, found));
+      if (step == 1 && found)
+        fail($sformatf("stripe %h has map entry %h after its only retirement was discarded: a dropped retirement must leave no entry",
+                       dropped, entry));
+    end
+    expect_register(SPARE_NEXT, 32'd531);
+    drain_log(1'b1);
+    apb_read(COUNTERS + 4 * C_RETIREMENTS, value);
+    if (longint'(value) != longint'(int_at(seen_kinds, EV_RETIRED, 0)))
+      fail($sformatf("RETIREMENTS reads %0d with %0d RETIRED events logged", value, int_at(seen_kinds, EV_RETIRED, 0)));
+    check_counters();
+    check_irq();
   endtask
 
   // Every go that hit a stripe being read must be followed by a read of it
@@ -603,7 +768,16 @@
   // RECOVERY: a single region at full rate, then a dropped beat, a dropped read and unserved reads
   task automatic test_recovery();
     logic [31:0] value;
+    logic [31:0] target;
+    logic [31:0] tail;
+    logic [31:0] framing;
+    logic [31:0] aborts;
+    longint start;
     int highest;
+    int nth;
+    int lane;
+    int reset_lane;
+    int delay;
     bring_up(12, 12, 512, regions(12, 12));
     clear_expectations();
     patrol(1'b1);
@@ -699,6 +873,55 @@
     apb_read(IRQ_STATUS, value);
     if (!value[5] || !value[2]) fail($sformatf("IRQ_STATUS %h lacks TIMEOUT or FRAMING_ERROR", value));
     check_irq();
+
+    // A framing error and a receive reset whose drains start together. The receive reset falls a chosen number of
+    // cycles after the last beat of a stripe whose lane holds two uncorrectable codewords, one cycle later every two
+    // trials and on two lanes of different phase each time, so that some trial meets the cycle in which the framing
+    // outcome is counted. Each FRAMING_ERROR and RX_FAULT must move FRAMING_ERRORS by one, so two that meet move it
+    // by two. The other stripes are clean, so the only other events are the drain's ABORTs.
+    program_walk(23, 23, 4096, regions(23, 23), '0);
+    apb_write(READ_TIMEOUT, 32'd400);
+    read_timeout_cycles = 400;
+    patrol(1'b1);
+    wait_reads(reads_taken + 2);
+    for (int trial = 0; trial < 2 * (FRAMING_MEET_LAST - FRAMING_MEET_FIRST + 1); trial++) begin
+      delay = FRAMING_MEET_FIRST + trial / 2;
+      target = stripe_at(23, ahead(23, 1));
+      nth = int_of(stripe_reads, {32'd0, target}, 0);
+      lane = below(4);
+      plan(target, 2 * lane, INJ_UNCORRECTABLE, below(16), nth, nth);
+      plan(target, 2 * lane + 1, INJ_UNCORRECTABLE, below(16), nth, nth);
+      apb_write(COUNTERS + 4 * C_FRAMING, 32'd0);
+      apb_write(COUNTERS + 4 * C_ABORTS, 32'd0);
+      start = core_cycle;
+      while (int_of(stripe_reads, {32'd0, target}, 0) == nth || value_of(read_done_cycle, target, -1) < 0) begin
+        @(negedge core_clk);
+        if (core_cycle - start > 4000) fail($sformatf("bench error: stripe %h was never read", target));
+      end
+      while (core_cycle < read_done_cycle[target] + delay) @(negedge core_clk);
+      reset_lane = (delay + 2 * (trial % 2)) % 4;
+      lane_reset_n[reset_lane] = 1'b0;
+      repeat (4) @(posedge rx_clock[reset_lane]);
+      #(300);
+      lane_reset_n[reset_lane] = 1'b1;
+      while (int_of(stripe_reads, {32'd0, target}, 0) < nth + 2) begin
+        @(negedge core_clk);
+        if (core_cycle - start > 8000) fail($sformatf("stripe %h, a framing error, was not read again", target));
+      end
+      wait_reads(reads_taken + 3);
+      apb_read(LOG_TAIL, tail);
+      apb_read(COUNTERS + 4 * C_FRAMING, framing);
+      apb_read(COUNTERS + 4 * C_ABORTS, aborts);
+      if (trace) note($sformatf("framing trial at %0d cycles: %0d events, FRAMING_ERRORS %0d, ABORTS %0d", delay,
+                                tail[13:8], framing, aborts));
+      if (framing + aborts != 32'(tail[13:8]) || framing == 0 || framing > 2)
+        fail($sformatf("FRAMING_ERRORS moved by %0d and ABORTS by %0d while %0d events were logged, with a receive reset %0d cycles after the last beat of framing error %h: its RX_FAULT and any FRAMING_ERROR must each increment FRAMING_ERRORS",
+                       framing, aborts, tail[13:8], delay, target));
+      apb_write(LOG_HEAD, {27'd0, tail[4:0]});
+      expected_events.delete();
+    end
+    patrol(1'b0);
+    wait_idle();
   endtask
 
   // A stripe may be read again only if its earlier read lies between six reads before a fault and the quiet gap
@@ -1228,6 +1451,7 @@
     longint start;
     int nth;
     int busy;
+    int lane;
     int first_cut [4];
     bring_up(21, 21, 4096, regions(21, 21));
     clear_expectations();
@@ -1317,6 +1541,63 @@
     end
     unrequested_first = -1;
     unrequested_after = -1;
+
+    // A READ_STRIPE held at the port through a drain. rx_rst_n of one lane pulses a few cycles after it shows, and
+    // cmd_ready stays low for READ_TIMEOUT + 300 cycles or more, so that the read is taken just as the drain's wait
+    // would end. The drain must last READ_TIMEOUT beyond that read and drop its data, and every stripe must be
+    // checked and written with its own data.
+    apb_write(READ_TIMEOUT, 32'd400);
+    read_timeout_cycles = 400;
+    set_thresholds(1, 0);
+    for (int k = 0; k < 24; k++) begin
+      target = stripe_at(21, ahead(21, k));
+      nth = int_of(stripe_reads, {32'd0, target}, 0);
+      plan(target, below(8), INJ_ERRORS, 1 + below(8), nth, nth + 3);
+    end
+    patrol(1'b1);
+    wait_reads(reads_taken + 6);
+    reads_refused = 1'b1;
+    start = core_cycle;
+    while (!(cmd_valid && cmd_data[127:124] == 4'h1 && previous_stalled)) begin
+      @(negedge core_clk);
+      if (core_cycle - start > 2000) fail("bench error: no READ_STRIPE held at the port");
+    end
+    wait_core_cycles(2 + below(6));
+
+    // Every stripe in flight may be aborted by the drain, after its events or before them
+    for (longint read = reads_taken - 8; read < reads_taken; read++) begin
+      target = read_stripe_of[read];
+      foreach (expected_events[k]) if (expected_events[k].stripe == target) expected_events[k].optional = 1'b1;
+      if (!writes_optional.exists(target)) writes_optional[target] = '0;
+      writes_optional[target] |= mask_of(writes_allowed, target);
+      writes_allowed[target] = '0;
+    end
+    add_event(EV_RX_FAULT, 0, 3, '0, 0, 1'b0, 1'b1);
+    expected_events[expected_events.size() - 1].check_stripe = 1'b0;
+    drained_stripes.delete();
+    drained_reads_before.delete();
+    drain_open = 1'b1;
+    drain_start_cycle = core_cycle;
+    lane = below(4);
+    lane_reset_n[lane] = 1'b0;
+    repeat (3) @(posedge rx_clock[lane]);
+    #(300);
+    lane_reset_n[lane] = 1'b1;
+    wait_core_cycles(read_timeout_cycles + 300 + below(100));
+    reads_refused = 1'b0;
+    start = core_cycle;
+    while (drain_open) begin
+      @(negedge core_clk);
+      if (core_cycle - start > 4000) fail("no READ_STRIPE offered within 4000 cycles of the held one");
+    end
+    if (drained_stripes.size() == 0) fail("bench error: the READ_STRIPE held through the drain was not taken in it");
+    wait_reads(reads_taken + 12);
+    patrol(1'b0);
+    wait_idle();
+    foreach (drained_stripes[k])
+      if (int_of(stripe_reads, {32'd0, drained_stripes[k]}, 0) <= drained_reads_before[k])
+        fail($sformatf("stripe %h, taken while a drain waited, was not read again", drained_stripes[k]));
+    drain_log(1'b1);
 
     check_writes_done();
     check_counters();
