@@ -8,14 +8,11 @@ as described below. A separate build with a probe bound into the design shows th
 internal state (reach probes, below). The bench is built by Verilator (``--binary --timing``) and runs once for each
 plusargs entry of the bench in ``design.json``. A run passes when its last line is ``BENCH PASS``.
 
-Release 1.1 adds REGION_PASSES and IRQ_STATUS REGION_PASS as an ECO, so ``rtl/`` and ``tb/`` stay as released. The
-RTL change and the bench's new checks are the patches ``eco/region_pass_rtl.patch`` and
-``eco/region_pass_bench.patch``. ``make eco-src`` applies both to copies under ``build/eco/src`` and writes
-``build/eco/design.json``, which names the copies, for signoff to read. Signoff takes no more than twelve runs, so the
-patched bench keeps the twelve runs of release 1.0 and its apb run goes on with the region pass phase. That phase is
-register and APB work like the rest of the run and starts from its own power-up. No release 1.0 run is merged with
-another, so each keeps its settings and phases. The checks and the phase marked release 1.1 below exist only in the
-patched bench.
+Release 1.1 adds REGION_PASSES and IRQ_STATUS REGION_PASS and repairs faults of release 1.0's RTL, as a new layout.
+``rtl/`` and ``tb/`` hold its sources and bench. The region pass change was first written as the patches
+``eco/region_pass_rtl.patch`` and ``eco/region_pass_bench.patch`` for an ECO on release 1.0's database, and the
+bench phases marked release 1.1 below come from them. Signoff takes no more than twelve runs, so the bench keeps the
+twelve runs of release 1.0, and each new phase goes on at the end of the run whose settings it shares.
 
 Testbench
 ---------
@@ -421,8 +418,8 @@ synthesized and final netlists of release 1.0, passes all twelve runs from three
      - lines 99.3% (1,908 of 1,922), branches 97.6% (872 of 893), as at the release
      - 56 s
 
-The release 1.1 bench was run through signoff with ``signoff/pawnee_ras_eco.toml``, which reads
-``build/eco/design.json``, on the copies that ``make eco-src`` patched. The design check passes with its twelve runs,
+The region pass bench was run through signoff with the ECO configuration of f5b9838, on copies of release 1.0's
+sources that its patches changed. The design check passes with its twelve runs,
 and all twelve runs pass on seeds 1 to 4. The apb run now simulates 178 us instead of 30 us and takes about 5 s, and
 rtl_simulation_s is 17.5 s. The trials find the same steps on every seed, give or take one for the phase of apb_clk
 (one step later on seeds 2 to 4):
@@ -587,7 +584,7 @@ Each new check was seen to fail on a fault planted by hand in a scratch copy of 
   other order, the RTL of 1443b90 fails with ``stripe fb000000 has map entry fd80000000000000 after its only
   retirement was discarded``.
 
-The release 1.1 checks were seen to fail in the same way, each on a copy of the patched RTL:
+The region pass checks were seen to fail in the same way, each on a copy of the patched RTL:
 
 .. list-table::
    :header-rows: 1
