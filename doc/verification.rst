@@ -55,7 +55,8 @@ The bench plays every neighbour of the block and checks each port against the in
   answered go reaches the scheduler 0 to 6 cycles after the answer (exactly 6 in parts of the hostwrite run), with its
   data line and the parity line changed together, so the stripe stays consistent. The data line is the stripe's offset
   modulo 7, so host writes and drift errors reach every lane. A held request is repeated later, and the path can also
-  repeat a request for one stripe in every cycle, as two held writes retrying in alternate cycles.
+  repeat a request for one stripe in every cycle, as two held writes retrying in alternate cycles, or make one
+  request in the cycle after the last beat of a chosen stripe's WRITE_LINE.
 - APB master. APB4 with random pprot, byte strobes, and any number of wait states, with a time-out.
 
 Each run predicts the outcome of every stripe it returns from the faults it planted, by the outcome table of the
@@ -175,8 +176,13 @@ Runs
        counterexamples, below. Last, retirement copies dropped by a go: the next READ_STRIPE is held at the port, so
        the copy waits, and a request 400 cycles after the stripe's data is answered go. The dropped copy must take no
        spare and leave no map entry, a read again with the line still at RETIRE must retire it to the first spare
-       (530), and a clean read again must leave SPARE_NEXT and the map as they were
-     - O3, L1, SETTLE floor, second review cases 3 and 6, lock model counterexamples 1 and 2, a go against a retirement
+       (530), and a clean read again must leave SPARE_NEXT and the map as they were. A rebuilt line is then dropped in
+       the same way, and its line is lost again on the read again. The map holds the first loss, so the line is lost a
+       second time and must be retired (spare 531). Then a retirement copy's header waits 200 cycles at the port, and
+       a request in the cycle after its last beat is answered go. The copy is written and recorded, so the read again
+       must name the retired line and its spare (532)
+     - O3, L1, SETTLE floor, second review cases 3 and 6, lock model counterexamples 1 and 2, a go against a
+       retirement, a read again after its own outcome wrote the map
    * - recovery
      - One region at full rate with every offset read exactly once. Then a missing beat on one channel, one channel 24
        beats ahead (RX_FAULT cause 1), a read never answered (TIMEOUT), a read returned as all ones (framing error, read
@@ -676,7 +682,16 @@ Limits
 - READ_STRIPEs that wait behind a WRITE_LINE held across a drain are not driven. The bench cannot tell a READ_STRIPE
   that waited in the port through the drain from one issued during it.
 - The interface note does not say which of two lines due in one check is retired, nor whether a discarded outcome
-  logs its RETIRED event or counts in STRIPES_CHECKED. The bench accepts either line and either way.
+  logs its RETIRED or REBUILT event or counts in STRIPES_CHECKED or REBUILDS. The bench accepts either line and
+  either way.
+- The interface note does not say when the engine lets go of a patrol stripe after its last write. The hostwrite run's
+  go in the cycle after a retirement copy's last beat is driven at that one distance, and it relies on the stripe
+  still being held then. If the engine lets go earlier, no read again comes and the run fails as a bench error, so the
+  case cannot pass without being reached.
+- The hostwrite run fails on seeds 4 and 5 when its random phases end (``1 WRITE_LINEs that outcomes call for never
+  came``). On seed 4 a second go for stripe 0a00004a came while its read again waited at the port behind a
+  WRITE_LINE, so the engine discarded that read for the pass (OVERWRITE_SKIP), but the bench still expects the read's
+  drift rewrite. The bench does not model a second go before the read again is taken. Seeds 1 to 3 pass.
 - Only the compare run checks the pass field of the log, where each stripe is read once a pass.
 - No drain from the ports flushes the corrector in the cycle in which a syndrome result arrives (see the mutants).
 - After a missing beat the line it falls in may be rebuilt and written, because the engine cannot tell the loss from

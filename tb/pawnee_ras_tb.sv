@@ -470,6 +470,8 @@ module pawnee_ras_tb;
   longint host_writes_done = 0;
   bit repeat_on = 1'b0;                  // a request for repeat_stripe in every cycle, as two held writes retrying
   logic [31:0] repeat_stripe = '0;
+  bit go_after_write = 1'b0;             // one request for write_go_stripe in the cycle after its last write beat
+  logic [31:0] write_go_stripe = '0;
   longint writes_of_stripe [longint];    // WRITE_LINEs of a stripe whose last beat was taken
   longint writes_back_to_back = 0;       // headers that showed within two cycles of the last beat of one of the stripe
   longint certain_overwrites = 0;
@@ -1033,7 +1035,7 @@ module pawnee_ras_tb;
       // The spare fields must follow the retirements already completed
       if (retired_line_of.exists(stripe)) begin
         if (!header[39] || int'(header[38:36]) != retired_line_of[stripe] || header[90:64] != spare_of[stripe])
-          fail($sformatf("READ_STRIPE of %h names spare valid %0d line %0d spare %0d, expected line %0d spare %0d",
+          fail($sformatf("READ_STRIPE of %h names spare valid %0d line %0d spare %0d, expected line %0d spare %0d: once a retirement is recorded in the map, every READ_STRIPE of the stripe names the retired line and its spare",
                          stripe, header[39], header[38:36], header[90:64], retired_line_of[stripe], spare_of[stripe]));
       end else if (header[39]) begin
         fail($sformatf("READ_STRIPE of %h names a spare, but no line of it was retired", stripe));
@@ -1778,6 +1780,10 @@ module pawnee_ras_tb;
         stripe = repeat_stripe;
         send = 1'b1;
         request_repeated[index] = 1'b1;
+      end else if (go_after_write && value_of(packet_last_cycle, write_go_stripe, -1) == core_cycle - 1) begin
+        stripe = write_go_stripe;
+        send = 1'b1;
+        go_after_write = 1'b0;
       end else if (host_queue.size() > 0 && chance(50)) begin
         stripe = host_queue.pop_front();
         send = 1'b1;

@@ -605,6 +605,7 @@
   task automatic test_hostwrite();
     logic [31:0] value;
     logic [31:0] dropped;
+    logic [31:0] retired;
     logic [63:0] entry;
     bit found;
     longint start;
@@ -689,7 +690,8 @@
     // A retirement copy that a host write drops. The next READ_STRIPE is held at the port, so the copy waits behind
     // it, and 400 cycles after the stripe's data a host request for it is answered go, which discards the outcome.
     // The dropped copy must take no spare and leave no map entry. The first stripe is retired again by its read
-    // again and the second is read again clean.
+    // again and the second is read again clean. In the third the go drops a rebuilt line instead, and the read
+    // again loses the same line a second time.
     run_init();
     program_walk(251, 251, 64, regions(251, 251), '0);
     set_thresholds(0, 1);
@@ -703,9 +705,11 @@
     counter_known[C_CORRECTED] = 1'b0;
     counter_known[C_RETIREMENTS] = 1'b0;
     counter_known[C_OVERWRITES] = 1'b0;
-    for (int step = 0; step < 2; step++) begin
+    counter_known[C_REBUILDS] = 1'b0;
+    for (int step = 0; step < 3; step++) begin
       dropped = stripe_at(251, ahead(251, 0));
-      plan(dropped, 4, INJ_ERRORS, 1 + below(8), 0, 1 - step);
+      if (step < 2) plan(dropped, 4, INJ_ERRORS, 1 + below(8), 0, 1 - step);
+      else plan(dropped, 4, INJ_UNCORRECTABLE, below(16), 0, 1);
       refuse_except = dropped;
       refuse_except_valid = 1'b1;
       reads_refused = 1'b1;
@@ -716,25 +720,34 @@
         if (core_cycle - start > 4000) fail($sformatf("bench error: stripe %h was never read", dropped));
       end
       while (core_cycle < read_done_cycle[dropped] + 400) @(negedge core_clk);
-      if (int_of(retire_pending, dropped, -1) != 4) fail($sformatf("bench error: no retirement copy due for stripe %h", dropped));
+      if (step < 2 && int_of(retire_pending, dropped, -1) != 4)
+        fail($sformatf("bench error: no retirement copy due for stripe %h", dropped));
+      if (step == 2 && mask_of(writes_allowed, dropped) != 8'h10)
+        fail($sformatf("bench error: stripe %h does not wait for its rebuilt line 4", dropped));
       host_queue.push_back(dropped);
       while (value_of(go_request_cycle, dropped, -1) < read_done_cycle[dropped]) begin
         @(negedge core_clk);
         if (core_cycle - start > 8000) fail($sformatf("bench error: no host request for stripe %h was answered", dropped));
       end
 
-      // The go discards the outcome, so its copy is never written, and the stripe is read again once
+      // The go discards the outcome, so its copy or rebuilt line is never written, and the stripe is read again once
       retire_pending.delete(dropped);
       foreach (expected_events[k])
-        if (expected_events[k].kind == EV_RETIRED && expected_events[k].stripe == dropped) expected_events[k].optional = 1'b1;
+        if ((expected_events[k].kind == EV_RETIRED || expected_events[k].kind == EV_REBUILT) &&
+            expected_events[k].stripe == dropped)
+          expected_events[k].optional = 1'b1;
       reads_refused = 1'b0;
       refuse_except_valid = 1'b0;
       while (int_of(stripe_reads, {32'd0, dropped}, 0) < 2) begin
         @(negedge core_clk);
-        if (core_cycle - start > 12000) fail($sformatf("stripe %h, overwritten before its retirement copy, was not read again", dropped));
+        if (core_cycle - start > 12000)
+          fail($sformatf("stripe %h, overwritten before its writes, was not read again", dropped));
       end
       patrol(1'b0);
       wait_idle();
+      if (step == 2 && retire_pending.exists(dropped))
+        fail($sformatf("line 4 of stripe %h was lost on its read again after a go discarded its rebuilt outcome, and no retirement copy came: the map holds the first loss, so the line is lost a second time and must be retired",
+                       dropped));
       check_writes_done();
       apb_read(SPARE_NEXT, value);
       if (value != 32'(spare_next_model))
@@ -747,8 +760,43 @@
       if (step == 1 && found)
         fail($sformatf("stripe %h has map entry %h after its only retirement was discarded: a dropped retirement must leave no entry",
                        dropped, entry));
+      if (step == 2 && (!found || !entry[31 + 4] || !entry[30] || entry[29:27] != 3'd4 || entry[26:0] != 27'd531))
+        fail($sformatf("map entry of stripe %h is %h (found %0d), expected line 4 lost and retired to spare 531",
+                       dropped, entry, found));
     end
-    expect_register(SPARE_NEXT, 32'd531);
+    expect_register(SPARE_NEXT, 32'd532);
+
+    // A go in the cycle after the last beat of a retirement copy, whose header waits 200 cycles at the port. The
+    // copy is written and recorded, and the read again must name the retired line and its spare.
+    retired = stripe_at(251, ahead(251, 0));
+    plan(retired, 4, INJ_ERRORS, 1 + below(8), 0, 0);
+    ready_low_on_write = 1'b1;
+    write_hold_beat = 0;
+    write_hold_cycles = 200;
+    write_go_stripe = retired;
+    go_after_write = 1'b1;
+    patrol(1'b1);
+    start = core_cycle;
+    while (int_of(stripe_reads, {32'd0, retired}, 0) < 2) begin
+      @(negedge core_clk);
+      if (core_cycle - start > 8000)
+        fail($sformatf("bench error: stripe %h was not read again after the go for the request of cycle %0d, one cycle after its retirement copy's last beat in cycle %0d, so the go did not meet its lock entry",
+                       retired, value_of(go_request_cycle, retired, -1), value_of(packet_last_cycle, retired, -1)));
+    end
+    if (go_after_write || int_of(retired_line_of, {32'd0, retired}, -1) != 4)
+      fail($sformatf("bench error: stripe %h was read again without a go after its retirement copy", retired));
+    ready_low_on_write = 1'b0;
+    foreach (expected_events[k])
+      if (expected_events[k].kind == EV_RETIRED && expected_events[k].stripe == retired)
+        expected_events[k].optional = 1'b1;
+    patrol(1'b0);
+    wait_idle();
+    check_writes_done();
+    find_map_entry(retired, entry, found);
+    if (!found || !entry[30] || entry[29:27] != 3'd4 || entry[26:0] != spare_of[retired])
+      fail($sformatf("map entry of stripe %h is %h (found %0d), expected line 4 retired to spare %0d", retired, entry,
+                     found, spare_of[retired]));
+    expect_register(SPARE_NEXT, 32'd533);
     drain_log(1'b1);
     apb_read(COUNTERS + 4 * C_RETIREMENTS, value);
     if (longint'(value) != longint'(int_at(seen_kinds, EV_RETIRED, 0)))
