@@ -401,6 +401,28 @@ DRIFT 4 or 8 thinned the stream to 59% and spread the codewords out as well. In 
 queue before the next codeword came. The run also needs its short round trip: with the same stripes at 100 or 140 ns
 the probe counted no cycle on any of seeds 1 to 8, because each slot is then held longer and the stream thins out.
 
+The release 1.1 sources were checked by ``signoff run --only lock,design,bench,coverage,mutants -j 4`` on 62987c4,
+beside a layout run:
+
+.. list-table:: Sign-off checks on the sources of release 1.1
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Wall time
+   * - bench
+     - 12 of 12 runs pass, 43.6 s of simulation together (the check notes that over 40 s slows gatesim and mutants)
+     - 147 s
+   * - mutants, all modules
+     - 28 of 30 caught (93.3%, bar 85%), one more set aside by rule
+     - 788 s with ``-j 4``
+   * - mutants, control logic
+     - 16 of 20 caught (80%, bar 70%)
+     -
+   * - coverage
+     - lines 99.3%, branches 97.8%
+     - 151 s
+
 The figures below are from one ``signoff run --only bench,coverage,mutants -j 4``. The gatesim check, run alone on the
 synthesized and final netlists of release 1.0, passes all twelve runs from three random starts and from all ones (24 of
 24 items, 373 s).
@@ -517,16 +539,16 @@ in its slot by a correctable one (a stale verdict). The verdict mutant of rebuil
 b09e721 is caught by the hostwrite run in the current draw. Three survivors were then taken up with the compare and
 drains runs. These seven survived the draw of bd41e51, with both new runs (the pass field left unchecked in that draw),
 and the same seven survived on the released RTL (error_log.sv:115 is line 118 there). The backlog run, added after the
-release, catches the third, and the hold bound phase of the rebuild run catches the first when it is applied by hand
-(below). The signoff mutants check has not been run with that phase:
+release, catches the third, and the hold bound phase of the rebuild run catches the first. In the draw of the release
+1.1 sources (62987c4) six survive: the five that stay below, and scrub_controller.sv:1331, which is new:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Change at the ports, and why no test reaches it (or the run that catches it)
-   * - rebuild_unit.sv:349, bit 1 of in_flight's next value inverted
-     - Caught by the rebuild run. The inversion acts in every cycle, so the count reads its true value and that value
+   * - rebuild_unit.sv:385 (349 on release 1.0), bit 1 of in_flight's next value inverted
+     - Caught by the rebuild run, also in the release 1.1 draw. The inversion acts in every cycle, so the count reads its true value and that value
        plus 2 in alternate cycles, and a rebuild sends its residue reads in every other cycle only. The first stripe
        of the hold bound phase is then held 246 to 273 cycles, against H = 220 with N = 0
    * - reset_sync.sv:11, u_rx_reset1.stage2 not reset
@@ -547,6 +569,10 @@ release, catches the third, and the hold bound phase of the rebuild run catches 
        together even when it falls in the launch cycle (the reset race check, launch case). The request is therefore
        stable from its toggle to the acknowledge, and the extra copies load the values that req_* already hold.
        Equivalent at the ports
+   * - scrub_controller.sv:1331, st_spare of every slot cleared while the core is in reset
+     - st_spare has no reset. A slot leaves reset free, and it loads st_spare at its map lookup, or from the map entry
+       that its own outcome writes, before a READ_STRIPE or a job reads it. The cleared value is therefore never used.
+       Equivalent at the ports by this reading. The check's proof did not decide it in its time
    * - error_log.sv:118, arbiter always prefers the rewrite input
      - Changes only which of a scrub controller event and a COMPARE_MISMATCH that wait together is stored first (or
        which is dropped when one place is left), and only right after a COMPARE_MISMATCH was stored. The interface note
