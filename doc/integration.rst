@@ -52,6 +52,8 @@ Every reset is asynchronous and active low. por_n must be asserted at power-up u
 driven from the same power-on source as core_rst_n. core_rst_n alone can be used at any time, for example to recover
 the engine, and lets a WRITE_LINE in progress finish. apb_rst_n and each rx_rst_nN can be asserted alone. Every reset must be held
 asserted for at least three cycles of each clock that it reaches, so that the other side of each crossing sees it.
+The core and APB logic take a reset two cycles of their clock after the pin falls and leave it four cycles after it
+rises, because the synchronized reset is registered again so that every flop of a decision sees it at the same edge.
 
 In scan shift (``shift``) scan_clk at 5 ns drives all six clock pins, scan_en is 1 and the resets are held released.
 The block has 14 chains on scan_in[13:0] and scan_out[13:0]. Each scan_out is gated by scan_en, so it is low
