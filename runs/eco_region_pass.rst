@@ -196,5 +196,11 @@ smaller (the copied read multiplexer is 793 cells, where a patch that reuses rel
 about a third), and place the new logic where the wires are fewer.
 
 The stage keeps the spread and the rounds, since each removed a measured part of the problem (packing, kept wires),
-and it stops when the router ends with violations, as it must. No ECO database has been written, so release 1.1 has
-no sign-off, frozen figures, own checks or views yet.
+and it stops when the router ends with violations, as it must. No ECO database was written.
+
+The ECO was then given up. Release 1.1 also repairs faults of release 1.0's RTL, and its layout is a new run of the
+whole flow on the repaired sources, with the region pass change in ``rtl/`` and ``tb/`` (release_1_1.rst). The ECO
+stage (flow/eco_region_pass.tcl, flow/eco_cones.py, flow/eco_dump.tcl), its patches and make files
+(eco/region_pass.mk, eco/region_pass_src.mk) and its sign-off configuration stay in the tree, outside the build and
+CI. They run at f5b9838, where ``rtl/`` and ``tb/`` are release 1.0's and the make files were mk/eco.mk and
+mk/eco_src.mk.
