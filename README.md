@@ -29,7 +29,31 @@ The block is larger than the requirements' estimate of about 50,000 placed cells
 placed standard cells. `doc/plan.rst` gives the planned size per unit against the synthesized one and the causes. The
 block is neither padded nor cut to meet the estimate, so this is no open target.
 
+## Release 1.1
+
+Release 1.1 adds the region pass interrupt and counter (IRQ_STATUS and IRQ_ENABLE bit 7, REGION_PASSES at 0x078) and
+repairs faults found in release 1.0's RTL:
+
+- The rebuild unit picks ready slots in round-robin order, so a held host write to a stripe under rebuild is let go
+  within the bound that the specification now derives (Correction and outcomes), 720 cycles for rebuilt stripes with
+  nothing in the corrector and 16,460 cycles plus cmd_ready stalls at most.
+- A READ_STRIPE taken in the cycle that a drain's wait ends restarts the wait, so no stripe is written with another
+  stripe's data.
+- The core and APB resets are registered again after their synchronizers, so every flop of a decision sees a reset at
+  the same edge; the APB reset is out of the bridge's launch, and a core reset leaves a read response alone unless the
+  acknowledge moves. `make check-reset-race` shows the races on the old structure and none on the new.
+- A retirement takes a spare and a map way only when its copy is written, every other line due in one check is logged
+  as a retirement overflow, and a stripe read again after a go names what its own outcome recorded in the map.
+- FRAMING_ERRORS counts both a framing error and a receive fault that meet in one cycle.
+
+The region pass change was first tried as an ECO on release 1.0's routed database, and its detailed route never ended
+clean (`runs/eco_region_pass.rst`). Release 1.1 is therefore a new run of the whole flow on the repaired sources. The
+ECO stage, its patches in `eco/` and its sign-off configuration stay in the tree, outside the build and CI, and run at
+f5b9838. Release 1.1's layout is not signed off yet (`runs/release_1_1.rst` and Open items).
+
 ## Targets
+
+The figures are those of release 1.0's layout unless a row names release 1.1.
 
 | Target | Limit (specification) | Measured | Run |
 |---|---|---|---|
@@ -52,18 +76,18 @@ block is neither padded nor cut to meet the estimate, so this is no open target.
 | Four-state reset | no control output unknown after reset | pass on the synthesis and layout netlists | `make checks`, same run |
 | Gray pointer crossings (8 buses) | at most 700 ps, at most 100 ps between bits | 144.9 ps worst (SS, lane 2 read), 35.6 ps widest spread, on the extracted wires | `reports/gray_crossings.txt`, same run |
 | SLVT share | at most 25% of cells | 2.3% of 85,346 standard cells (the core clock tree) | own slvt check, same run |
-| Outline and utilization | 5:1 strip, starting at 54%; die at most 28,577 um2 (locked goal) | 378.0 x 75.6 um (28,576.8 um2), 62.1% | own util check and signoff goals, same run |
+| Outline and utilization | 5:1 strip, starting at 54% (within 2.5 points for a later netlist); die at most 28,577 um2 (locked goal) | 378.0 x 75.6 um (28,576.8 um2), 62.1%; release 1.1 starts at 55.1% | CI floorplan check and signoff goals, same run; own util check (which judges the start only since b1a59d9) on release 1.1's floorplan |
 | Placed cells | about 50,000 (estimate) | 85,346 standard cells, 13,665.5 um2; planned size per unit in `doc/plan.rst` | same run |
 | Layers | signal M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 only; signoff routing layers pass | same run |
 | Lock protocol | model-checked before the RTL | both Murphi models pass (1.43 and 3.51 million states) | `make model`, 14bee95 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 (86.7%), 17 of 20 (85%) | `signoff run`, same run |
-| Coverage | 90% of lines and branches | 99.3% of lines, 97.6% of branches | `signoff run`, same run |
+| Mutants | 26 of 30, 14 of 20 in control logic | release 1.0: 26 of 30 (86.7%), 17 of 20 (85%); release 1.1 sources: 28 of 30 (93.3%), 16 of 20 (80%) | `signoff run`, same run; `--only` on 62987c4 |
+| Coverage | 90% of lines and branches | release 1.0: 99.3% of lines, 97.6% of branches; release 1.1 sources: 99.3%, 97.8% | `signoff run`, same run; `--only` on 62987c4 |
 | Equivalence, RTL check, gate simulation | every item of `signoff run` | size, structure, equiv, crossings, rtl and gatesim (22 of 22) pass | same run |
-| Planted faults | each fails a check that passes without it | 9 of 9 with `--release` (3 lock faults caught by bench run hostwrite; the reset, gray, slvt, util, clocks and scan faults each fail their check) | `signoff run`, same run |
+| Planted faults | each fails a check that passes without it | release 1.0: 9 of 9 with `--release` (3 lock faults caught by bench run hostwrite; the reset, gray, slvt, util, clocks and scan faults each fail their check). The util fault then failed only because the truncated database could not be read; its new fault (a floorplan short of cells) fails on the figures, and the reset race check's fault fails by its cases | `signoff run`, same run; `make check-util-fault`, `make check-reset-race-fault` |
 
 ## Open items
 
-No target of the specification is open on release 1.0, and `signoff/pending` is gone, since nothing is pending.
+No target of the specification is open on release 1.0, and `signoff/pending` is gone. Release 1.1 is not signed off (below).
 These weaknesses stay:
 
 - Margins are thin: shift hold +1.4 ps at FF (hw_req_stripe[29] into the stripe lock), func hold +6.2 ps at FF, and
@@ -82,25 +106,36 @@ These weaknesses stay:
 - The release run was not one uninterrupted `make` from a clone of the release commit. The clone was taken at
   f0fea27 and brought to cc45279 by four pulls, each before the stage that the new commits changed, and the first
   route, a second global route and one crashed global route were dropped on the way (`runs/release_1_0.rst`).
-- Mutants on release 1.0's sources: six survived (27 of 30 and 17 of 20 caught), each with its reason in
-  `doc/verification.rst`. The mutants check has not yet run on the repaired sources.
+- Mutants on release 1.1's sources (62987c4): six survive (28 of 30 and 16 of 20 caught), each with its reason in
+  `doc/verification.rst`. Three are equivalent at the ports by reading, not by the check's proof (reset_sync.sv:11,
+  bch_corrector.sv:74, apb_bridge.sv:207), and scrub_controller.sv:1331 (st_spare cleared in reset) is read as
+  equivalent too. The log arbiter's order (error_log.sv:118) is left free by the interface note, and the SRAM read
+  enable (sram_accumulator.sv:12) only wastes reads. The rebuild time mutant (now rebuild_unit.sv:385) is caught by
+  the rebuild run's hold bound.
+- The twelve bench runs simulate 43.6 s together on release 1.1's sources, over the 40 s that signoff's bench check
+  asks for (a note, not a failure), so gatesim and mutants take longer.
+- The hostwrite run fails on seeds 4 and 5 (signoff runs seed 1): a second go for a stripe read again discards that
+  read (OVERWRITE_SKIP), and the bench still expects its drift rewrite. This is a gap of the bench's model, also
+  before release 1.1's changes, and is not mended.
+- The hold bound of the specification is derived by reasoning from the RTL's structure and measured maxima, not
+  proved. The bench checks it only with nothing in the corrector and cmd_ready high. The test of coinciding framing
+  counts meets the counting cycle at CHIEN_PAR 8 only, found by a sweep, and nothing at the ports shows that a trial
+  met it. The drain fault's second form (a READ_STRIPE waiting behind a WRITE_LINE held across a drain) is mended by
+  construction and not driven by a test. A stripe held in a later read by another slot does not take the map entry
+  that an earlier read's outcome writes.
+- The reset race check models a reset that reaches flops one edge apart on the units that it extracts (command port,
+  rewrite unit, stripe lock, packet count, APB bridge), with no metastability longer than a cycle and a fixed seed.
+  The receive channels keep their synchronizers' output directly, since their reset clears the whole receive path.
   Five of the eight stripe lock faults are caught by the lock unit bench and not by the top-level bench.
 - The hand-off SDC of each mode is now written from the mode's own constraints (7.6 kB func, 4.2 kB shift, was
   0.4 and 7.4 MB from write_sdc); the views of release 1.0 were renewed for it (`make handoff`).
-- Release 1.1 (region pass interrupt and counter as an ECO on release 1.0's routed database) is not done, and has
-  no sign-off verdict. Its sources, patches, sign-off configuration and CI front end have landed; on the patched
-  sources `signoff run signoff/pawnee_ras_eco.toml --only lock,design,bench,coverage,mutants` passes all five. The
-  ECO stage (flow/eco_region_pass.tcl with flow/eco_cones.py) now patches release 1.0's final database without the
-  first run's crash: 34 changed endpoints (irq, resp_err and all 32 read data bits; bits 14 and 23 are found by the
-  rule that a net reading a new register is never matched by signature), 36 new registers on scan chain 0 (1,665 to
-  1,701 flops), 912 cells added, 632 swept, no start cell moved, the new logic repaired to +31.8 ps setup and +22.3 ps
-  hold on placement estimates. Its detailed route does not end clean: three incremental attempts stalled at 1,615,
-  1,174 and 1,289 router violations around the APB corner. The stage's incremental global route gave the 927 new
-  nets no guide at all. A trial that routed every signal net again from a full global
-  route (no overflow) was at 526 violations after ten iterations when it was stopped, and a trial with guides from a
-  global route of all nets was at 2,982 after five iterations when it was stopped (`runs/eco_region_pass.rst`). So there is no ECO database, and no
-  frozen figures, ECO sign-off, own checks, Gray or receive latency report, before-and-after table or release 1.1
-  views yet. `make signoff` therefore fails at the ECO stage.
+- Release 1.1 is not signed off. Its layout (`runs/release_1_1.rst`, from 62987c4) routed with 0 violations, but
+  after routing it missed setup by 41.3 ps on a new path of the retirement map's write data and had 36 slew misses
+  on one scan_en net of 95 clock gate test enables. The ECO stage mended the setup miss with five threshold voltage
+  swaps and split that net, and the split's incremental route ended with 274 router violations, so the final
+  database has shorts. The global route stage splits a net of many test enables only once, into halves, which left
+  this half of 95 loads. The next run must split such nets down to 32 loads at the global route stage. The
+  hand-off views in `views/` and the reports in `reports/` remain release 1.0's.
 - The four open nets of the second layout were never explained; no later layout has had one.
 - CI: `.ci/run` on a clean clone of 61aaaab with an empty HOME passed 14 of 14 checks in 884 s, on a machine that
   was also running routing trials, against the 20 minutes aimed for. CI places with the lean setting, so its
@@ -174,6 +209,7 @@ about 15 minutes on 12 cores and the own checks about 20 minutes (`runs/release_
 | `make cts`, `grt`, `route`, `eco`, `final`, `views`, `pins`, `route-all` | Clock trees, routing, ECO, GDS and the hand-off views |
 | `make handoff` | Copies the hand-off views to `views/` and renews the pin tables of `doc/integration.rst` |
 | `make checks`, `make gray-report` | The project's own checks of the targets that signoff does not measure; the Gray crossing report |
+| `make check-reset-race`, `make check-reset-race-fault` | The reset race check of the core and APB decisions (also in CI), and its planted fault |
 | `make signoff` | Every stage through the GDS and the views, then the whole sign-off command, `make checks` and `make gray-report` |
 | `make ci-place`, `make ci-floorplan-check` | CI's lean flow through placement in `build/ci/flow`, and its floorplan check |
 
