@@ -39,8 +39,10 @@ set reports $::env(FLOW_BUILD)/reports
 # the 320 ps limit. Splitting every net at 32 loads instead buffered 843 nets and
 # left setup 24 ps short after routing. So each net that reaches more than 32
 # clock gate test enables has the half of its loads furthest from its driver
-# moved behind a new buffer at their centre, before the nets are routed. Within
-# the incremental route below, insert_buffer stopped on signal 8.
+# moved behind a new buffer at their centre, before the nets are routed. Both
+# halves are split again until none reaches more than 32: a single split of a
+# net of 189 left a half of 95 that read 343 ps once routed. Within the
+# incremental route below, insert_buffer stopped on signal 8.
 set test_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -52,7 +54,11 @@ foreach inst [$block getInsts] {
 }
 set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set splits 0
-dict for {name net} $test_nets {
+set pending [dict values $test_nets]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set name [$net getName]
   set driver ""
   set loads {}
   foreach iterm [$net getITerms] {
@@ -89,6 +95,7 @@ dict for {name net} $test_nets {
   $buffer setPlacementStatus PLACED
   puts [format "grt: %s split, %d of %d test enables behind test_enable_split%d" $name [llength $far] \
     [llength $loads] $splits]
+  lappend pending $net $split_net
 }
 if {$splits} {
   global_connect

@@ -100,3 +100,22 @@ leaves halves of 189 and 190. Only test_enable_net3 failed its slew, but every h
 the same estimate. The layout therefore has no clean route, and sign-off was run on it to measure
 the rest (below). A next run must split such nets until every part is within 32 loads at the global route stage, where the router still routes every net,
 and take the fix through global and detailed routing again (about 1 h 30 min on this machine).
+
+Global route with the split repeated
+------------------------------------
+
+flow/global_route.tcl now splits both halves again until no part reaches more than 32 clock gate test enables. A
+trial of that stage alone, on this run's clock tree database in a scratch folder on 6 threads (judged before
+detailed routing), split 101 times where the run split 23 times, with the largest part 32 loads::
+
+    grt: test_enable_net72 split, 24 of 48 test enables behind test_enable_split99
+    Total          4385962       1270405           28.97%             0 /  0 /  0
+
+No overflow, 28.97% of the capacity used (28.82% in the run). Before repair, setup was -32.9 ps (TNS -346.3 ps) and
+fast hold +4.5 ps, against -18.5 ps (TNS -478.8 ps) and +2.9 ps in the run. The detailed route, ECO stage and
+sign-off of a layout with this stage are still to run.
+
+Sign-off on this layout
+-----------------------
+
+``signoff run signoff/pawnee_ras.toml -j 10`` ran on the final database while the views were still being built.
