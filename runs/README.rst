@@ -219,3 +219,13 @@ standard-cell area without the SRAMs.
      - 1,615, 1,174 and 1,289 router violations (incremental); see the record for the full reroute
      - not measured
      - eco_region_pass.rst
+   * - Release 1.1, new layout of the repaired sources
+     - 62987c4
+     - GDS; ECO route not clean
+     - +11.4 (signoff, after the ECO stage); -41.3 after detailed routing
+     - 0 (signoff)
+     - +6.9 (func), +4.4 (shift)
+     - none (28.8% used)
+     - 0 after detailed routing; 274 router violations after the ECO stage's load split
+     - not measured
+     - release_1_1.rst
