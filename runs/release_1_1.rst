@@ -119,3 +119,26 @@ Sign-off on this layout
 -----------------------
 
 ``signoff run signoff/pawnee_ras.toml -j 10`` ran on the final database while the views were still being built.
+Its rebuilt check could not run, since the views did not exist yet. Every other check that ran passed, among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - 39 of 39. Setup func +11.4 ps (SS, u_rewrite/queue_spare[1][13]), +160.5 ps (TT), +219.5 ps (FF); shift
+       +113.4 ps (SS). Hold func +31.7 ps (SS), +18.4 ps (TT), +6.9 ps (FF, u_rewrite/g_column[3].row[2][17]); shift
+       hold +4.4 ps (FF, u_lock/req_stripe[1])
+   * - electrical, clocks, sdc, constrained, exceptions
+     - 13 of 13, 25 of 25, 27 of 27, 19 of 19, 3 of 3
+   * - routing, lvs, drc
+     - 6 of 6, 7 of 7, 3 of 3. The drc deck ran on 61 of the die's 304 windows, so it need not have met the 274
+       router violations, which are not mended by these passes
+   * - bench, gatesim, coverage, mutants, equiv, rtl, crossings
+     - all pass (gatesim 24 of 24)
+   * - ir, power, grid, goals
+     - all pass
+
+So this layout misses the project's detailed route target (no router violation), and its views were not copied to
+``views/``.
