@@ -133,8 +133,8 @@ These weaknesses stay:
   after routing it missed setup by 41.3 ps on a new path of the retirement map's write data and had 36 slew misses
   on one scan_en net of 95 clock gate test enables. The ECO stage mended the setup miss with five threshold voltage
   swaps and split that net, and the split's incremental route ended with 274 router violations, so the final
-  database has shorts. `signoff run` on it (not recorded) passed slack (39 of 39), electrical, lvs, gatesim, ir and
-  power among others: setup +11.4 ps (func, SS), hold +6.9 ps (func, FF) and +4.4 ps (shift, FF). The global route
+  database has shorts. `signoff run` on it (not recorded) passed every check that ran but rebuilt, which ran before the
+  views existed; its drc ran on 61 of 304 windows and does not clear the router's violations. Its figures: setup +11.4 ps (func, SS), hold +6.9 ps (func, FF) and +4.4 ps (shift, FF). The global route
   stage split a net of many test enables only once, into halves, which left this half of 95 loads. The stage now
   splits until every part has at most 32 (ebd6b60); a trial of that stage alone had no overflow, but the detailed
   route, ECO stage, views and sign-off of a layout with it are still to run. The hand-off views in `views/` and the
