@@ -119,7 +119,8 @@ Sign-off on this layout
 -----------------------
 
 ``signoff run signoff/pawnee_ras.toml -j 10`` ran on the final database while the views were still being built.
-Its rebuilt check could not run, since the views did not exist yet. Every other check that ran passed, among them:
+It ended ``SIGNOFF FAIL pawnee_ras (not signed off): 30 passed; failed: rebuilt``. Its rebuilt check could not run, since
+the views did not exist yet. Every other check that ran passed, among them:
 
 .. list-table::
    :header-rows: 1

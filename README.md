@@ -132,8 +132,8 @@ These weaknesses stay:
 - Release 1.1 is not signed off. Its layout (`runs/release_1_1.rst`, from 62987c4) routed with 0 violations, but
   after routing it missed setup by 41.3 ps on a new path of the retirement map's write data and had 36 slew misses
   on one scan_en net of 95 clock gate test enables. The ECO stage mended the setup miss with five threshold voltage
-  swaps and split that net, and the split's incremental route ended with 274 router violations, so the final
-  database has shorts. `signoff run` on it (not recorded) passed every check that ran but rebuilt, which ran before the
+  swaps and split that net, and the split's incremental route ended with 274 router violations (113 of them
+  shorts in the router's count). `signoff run` on it (not recorded) passed every check that ran but rebuilt, which ran before the
   views existed; its drc ran on 61 of 304 windows and does not clear the router's violations. Its figures: setup +11.4 ps (func, SS), hold +6.9 ps (func, FF) and +4.4 ps (shift, FF). The global route
   stage split a net of many test enables only once, into halves, which left this half of 95 loads. The stage now
   splits until every part has at most 32 (ebd6b60); a trial of that stage alone had no overflow, but the detailed
