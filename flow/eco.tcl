@@ -100,6 +100,7 @@ proc wire_signatures {block} {
   return $signatures
 }
 
+file delete -force $reports/eco_drc.rpt $reports/eco_route.txt
 set failing [failures]
 set out [open $reports/eco.txt w]
 puts $out "before: [expr {[llength $failing] ? [join $failing {, }] : {nothing fails}}]"
@@ -118,7 +119,10 @@ if {![llength $failing] && ![llength $resizes] && ![llength $buffers]} {
 
 # EDITS
 # Threshold voltage swaps come first, because ASAP7's L, R and SL cells of one
-# function and size share their layout, so a swap needs no new wire. Cells are
+# function and size share their layout, so a swap needs no new placement. The
+# global router's incremental mode still drops the wires of every net on a
+# swapped cell (19 nets for 4 swaps on release 1.1's second layout), so those
+# nets are routed again below like any other that lost its wire. Cells are
 # resized or added only for what the swaps leave failing, and for the
 # requested edits.
 # The swaps drop the extracted parasitics of the nets that they touch, so the
@@ -341,6 +345,42 @@ set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
 set edits "$swaps threshold voltage swaps, $resized resized, $added added, $removed removed"
 puts "eco: $edits"
 
+# WIRES LOST IN THE EDITS
+# Every net that had a wire before the edits and has none now.
+set lost {}
+dict for {name data} $wires_before {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+    lappend lost $name
+  }
+}
+puts "eco: [llength $lost] nets lost their wires in the edits"
+
+# SWAPS ALONE
+# When the edits are threshold voltage swaps and nothing else, no wire needs to
+# change. flow/eco_swaps.tcl then applies the same swaps to the routed database
+# in a session of its own and writes 5_3_eco.odb, and stops unless every wire
+# is exactly as routed. Nothing is routed again. On release 1.1's second layout
+# the reroute of the 19 nets that four swaps had lost stopped three times on
+# DRT-1231 at test enables far from any swap, and each retry added violations
+# (147 in the third).
+set apart [expr {$swaps && !$resized && !$added && !$removed}]
+if {$apart} {
+  set list [open $build/eco_swaps.txt w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[lindex [dict get $before $name] 0] ne $master} {
+      puts $list [list $name $master]
+    }
+  }
+  close $list
+  set ::env(ECO_SWAPS) $build/eco_swaps.txt
+  set ::env(ECO_OUT) $build/5_3_eco.odb
+  exec openroad -no_init -no_splash -threads 1 -exit $flow_dir/eco_swaps.tcl >@ stdout 2>@ stderr
+  set lost {}
+}
+
 # PLACEMENT
 # Cells that kept their footprint are locked, so that the detailed placer
 # moves only new and resized cells.
@@ -360,11 +400,17 @@ if {$resized || $added || $removed} {
   }
   check_placement -verbose
   global_connect
+}
 
-  # REROUTE
-  # The nets whose pins changed, or whose cells were added, resized or moved,
-  # lose their wires. Every other net keeps its wire, and the detailed router
-  # reads it as initial routing, which its first passes leave alone.
+# REROUTE
+# The nets whose pins changed, whose cells were added, resized or moved, or
+# that lost their wires in the edits, are routed again. Every other net keeps
+# its wire, and the detailed router reads it as initial routing, which its
+# first passes leave alone.
+if {!$apart && ($resized || $added || $removed || [llength $lost])} {
+  foreach name $lost {
+    dict set touched $name 1
+  }
   set pins_after [connections $block]
   dict for {name pins} $pins_after {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
@@ -415,12 +461,16 @@ if {$resized || $added || $removed} {
       }
     }
   }
+}
 
-  # OPENS AND VIOLATIONS
-  # Only nets without wires stop the stage. The router's own count can hold
-  # markers on shapes that it never writes to the database: 12 of them, all
-  # between a rerouted net and kept wires, stayed after 60 iterations of a
-  # one-buffer ECO whose database then passed signoff's routing check.
+# OPENS AND VIOLATIONS
+# Checked after every run of the stage, whatever it edited. Only nets without
+# wires stop the stage. The router's own count can hold markers on shapes that
+# it never writes to the database: 12 of them, all between a rerouted net and
+# kept wires, stayed after 60 iterations of a one-buffer ECO whose database
+# then passed signoff's routing check. Swaps alone were checked in their own
+# session.
+if {!$apart} {
   set unrouted 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
@@ -451,8 +501,8 @@ if {$resized || $added || $removed} {
   if {$unrouted} {
     error "eco: $unrouted nets have no wires"
   }
+  write_db $build/5_3_eco.odb
 }
-write_db $build/5_3_eco.odb
 
 # RESULT
 # New wires are extracted only once the database is written, because

@@ -26,7 +26,7 @@ backend-force:
 $(eval $(call backend_stamp,cts,$(BACKEND_BUILD)/3_place.odb flow/cts.tcl flow/fences.tcl flow/scan_inputs.tcl flow/reports.tcl $(BACKEND_SDC)))
 $(eval $(call backend_stamp,grt,$(BACKEND_BUILD)/4_cts.odb flow/global_route.tcl flow/fences.tcl flow/scan_inputs.tcl flow/reports.tcl $(BACKEND_SDC)))
 $(eval $(call backend_stamp,route,$(BACKEND_BUILD)/5_1_grt.odb flow/detail_route.tcl $(BACKEND_SDC)))
-$(eval $(call backend_stamp,eco,$(BACKEND_BUILD)/5_2_route.odb $(BACKEND_BUILD)/5_2_route.spef flow/eco.tcl flow/fences.tcl $(BACKEND_SDC)))
+$(eval $(call backend_stamp,eco,$(BACKEND_BUILD)/5_2_route.odb $(BACKEND_BUILD)/5_2_route.spef flow/eco.tcl flow/eco_swaps.tcl flow/fences.tcl $(BACKEND_SDC)))
 $(eval $(call backend_stamp,final,$(BACKEND_BUILD)/5_3_eco.odb flow/finish.tcl flow/picture.py))
 $(eval $(call backend_stamp,views,$(BACKEND_BUILD)/6_final.odb $(BACKEND_BUILD)/6_final.gds flow/views.tcl \
 	flow/view_sdc.tcl flow/view_sdc_read.tcl constraints/func.sdc constraints/shift.sdc))
