@@ -243,4 +243,5 @@ Weaknesses
   for flops that read a reset synchronizer's output covers those units alone. It reads the RTL
   through ``read_slang --keep-hierarchy``, which Yosys marks experimental.
 - The SLVT share counts cells, as the specification states, not area or leakage.
-- Utilization is reported against the floorplan's 54% and never judged.
+- Utilization judges only the starting figure on the floorplan database. The final figures are reported, not judged,
+  since the clock tree and timing repair add cells.
