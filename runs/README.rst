@@ -229,3 +229,13 @@ standard-cell area without the SRAMs.
      - 0 after detailed routing; 274 router violations after the ECO stage's load split
      - not measured
      - release_1_1.rst
+   * - Release 1.1, second layout (test enables split to 32, swaps without routing), ``make signoff``
+     - 63f560b (sources of 62987c4)
+     - sign-off in both modes and own checks; SIGNOFF FAIL on clock slew at TT, own clock check fails on skew
+     - +8.1 (signoff); -10.3 after detailed routing
+     - 0 (signoff)
+     - +1.1 (func and shift), +30.5 (slow)
+     - none (28.97% used)
+     - 0 router violations; signoff drc 0, lvs and routing clean
+     - 13,840
+     - release_1_1.rst

@@ -1,11 +1,140 @@
 Release 1.1
 ===========
 
-Release 1.1 is a new layout of the whole flow on the sources of 62987c4: release 1.0's RTL with the region pass
-change and the repairs of the rebuild slot pick, the drain's last take, the reset assertion races, retirement spares
-and second lines due, and coinciding framing counts. The flow's scripts are release 1.0's. The run was started by
-``make final views pins`` from an empty ``build/`` in the working tree, on 8 threads and 14 for detailed routing, with
-the sign-off of the sources (``-j 4``) and the benches running beside it for the first hour.
+Release 1.1 is the layout of commit 63f560b, the second layout of the sources of 62987c4: release 1.0's RTL with
+the region pass change and the repairs of the rebuild slot pick, the drain's last take, the reset assertion races,
+retirement spares and second lines due, and coinciding framing counts. Its flow differs from 62987c4's in two stages:
+the global route stage splits test enable nets until no part reaches more than 32 clock gate test enables (ebd6b60),
+and the ECO stage applies threshold voltage swaps to the routed database without routing (63f560b). It was built by
+``make final views pins`` in the working tree, which redoes a stage only when its inputs' content changes: the stages
+through the clock trees are the first layout's, the global and detailed routes ran at 75f385f, and the ECO stage, fill,
+GDS and views at 63f560b. Flow stages ran on 8 threads, detailed routing and the ECO stage on 14. The first layout of
+the same sources, with release 1.0's flow scripts, is recorded below under its own heading; its ECO stage ended with
+274 router violations, and it was dropped.
+
+Second layout
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - Synthesis to clock trees
+     - (the first layout's)
+     - the same databases as the first layout (below): core_clk skew 41.9 ps, latest register 283.4 ps (slow,
+       placement wires); setup +5.5 ps, hold +36.6 ps (slow) and +12.9 ps (fast)
+   * - Global route
+     - 1,750
+     - 101 test enable splits, no part over 32 clock gate test enables; no overflow, 28.97% used. Before repair setup
+       -32.9 ps (TNS -346.3 ps) and fast hold +4.5 ps. 504 buffers in 168 nets for slew and capacitance, 2 for setup,
+       15 hold buffers; after repair setup +27.8 ps, hold +31.6 ps (slow) and +10.9 ps (fast); core_clk latest
+       register 305.9 ps (u_acc23.u_queue/g_entry[1].contents[43]), skew 64.2 ps
+   * - Detailed route
+     - 3,462 (46 min in the router)
+     - 0 violations, no unrouted net. On the flow's extraction setup -10.3 ps (13 endpoints, TNS -70.1 ps), hold
+       +30.5 ps (slow) and +1.1 ps (fast), and no slew or capacitance miss
+   * - ECO
+     - 468
+     - 4 threshold voltage swaps (u_core_reset_retime.q SDFHx2, u_scrub/_13702_ OA211x2, u_scrub/_17232_ and
+       u_scrub/_17236_ NAND2x1, each R to SL), applied to the routed database in a session of their own: 0 wires
+       changed, 0 nets without wires; nothing fails on the route's extraction
+   * - Fill and GDS
+     - 101
+     - 86,583 standard cells: 55.1% RVT, 42.4% LVT, 2.5% SLVT
+   * - Views and pins
+     - 1,196
+     - three corner sessions, the two modes' SDC written and read back; the LEF and pin files equal to release 1.0's
+
+The worst setup paths after detailed routing were the same class as on the first layout, 31 ps better: from
+``u_scrub/oc_state[3]`` through the select of the map entry to the write data of ``u_scrub/u_retire1`` (-10.3 ps),
+and from ``u_core_reset_retime.q`` through the reset's buffer tree to ``u_scrub/st_stripe[3]`` (-8.9 ps). At the
+global route stage setup was +27.8 ps here and +28.5 ps on the first layout; after detailed routing -10.3 ps and
+-41.3 ps.
+
+ECO stage runs
+^^^^^^^^^^^^^^
+
+The ECO stage ran three times on this detailed route:
+
+1. With the stage of 75f385f: the same 4 swaps, and "nothing fails". The swaps were made with the global router's
+   incremental mode open (the resizer's swaps crash without it), and that mode dropped the wires of all 19 nets on
+   the four cells. Since nothing was resized or added, the stage neither routed those nets again nor counted nets
+   without wires. ``make signoff`` on that layout was stopped after its ir check and not recorded; it had failed
+   three checks::
+
+       FAIL  lvs          6 of 7 items passed
+               fail opens: 19 of 87247 nets open: _00001_ (place8455/A on M1 at 173.151 43.660 um does not reach _06449_/A), ...
+       FAIL  parasitics   0 of 3 items passed
+       FAIL  slack        37 of 39 items passed
+               fail hold/func/FF: -0.01168 ns (at least 0), u_scrub/oc_spare[16]$_DFFE_PP_/QN to u_scrub/u_retire0/u_macro/wd_in[16]
+
+   The hold miss ran through the swapped ``u_scrub/_13702_``, whose output net had lost its wire and so read
+   1.1 fF instead of about 23 fF. Every other check that had run passed.
+2. With the lost nets routed again (the stage's own reroute): the detailed router stopped three times on DRT-1231,
+   each time at a clock gate test enable far from any swap (the stage released net9375, net9342 and net9303), and
+   each retry added violations, 39, 90 and then 147. The run was stopped by hand in its third retry.
+3. With 63f560b: the swaps go to ``flow/eco_swaps.tcl``, which reads the routed database again, swaps the same
+   cells with no router open and writes the database only if every net's wire is exactly as routed. A swap that is
+   no threshold voltage swap of its cell stops it (tried with NAND2x1_R to NAND2x2_SL).
+
+Sign-off on the second layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make signoff`` ran ``signoff run signoff/pawnee_ras.toml -j 12 --record`` on the final database of 63f560b, after
+``make handoff`` had copied its views to ``views/`` (figures in runs/signoff.csv), then the own checks and the Gray
+crossing report on sign-off's extraction::
+
+    SIGNOFF FAIL pawnee_ras (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, levels, record
+    FAIL  clocks       23 of 25 items passed
+            fail slew/func/TT: 66.026 ps (at most 60), u_acc23.u_queue/g_entry[1].contents[43]$_DFF_P_/CLK; 3 of 17548 pins over
+            fail slew/shift/TT: 66.026 ps (at most 60), u_acc23.u_queue/g_entry[1].contents[43]$_DFF_P_/CLK; 3 of 17548 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - 39 of 39. Setup func +8.1 ps (SS, u_scrub/oc_state[3] to u_scrub/u_retire1 wd_in[20]), +150.2 ps (TT),
+       +199.4 ps (FF); shift +114.1 ps (SS). Hold func +30.5 ps (SS), +17.7 ps (TT), +1.1 ps (FF,
+       u_acc23.u_queue/in_mark to u_acc23.u_queue/g_entry[1].contents[43]); shift hold +30.5 ps (SS), +17.7 ps (TT),
+       +1.1 ps (FF, the same path). Output hold at least +24.7 ps
+   * - clocks
+     - 23 of 25: the clock slew at TT fails on the three registers behind ``clkgate_copy_360`` (ICGx2_ASAP7_75t_SL,
+       15.5 fF of load), 66.0 ps against 60 ps
+   * - lvs, parasitics, routing, drc
+     - 7 of 7, 3 of 3, 6 of 6, 3 of 3 (258 rules, 0 violations; the deck ran on 61 of the die's 304 windows)
+   * - electrical, sdc, constrained, exceptions, corners
+     - 13 of 13, 27 of 27, 19 of 19, 3 of 3, 11 of 11
+   * - bench, coverage, mutants, gatesim, equiv, rtl, crossings
+     - 20 of 20 (the runs took 47 s, over the 40 s that the check notes); lines 99.3%, branches 97.8%; 28 of 30
+       (93.3%) and 16 of 20 (80%); 24 of 24; all pass
+   * - ir, power, grid, goals, rebuilt, faults
+     - 2.00% (14.0 mV); 103.9 mW at TT on the workload, 75.8 mW of it in the SRAMs; 7 of 7; bench_stripe_ns 49.96
+       and die_area_um2 28,577; 8 of 8; 5 of 5 (the other 6 faults are planted only at a release)
+
+The own checks: gray, slvt (2.5% of 86,583 standard cells), util (starting 55.4% at the floorplan of 83,509 cells,
+final 62.7%), scan (14 chains, 0 wrong bits), reset-x and reset-race pass. The clock check fails::
+
+    core_clk   15034     247.9     277.8     332.3      84.4      84.4  FAIL (skew <= 80, insertion <= 350)
+              latest u_acc23.u_queue/g_entry[1].contents[43]$_DFF_P_/CLK, earliest u_acc23.u_queue/g_entry[8].contents[40]$_DFF_P_/CLK
+
+Each rx_clk passes (3.8 to 4.7 ps of skew, at most 112.6 ps). The Gray report's worst launch to first synchronizer
+flop is 118.9 ps (slow, lane 0 write pointer), its widest spread 16.8 ps.
+
+Both clock failures and the worst hold path end on the same three registers. The tree stage's clock gate copy
+``clkgate_copy_360`` drives them from afar over 15.5 fF, so their clock is both slow in slew and late: the latest sink
+was already this register at the global route stage (305.9 ps, skew 64.2 ps against a mean of 269.0 ps), and it
+gained 26 ps in routing. The next layout step is a scripted ECO edit that gives that gate more drive or moves it
+to its registers, with its nets routed again, and then views and sign-off again; it was not run.
+
+This layout's views are in ``views/`` and its reports in ``reports/``, since they are the latest layout of the
+release 1.1 sources, but release 1.1 has no SIGNOFF PASS.
+
+.. image:: release_1_1_route.png
+   :alt: Release 1.1's second layout, routed and filled
 
 Trial on the region pass sources
 --------------------------------
@@ -32,8 +161,11 @@ global route stage when the repaired sources were ready. Against release 1.0 at 
      - -50.9 ps
      - -54.3 ps
 
-Stages
-------
+First layout
+------------
+
+The first layout was started by ``make final views pins`` from an empty ``build/`` in the working tree at 62987c4,
+with the sign-off of the sources (``-j 4``) and the benches running beside it for the first hour.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +234,7 @@ the rest (below). A next run must split such nets until every part is within 32 
 and take the fix through global and detailed routing again (about 1 h 30 min on this machine).
 
 Global route with the split repeated
-------------------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 flow/global_route.tcl now splits both halves again until no part reaches more than 32 clock gate test enables. A
 trial of that stage alone, on this run's clock tree database in a scratch folder on 6 threads (judged before
@@ -115,8 +247,8 @@ No overflow, 28.97% of the capacity used (28.82% in the run). Before repair, set
 fast hold +4.5 ps, against -18.5 ps (TNS -478.8 ps) and +2.9 ps in the run. The detailed route, ECO stage and
 sign-off of a layout with this stage are still to run.
 
-Sign-off on this layout
------------------------
+Sign-off on the first layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``signoff run signoff/pawnee_ras.toml -j 10`` ran on the final database while the views were still being built.
 It ended ``SIGNOFF FAIL pawnee_ras (not signed off): 30 passed; failed: rebuilt``. Its rebuilt check could not run, since

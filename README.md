@@ -49,33 +49,43 @@ repairs faults found in release 1.0's RTL:
 The region pass change was first tried as an ECO on release 1.0's routed database, and its detailed route never ended
 clean (`runs/eco_region_pass.rst`). Release 1.1 is therefore a new run of the whole flow on the repaired sources. The
 ECO stage, its patches in `eco/` and its sign-off configuration stay in the tree, outside the build and CI, and run at
-f5b9838. Release 1.1's layout is not signed off yet (`runs/release_1_1.rst` and Open items).
+f5b9838.
+
+Release 1.1's layout is that of commit 63f560b (`runs/release_1_1.rst`), its second layout of these sources, and it
+is **not signed off**. `make signoff` on it gives SIGNOFF FAIL: 29 checks pass, and clocks fails on the clock slew at
+TT of three registers behind one clock gate copy (66.0 ps against 60 ps). The own clock check fails on the same
+registers (core_clk skew 84.4 ps against 80 ps); every other own check passes. Setup is +8.1 ps (SS) and hold
++1.1 ps (FF), the router left 0 violations, and lvs, drc and routing pass. Its views are in `views/` and its reports
+in `reports/`, as the latest layout of the release 1.1 sources; release 1.0's views are those of cc45279.
+
+![Release 1.1's second layout, routed and filled](runs/release_1_1_route.png)
 
 ## Targets
 
-The figures are those of release 1.0's layout unless a row names release 1.1.
+The figures are those of release 1.0's layout unless a row names release 1.1. Release 1.1's figures come from
+`make signoff` on the layout of 63f560b, which is not signed off.
 
 | Target | Limit (specification) | Measured | Run |
 |---|---|---|---|
-| Clock, `func` | 941.18 ps, every clock's setup slack >= 0 | +14.0 ps (SS), +137.3 ps (TT), +196.4 ps (FF); shift +89.6 ps (SS) | `signoff run`, `runs/release_1_0.rst` |
-| Hold, every corner and mode | slack >= 0 | func: +29.4 ps (SS), +18.0 ps (TT), +6.2 ps (FF); shift: +1.4 ps (FF); output hold at least +33.5 ps | same run |
+| Clock, `func` | 941.18 ps, every clock's setup slack >= 0 | +14.0 ps (SS), +137.3 ps (TT), +196.4 ps (FF); shift +89.6 ps (SS). Release 1.1: +8.1, +150.2, +199.4 ps; shift +114.1 ps | `signoff run`, `runs/release_1_0.rst`; release 1.1 `runs/release_1_1.rst` |
+| Hold, every corner and mode | slack >= 0 | func: +29.4 ps (SS), +18.0 ps (TT), +6.2 ps (FF); shift: +1.4 ps (FF); output hold at least +33.5 ps. Release 1.1: +30.5, +17.7, +1.1 ps (FF) in both modes | same run |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | no violation; worst slew 313.3 ps against 320 ps (test_enable_split15/A) | same run |
-| core_clk tree | skew at most 80 ps, insertion at most 350 ps | routed: skew 62.7 ps, insertion 301.8 ps at u_corrector/order[47][5], with the 5% late derate; SRAM clock pins inside the registers' range | own clock check (`make checks`), same run |
+| core_clk tree | skew at most 80 ps, insertion at most 350 ps | routed: skew 62.7 ps, insertion 301.8 ps at u_corrector/order[47][5], with the 5% late derate; SRAM clock pins inside the registers' range. Release 1.1: **missed**, skew 84.4 ps, insertion 332.3 ps at u_acc23.u_queue/g_entry[1].contents[43], and sign-off's clock slew at TT 66.0 ps against 60 ps on the same three registers | own clock check (`make checks`), same run |
 | rx_clk trees | skew at most 30 ps, insertion at most 120 ps | routed: 3.7 to 6.3 ps, at most 115.6 ps | own clock check, same run |
 | Port registers | within 30 ps of the mean arrival (ASAP7 5% or 30 ps) | signoff clocks passes at every corner (core_clk 9.6 ps at SS) | `signoff run`, same run |
-| Global route overflow | none before detailed routing | none (28.7% of the capacity used) | same run |
-| Detailed route | no violation, no open | 0 router violations in 1,419 s on 14 threads; signoff routing finds no open or short | same run |
+| Global route overflow | none before detailed routing | none (28.7% of the capacity used); release 1.1: none (28.97%) | same run |
+| Detailed route | no violation, no open | 0 router violations in 1,419 s on 14 threads; signoff routing finds no open or short. Release 1.1: 0 violations, routing and lvs pass | same run |
 | DRC | no class of error beyond a stock block's | 0 violations, the GDS equal to the database | `signoff run`, same run |
 | LVS | every pin on the database's net | pass (7 of 7 items), 0 of 86,019 nets open | same run |
-| Static IR drop | at most 3% per rail, SRAMs at 4 mW | 2.00% (14.0 mV) on VDD, 1.89% on VSS | same run, `runs/power_grid.rst` |
-| Power | reported | 103.6 mW at TT on the workload. 75.8 mW of it is the ten SRAMs: 35.8 mW from their Liberty models and 40 mW from the specification's 4 mW each, which sign-off adds | same run |
+| Static IR drop | at most 3% per rail, SRAMs at 4 mW | 2.00% (14.0 mV) on VDD, 1.89% on VSS; release 1.1: 2.00% | same run, `runs/power_grid.rst` |
+| Power | reported | 103.6 mW at TT on the workload (release 1.1: 103.9 mW). 75.8 mW of it is the ten SRAMs: 35.8 mW from their Liberty models and 40 mW from the specification's 4 mW each, which sign-off adds | same run |
 | Clean stripe time (`bench_stripe_ns`) | at most 50 ns | 49.96 ns | `signoff run` (bench), same run |
 | Receive latency | at most 9 core cycles | 6.41 cycles (5.66 in simulation over 10 runs, plus 700 ps for the pointer crossing) | `make rx-latency`, `reports/rx_latency.txt` |
 | Host-write stripe check | one core cycle from the registered request | one cycle: every request answered exactly in cycle n+2 | bench run hostwrite and the lock unit bench |
 | Scan shift (14 chains) | every chain shifts through | all 14 chains traced and shifted, 0 wrong bits | `make check-scan`, same run |
 | Four-state reset | no control output unknown after reset | pass on the synthesis and layout netlists | `make checks`, same run |
-| Gray pointer crossings (8 buses) | at most 700 ps, at most 100 ps between bits | 144.9 ps worst (SS, lane 2 read), 35.6 ps widest spread, on the extracted wires | `reports/gray_crossings.txt`, same run |
-| SLVT share | at most 25% of cells | 2.3% of 85,346 standard cells (the core clock tree) | own slvt check, same run |
+| Gray pointer crossings (8 buses) | at most 700 ps, at most 100 ps between bits | 144.9 ps worst (SS, lane 2 read), 35.6 ps widest spread, on the extracted wires; release 1.1: 118.9 ps, 16.8 ps | `reports/gray_crossings.txt`, same run |
+| SLVT share | at most 25% of cells | 2.3% of 85,346 standard cells (the core clock tree); release 1.1: 2.5% of 86,583 | own slvt check, same run |
 | Outline and utilization | 5:1 strip, starting at 54% (within 2.5 points for a later netlist); die at most 28,577 um2 (locked goal) | 378.0 x 75.6 um (28,576.8 um2), 62.1%; release 1.1 starts at 55.1% | CI floorplan check and signoff goals, same run; own util check (which judges the start only since b1a59d9) on release 1.1's floorplan |
 | Placed cells | about 50,000 (estimate) | 85,346 standard cells, 13,665.5 um2; planned size per unit in `doc/plan.rst` | same run |
 | Layers | signal M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 only; signoff routing layers pass | same run |
@@ -112,8 +122,8 @@ These weaknesses stay:
   equivalent too. The log arbiter's order (error_log.sv:118) is left free by the interface note, and the SRAM read
   enable (sram_accumulator.sv:12) only wastes reads. The rebuild time mutant (now rebuild_unit.sv:385) is caught by
   the rebuild run's hold bound.
-- The twelve bench runs simulate 43.6 s together on release 1.1's sources, over the 40 s that signoff's bench check
-  asks for (a note, not a failure), so gatesim and mutants take longer.
+- The twelve bench runs simulate 43.6 s together on release 1.1's sources, and took 47 s in the sign-off of 63f560b,
+  over the 40 s that signoff's bench check asks for (a note, not a failure), so gatesim and mutants take longer.
 - The hostwrite run fails on seeds 4 and 5 (signoff runs seed 1): a second go for a stripe read again discards that
   read (OVERWRITE_SKIP), and the bench still expects its drift rewrite. This is a gap of the bench's model, also
   before release 1.1's changes, and is not mended.
@@ -129,20 +139,24 @@ These weaknesses stay:
   Five of the eight stripe lock faults are caught by the lock unit bench and not by the top-level bench.
 - The hand-off SDC of each mode is now written from the mode's own constraints (7.6 kB func, 4.2 kB shift, was
   0.4 and 7.4 MB from write_sdc); the views of release 1.0 were renewed for it (`make handoff`).
-- Release 1.1 is not signed off. Its layout (`runs/release_1_1.rst`, from 62987c4) routed with 0 violations, but
-  after routing it missed setup by 41.3 ps on a new path of the retirement map's write data and had 36 slew misses
-  on one scan_en net of 95 clock gate test enables. The ECO stage mended the setup miss with five threshold voltage
-  swaps and split that net, and the split's incremental route ended with 274 router violations (113 of them
-  shorts in the router's count). `signoff run` on it (not recorded) passed every check that ran but rebuilt, which ran before the
-  views existed; its drc ran on 61 of 304 windows and does not clear the router's violations. Its figures: setup +11.4 ps (func, SS), hold +6.9 ps (func, FF) and +4.4 ps (shift, FF). The global route
-  stage split a net of many test enables only once, into halves, which left this half of 95 loads. The stage now
-  splits until every part has at most 32 (ebd6b60); a trial of that stage alone had no overflow, but the detailed
-  route, ECO stage, views and sign-off of a layout with it are still to run. The hand-off views in `views/` and the
-  reports in `reports/` remain release 1.0's.
+- Release 1.1 is not signed off (layout of 63f560b, `runs/release_1_1.rst`). Sign-off's clocks check fails on the
+  clock slew at TT of the three registers behind the clock gate copy `clkgate_copy_360` (ICGx2_ASAP7_75t_SL driving
+  15.5 fF from afar): 66.0 ps against 60 ps. The own clock check fails on the same registers, core_clk skew 84.4 ps
+  against 80 ps (insertion 332.3 ps, within 350 ps), and the worst hold path (+1.1 ps at FF, both modes) ends on one
+  of them. The mend still to run is a scripted ECO edit of that gate (more drive, or placed at its registers) with
+  its nets routed again, then the views and sign-off again. The first layout of the same sources (flow of 62987c4)
+  was dropped with 274 router violations from the ECO stage's load split; the global route stage now splits test
+  enable nets until no part reaches more than 32 loads (ebd6b60), and the second layout needed no split.
+- On the second layout the ECO stage's threshold voltage swaps, made with the global router's incremental mode open,
+  dropped the wires of the 19 nets on the four swapped cells, and the stage wrote the database with them open
+  (sign-off: lvs 19 open nets, hold -11.7 ps). Routing those nets again stopped three times on DRT-1231 at test
+  enables far from any swap, with more violations each time. Swaps alone are now applied in a session of their own
+  with every wire kept (63f560b). An ECO that resizes or adds cells still routes the lost nets again, which is the
+  step that failed here.
 - The four open nets of the second layout were never explained; no later layout has had one.
-- CI: `.ci/run` on a clean clone of 61aaaab with an empty HOME passed 14 of 14 checks in 884 s, on a machine that
-  was also running routing trials, against the 20 minutes aimed for. CI places with the lean setting, so its
-  placement is not the one that `make place-all` gives, and CI judges no slack.
+- CI: `.ci/run` on a clean clone of 75f385f with an empty HOME passed 14 of 14 checks in 1,307 s (21 min 47 s),
+  beside the views stage of the release 1.1 layout, against the 20 minutes aimed for. CI places with the lean
+  setting, so its placement is not the one that `make place-all` gives, and CI judges no slack.
 
 ## Hand-off set
 
@@ -156,6 +170,10 @@ the files just built (8 of 8 in the release run). The GDS, the netlist and the S
 it leaves out, with the pin order tables. Two generated reports are committed as well: `reports/gray_crossings.txt`
 (every bit of the eight Gray pointer buses at SS, TT and FF, from `make gray-report`) and `reports/rx_latency.txt`
 (from `make rx-latency`).
+
+The committed views and `reports/gray_crossings.txt` come from release 1.1's layout of 63f560b, which is not signed
+off; those of the signed-off release 1.0 are in the tree at cc45279. `reports/rx_latency.txt` is still release 1.0's:
+`make rx-latency` was not run again on the release 1.1 sources.
 
 ## RTL freeze
 
