@@ -172,8 +172,8 @@ it leaves out, with the pin order tables. Two generated reports are committed as
 (from `make rx-latency`).
 
 The committed views and `reports/gray_crossings.txt` come from release 1.1's layout of 63f560b, which is not signed
-off; those of the signed-off release 1.0 are in the tree at cc45279. `reports/rx_latency.txt` is still release 1.0's:
-`make rx-latency` was not run again on the release 1.1 sources.
+off; those of the signed-off release 1.0 are in the tree at cc45279. `make rx-latency` on the release 1.1 sources wrote
+`reports/rx_latency.txt` byte-equal to release 1.0's (5.66 cycles in simulation, 6.41 with the crossing).
 
 ## RTL freeze
 
