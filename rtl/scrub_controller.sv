@@ -1389,9 +1389,12 @@ module scrub_controller
           end
         end
 
-        // A stripe read again from its slot after a go is not looked up again, so the slot takes each map entry
-        // that its own outcome writes. Its READ_STRIPE then names a retirement recorded after the lookup.
-        if (((oc_state == OC_MAPWR) | (oc_state == OC_RMAPWR)) & oc_map_write & (oc_slot == 3'(s))) begin
+        // A stripe read again from its slot after a go is not looked up again, so every busy slot that holds the
+        // outcome's stripe takes each map entry that the outcome writes, whichever slot the outcome is from. Its
+        // READ_STRIPE and its writes then follow a loss or retirement recorded after its lookup. A lookup holds
+        // the map until its entry is read, so no write falls between the read and the slot's copy.
+        if (((oc_state == OC_MAPWR) | (oc_state == OC_RMAPWR)) & oc_map_write & (st_state[s] != ST_FREE) &
+            (st_stripe[s] == oc_stripe)) begin
           st_lost[s]    <= oc_map_entry[38:31];
           st_retired[s] <= oc_map_entry[30];
           st_rline[s]   <= oc_map_entry[29:27];
