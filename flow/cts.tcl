@@ -73,8 +73,12 @@ puts "cts: [expr {[llength $sram_pins] / 2}] SRAMs taken off the tree"
 # small local group. A gate takes the place of a leaf buffer in the core tree.
 # Gates and tree buffers are SLVT: on the third layout the core tree's seven
 # LVT and RVT cells took 286 ps of the latest register's 354 ps, against a
-# 350 ps target, and the tree is about 2% of the cells. An ICGx4 drives more
-# than four registers and an ICGx2 the rest.
+# 350 ps target, and the tree is about 2% of the cells. An ICGx2 drives four
+# registers or fewer whose net, with the gate, spans at most 12 um (width plus
+# height), and an ICGx4 every other group. An ICGx2 sized by count alone drove
+# three registers over 15.5 fF of wire on release 1.1's second layout, for
+# 66 ps of clock slew at TT against 60 ps. The sizes are set again after the
+# last detailed placement, from the gates' final places.
 set core_net [[$block findBTerm core_clk] getNet]
 set dbu [$block getDbUnitsPerMicron]
 set gates {}
@@ -133,12 +137,34 @@ while {[llength $queue]} {
   lappend gates $copy
   incr copies
 }
-foreach gate $gates {
-  set registers [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
-  set size [expr {$registers <= 4 ? "x2" : "x4"}]
-  $gate swapMaster [[ord::get_db] findMaster ICG${size}_ASAP7_75t_SL]
+proc size_gates {gates} {
+  upvar dbu dbu
+  set large 0
+  foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    set registers [expr {[llength [$net getITerms]] - 1}]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] - x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set size [expr {$registers <= 4 && $span <= 12 * $dbu ? "x2" : "x4"}]
+    if {$size eq "x4"} {
+      incr large
+    }
+    set master [[ord::get_db] findMaster ICG${size}_ASAP7_75t_SL]
+    if {[[$gate getMaster] getName] ne [$master getName]} {
+      $gate swapMaster $master
+    }
+  }
+  return $large
 }
-puts "cts: $copies clock gate copies, [llength $gates] gates"
+set large [size_gates $gates]
+puts "cts: $copies clock gate copies, [llength $gates] gates, $large of them ICGx4"
 global_connect
 
 # CORE CLOCK TREE
@@ -766,6 +792,13 @@ timing_summary $reports/cts_timing_before_repair.txt
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 join_fences
+detailed_placement
+check_placement -verbose
+
+# The clock gates are sized again from their final places, and a resized gate
+# keeps its width class's footprint within its row by a second legalization.
+set large [size_gates $gates]
+puts "cts: $large clock gates are ICGx4 after detailed placement"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
