@@ -534,7 +534,8 @@ Event e uses entries 2e and 2e+1.
    * - 12
      - RX_FAULT (count = cause: 1 buffer overflow, 2 first-beat mismatch, 3 receive reset, 4 beat not expected)
 
-A line, count or slot field that the table does not name for a kind carries no meaning.
+A line, count or slot field that the table does not name for a kind carries no meaning. RX_FAULT's stripe and pass
+fields carry no meaning either.
 
 When 32 events are unread, a new event is not stored. It increments EVENTS_DROPPED and sets LOG_DROPPED. Every event
 also increments its counter. RX_FAULT counts in FRAMING_ERRORS and sets IRQ_STATUS FRAMING_ERROR. A receive fault that
@@ -617,8 +618,8 @@ Each reset pin is taken asynchronously and acts in its own domain at edges of th
    * - Reset alone
      - Effect
    * - por_n
-     - Clears the whole core domain at once, the WRITE_LINE packet buffer included. cmd_valid is low after it. Assert it
-       at power-up until core_clk runs
+     - Clears the whole core domain without waiting for a packet boundary, the WRITE_LINE packet buffer included.
+       cmd_valid is low after it. Assert it at power-up until core_clk runs
    * - core_rst_n
      - Clears the core domain. A WRITE_LINE whose header has been offered at the pins finishes with its checked data
        and cmd_last, and cmd_valid then stays low. A READ_STRIPE offered but not taken is withdrawn. The hold port
@@ -628,10 +629,9 @@ Each reset pin is taken asynchronously and acts in its own domain at edges of th
        does not retry the stripes it had in flight. The cursors and the map keep their contents, and the log's head and
        tail restart at zero
    * - apb_rst_n
-     - Clears the APB slave, and an access in progress gets no completion. An access whose access phase has been
-       seen at two apb_clk edges before the reset reaches the slave is finished by the core, and the next access
-       waits until it has. One cut off earlier
-       is dropped. The core keeps running and its registers keep their values
+     - Clears the APB slave, and an access in progress gets no completion. An access whose access phase was at the
+       pins at an apb_clk edge before apb_rst_n fell is finished by the core, and the next access waits until it
+       has. One cut off in its setup phase is dropped. The core keeps running and its registers keep their values
    * - rx_rst_nN
      - Clears channel N's receive path. Its beats are dropped until the next resynchronization, which the engine starts
        at once (a drain, as for any receive fault)
@@ -640,7 +640,8 @@ No port accepts a transfer while the logic behind it is in reset. core_rst_n, po
 through a reset synchronizer and a second two-flop synchronizer, so that logic enters reset two cycles of its clock
 after the pin falls and leaves it four cycles after the pin rises. A receive channel's logic enters reset as rx_rst_nN
 falls and leaves it two rx_clkN cycles after the pin rises. The hold port answers every request made up to the cycle in
-which core_rst_n falls. It answers none made later until the fifth core cycle after core_rst_n is released (a request
-in the first four gets no answer and is repeated). These counts are for a pin that changes away from a clock edge, and
-a change close to an edge can take one cycle more. The APB slave accepts a transfer whose setup phase is in the first
-apb_clk cycle after apb_rst_n is released, and completes it with PSLVERR while the core is still in reset.
+which core_rst_n falls. It answers none made later until the fifth core cycle after core_rst_n is released, counting
+the cycle in which the pin rises as the first (a request in the first four gets no answer and is repeated). These counts
+are for a pin that changes away from a clock edge, and a change close to an edge can take one cycle more. The APB slave
+accepts a transfer whose setup phase is in the first apb_clk cycle after apb_rst_n is released, and completes it with
+PSLVERR while the core is still in reset.

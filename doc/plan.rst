@@ -313,8 +313,8 @@ enough to retime the fall, but it would sample an asynchronous signal and drive 
 with no time for metastability to settle. The receive channels use the synchronizer's output directly, because
 their reset clears the whole receive path and the core drops the channel's beats until the next resynchronization. Each elastic buffer is reset whenever either of its domains is. The WRITE_LINE packet buffer holds a
 whole packet before its header is offered. core_rst_n reaches the buffer and its beat count only at a packet boundary,
-so that a started packet always ends with its checked data. por_n reaches them at once (second review, case 5),
-because at power-up random flops could otherwise look like a packet in progress.
+so that a started packet always ends with its checked data. por_n reaches them without waiting for a packet boundary
+(second review, case 5), because at power-up random flops could otherwise look like a packet in progress.
 
 In ``func`` every clock runs. In ``shift`` scan_clk at 5 ns drives all six clock pins, scan_en is 1 and every reset is
 held released.
