@@ -671,10 +671,10 @@ Limits
   last data beat. A go counts as possibly overwriting a stripe if it was compared after the READ_STRIPE six reads
   before the stripe's last one showed, because the lock holds six entries. This rests on reads being offered in the
   order in which they are allocated, which the interface note does not state.
-- The interface note says that the hold port answers from the fifth core cycle after core_rst_n is released. The bench
-  changes its pins between clock edges and counts the cycle in which the pin rises as the first, so a request four
-  cycles later must be answered. The note does not say whether a request in the cycle after the last beat of a
-  packet that outlived a core reset is answered, so that request may go either way.
+- The interface note says that the hold port answers from the fifth core cycle after core_rst_n is released, the cycle
+  in which the pin rises counting as the first. The bench changes its pins between clock edges, so a request four
+  cycles after that cycle must be answered. The note does not say whether a request in the cycle after the last beat
+  of a packet that outlived a core reset is answered, so that request may go either way.
 - With every region of the range disabled the bench requires STATUS to show IDLE. The interface note defines IDLE as no
   slot busy, and no slot can hold a stripe then.
 - REGION_RANGE rewritten during the walk allows seven reads of the old range afterwards. The interface note does not
