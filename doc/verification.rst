@@ -177,9 +177,13 @@ Runs
        the same way, and its line is lost again on the read again. The map holds the first loss, so the line is lost a
        second time and must be retired (spare 531). Then a retirement copy's header waits 200 cycles at the port, and
        a request in the cycle after its last beat is answered go. The copy is written and recorded, so the read again
-       must name the retired line and its spare (532)
+       must name the retired line and its spare (532). Last, one region of 8 stripes with RETIRE 8 and a 40 ns round
+       trip: a stripe with 8 errors in line 0 on its first read and 7 in every other line is slow in the corrector,
+       so the walk reads it again in other slots before line 0's retirement (spare 900) is recorded. A go after the
+       record discards a later read's outcome, and its read again must name line 0 and spare 900
      - O3, L1, SETTLE floor, second review cases 3 and 6, lock model counterexamples 1 and 2, a go against a
-       retirement, a read again after its own outcome wrote the map
+       retirement, a read again after its own outcome wrote the map, a read again after another slot's outcome wrote
+       the map
    * - recovery
      - One region at full rate with every offset read exactly once. Then a missing beat on one channel, one channel 24
        beats ahead (RX_FAULT cause 1), a read never answered (TIMEOUT), a read returned as all ones (framing error, read
@@ -366,6 +370,11 @@ fails there on seed 1, and passes on a copy of the RTL with the repair of its ow
    * - drains
      - ``READ_STRIPE of 150000f3 offered in cycle 27398, 20 cycles after the READ_STRIPE taken in cycle 27378 during a
        drain``
+
+The hostwrite run's last phase, a read again after another slot recorded a retirement of its stripe, was added on
+the RTL of release 1.1's layout (e88bba9). On a copy of that RTL it fails on seeds 1 to 3 with ``READ_STRIPE of
+fa000000 names spare valid 0 line 0 spare 0, expected line 0 spare 900``, and with the repair of 1d1041a it passes on
+the same seeds. The bench runs at the default CHIEN_PAR only.
 
 With the repairs the twelve runs simulate 664 us, against 617 us before. ``make bench`` gave 35.9 to 43.2 s for the
 runs together before the phases and 41.3 s after, on a machine shared with a layout run, so the figures move by

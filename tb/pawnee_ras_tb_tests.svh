@@ -606,9 +606,13 @@
     logic [31:0] value;
     logic [31:0] dropped;
     logic [31:0] retired;
+    logic [31:0] slow;
     logic [63:0] entry;
     bit found;
     longint start;
+    longint go_cycle;
+    longint latency_before;
+    int reads_before;
     int hold_phase_reads;
     int host_before;
     longint back_to_back_before;
@@ -803,6 +807,64 @@
       fail($sformatf("RETIREMENTS reads %0d with %0d RETIRED events logged", value, int_at(seen_kinds, EV_RETIRED, 0)));
     check_counters();
     check_irq();
+
+    // A read again from a slot whose stripe another slot has retired a line of. One region of 8 stripes, RETIRE 8,
+    // DRIFT 0, a 40 ns round trip. The stripe at offset 0 has 8 corrected errors in line 0 on its first read and 7 in
+    // every other line on every read, so its check is slow and the walk, round the seven clean stripes, reads it
+    // again in another slot before the first read's retirement of line 0 is recorded. Once it is recorded, one host
+    // request for the stripe is answered go, which discards the later read's outcome. Its read again must name line 0
+    // and its spare, as every READ_STRIPE check requires. The walk comes round to the stripe in every pass, and no
+    // other host request is made.
+    run_init();
+    program_walk(250, 250, 8, regions(250, 250), '0);
+    set_thresholds(0, 8);
+    set_spares(900, 1900);
+    clear_counters();
+    clear_expectations();
+    latency_before = latency_ps;
+    latency_ps = 40_000;
+    host_before = host_percent;
+    host_percent = 0;
+    reads_again_only_after_go = 1'b0;
+    slow = stripe_at(250, 0);
+    for (int line = 1; line < 8; line++) plan(slow, line, INJ_ERRORS, 7, 0, 60);
+    plan(slow, 0, INJ_ERRORS, 8, 0, 0);
+    plan(slow, 0, INJ_ERRORS, 7, 1, 60);
+    foreach (expected_events[k])
+      if (expected_events[k].stripe == slow) expected_events[k].optional = 1'b1;
+    patrol(1'b1);
+    start = core_cycle;
+    while (!retired_line_of.exists(slow)) begin
+      @(negedge core_clk);
+      if (core_cycle - start > 12000) fail($sformatf("bench error: line 0 of stripe %h was never retired", slow));
+    end
+    if (int_of(stripe_reads, {32'd0, slow}, 0) < 2)
+      fail($sformatf("bench error: stripe %h was not read again before its first read's retirement copy", slow));
+    repeat (40) @(negedge core_clk);
+    reads_before = int_of(stripe_reads, {32'd0, slow}, 0);
+    host_queue.push_back(slow);
+    while (value_of(go_request_cycle, slow, -1) < start) begin
+      @(negedge core_clk);
+      if (core_cycle - start > 16000) fail($sformatf("bench error: no host request for stripe %h was answered go", slow));
+    end
+    go_cycle = value_of(go_request_cycle, slow, -1);
+    while (int_of(stripe_reads, {32'd0, slow}, 0) == reads_before) begin
+      @(negedge core_clk);
+      if (core_cycle - go_cycle > 4000) fail($sformatf("stripe %h was not read again after the go of cycle %0d", slow, go_cycle));
+    end
+    $display("stripe %h: line 0 retired to spare %0d, read %0d times before the go of cycle %0d", slow,
+             spare_of[slow], reads_before, go_cycle);
+    patrol(1'b0);
+    wait_idle();
+    latency_ps = latency_before;
+    host_percent = host_before;
+    reads_again_only_after_go = 1'b1;
+    check_writes_done();
+    find_map_entry(slow, entry, found);
+    if (!found || !entry[30] || entry[29:27] != 3'd0 || entry[26:0] != 27'd900)
+      fail($sformatf("map entry of stripe %h is %h (found %0d), expected line 0 retired to spare 900", slow, entry, found));
+    expect_register(SPARE_NEXT, 32'd901);
+    drain_log(1'b0);
   endtask
 
   // Every go that hit a stripe being read must be followed by a read of it
