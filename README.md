@@ -43,7 +43,8 @@ repairs faults found in release 1.0's RTL:
   the same edge; the APB reset is out of the bridge's launch, and a core reset leaves a read response alone unless the
   acknowledge moves. `make check-reset-race` shows the races on the old structure and none on the new.
 - A retirement takes a spare and a map way only when its copy is written, every other line due in one check is logged
-  as a retirement overflow, and a stripe read again after a go names what its own outcome recorded in the map.
+  as a retirement overflow, and a stripe read again after a go names what any outcome of that stripe recorded in the
+  map: every busy slot holding the stripe takes each map entry that an outcome writes, whichever slot wrote it.
 - FRAMING_ERRORS counts both a framing error and a receive fault that meet in one cycle.
 
 The region pass change was first tried as an ECO on release 1.0's routed database, and its detailed route never ended
@@ -131,8 +132,9 @@ These weaknesses stay:
   proved. The bench checks it only with nothing in the corrector and cmd_ready high. The test of coinciding framing
   counts meets the counting cycle at CHIEN_PAR 8 only, found by a sweep, and nothing at the ports shows that a trial
   met it. The drain fault's second form (a READ_STRIPE waiting behind a WRITE_LINE held across a drain) is mended by
-  construction and not driven by a test. A stripe held in a later read by another slot does not take the map entry
-  that an earlier read's outcome writes.
+  construction and not driven by a test. The test of a read again after another slot's retirement drives the
+  READ_STRIPE form only; the drift rewrite of a retired line and a loss recorded by the other slot are mended by the
+  same change and not driven.
 - The reset race check models a reset that reaches flops one edge apart on the units that it extracts (command port,
   rewrite unit, stripe lock, packet count, APB bridge), with no metastability longer than a cycle and a fixed seed.
   The receive channels keep their synchronizers' output directly, since their reset clears the whole receive path.
