@@ -45,7 +45,7 @@ foreach lane {0 1 2 3} {
 }
 
 # MEDIA COMMAND PORT
-set core [list -clock core_clk -reference_pin [get_pins {u_rewrite/packet_beat[2]$_SDFFE_PP0P_/CLK}]]
+set core [list -clock core_clk -reference_pin [get_pins {u_rebuild/failed[45]$_DFFE_PP_/CLK}]]
 set_input_delay {*}$core -max 380 [get_ports cmd_ready]
 set_input_delay {*}$core -min 0 [get_ports cmd_ready]
 set_output_delay {*}$core -max 420 [get_ports {cmd_valid cmd_last cmd_data*}]
@@ -58,7 +58,7 @@ set_output_delay {*}$core -max 500 [get_ports hw_rsp_*]
 set_output_delay {*}$core -min 0 [get_ports hw_rsp_*]
 
 # APB
-set apb [list -clock apb_clk -reference_pin [get_pins {u_apb/u_bridge.in_pwdata[2]$_DFF_P_/CLK}]]
+set apb [list -clock apb_clk -reference_pin [get_pins {u_apb/u_bridge.hold_strb[0]$_DFFE_PP_/CLK}]]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr ras_irq}]
 set_input_delay {*}$apb -max 2250 $apb_inputs
