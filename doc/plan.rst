@@ -290,9 +290,10 @@ The core tree is built by the clock tree stage itself, with seven cells from the
 four levels along a spine at y = 32 um, taps in each eighth of the strip, branch buffers, and at the bottom a clock
 gate or a leaf buffer over at most 16 registers within 40 um. Every clock gate is split into copies that each clock
 such a group, so that a gate stands where a leaf buffer would. Every cell of the core tree is SLVT (BUFx24 at the
-root and at a crowded eighth, BUFx16f on the H-tree and the taps, BUFx12 branches, BUFx8 leaves, ICGx4 over more than
-four registers and ICGx2 below), which is about 2% of the block's cells. The routed tree of release 1.0 has 301.8 ps of
-insertion and 62.7 ps of skew at the slow corner with the derates (release record). Each SRAM's clock pins
+root and at a crowded eighth, BUFx16f on the H-tree and the taps, BUFx12 branches, BUFx8 leaves, and ICGx2 over four
+registers or fewer whose net spans at most 12 um with the gate, ICGx4 over every other group), which is about 2% of
+the block's cells. The routed tree of release 1.1 has 311.5 ps of insertion and 58.2 ps of skew at the slow corner
+with the derates (release record). Each SRAM's clock pins
 hang on two buffers of their own at the depth of a leaf: one beside the nearest branch buffer, on the same tap, and
 one at the SRAM's clock pin, sized so that the pin is clocked between 25 ps before and 10 ps after the registers'
 mean arrival at the slow corner (the SRAM inputs need about 50 ps of hold). The receive and APB

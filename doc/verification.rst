@@ -580,7 +580,7 @@ release, catches the third, and the hold bound phase of the rebuild run catches 
        Equivalent at the ports
    * - scrub_controller.sv:1331, st_spare of every slot cleared while the core is in reset
      - st_spare has no reset. A slot leaves reset free, and it loads st_spare at its map lookup, or from the map entry
-       that its own outcome writes, before a READ_STRIPE or a job reads it. The cleared value is therefore never used.
+       that an outcome of its stripe writes, before a READ_STRIPE or a job reads it. The cleared value is therefore never used.
        Equivalent at the ports by this reading. The check's proof did not decide it in its time
    * - error_log.sv:118, arbiter always prefers the rewrite input
      - Changes only which of a scrub controller event and a COMPARE_MISMATCH that wait together is stored first (or

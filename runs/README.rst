@@ -239,3 +239,13 @@ standard-cell area without the SRAMs.
      - 0 router violations; signoff drc 0, lvs and routing clean
      - 13,840
      - release_1_1.rst
+   * - Release 1.1, third layout (clock gates sized by span, map entry of any outcome), ``make signoff``
+     - 6701c37 (RTL of 1d1041a)
+     - sign-off in both modes and own checks; SIGNOFF PASS (30 passed); ``--release`` SIGNOFF PASS (31 passed)
+     - +8.2 (signoff); -10.4 after detailed routing
+     - 0 (signoff)
+     - +9.2 (func), +6.6 (shift), +29.6 (slow)
+     - none (28.45% used)
+     - 0 router violations; signoff drc 0, lvs and routing clean
+     - 13,815
+     - release_1_1.rst

@@ -1,16 +1,126 @@
 Release 1.1
 ===========
 
-Release 1.1 is the layout of commit 63f560b, the second layout of the sources of 62987c4: release 1.0's RTL with
+Release 1.1 is the layout of commit 6701c37, the third layout of the release 1.1 sources: release 1.0's RTL with
 the region pass change and the repairs of the rebuild slot pick, the drain's last take, the reset assertion races,
-retirement spares and second lines due, and coinciding framing counts. Its flow differs from 62987c4's in two stages:
-the global route stage splits test enable nets until no part reaches more than 32 clock gate test enables (ebd6b60),
-and the ECO stage applies threshold voltage swaps to the routed database without routing (63f560b). It was built by
-``make final views pins`` in the working tree, which redoes a stage only when its inputs' content changes: the stages
-through the clock trees are the first layout's, the global and detailed routes ran at 75f385f, and the ECO stage, fill,
-GDS and views at 63f560b. Flow stages ran on 8 threads, detailed routing and the ECO stage on 14. The first layout of
-the same sources, with release 1.0's flow scripts, is recorded below under its own heading; its ECO stage ended with
-274 router violations, and it was dropped.
+retirement spares and second lines due, coinciding framing counts (62987c4) and the map entry that every slot
+holding a stripe takes from any outcome of it (1d1041a). Its flow differs from the second layout's in the clock tree
+stage alone: clock gates are sized by their net's span as well as their register count, and sized again after the
+last legalization (6701c37). It was built by ``make final views pins`` from an empty ``build/`` in the working tree at
+6701c37, on a machine new to this session, with flow stages on 8 threads and detailed routing and the ECO stage on 14.
+Later commits change only the bench, documents and records, which the flow does not read. The second and first
+layouts, with the sources of 62987c4, are recorded below under their own headings.
+
+Third layout
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - Synthesis, floorplan, grid, scan
+     - 76 (floorplan, grid and scan; synthesis is not timed by the flow)
+     - 83,678 standard cells at the floorplan (55.4% starting utilization by the own util check)
+   * - Global and detailed placement
+     - 905, 9 (stitch), 91
+     - legal placement
+   * - Clock trees
+     - 713
+     - 1,121 clock gate copies, 1,240 gates, 1,130 of them ICGx4 (before and after the last legalization). core_clk
+       skew 47.1 ps, latest register 284.8 ps (slow, placement wires), worst clock slew 49.4 ps (slow); setup +6.4 ps,
+       hold +36.0 ps (slow) and +9.4 ps (fast)
+   * - Global route
+     - 748
+     - 37 test enable splits, no part over 32 clock gate test enables; no overflow, 28.45% used. Before repair setup
+       -24.6 ps (TNS -128.3 ps) and fast hold +2.6 ps; 443 buffers in 156 nets for slew and capacitance, 116 cells
+       resized for setup (99 of them threshold voltage swaps), 35 hold buffers; after repair setup +32.9 ps, hold
+       +30.6 ps (slow) and +10.4 ps (fast); core_clk skew 54.6 ps, latest register 295.5 ps, clock slew 55.8 ps (slow)
+   * - Detailed route
+     - 1,419
+     - 0 violations, no unrouted net. On the flow's extraction setup -10.4 ps (25 endpoints, TNS -45.5 ps, worst at
+       ``u_scrub/st_retired[4]``), hold +29.6 ps (slow) and +9.2 ps (fast), no slew or capacitance miss
+   * - ECO
+     - 256
+     - 4 threshold voltage swaps, applied in the session of their own: 0 nets routed again, 0 other wires changed, 0
+       unrouted nets; nothing fails on the route's extraction (setup +8.2 ps)
+   * - Fill and GDS
+     - 32
+     - 86,401 standard cells: 55.4% RVT, 42.1% LVT, 2.5% SLVT
+   * - Views and pins
+     - 649
+     - three corner sessions, the two modes' SDC written and read back; the LEF and pin files equal to the second
+       layout's
+
+The worst setup endpoint after detailed routing, ``u_scrub/st_retired[4]``, takes the map entry that an outcome of
+its stripe writes, which since 1d1041a compares each slot's stripe with the outcome's. The ECO stage's four swaps
+closed it.
+
+Sign-off on the third layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make signoff`` ran ``signoff run signoff/pawnee_ras.toml -j 12 --record`` on the final database, the own checks and
+the Gray crossing report. Its first run, at a2dcb15's parent, started before ``make handoff`` had copied the new views
+to ``views/``, and it still had signoff/pending with the second layout's clock rows::
+
+    SIGNOFF FAIL pawnee_ras (not signed off): 28 passed; failed: clocks, rebuilt; not applicable: frozen, antenna, levels, record
+    FAIL  rebuilt      3 of 8 items passed, 0 s
+            fail views/pawnee_ras_fast.lib: 1352 entries differ from build/views/pawnee_ras_fast.lib: ...
+    FAIL  clocks       25 of 26 items passed, 932 s
+            fail pending/*: nothing fails under the pending row pawnee_ras:clocks: remove the row
+
+Every layout check passed in it. With the views committed and signoff/pending removed (a2dcb15), ``make signoff``
+ran again::
+
+    SIGNOFF PASS pawnee_ras: 30 passed; not applicable: frozen, antenna, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - 39 of 39. Setup func +8.2 ps (SS, u_core_reset_retime.q to u_rx0/rd_gray[4]), +159.1 ps (TT), +210.5 ps (FF);
+       shift +81.9 ps (SS), +267.2 ps (TT), +344.9 ps (FF). Hold func +29.6 ps (SS), +17.1 ps (TT), +9.2 ps (FF,
+       u_cwbuf3.patch_sum[8] to the write data of u_cwbuf3.u_sram); shift hold +29.6 ps (SS), +17.1 ps (TT), +6.6 ps
+       (FF, hw_req_stripe[14] to u_lock/req_stripe[14]). Output hold at least +30.3 ps
+   * - clocks
+     - 25 of 25; worst clock slew 47.8 ps
+   * - lvs, parasitics, routing, drc
+     - 7 of 7 (0 of 87,075 nets open), 3 of 3, 6 of 6, 3 of 3 (258 rules, 0 violations; the deck ran on 61 of the
+       die's 304 windows)
+   * - electrical, sdc, constrained, exceptions, corners
+     - 13 of 13, 27 of 27, 19 of 19, 3 of 3, 11 of 11
+   * - bench, coverage, mutants, gatesim, equiv, rtl, crossings
+     - 20 of 20 (the runs took 31.3 s, 24.9 s in the first run); lines 99.3%, branches 97.8%; 28 of 30 (93.3%) and
+       16 of 20 (80%), the same six survivors as on 62987c4; 24 of 24; all pass
+   * - ir, power, grid, goals, rebuilt, faults
+     - 2.00% (14.0 mV); 103.8 mW at TT on the workload, 75.8 mW of it in the SRAMs; 7 of 7; bench_stripe_ns 49.96
+       and die_area_um2 28,577; 8 of 8; 5 of 5 (the other faults are planted only at a release)
+
+Every own check passes: gray, slvt (2.5% of 86,401 standard cells), util (starting 55.4% at the floorplan of 83,678
+cells, final 62.6%), clocks, scan (14 chains, 0 wrong bits), reset-x and reset-race. The clock check reads::
+
+    core_clk   15034     253.3     282.5     311.5      58.2      58.2  pass (skew <= 80, insertion <= 350)
+              latest u_corrector/g_entry[43].syndromes[39]$_DFF_P_/CLK, earliest u_rewrite/queue_spare[1][5]$_DFFE_PP_/CLK
+
+Each rx_clk passes (3.4 to 5.6 ps of skew, at most 113.8 ps). The Gray report's worst launch to first synchronizer
+flop is 120.6 ps (slow, lane 1 write pointer), its widest spread 14.2 ps (slow, lane 2 read pointer).
+
+Release run
+^^^^^^^^^^^
+
+``signoff run signoff/pawnee_ras.toml --release -j 10`` on the same layout, from the working tree with the locked
+limits beside it, after the second ``make signoff``::
+
+    SIGNOFF PASS pawnee_ras: 31 passed; not applicable: frozen, antenna, levels
+
+The release bars add the planted faults (11 of 11, each failing its check) and the record (16 of 16 items: the 14
+figures of runs/signoff.csv measured again within their tolerances) to the checks above. Nothing is open.
+
+.. image:: release_1_1_route.png
+   :alt: Release 1.1's third layout, routed and filled
 
 Second layout
 -------------
@@ -130,11 +240,7 @@ was already this register at the global route stage (305.9 ps, skew 64.2 ps agai
 gained 26 ps in routing. The next layout step is a scripted ECO edit that gives that gate more drive or moves it
 to its registers, with its nets routed again, and then views and sign-off again; it was not run.
 
-This layout's views are in ``views/`` and its reports in ``reports/``, since they are the latest layout of the
-release 1.1 sources, but release 1.1 has no SIGNOFF PASS.
-
-.. image:: release_1_1_route.png
-   :alt: Release 1.1's second layout, routed and filled
+The third layout's clock tree stage mends the cause at its source (6701c37), so the ECO edit was not written.
 
 Trial on the region pass sources
 --------------------------------

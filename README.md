@@ -52,57 +52,62 @@ clean (`runs/eco_region_pass.rst`). Release 1.1 is therefore a new run of the wh
 ECO stage, its patches in `eco/` and its sign-off configuration stay in the tree, outside the build and CI, and run at
 f5b9838.
 
-Release 1.1's layout is that of commit 63f560b (`runs/release_1_1.rst`), its second layout of these sources, and it
-is **not signed off**. `make signoff` on it gives SIGNOFF FAIL: 29 checks pass, and clocks fails on the clock slew at
-TT of three registers behind one clock gate copy (66.0 ps against 60 ps). The own clock check fails on the same
-registers (core_clk skew 84.4 ps against 80 ps); every other own check passes. Setup is +8.1 ps (SS) and hold
-+1.1 ps (FF), the router left 0 violations, and lvs, drc and routing pass. Its views are in `views/` and its reports
-in `reports/`, as the latest layout of the release 1.1 sources; release 1.0's views are those of cc45279.
+Release 1.1's layout is that of commit 6701c37 (`runs/release_1_1.rst`), its third layout: the RTL of 1d1041a, which
+adds the map entry repair above to the sources of the second layout, and a clock tree stage that sizes clock gates
+by their net's span as well as their register count. It was built by `make final views pins` from an empty `build/`.
+`make signoff` on it gives **SIGNOFF PASS** (30 checks passed; frozen, antenna, levels and record not applicable) in
+both modes at SS, TT and FF, and every own check passes. `signoff run --release` on the same layout gives **SIGNOFF
+PASS** (31 passed, the 11 planted faults and the 14 recorded figures among them; frozen, antenna and levels not
+applicable) and leaves nothing open. Setup is +8.2 ps (SS) and hold +6.6 ps (shift, FF); the router left 0
+violations, and lvs, drc and routing pass. Its views are in `views/` and its reports in `reports/`; release 1.0's
+views are those of cc45279. The second layout (63f560b) failed sign-off's clock slew at TT on three registers behind
+one ICGx2 clock gate copy that drove them over 15.5 fF, and was dropped. Later commits change only the bench,
+documents and records, which the flow does not read.
 
-![Release 1.1's second layout, routed and filled](runs/release_1_1_route.png)
+![Release 1.1's third layout, routed and filled](runs/release_1_1_route.png)
 
 ## Targets
 
 The figures are those of release 1.0's layout unless a row names release 1.1. Release 1.1's figures come from
-`make signoff` on the layout of 63f560b, which is not signed off.
+`make signoff` on the layout of 6701c37 (`runs/release_1_1.rst`).
 
 | Target | Limit (specification) | Measured | Run |
 |---|---|---|---|
-| Clock, `func` | 941.18 ps, every clock's setup slack >= 0 | +14.0 ps (SS), +137.3 ps (TT), +196.4 ps (FF); shift +89.6 ps (SS). Release 1.1: +8.1, +150.2, +199.4 ps; shift +114.1 ps | `signoff run`, `runs/release_1_0.rst`; release 1.1 `runs/release_1_1.rst` |
-| Hold, every corner and mode | slack >= 0 | func: +29.4 ps (SS), +18.0 ps (TT), +6.2 ps (FF); shift: +1.4 ps (FF); output hold at least +33.5 ps. Release 1.1: +30.5, +17.7, +1.1 ps (FF) in both modes | same run |
+| Clock, `func` | 941.18 ps, every clock's setup slack >= 0 | +14.0 ps (SS), +137.3 ps (TT), +196.4 ps (FF); shift +89.6 ps (SS). Release 1.1: +8.2, +159.1, +210.5 ps; shift +81.9 ps | `signoff run`, `runs/release_1_0.rst`; release 1.1 `runs/release_1_1.rst` |
+| Hold, every corner and mode | slack >= 0 | func: +29.4 ps (SS), +18.0 ps (TT), +6.2 ps (FF); shift: +1.4 ps (FF); output hold at least +33.5 ps. Release 1.1: func +29.6, +17.1, +9.2 ps (FF); shift +29.6, +17.1, +6.6 ps (FF) | same run |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | no violation; worst slew 313.3 ps against 320 ps (test_enable_split15/A) | same run |
-| core_clk tree | skew at most 80 ps, insertion at most 350 ps | routed: skew 62.7 ps, insertion 301.8 ps at u_corrector/order[47][5], with the 5% late derate; SRAM clock pins inside the registers' range. Release 1.1: **missed**, skew 84.4 ps, insertion 332.3 ps at u_acc23.u_queue/g_entry[1].contents[43], and sign-off's clock slew at TT 66.0 ps against 60 ps on the same three registers | own clock check (`make checks`), same run |
+| core_clk tree | skew at most 80 ps, insertion at most 350 ps | routed: skew 62.7 ps, insertion 301.8 ps at u_corrector/order[47][5], with the 5% late derate; SRAM clock pins inside the registers' range. Release 1.1: skew 58.2 ps, insertion 311.5 ps at u_corrector/g_entry[43].syndromes[39]; sign-off's worst clock slew 47.8 ps | own clock check (`make checks`), same run |
 | rx_clk trees | skew at most 30 ps, insertion at most 120 ps | routed: 3.7 to 6.3 ps, at most 115.6 ps | own clock check, same run |
 | Port registers | within 30 ps of the mean arrival (ASAP7 5% or 30 ps) | signoff clocks passes at every corner (core_clk 9.6 ps at SS) | `signoff run`, same run |
-| Global route overflow | none before detailed routing | none (28.7% of the capacity used); release 1.1: none (28.97%) | same run |
-| Detailed route | no violation, no open | 0 router violations in 1,419 s on 14 threads; signoff routing finds no open or short. Release 1.1: 0 violations, routing and lvs pass | same run |
+| Global route overflow | none before detailed routing | none (28.7% of the capacity used); release 1.1: none (28.45%) | same run |
+| Detailed route | no violation, no open | 0 router violations in 1,419 s on 14 threads; signoff routing finds no open or short. Release 1.1: 0 violations in 1,419 s, routing and lvs pass | same run |
 | DRC | no class of error beyond a stock block's | 0 violations, the GDS equal to the database | `signoff run`, same run |
 | LVS | every pin on the database's net | pass (7 of 7 items), 0 of 86,019 nets open | same run |
-| Static IR drop | at most 3% per rail, SRAMs at 4 mW | 2.00% (14.0 mV) on VDD, 1.89% on VSS; release 1.1: 2.00% | same run, `runs/power_grid.rst` |
-| Power | reported | 103.6 mW at TT on the workload (release 1.1: 103.9 mW). 75.8 mW of it is the ten SRAMs: 35.8 mW from their Liberty models and 40 mW from the specification's 4 mW each, which sign-off adds | same run |
+| Static IR drop | at most 3% per rail, SRAMs at 4 mW | 2.00% (14.0 mV) on VDD, 1.89% on VSS; release 1.1: 2.00% (14.0 mV) | same run, `runs/power_grid.rst` |
+| Power | reported | 103.6 mW at TT on the workload (release 1.1: 103.8 mW). 75.8 mW of it is the ten SRAMs: 35.8 mW from their Liberty models and 40 mW from the specification's 4 mW each, which sign-off adds | same run |
 | Clean stripe time (`bench_stripe_ns`) | at most 50 ns | 49.96 ns | `signoff run` (bench), same run |
 | Receive latency | at most 9 core cycles | 6.41 cycles (5.66 in simulation over 10 runs, plus 700 ps for the pointer crossing) | `make rx-latency`, `reports/rx_latency.txt` |
 | Host-write stripe check | one core cycle from the registered request | one cycle: every request answered exactly in cycle n+2 | bench run hostwrite and the lock unit bench |
 | Scan shift (14 chains) | every chain shifts through | all 14 chains traced and shifted, 0 wrong bits | `make check-scan`, same run |
 | Four-state reset | no control output unknown after reset | pass on the synthesis and layout netlists | `make checks`, same run |
-| Gray pointer crossings (8 buses) | at most 700 ps, at most 100 ps between bits | 144.9 ps worst (SS, lane 2 read), 35.6 ps widest spread, on the extracted wires; release 1.1: 118.9 ps, 16.8 ps | `reports/gray_crossings.txt`, same run |
-| SLVT share | at most 25% of cells | 2.3% of 85,346 standard cells (the core clock tree); release 1.1: 2.5% of 86,583 | own slvt check, same run |
-| Outline and utilization | 5:1 strip, starting at 54% (within 2.5 points for a later netlist); die at most 28,577 um2 (locked goal) | 378.0 x 75.6 um (28,576.8 um2), 62.1%; release 1.1 starts at 55.1% | CI floorplan check and signoff goals, same run; own util check (which judges the start only since b1a59d9) on release 1.1's floorplan |
+| Gray pointer crossings (8 buses) | at most 700 ps, at most 100 ps between bits | 144.9 ps worst (SS, lane 2 read), 35.6 ps widest spread, on the extracted wires; release 1.1: 120.6 ps, 14.2 ps | `reports/gray_crossings.txt`, same run |
+| SLVT share | at most 25% of cells | 2.3% of 85,346 standard cells (the core clock tree); release 1.1: 2.5% of 86,401 | own slvt check, same run |
+| Outline and utilization | 5:1 strip, starting at 54% (within 2.5 points for a later netlist); die at most 28,577 um2 (locked goal) | 378.0 x 75.6 um (28,576.8 um2), 62.1%; release 1.1 starts at 55.4% and ends at 62.6% | CI floorplan check and signoff goals, same run; own util check (which judges the start only since b1a59d9) on release 1.1's floorplan |
 | Placed cells | about 50,000 (estimate) | 85,346 standard cells, 13,665.5 um2; planned size per unit in `doc/plan.rst` | same run |
 | Layers | signal M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 only; signoff routing layers pass | same run |
 | Lock protocol | model-checked before the RTL | both Murphi models pass (1.43 and 3.51 million states) | `make model`, 14bee95 |
-| Mutants | 26 of 30, 14 of 20 in control logic | release 1.0: 26 of 30 (86.7%), 17 of 20 (85%); release 1.1 sources: 28 of 30 (93.3%), 16 of 20 (80%) | `signoff run`, same run; `--only` on 62987c4 |
-| Coverage | 90% of lines and branches | release 1.0: 99.3% of lines, 97.6% of branches; release 1.1 sources: 99.3%, 97.8% | `signoff run`, same run; `--only` on 62987c4 |
+| Mutants | 26 of 30, 14 of 20 in control logic | release 1.0: 26 of 30 (86.7%), 17 of 20 (85%); release 1.1: 28 of 30 (93.3%), 16 of 20 (80%) | `signoff run`, same run; release 1.1's sign-off |
+| Coverage | 90% of lines and branches | release 1.0: 99.3% of lines, 97.6% of branches; release 1.1: 99.3%, 97.8% | `signoff run`, same run; release 1.1's sign-off |
 | Equivalence, RTL check, gate simulation | every item of `signoff run` | size, structure, equiv, crossings, rtl and gatesim (22 of 22) pass | same run |
-| Planted faults | each fails a check that passes without it | release 1.0: 9 of 9 with `--release` (3 lock faults caught by bench run hostwrite; the reset, gray, slvt, util, clocks and scan faults each fail their check). The util fault then failed only because the truncated database could not be read; its new fault (a floorplan short of cells) fails on the figures, and the reset race check's fault fails by its cases | `signoff run`, same run; `make check-util-fault`, `make check-reset-race-fault` |
+| Planted faults | each fails a check that passes without it | release 1.1: 11 of 11 with `--release`; release 1.0: 9 of 9 with `--release` (3 lock faults caught by bench run hostwrite; the reset, gray, slvt, util, clocks and scan faults each fail their check). The util fault then failed only because the truncated database could not be read; its new fault (a floorplan short of cells) fails on the figures, and the reset race check's fault fails by its cases | `signoff run`, same run; `make check-util-fault`, `make check-reset-race-fault` |
 
 ## Open items
 
-No target of the specification is open on release 1.0, and `signoff/pending` is gone. Release 1.1 is not signed off (below).
+No target of the specification is open on release 1.0 or on release 1.1, and `signoff/pending` is gone.
 These weaknesses stay:
 
-- Margins are thin: shift hold +1.4 ps at FF (hw_req_stripe[29] into the stripe lock), func hold +6.2 ps at FF, and
-  setup +14.0 ps at SS. Flat timing at a top level has been seen on this kit to read a block's hold 4 to 6 ps worse
+- Margins are thin. Release 1.1: shift hold +6.6 ps at FF, func hold +9.2 ps at FF, setup +8.2 ps at SS. Release 1.0:
+  shift hold +1.4 ps at FF (hw_req_stripe[29] into the stripe lock), func hold +6.2 ps at FF, setup +14.0 ps at SS. Flat timing at a top level has been seen on this kit to read a block's hold 4 to 6 ps worse
   than the block alone, so integration must time the block in place. The 14 worst setup endpoints after the first
   few are cmd_ready paths with about 30 ps each.
 - The global route stage's slew estimate of long nets with many loads reads low. On the release run a scan_en net of
@@ -117,14 +122,15 @@ These weaknesses stay:
 - The release run was not one uninterrupted `make` from a clone of the release commit. The clone was taken at
   f0fea27 and brought to cc45279 by four pulls, each before the stage that the new commits changed, and the first
   route, a second global route and one crashed global route were dropped on the way (`runs/release_1_0.rst`).
-- Mutants on release 1.1's sources (62987c4): six survive (28 of 30 and 16 of 20 caught), each with its reason in
+- Mutants on release 1.1's sources: six survive (28 of 30 and 16 of 20 caught), each with its reason in
   `doc/verification.rst`. Three are equivalent at the ports by reading, not by the check's proof (reset_sync.sv:11,
   bch_corrector.sv:74, apb_bridge.sv:207), and scrub_controller.sv:1331 (st_spare cleared in reset) is read as
   equivalent too. The log arbiter's order (error_log.sv:118) is left free by the interface note, and the SRAM read
   enable (sram_accumulator.sv:12) only wastes reads. The rebuild time mutant (now rebuild_unit.sv:385) is caught by
   the rebuild run's hold bound.
-- The twelve bench runs simulate 43.6 s together on release 1.1's sources, and took 47 s in the sign-off of 63f560b,
-  over the 40 s that signoff's bench check asks for (a note, not a failure), so gatesim and mutants take longer.
+- The twelve bench runs took 24.9 s in release 1.1's sign-off on this session's machine, within the 40 s that
+  signoff's bench check notes. On the machine of earlier sessions the same runs took 47 s in the sign-off of the
+  second layout (63f560b), over it, so the figure follows the machine.
 - The hostwrite run fails on seeds 4 and 5 (signoff runs seed 1): a second go for a stripe read again discards that
   read (OVERWRITE_SKIP), and the bench still expects its drift rewrite. This is a gap of the bench's model, also
   before release 1.1's changes, and is not mended.
@@ -141,24 +147,25 @@ These weaknesses stay:
   Five of the eight stripe lock faults are caught by the lock unit bench and not by the top-level bench.
 - The hand-off SDC of each mode is now written from the mode's own constraints (7.6 kB func, 4.2 kB shift, was
   0.4 and 7.4 MB from write_sdc); the views of release 1.0 were renewed for it (`make handoff`).
-- Release 1.1 is not signed off (layout of 63f560b, `runs/release_1_1.rst`). Sign-off's clocks check fails on the
-  clock slew at TT of the three registers behind the clock gate copy `clkgate_copy_360` (ICGx2_ASAP7_75t_SL driving
-  15.5 fF from afar): 66.0 ps against 60 ps. The own clock check fails on the same registers, core_clk skew 84.4 ps
-  against 80 ps (insertion 332.3 ps, within 350 ps), and the worst hold path (+1.1 ps at FF, both modes) ends on one
-  of them. The mend still to run is a scripted ECO edit of that gate (more drive, or placed at its registers) with
-  its nets routed again, then the views and sign-off again. The first layout of the same sources (flow of 62987c4)
-  was dropped with 274 router violations from the ECO stage's load split; the global route stage now splits test
-  enable nets until no part reaches more than 32 loads (ebd6b60), and the second layout needed no split.
+- Release 1.1's second layout (63f560b) failed sign-off's clock slew at TT on the three registers behind the clock
+  gate copy `clkgate_copy_360` (ICGx2_ASAP7_75t_SL driving 15.5 fF from afar): 66.0 ps against 60 ps, and the own
+  clock check's skew (84.4 ps against 80 ps). The clock tree stage now sizes each gate from its net's span as well as
+  its register count (6701c37), so 1,130 of the 1,240 gates are ICGx4; the scripted ECO edit of the one gate that the
+  second layout needed was not written. The first layout of the same sources (flow of 62987c4) was dropped with 274
+  router violations from the ECO stage's load split; the global route stage now splits test enable nets until no part
+  reaches more than 32 loads (ebd6b60).
 - On the second layout the ECO stage's threshold voltage swaps, made with the global router's incremental mode open,
   dropped the wires of the 19 nets on the four swapped cells, and the stage wrote the database with them open
   (sign-off: lvs 19 open nets, hold -11.7 ps). Routing those nets again stopped three times on DRT-1231 at test
   enables far from any swap, with more violations each time. Swaps alone are now applied in a session of their own
   with every wire kept (63f560b). An ECO that resizes or adds cells still routes the lost nets again, which is the
   step that failed here.
-- The four open nets of the second layout were never explained; no later layout has had one.
-- CI: `.ci/run` on a clean clone of 75f385f with an empty HOME passed 14 of 14 checks in 1,307 s (21 min 47 s),
-  beside the views stage of the release 1.1 layout, against the 20 minutes aimed for. CI places with the lean
-  setting, so its placement is not the one that `make place-all` gives, and CI judges no slack.
+- The four open nets of the second route before release 1.0 (`runs/second_route.rst`) were never explained; no
+  later layout has had one.
+- CI: `.ci/run` on a clean clone of cf21fa5 with an empty HOME passed 14 of 14 checks in 808 s (13 min 28 s), beside
+  the clock tree and global route stages of release 1.1's third layout. On the machine of earlier sessions it took
+  1,307 s (75f385f), against the 20 minutes aimed for. CI places with the lean setting, so its placement is not
+  the one that `make place-all` gives, and CI judges no slack.
 
 ## Hand-off set
 
@@ -173,14 +180,14 @@ it leaves out, with the pin order tables. Two generated reports are committed as
 (every bit of the eight Gray pointer buses at SS, TT and FF, from `make gray-report`) and `reports/rx_latency.txt`
 (from `make rx-latency`).
 
-The committed views and `reports/gray_crossings.txt` come from release 1.1's layout of 63f560b, which is not signed
-off; those of the signed-off release 1.0 are in the tree at cc45279. `make rx-latency` on the release 1.1 sources wrote
+The committed views and `reports/gray_crossings.txt` come from release 1.1's layout of 6701c37; those of release 1.0
+are in the tree at cc45279. `make rx-latency` on the release 1.1 sources wrote
 `reports/rx_latency.txt` byte-equal to release 1.0's (5.66 cycles in simulation, 6.41 with the crossing).
 
 ## RTL freeze
 
 The RTL was frozen at the content of `rtl/` in 770ac73. From here an RTL change needs a reason from a report, a review
-or a failing test, given in its commit and in `runs/`. Two changes have followed:
+or a failing test, given in its commit and in `runs/`. These changes have followed:
 
 - af38c7e: the scrub controller holds the error cause as one timeout flag, because signoff's rtl check could not prove
   a 4-bit kind whose top bit synthesis had removed as a constant (`runs/route_trial.rst`). The same commit keeps
@@ -188,6 +195,9 @@ or a failing test, given in its commit and in `runs/`. Two changes have followed
 - f0fea27: COMPARE_MISMATCH events from the rewrite unit carry the stripe's pass in the log, as the interface note
   gives for every event. The new bench run compare failed on it, because the log held pass 0 for a stripe read in
   pass 1 (`doc/verification.rst`).
+- Release 1.1: the region pass interrupt and counter (1443b90), and the repairs listed under Release 1.1 (62987c4,
+  1d1041a), each of a reported fault and with a bench test that fails before it, given in its commit and in
+  `runs/release_1_1.rst`.
 
 The frozen outline is the die of 378.000 x 75.600 um (28,576.8 um2) with a core of 376.920 x 75.060 um
 (28,291.6 um2).
