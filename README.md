@@ -31,8 +31,9 @@ block is neither padded nor cut to meet the estimate, so this is no open target.
 
 ## Release 1.1
 
-Release 1.1 adds the region pass interrupt and counter (IRQ_STATUS and IRQ_ENABLE bit 7, REGION_PASSES at 0x078) and
-repairs faults found in release 1.0's RTL:
+Release 1.1 adds the region pass interrupt and counter (IRQ_STATUS and IRQ_ENABLE bit 7, REGION_PASSES at 0x078). It
+repairs faults found in release 1.0's RTL, and one found in release 1.1's own RTL before its layout was signed off
+(the map entry that a slot takes, in the fourth item):
 
 - The rebuild unit picks ready slots in round-robin order, so a held host write to a stripe under rebuild is let go
   within the bound that the specification now derives (Correction and outcomes), 720 cycles for rebuilt stripes with
