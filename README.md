@@ -163,8 +163,9 @@ These weaknesses stay:
   step that failed here.
 - The four open nets of the second route before release 1.0 (`runs/second_route.rst`) were never explained; no
   later layout has had one.
-- CI: `.ci/run` on a clean clone of cf21fa5 with an empty HOME passed 14 of 14 checks in 808 s (13 min 28 s), beside
-  the clock tree and global route stages of release 1.1's third layout. On the machine of earlier sessions it took
+- CI: `.ci/run` on a clean clone of 204e668 with an empty HOME passed 14 of 14 checks in 924 s (15 min 24 s), with
+  nothing else running; on cf21fa5, beside the clock tree and global route stages of release 1.1's third layout, in
+  808 s. On the machine of earlier sessions it took
   1,307 s (75f385f), against the 20 minutes aimed for. CI places with the lean setting, so its placement is not
   the one that `make place-all` gives, and CI judges no slack.
 
